@@ -1,0 +1,544 @@
+Pupil tracker plan
+==================
+
+The pupil tracker takes events from the eye sensor, keeps a 13-bit timestamp
+for every pixel of the 256 x 192 array and an 8-bit decayed time surface for a
+128 x 64 window around the predicted pupil, weights each event by its distance
+from the predicted conic and by its recency, tracks up to eight glints, and
+fits a new ellipse to every batch of 256 events. Ellipse and glints leave on a
+64-bit stream. A 288-bit camera pixel bus crosses the block from west to east
+through two register stages. Test access is full scan in 16 chains, at-speed
+March C- BIST on all twelve macros, and an IEEE 1149.1 TAP.
+
+The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) and
+is one flat level, ``pupil_tracker``. What is seen at the ports and registers
+is specified in doc/interface.rst. This page gives the function behind them,
+the numerics that the reference model (model/) and the RTL share bit for bit,
+and the floorplan, clocking, power and test plan.
+
+Clocks and modes
+----------------
+
+=========  ========  ==========  =========  ===========================================
+mode       clk       ring_clk    tck        held by case analysis
+=========  ========  ==========  =========  ===========================================
+func       1.0 ns    10 ns       20 ns      test_mode 0, scan_en 0, BIST select 0
+shift      10 ns     10 ns       20 ns      test_mode 1
+capture    1.0 ns    10 ns       20 ns      test_mode 1, scan_en 0
+bist       1.0 ns    10 ns       20 ns      test_mode 0, scan_en 0, BIST select 1
+tap        1.0 ns    10 ns       20 ns      test_mode 0, scan_en 0
+=========  ========  ==========  =========  ===========================================
+
+The three clocks are asynchronous in every mode except shift, where the tester
+drives ``clk`` and ``ring_clk`` from one 100 MHz source. In shift only
+``test_mode`` is held. ``scan_en`` stays a timed port there, because an ICG
+whose test enable is held at 1 passes no rising edge in OpenSTA, and every
+gated flop would then lose its shift hold check. Setup uncertainty is 30 ps
+and hold uncertainty 10 ps on every clock, with 5% OCV on cells and nets and
+10% on the macros, whose Liberty is typical only.
+
+``test_mode`` replaces each reset synchronizer's output with its raw reset
+port, so the tester controls reset, and holds every macro's chip enable low,
+so scan shift and capture never write a macro. BIST select is the output of
+the BIST sequencer's select register (cell ``u_mbist.u_select_buf``). It
+switches the macro wrappers from the functional path to the March path.
+
+Crossings
+---------
+
+=============================  =========================================================
+crossing                       scheme
+=============================  =========================================================
+``rst_n``, ``ring_rst_n``      two-stage synchronizer in its own domain
+ring request to clk            request level through a synchronizer, address and data
+                               held in ring_clk registers (qualified)
+ring acknowledge to ring_clk   acknowledge level through a synchronizer, read data held
+                               in clk registers (qualified)
+core ready to ring_clk         synchronizer
+BIST start and clear to clk    levels through synchronizers, order bit held (qualified)
+BIST done to tck               level through a synchronizer, status held (qualified)
+=============================  =========================================================
+
+Every crossing carries a level that resets to 0, and the receiver acts only on
+a synchronized rising edge. While a receiver is in reset its edge register
+loads the synchronizer output, so a level that was raised before the reset is
+not taken again afterwards. The ring side drops its request level when it sees
+the core in reset, and raises it again for the same access once the core is
+ready, so a held access is performed once. Synchronizers are two ``sync_cell``
+flops, and no scan chain ends on a first stage.
+
+Event pipeline
+--------------
+
+An event moves one stage a cycle. The intake issues at most one event every
+two cycles, so a macro's write always comes before the next read of it and no
+bypass is needed.
+
+=====  ============================================================================
+cycle  work
+=====  ============================================================================
+0      intake registers the event: bank x[7:5], word {y[5:0], x[4:0]}, entry y[7:6],
+       code timestamp[15:3] (0x1FFF is stored as 0x1FFE), batch first and last flags
+1      timestamp bank read (or the bank's held word)
+2      merge: the entry is replaced by the code, the word is written back, and the
+       old entry is registered; the gate applies a pending window at a batch's first
+       event
+3      age dt, slot check, surface read if the event lies in the window
+4      surface merge and write, surface value registered
+5-12   conic value and gradient, distance weight, glint match, combined weight
+13+    moment products (MULTIPLIERS multipliers), moment sums, batch close
+=====  ============================================================================
+
+Timestamp store
+~~~~~~~~~~~~~~~
+
+Each of the eight ``ts_bank`` macros holds a band of 32 columns. A word holds
+three 13-bit entries, entry e at bits 13e+12 to 13e. The code 0x1FFF means
+stale. The initialization pass writes all ones, so every entry is stale after a
+core reset and after BIST.
+
+A background sweep in each bank rewrites every entry whose age is 4,096 codes
+or more (half the 65.536 ms wrap) to stale. The sweep uses the time base
+(below), not event timestamps, so it keeps running while the sensor is
+silent. It reads a word in a cycle in which its bank has no event access, and
+writes it back in the next free cycle if an entry changed. If an event reads
+that word before the write, the sweep's write is dropped, because the event's
+own merge rewrites the word.
+
+An event that falls in one bank at the full rate keeps that macro busy in
+every cycle. Each bank therefore holds one word in a register. An event to
+the held word merges there and uses no macro cycle, and the sweep takes the two
+cycles it frees. On a miss, a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1)
+decides with a chance of 1 in 4 whether the event's merged word becomes the
+held word, in which case the word it replaces is written back in the event's
+write cycle. The held word is aged with the macro's words. An event stream
+confined to one bank frees the sweep once in every 2,048 events when its words
+are random, which at 1 GHz is about 8,000 free word cycles in each half wrap,
+enough for four passes over the bank. A stream that never touches the held
+word, while it is held, starves the sweep of that bank; that case is listed in
+the design review as open.
+
+The time base counts ``clk`` cycles up to ``TIMEBASE`` and then advances a
+16-bit microsecond counter. Every accepted event reloads the counter with its
+timestamp. The sweep's current time is the counter's bits 15 to 3.
+
+Age and surface
+~~~~~~~~~~~~~~~
+
+For an event with code c and an old entry p:
+
+* dt = (c - p) mod 8192. dt is saturated when p is stale or dt is 4,096 or
+  more.
+* The surface is addressed toroidally: bank y[5:4], word {y[3:0], x[6:3]},
+  byte lane x[2:0] (bits 8 lane + 7 to 8 lane).
+* The event lies in the window when wx0 <= x <= wx0 + 127 and
+  wy0 <= y <= wy0 + 63. Only such events read and write the surface.
+* The old byte b is taken as 0 when the column slot x[6:0] or the row slot
+  y[5:0] is valid and its time t is not newer than p, that is when
+  (t - p) mod 8192 is less than 4,096. Equal codes count as older.
+* sh = dt >> tau. The decayed byte is 0 when dt is saturated or sh is 8 or
+  more, and b >> sh otherwise.
+* The new byte is min(255, decayed + increment), with the increment of the
+  event's polarity. It is written back and is the event's surface value s.
+
+Window slots
+~~~~~~~~~~~~
+
+The window origin (wx0, wy0) changes only at the first event of a batch. A
+column slot c holds the one column x of the window with x mod 128 = c, and a
+row slot r the row y with y mod 64 = r. When the origin changes, every slot
+whose column or row changes takes the code of that first event as its time and
+becomes valid. The move is applied at the event's cycle 2, so the event itself
+already sees the new slot times. A scan over the 192 slots, one a cycle,
+clears the valid bit of each slot whose time is 4,096 codes or more before the
+time base, so an old slot time never aliases.
+
+Gate
+~~~~
+
+Coordinates are array-centred: xc = x - 128 and yc = y - 96. The conic
+coefficients A to F are signed s3.26 numbers (30 bits) in normalized
+coordinates x / 128 and y / 128. The gate evaluates exactly, in integers:
+
+* Q = A xc^2 + B xc yc + C yc^2 + 2^7 D xc + 2^7 E yc + 2^14 F
+* Gx = 2 A xc + B yc + 2^7 D
+* Gy = B xc + 2 C yc + 2^7 E
+* Qs = Q >>> 20 clamped to +-(2^23 - 1); Gxs and Gys = Gx >>> 20 and
+  Gy >>> 20 clamped to +-(2^17 - 1) (>>> is an arithmetic shift)
+* L = Qs^2 and R = delta^2 (Gxs^2 + Gys^2), with delta the tracking or the
+  acquisition band of the event's batch
+* The distance weight wd is 4 if 4 L <= R, else 2 if L <= R, else 1 if
+  L <= 4 R, else 0.
+
+Q / |grad Q| is the first-order distance from the conic, so L <= R means a
+distance of at most delta pixels, whatever the pupil's size. The event's
+weight is w = wd (1 + (s >> 4)), from 0 to 64. It is 0 for an event outside
+the window and for an event taken by the glint tracker. An event with w > 0 is
+a fitted event.
+
+Glints
+~~~~~~
+
+The tracker holds eight clusters, each with a valid bit, a centroid (x and y in
+unsigned 8.4), a saturating 4-bit hit count and a 4-bit age. Only events in
+the window are looked at, in order, each seeing every update of the events
+before it.
+
+1. Match: the lowest valid cluster with |x - gx[11:4]| and |y - gy[11:4]| both
+   at most the match radius. The centroid moves by gx = gx + (((x << 4) - gx)
+   >>> 3), the same for y, hits = min(15, hits + 1) and age = 0.
+2. Allocation: with no match, polarity 1 and s at least the allocation
+   threshold, the lowest invalid cluster takes gx = x << 4, gy = y << 4,
+   hits = 1 and age = 0.
+
+An event that matches or allocates is taken by the tracker. After the last
+event of a batch, the age of every valid cluster rises by one (saturating at
+15), and a cluster whose age is then above the age limit becomes invalid. The
+clusters are then copied into the snapshot of that batch, kept for two batches
+so that result packet b can read it.
+
+Accumulator
+~~~~~~~~~~~
+
+For every fitted event the accumulator adds w, w xc, w yc and the twelve
+products w xc^a yc^b with 2 <= a + b <= 4 to the batch sums B_ab. These 15
+moments give all 21 terms of the 6 x 6 normal matrix of v = (x^2, xy, y^2, x,
+y, 1), because x^2 y^2 = (xy)^2 and so on.
+
+Each moment of degree d = a + b is held in 23 + 7d bits, which no sum can
+overflow. At the batch's last event the running sums become
+T = T - (T >>> k) + B, B is cleared, and T is the batch's snapshot. T starts
+at 0 after a core reset.
+
+A batch is 256 accepted events (y at most 191), whatever their weights, so at
+the full event rate a batch closes every 512 cycles even when no event is
+fitted. A one-event holding register sits in front of the products. A fitted
+event that finds both the products and the holding register busy is counted
+in ``DROPPED`` and left out. With MULTIPLIERS = 7 the products take one event
+every two cycles, so no event is dropped at any input pattern.
+
+Products and MULTIPLIERS
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each moment of degree d > 0 is one product of a moment of degree d - 1 with xc
+or yc, starting from w: w xc and w yc, then w xc^2, w xc yc, w yc^2, and so on.
+There are P = 2 + 3 + 4 + 5 = 14 products per fitted event, and no scheme needs
+fewer, because each of the 14 moments other than w is at least one product.
+The cycles per fitted event are ceil(14 / MULTIPLIERS):
+
+===========  ==================  ==========================
+MULTIPLIERS  cycles per event    lower than the value below
+===========  ==================  ==========================
+6            3
+7            2                   yes
+8 to 11      2                   no
+===========  ==================  ==========================
+
+Within 7 to 11 only 7 lowers the cycles per event, so 7 is the only value at
+which no multiplier idles through a whole event, and MULTIPLIERS = 7. Two
+cycles per fitted event also equals the intake's rate. The RTL accepts only
+this value. The first synthesis count is recorded in runs/.
+
+Solver
+~~~~~~
+
+The solver fixes the scale by A + C = 1, which holds for any ellipse wherever
+it lies, and minimizes the weighted sum of (A(x^2 - y^2) + Bxy + Dx + Ey + F +
+y^2)^2 over (A, B, D, E, F). Every number below is a signed integer. mul(a,
+b) is sat((a b) >>> 30), sat clamps to 48 bits (-2^47 to 2^47 - 1), and every
+sum or difference is saturated in the order written.
+
+1. If the batch has fewer fitted events than the minimum, the outcome is code
+   1 and nothing below runs.
+2. Normalize: e is the bit length of T_00 (at least 1). Each moment becomes
+   m_ab = sat(T_ab shifted left by 30 - 7(a + b) - e), a negative shift being
+   an arithmetic right shift.
+3. Form the symmetric 5 x 5 matrix S and the right-hand side r:
+
+   * S00 = m40 - 2 m22 + m04 (computed as (m40 - (m22 << 1)) + m04),
+     S01 = m31 - m13, S02 = m30 - m12, S03 = m21 - m03, S04 = m20 - m02
+   * S11 = m22, S12 = m21, S13 = m12, S14 = m11
+   * S22 = m20, S23 = m11, S24 = m10
+   * S33 = m02, S34 = m01, S44 = m00
+   * r0 = m04 - m22, r1 = -m13, r2 = -m12, r3 = -m03, r4 = -m02
+
+4. Eliminate on the augmented matrix a (row i is S row i, then r_i). For k =
+   0 to 4: if a[k][k] < 2^18 the outcome is code 2; inv_k = floor(2^60 /
+   a[k][k]); for i = k + 1 to 4, l = mul(a[i][k], inv_k), and for j = k + 1
+   to 5, a[i][j] = sat(a[i][j] - mul(l, a[k][j])).
+5. Substitute back: for i = 4 down to 0, s = a[i][5], then for j = i + 1 to
+   4, s = sat(s - mul(a[i][j], phi_j)), and phi_i = mul(s, inv_i). The
+   solution is A = phi_0, B = phi_1, D = phi_2, E = phi_3, F = phi_4 and
+   C = sat(2^30 - A), in Q.30 of the normalized coordinates.
+6. disc = sat(sat(mul(A, C) << 2) - mul(B, B)). If disc < 2^18 the outcome
+   is code 3. Otherwise inv_d = floor(2^60 / disc),
+   x0 = mul(sat(mul(B, E) - sat(mul(C, D) << 1)), inv_d) and
+   y0 = mul(sat(mul(B, D) - sat(mul(A, E) << 1)), inv_d).
+7. cx = 32768 + (x0 >>> 15) and cy = 24576 + (y0 >>> 15), in unsigned 8.8
+   pixels. If cx is not in 0 to 65535 or cy not in 0 to 49151 the outcome is
+   code 4.
+8. q = sat(F + (sat(mul(D, x0) + mul(E, y0)) >>> 1)). If q >= 0 the outcome
+   is code 5. Otherwise the fit is accepted, and each coefficient becomes
+   s3.26 as its Q.30 value >>> 4, clamped to +-(2^29 - 1).
+
+An accepted fit becomes the last accepted conic, with its centre, and sets
+tracking with the window origin wx0 = clamp((cx >> 8) - 64, 0, 128) and
+wy0 = clamp((cy >> 8) - 32, 0, 128). Any other outcome keeps the last accepted
+conic and sets acquisition with the origin taken from the batch's mean event
+position (the sums of x and y over its 256 events, shifted right by 8) in the
+same way. In acquisition the gate uses a circle of the ``ACQUIRE`` radius r
+around the window centre (cx, cy) = (wx0 + 64, wy0 + 32), in s3.26:
+A = C = 2^25, B = 0, D = -(cx - 128) 2^19, E = -(cy - 96) 2^19 and
+F = ((cx - 128)^2 + (cy - 96)^2 - r^2) 2^11.
+
+The outcome of batch b sets the gate from the first event of batch b + 2 on.
+Batches 0 and 1 use the reset state: acquisition, origin (64, 64), and the
+circle of radius 24 around (128, 96), which is also the last accepted conic
+until a fit is accepted. The intake holds the first event of batch b + 2 until
+the outcome of batch b exists, so the result never depends on timing.
+
+Solver schedule
+~~~~~~~~~~~~~~~
+
+The solver has one pipelined 48 x 48 multiplier and one divider. The
+elimination takes 50 products and 5 divisions, the back substitution 15
+products, and the checks 10 products and one division. The divider retires
+two quotient bits a cycle, so a division takes 22 cycles. The whole solve,
+with the products issued back to back wherever they are independent, takes
+under 400 cycles, which leaves room in the 512-cycle batch period for the
+accumulator's pipeline and the result packet. The testbench measures the
+latency from the transfer of a batch's last event to beat 0 of its packet
+(FIGURE solve_cycles) and the bound is 512.
+
+Units
+-----
+
+===============  ================================================================  ==========
+unit             function                                                          estimate
+===============  ================================================================  ==========
+``evt_intake``   handshake, issue spacing, y check, batch count, time base          400
+``ts_bank`` x8   timestamp macro, merge, held word, sweep, init and BIST muxes,     8 x 700
+                 comparator and first-fail register
+``tsurf_bank``   surface macro, merge, init and BIST muxes, comparator              4 x 500
+x4
+``contour_gate`` age, window and slots, conic value and gradient, distance and     12,000
+                 combined weight, conic and window state
+``glint_tracker``  eight clusters, match and allocation, snapshots                 3,000
+``normal_acc``   holding register, 7 multipliers, 15 moment sums, forgetting        15,000
+``conic_solver`` normalization, elimination, checks, acquisition circle             9,000
+``result_tx``    packet buffer and beat sequencer                                   1,200
+``cam_pipe``     two 289-bit stages, data clock-gated by valid                      1,000
+``ring_port``,   register port, crossing, registers and counters                    1,500
+``csr``
+``mbist``        March C- sequencer for all twelve macros                           800
+``tap``          controller, IR, IDCODE, BYPASS, BIST registers, pad ring controls  700
+===============  ================================================================  ==========
+
+The sum is about 50,000 cells. The first synthesis count is recorded in
+runs/ against these figures.
+
+Unit connections
+----------------
+
+Every unit has ``clk`` and ``rst`` (the synchronized core reset, active high,
+acting synchronously) unless it says otherwise. Signals keep their names from
+the driving port to every receiving port.
+
+=======================  =====  ===================  ===================  ==================================================
+signal                   bits   from                 to                   meaning
+=======================  =====  ===================  ===================  ==================================================
+``ev_valid``             1      evt_intake           banks, gate          event in cycle 0 (registered)
+``ev_x``, ``ev_y``       8, 8   evt_intake           banks, gate          pixel
+``ev_polarity``          1      evt_intake           gate
+``ev_code``              13     evt_intake           banks, gate          stored code of the event
+``ev_first``             1      evt_intake           gate                 first event of a batch
+``ev_last``              1      evt_intake           gate                 last event of a batch
+``now_code``             13     evt_intake           banks, gate          time base bits 15 to 3
+``pipe_busy``            1      evt_intake           mbist                an event is in cycles 0 to 4
+``solve_done``           1      conic_solver         evt_intake           one outcome exists (pulse)
+``ts_old_valid``         1      each ts_bank         gate (ORed)          the bank's event is in cycle 3
+``ts_old_code``          13     each ts_bank         gate (ORed)          old entry, 0 when not valid
+``surf_rd_valid``        1      gate                 tsurf banks          surface read in cycle 3
+``surf_rd_bank``         2      gate                 tsurf banks          y[5:4]
+``surf_rd_addr``         8      gate                 tsurf banks          {y[3:0], x[6:3]}
+``surf_lane``            3      gate                 tsurf banks          x[2:0], in cycle 4
+``surf_shift``           4      gate                 tsurf banks          decay shift in cycle 4, 8 or more clears
+``surf_clear``           1      gate                 tsurf banks          old byte taken as 0, in cycle 4
+``surf_increment``       8      gate                 tsurf banks          in cycle 4
+``surf_value_valid``     1      each tsurf_bank      gate (ORed)          surface value in cycle 5
+``surf_value``           8      each tsurf_bank      gate (ORed)          new byte, 0 when not valid
+``glint_valid``          1      gate                 glint_tracker        in-window event for the tracker
+``glint_x``, ``glint_y``  8, 8  gate                 glint_tracker
+``glint_polarity``       1      gate                 glint_tracker
+``glint_surface``        8      gate                 glint_tracker
+``glint_last``           1      gate                 glint_tracker        batch close after this event; valid alone too
+``glint_taken``          1      glint_tracker        gate                 two cycles after ``glint_valid``
+``glint_snapshot0``, 1   232    glint_tracker        result_tx            clusters at the close of even and odd batches,
+                                                                          cluster i at bits 29i+28 to 29i: {valid, x, y, hits}
+``fit_valid``            1      gate                 normal_acc           every event, in order
+``fit_weight``           7      gate                 normal_acc           w, 0 when not fitted
+``fit_x``, ``fit_y``     8, 8   gate                 normal_acc
+``fit_code``             13     gate                 normal_acc
+``fit_last``             1      gate                 normal_acc           last event of the batch
+``snap_valid``           1      normal_acc           conic_solver         snapshot ready (pulse)
+``snap_moments``         see    normal_acc           conic_solver         T_ab packed in the order 00, 10, 01, 20, 11, 02, 30,
+                                                                          21, 12, 03, 40, 31, 22, 13, 04, each 23 + 7d bits
+``snap_batch``           16     normal_acc           conic_solver         batch index
+``snap_fitted``          9      normal_acc           conic_solver         fitted events in the batch
+``snap_dropped``         9      normal_acc           conic_solver
+``snap_mean_x``, ``_y``  8, 8   normal_acc           conic_solver         batch mean position
+``snap_code``            13     normal_acc           conic_solver         code of the batch's last event
+``next_valid``           1      conic_solver         gate                 gate state for batch index + 2 (pulse)
+``next_slot``            1      conic_solver         gate                 batch index bit 0
+``next_tracking``        1      conic_solver         gate
+``next_conic``           180    conic_solver         gate                 {A, B, C, D, E, F}, A at the top
+``next_wx0``, ``_wy0``   8, 8   conic_solver         gate
+``result_valid``         1      conic_solver         result_tx            outcome ready (pulse)
+``result_header``        60     conic_solver         result_tx            beat 0 payload with the glint mask as 0
+``result_conic``         180    conic_solver         result_tx            last accepted conic
+``result_centre``        32     conic_solver         result_tx            {cx, cy}
+``bist_active``          1      mbist                banks                BIST select, macros on the March path
+``bist_ce``, ``bist_we``  1, 1  mbist                banks
+``bist_addr``            11     mbist                banks                surface banks act when bits 10 to 8 are 0
+``bist_data``            1      mbist                banks                word of all zeros or all ones
+``bist_check``           1      mbist                banks                compare read data in this cycle
+``bist_expect``          1      mbist                banks
+``bist_clear``           1      mbist                banks                clear fail records (run start)
+``bist_fail``            1      each bank            mbist                mismatch seen in this run
+``bist_fail_addr``       11     each bank            mbist                first failing address
+``init_active``          1      mbist                banks, evt_intake    initialization pass
+``init_addr``            11     mbist                banks                word written this cycle
+``bist_hold``            1      mbist                evt_intake           stop taking events (BIST requested)
+=======================  =====  ===================  ===================  ==================================================
+
+The gate's ``fit_*`` stream carries every event, fitted or not, in order,
+so that the accumulator closes batches and forms the mean position itself.
+The configuration fields reach the units from ``csr`` under the register field
+names of doc/interface.rst (``cfg_timebase``, ``cfg_increment_on``,
+``cfg_increment_off``, ``cfg_tau``, ``cfg_band_track``, ``cfg_band_acquire``,
+``cfg_min_fitted``, ``cfg_forget``, ``cfg_glint_radius``,
+``cfg_glint_threshold``, ``cfg_glint_age``, ``cfg_acquire_radius``), and the
+counters count one-cycle pulses (``count_event``, ``count_reject``,
+``count_fitted``, ``count_dropped``, ``count_glinted``, ``count_batch``,
+``count_lost``).
+
+Memories
+--------
+
+===================  ================  ==============  ===========================================
+instances            macro             size (um)       contents
+===================  ================  ==============  ===========================================
+``u_ts_bank[0..7]``  fakeram7_2048x39  20.33 x 166.6   16,384 words of three 13-bit entries
+``u_tsurf_bank[0..3]``  fakeram_256x64  16.72 x 42.0    1,024 words of eight 8-bit surface values
+===================  ================  ==============  ===========================================
+
+The macros' pins are on the left edge on M4: read data in the bottom third,
+write data in the middle third, address and controls at the top. The merge
+from read data to write data has exactly one cycle. At SS, 1,000 ps less
+30 ps of uncertainty, 240 ps of clock-to-output (218 ps typical with the 10%
+derate of a typical-only view) and 55 ps of setup leaves about 675 ps for the
+channel's wire and the merge mux. The read data pin of entry 2 and the write
+data pin of entry 0 are about 110 um apart along the strip's edge, which costs
+about 60 ps on M4 with a repeater, so the merge itself has over 550 ps.
+
+The kit's macro model ORs each write into the old word, so the project's own
+simulations use plain-write models (tb/).
+
+Floorplan
+---------
+
+The die is a rectangle 1.2:1 wide at 53% starting utilization, counting the
+standard cells of the scan netlist and the macros over the core. With about
+6,500 um2 of cells and 29,905 um2 of macros that is 68,700 um2, or roughly
+287 x 239 um. The flow derives the outline from the synthesized area
+(flow/floorplan.tcl) and records it in runs/.
+
+::
+
+   north edge: ring, TAP, scan pins
+   +--------------------------------------------------------------------+
+   | cam_in -> stage 1 ........ camera corridor ........ stage 2 -> cam_out |  north band
+   +------------+-------------+-----------+-------------+---------------+
+   | S0 |ch| S1 | S2 |ch| S3  |  centre   | S4 |ch| S5  | S6 |ch| S7    |  strips
+   +------------+-------------+-----------+-------------+---------------+
+   |  intake, gate, tsurf x4, glints, result_tx                          |  south band
+   +--------------------------------------------------------------------+
+   south edge: evt_* and res_* pins, clk, rst_n
+
+The eight strips stand in four mirrored pairs. Both strips of a pair face
+their pins into one shared channel of at least 15 um, because rows under
+14 um beside a macro get no taps, and the channel holds the two ``ts_bank``
+wrappers, whose merge, BIST comparator and hold buffers must sit beside the
+pins. Back-to-back strips stand a few microns apart under a placement
+blockage. The accumulator and solver fill the centre column above the gate, so
+that no region runs at twice the die's average power density. The centre
+column also carries the vertical traffic between the bands.
+
+The camera pins stand in the north band on the west and east edges, on M4 and
+M6. At two-track spacing M4 gives a pin every 96 nm and M6 every 128 nm, so a
+band of height h holds h (1 / 0.096 + 1 / 0.128) pins a side. The 289 pins of
+one side need h = 15.9 um, and the band is made 18 um high to leave room for
+the power straps. Stage 1 sits near a quarter of the width and stage 2 near
+three quarters, so each camera segment crosses at most about 150 um: 72 um
+from the west pins to stage 1 in the 470 ps left after the 500 ps input budget,
+144 um between the stages in a full cycle, and 72 um to the east pins within
+the 500 ps output budget.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+followpins, M5 straps over every macro to reach its M4 pins, M6 and M7
+straps, and an M8 and M9 mesh fed by bumps on a 50 um grid with VDD and VSS
+alternating, so each rail has one bump per 5,000 um2. Each bump is modelled by
+feed points on the M9 straps under its pad, about 20 um across.
+
+Each rail may drop 3% at 1.25 times the larger of the saccade-burst and the
+BIST power. Static drop scales with current, so at the workload's own power
+the limit is 3 / 1.25 = 2.4% (16.8 mV at 0.7 V). The macros count 3.0 mW per
+2048x39 and 1.2 mW per 256x64 (28.8 mW in all). The estimate of either
+workload is 35 to 50 mW, about 0.7 W/mm2 on average and up to twice that where
+the logic is dense, so the mesh is sized for the densest region.
+
+Test
+----
+
+Every ``clk`` and ``ring_clk`` flop is a scan flop (SDFHx*, QN only, so chains
+invert) in 16 chains balanced within 10 flops and ordered by placement. A
+DLLx1 lockup latch sits wherever a chain passes between ``clk`` and
+``ring_clk``. The TAP's ``tck`` flops stay out of the chains, so the TAP stays
+under ``tap_tms`` control and ``tck`` never has to run at the shift rate.
+Clock gates are ICGx* cells with their test enable on ``scan_en``. Scan ports
+stand in the RTL, with ``scan_out`` driven low until the flow stitches the
+chains.
+
+Verification
+------------
+
+The reference model (model/) implements this page at event level and writes
+the testbench's stimulus and expected packets to tests/cases/. The
+self-checking testbench (tb/) is written from doc/interface.rst and this page.
+It compares every result packet with the model's and checks the port rules on
+the way. Its runs:
+
+===================  =====================================================================
+run                  what it shows
+===================  =====================================================================
+workload             sustained saccade burst at one event every two cycles over random and
+                     worst-case addresses; FIGURE cycles_per_event, solve_cycles, fitted and
+                     dropped counts; gives the activity for power
+bist                 March C- on all twelve macros passes, status read over the TAP
+tap                  alternating bits through BYPASS, IDCODE, BIST started and read back,
+                     an injected stuck bit found at its address
+reacquire            a pupil far from the reset conic, and one that jumps out of the window
+resets               each reset alone in mid-traffic, right after a ring write and after a
+                     TAP-started BIST, and in each beat of a result packet
+bist_traffic         a BIST start in mid-traffic, then traffic matches the model
+backpressure         res_ready low over many batch periods
+idle_wrap            a pixel idle past the 65.536 ms wrap, and a silent sensor
+window               a full-width window recentre and slot aliasing cases
+radius               pupils of radius 10 and 40 give fitted fractions within 10% of each
+                     other
+camera               camera traffic with gaps, and rst_n alone during continuous traffic
+one_bank             every event in one bank for 70 ms of timestamps
+===================  =====================================================================
