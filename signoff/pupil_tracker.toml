@@ -1,0 +1,50 @@
+# Pupil tracker sign-off configuration
+
+include = "signoff/pupil_tracker.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pupil_tracker/1_synth.v"
+odb = "build/pupil_tracker/6_final.odb"
+gds = "build/pupil_tracker/6_final.gds"
+
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tap.sdc"]
+
+# Macros with the project's plain-write models
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement, so the RTL only declares the scan ports"
+
+[power]
+workload = "test=workload"
