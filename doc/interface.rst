@@ -140,9 +140,10 @@ code   meaning
 =====  =====================================================================
 
 A result that is ready while an earlier packet is still waiting to start
-replaces it, and ``RESULTS_LOST`` counts the packet that was replaced. The
-packet being sent is never replaced. With ``res_ready`` held low the block
-keeps tracking, and the packet sent when ``res_ready`` rises is the newest.
+replaces it, and ``RESULTS_LOST`` counts the packet that was replaced. A
+packet whose beat 0 is offered is never replaced. With ``res_ready`` held low
+the block keeps tracking. When ``res_ready`` rises, the packet that was
+offered is sent first, followed by the newest result.
 
 Camera bus
 ----------
@@ -198,7 +199,7 @@ index  name          type  fields (reset value)
                            polarity 0 (32), [19:16] decay shift tau (2)
 0x04   ``GATE``      RW    [4:0] tracking band in pixels (3), [12:8] acquisition band (24),
                            [23:16] minimum fitted events per batch (32),
-                           [26:24] forgetting shift k (2), 0 is taken as 1
+                           [26:24] forgetting shift k (1), 0 is taken as 1
 0x05   ``GLINT``     RW    [3:0] match radius in pixels (3), [15:8] allocation threshold
                            of the surface value (224), [19:16] age limit in batches (6)
 0x06   ``ACQUIRE``   RW    [7:0] acquisition circle radius in pixels (24)

@@ -134,8 +134,9 @@ For an event with code c and an old entry p:
 * The event lies in the window when wx0 <= x <= wx0 + 127 and
   wy0 <= y <= wy0 + 63. Only such events read and write the surface.
 * The old byte b is taken as 0 when the column slot x[6:0] or the row slot
-  y[5:0] is valid and its time t is not newer than p, that is when
-  (t - p) mod 8192 is less than 4,096. Equal codes count as older.
+  y[5:0] is valid and its time t is at or after p, that is when
+  (t - p) mod 8192 is less than 4,096. Equal codes count as older for the
+  pixel, so its byte is dropped.
 * sh = dt >> tau. The decayed byte is 0 when dt is saturated or sh is 8 or
   more, and b >> sh otherwise.
 * The new byte is min(255, decayed + increment), with the increment of the
@@ -263,14 +264,14 @@ sum or difference is saturated in the order written.
    * r0 = m04 - m22, r1 = -m13, r2 = -m12, r3 = -m03, r4 = -m02
 
 4. Eliminate on the augmented matrix a (row i is S row i, then r_i). For k =
-   0 to 4: if a[k][k] < 2^18 the outcome is code 2; inv_k = floor(2^60 /
-   a[k][k]); for i = k + 1 to 4, l = mul(a[i][k], inv_k), and for j = k + 1
+   0 to 4: if a[k][k] < 2^13 the outcome is code 2; inv_k = floor(2^60 /
+   a[k][k]), which fits 48 bits; for i = k + 1 to 4, l = mul(a[i][k], inv_k), and for j = k + 1
    to 5, a[i][j] = sat(a[i][j] - mul(l, a[k][j])).
 5. Substitute back: for i = 4 down to 0, s = a[i][5], then for j = i + 1 to
    4, s = sat(s - mul(a[i][j], phi_j)), and phi_i = mul(s, inv_i). The
    solution is A = phi_0, B = phi_1, D = phi_2, E = phi_3, F = phi_4 and
    C = sat(2^30 - A), in Q.30 of the normalized coordinates.
-6. disc = sat(sat(mul(A, C) << 2) - mul(B, B)). If disc < 2^18 the outcome
+6. disc = sat(sat(mul(A, C) << 2) - mul(B, B)). If disc < 2^13 the outcome
    is code 3. Otherwise inv_d = floor(2^60 / disc),
    x0 = mul(sat(mul(B, E) - sat(mul(C, D) << 1)), inv_d) and
    y0 = mul(sat(mul(B, D) - sat(mul(A, E) << 1)), inv_d).
@@ -280,6 +281,11 @@ sum or difference is saturated in the order written.
 8. q = sat(F + (sat(mul(D, x0) + mul(E, y0)) >>> 1)). If q >= 0 the outcome
    is code 5. Otherwise the fit is accepted, and each coefficient becomes
    s3.26 as its Q.30 value >>> 4, clamped to +-(2^29 - 1).
+
+The limit of 2^13 on the pivots and on disc is the smallest at which the
+reciprocals fit 48 bits. Because the moments are normalized by 128 pixels, the
+fourth-order pivots of a pupil below about 15 pixels of radius fall under it,
+so such a pupil is rejected with code 2 and the gate stays in acquisition.
 
 An accepted fit becomes the last accepted conic, with its centre, and sets
 tracking with the window origin wx0 = clamp((cx >> 8) - 64, 0, 128) and
@@ -537,8 +543,9 @@ bist_traffic         a BIST start in mid-traffic, then traffic matches the model
 backpressure         res_ready low over many batch periods
 idle_wrap            a pixel idle past the 65.536 ms wrap, and a silent sensor
 window               a full-width window recentre and slot aliasing cases
-radius               pupils of radius 10 and 40 give fitted fractions within 10% of each
-                     other
+radius               pupils of radius 10 and 40, each held on an acquisition circle of its
+                     own radius with a 2 px band, give fitted fractions of the events in
+                     the window within 10% of each other
 camera               camera traffic with gaps, and rst_n alone during continuous traffic
 one_bank             every event in one bank for 70 ms of timestamps
 ===================  =====================================================================
