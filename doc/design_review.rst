@@ -52,7 +52,7 @@ R18    Slot times alias: equal codes keep a foreign byte, and a slot older   med
 R19    With the whole sensor silent for a wrap, the latest timestamp as      medium    A microsecond time base on clk, reloaded by every accepted  bench run idle_wrap             see README
        current time lets entries alias.                                                event, drives the sweep.
 R20    A pupil under about 15 px of radius has fourth-order pivots below     low       None in this design: the reciprocals must fit 48 bits. The  model test, bench run radius    open
-       the 2^13 limit after normalization by 128 px, so it is never fitted              gate still weights it correctly on the acquisition circle
+       the 2^14 limit after normalization by 128 px, so it is never fitted              gate still weights it correctly on the acquisition circle
        and the gate stays in acquisition.                                               (bench run radius).
 R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low       None yet. The allocation rule could exclude events inside   bench run workload (GLINTED)    open
        so pupil-edge pixels saturate the surface and allocate glint                     the band of the predicted conic.

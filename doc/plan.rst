@@ -264,14 +264,14 @@ sum or difference is saturated in the order written.
    * r0 = m04 - m22, r1 = -m13, r2 = -m12, r3 = -m03, r4 = -m02
 
 4. Eliminate on the augmented matrix a (row i is S row i, then r_i). For k =
-   0 to 4: if a[k][k] < 2^13 the outcome is code 2; inv_k = floor(2^60 /
-   a[k][k]), which fits 48 bits; for i = k + 1 to 4, l = mul(a[i][k], inv_k), and for j = k + 1
+   0 to 4: if a[k][k] < 2^14 the outcome is code 2; inv_k = floor(2^60 /
+   a[k][k]); for i = k + 1 to 4, l = mul(a[i][k], inv_k), and for j = k + 1
    to 5, a[i][j] = sat(a[i][j] - mul(l, a[k][j])).
 5. Substitute back: for i = 4 down to 0, s = a[i][5], then for j = i + 1 to
    4, s = sat(s - mul(a[i][j], phi_j)), and phi_i = mul(s, inv_i). The
    solution is A = phi_0, B = phi_1, D = phi_2, E = phi_3, F = phi_4 and
    C = sat(2^30 - A), in Q.30 of the normalized coordinates.
-6. disc = sat(sat(mul(A, C) << 2) - mul(B, B)). If disc < 2^13 the outcome
+6. disc = sat(sat(mul(A, C) << 2) - mul(B, B)). If disc < 2^14 the outcome
    is code 3. Otherwise inv_d = floor(2^60 / disc),
    x0 = mul(sat(mul(B, E) - sat(mul(C, D) << 1)), inv_d) and
    y0 = mul(sat(mul(B, D) - sat(mul(A, E) << 1)), inv_d).
@@ -282,8 +282,8 @@ sum or difference is saturated in the order written.
    is code 5. Otherwise the fit is accepted, and each coefficient becomes
    s3.26 as its Q.30 value >>> 4, clamped to +-(2^29 - 1).
 
-The limit of 2^13 on the pivots and on disc is the smallest at which the
-reciprocals fit 48 bits. Because the moments are normalized by 128 pixels, the
+The limit of 2^14 on the pivots and on disc keeps every reciprocal below
+2^47, so it fits the 48-bit registers as a positive number. Because the moments are normalized by 128 pixels, the
 fourth-order pivots of a pupil below about 15 pixels of radius fall under it,
 so such a pupil is rejected with code 2 and the gate stays in acquisition.
 
@@ -309,7 +309,8 @@ Solver schedule
 The solver has one pipelined 48 x 48 multiplier and one divider. The
 elimination takes 50 products and 5 divisions, the back substitution 15
 products, and the checks 10 products and one division. The divider retires
-two quotient bits a cycle, so a division takes 22 cycles. The whole solve,
+two quotient bits a cycle, so a division of its 48 quotient bits takes 24
+cycles. The whole solve,
 with the products issued back to back wherever they are independent, takes
 under 400 cycles, which leaves room in the 512-cycle batch period for the
 accumulator's pipeline and the result packet. The testbench measures the

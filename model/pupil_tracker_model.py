@@ -54,8 +54,8 @@ ID_VALUE = 0x50540001
 BATCH_EVENTS = 256
 STALE = 0x1FFF
 HALF_WRAP_US = 32768
-PIVOT_LIMIT = 1 << 13
-DISC_LIMIT = 1 << 13
+PIVOT_LIMIT = 1 << 14
+DISC_LIMIT = 1 << 14
 
 # Moment order of the accumulator and the snapshot
 MOMENTS = ((0, 0), (1, 0), (0, 1), (2, 0), (1, 1), (0, 2), (3, 0), (2, 1),

@@ -1,0 +1,140 @@
+// Solver multiplier
+module solver_multiplier (
+    input  logic               clk,
+    input  logic signed [47:0] a,
+    input  logic signed [47:0] b,
+    input  logic [1:0]         shift,
+    output logic signed [47:0] product
+);
+
+    localparam int W = 96;
+    localparam int LEVELS = 7;
+    localparam int COUNT [LEVELS + 1] = '{25, 17, 12, 8, 6, 4, 3, 2};
+    localparam int SPLIT = 4;
+
+    // Sign-extension constant for the 24 Booth rows, each top bit inverted
+    function automatic logic [W-1:0] sign_constant();
+        logic [W-1:0] c;
+        c = '0;
+        for (int i = 0; i < 24; i++) begin
+            c = c - (W'(1) << (48 + 2 * i));
+        end
+        return c;
+    endfunction
+
+    localparam logic [W-1:0] SIGN_CONSTANT = sign_constant();
+
+    function automatic logic [W-1:0] csa_sum(logic [W-1:0] x, logic [W-1:0] y, logic [W-1:0] z);
+        return x ^ y ^ z;
+    endfunction
+
+    function automatic logic [W-1:0] csa_carry(logic [W-1:0] x, logic [W-1:0] y, logic [W-1:0] z);
+        return ((x & y) | (x & z) | (y & z)) << 1;
+    endfunction
+
+    // Form radix-4 Booth rows
+    logic [W-1:0] rows [LEVELS + 1][25];
+    logic [48:0]  field [24];
+    logic [47:0]  negate;
+    logic [49:0]  b_padded;
+
+    assign b_padded = {b[47], b, 1'b0};
+
+    always_comb begin
+        negate = '0;
+        for (int i = 0; i < 24; i++) begin
+            logic high;
+            logic mid;
+            logic low;
+            logic one;
+            logic two;
+            high = b_padded[2*i+2];
+            mid = b_padded[2*i+1];
+            low = b_padded[2*i];
+            one = mid ^ low;
+            two = (high & ~mid & ~low) | (~high & mid & low);
+            field[i] = ({49{one}} & {a[47], a}) | ({49{two}} & {a, 1'b0});
+            field[i] = field[i] ^ {49{high}};
+            negate[2*i] = high;
+            rows[0][i] = W'({~field[i][48], field[i][47:0]}) << (2 * i);
+        end
+        rows[0][24] = SIGN_CONSTANT | W'(negate);
+    end
+
+    // Reduce the rows, registered after level SPLIT
+    logic [W-1:0] rows_q [COUNT[SPLIT]];
+
+    always_comb begin
+        for (int l = 0; l < LEVELS; l++) begin
+            for (int r = 0; r < 25; r++) begin
+                rows[l+1][r] = '0;
+            end
+            for (int g = 0; g < COUNT[l] / 3; g++) begin
+                if (l == SPLIT) begin
+                    rows[l+1][2*g] = csa_sum(rows_q[3*g], rows_q[3*g+1], rows_q[3*g+2]);
+                    rows[l+1][2*g+1] = csa_carry(rows_q[3*g], rows_q[3*g+1], rows_q[3*g+2]);
+                end else begin
+                    rows[l+1][2*g] = csa_sum(rows[l][3*g], rows[l][3*g+1], rows[l][3*g+2]);
+                    rows[l+1][2*g+1] = csa_carry(rows[l][3*g], rows[l][3*g+1], rows[l][3*g+2]);
+                end
+            end
+            for (int r = 0; r < COUNT[l] % 3; r++) begin
+                if (l == SPLIT) begin
+                    rows[l+1][2*(COUNT[l]/3)+r] = rows_q[3*(COUNT[l]/3)+r];
+                end else begin
+                    rows[l+1][2*(COUNT[l]/3)+r] = rows[l][3*(COUNT[l]/3)+r];
+                end
+            end
+        end
+    end
+
+    // Add the low half, keep the carry
+    logic [32:0]  low_sum;
+    logic [31:30] low_q;
+    logic         low_carry_q;
+    logic [63:0]  high_sum_q;
+    logic [63:0]  high_carry_q;
+    logic [1:0]   shift_m2;
+    logic [1:0]   shift_m3;
+    logic [1:0]   shift_m4;
+    logic [64:0]  high_result;
+    logic [63:0]  high_q;
+    logic         bit30_q;
+    logic         bit31_q;
+
+    assign low_sum = {1'b0, rows[LEVELS][0][31:0]} + {1'b0, rows[LEVELS][1][31:0]};
+    // Add the carry from the low half through a spare low bit
+    assign high_result = {high_sum_q, 1'b1} + {high_carry_q, low_carry_q};
+
+    always_ff @(posedge clk) begin
+        for (int r = 0; r < COUNT[SPLIT]; r++) begin
+            rows_q[r] <= rows[SPLIT][r];
+        end
+        shift_m2 <= shift;
+        low_q <= low_sum[31:30];
+        low_carry_q <= low_sum[32];
+        high_sum_q <= rows[LEVELS][0][95:32];
+        high_carry_q <= rows[LEVELS][1][95:32];
+        shift_m3 <= shift_m2;
+        high_q <= high_result[64:1];
+        bit30_q <= low_q[30];
+        bit31_q <= low_q[31];
+        shift_m4 <= shift_m3;
+    end
+
+    // Shift by 30, scale by 1, 2 or 4, and saturate to 48 bits
+    logic signed [67:0] scaled;
+    logic               overflow;
+
+    assign scaled = 68'($signed({high_q, bit31_q, bit30_q})) <<< shift_m4;
+    assign overflow = (scaled[67:47] != {21{1'b0}}) && (scaled[67:47] != {21{1'b1}});
+
+    always_ff @(posedge clk) begin
+        if (overflow) begin
+            product <= scaled[67] ? {1'b1, 47'b0} : {1'b0, {47{1'b1}}};
+        end else begin
+            product <= scaled[47:0];
+        end
+    end
+
+endmodule
