@@ -313,7 +313,7 @@ def resets():
 
     # Core reset in mid-traffic, then an access in its first cycle
     case.batches(scene, 2)
-    case.events(scene, 100)
+    case.events(scene, 100, gap=10)
     case.core_reset()
     case.check(GATE)
 
@@ -467,7 +467,7 @@ def camera():
     case = Case("camera")
     scene = eye(101)
     case.batches(scene, 3)
-    case.events(scene, 80, gap=3)
+    case.events(scene, 80, gap=13)
     case.core_reset()
     case.batches(scene, 3)
     case.end()

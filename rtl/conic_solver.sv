@@ -493,6 +493,7 @@ module conic_solver (
 
     // Operation pipeline, five stages to the adder
     stage_t             issued [5];
+    logic [4:0]         issued_valid;
     stage_t             issue_stage;
     logic [1:0]         issue_shift;
     logic signed [47:0] old [5];
@@ -517,20 +518,19 @@ module conic_solver (
         take_q: op.take_q
     };
 
+    // Keep the valid bits in a pipeline of their own, so that only they take the reset
     always_ff @(posedge clk) begin
         if (rst) begin
-            for (int s = 0; s < 5; s++) begin
-                issued[s].valid <= 1'b0;
-            end
+            issued_valid <= '0;
         end else begin
-            issued[0].valid <= issue_stage.valid;
-            for (int s = 1; s < 5; s++) begin
-                issued[s].valid <= issued[s-1].valid;
-            end
+            issued_valid <= {issued_valid[3:0], issue_stage.valid};
         end
-        issued[0][$bits(stage_t)-2:0] <= issue_stage[$bits(stage_t)-2:0];
+    end
+
+    always_ff @(posedge clk) begin
+        issued[0] <= issue_stage;
         for (int s = 1; s < 5; s++) begin
-            issued[s][$bits(stage_t)-2:0] <= issued[s-1][$bits(stage_t)-2:0];
+            issued[s] <= issued[s-1];
         end
         issue_shift <= op.shift;
         multiplier_a <= operand_a;
@@ -556,7 +556,10 @@ module conic_solver (
     logic signed [48:0] sum;
     logic signed [47:0] result;
 
-    assign done_op = issued[4];
+    always_comb begin
+        done_op = issued[4];
+        done_op.valid = issued_valid[4];
+    end
 
     always_comb begin
         case (done_op.base)

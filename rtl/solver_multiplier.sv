@@ -33,7 +33,7 @@ module solver_multiplier (
     endfunction
 
     // Form radix-4 Booth rows
-    logic [W-1:0] rows [LEVELS + 1][25];
+    logic [W-1:0] booth [25];
     logic [48:0]  field [24];
     logic [47:0]  negate;
     logic [49:0]  b_padded;
@@ -56,34 +56,40 @@ module solver_multiplier (
             field[i] = ({49{one}} & {a[47], a}) | ({49{two}} & {a, 1'b0});
             field[i] = field[i] ^ {49{high}};
             negate[2*i] = high;
-            rows[0][i] = W'({~field[i][48], field[i][47:0]}) << (2 * i);
+            booth[i] = W'({~field[i][48], field[i][47:0]}) << (2 * i);
         end
-        rows[0][24] = SIGN_CONSTANT | W'(negate);
+        booth[24] = SIGN_CONSTANT | W'(negate);
     end
 
     // Reduce the rows, registered after level SPLIT
+    // Each level has rows of its own, because one array written from its own
+    // earlier entries forms a false loop that Verilator can evaluate late.
     logic [W-1:0] rows_q [COUNT[SPLIT]];
 
-    always_comb begin
-        for (int l = 0; l < LEVELS; l++) begin
+    for (genvar l = 0; l < LEVELS; l++) begin : level
+        logic [W-1:0] in_rows [25];
+        logic [W-1:0] out_rows [25];
+
+        if (l == 0) begin : from_booth
+            assign in_rows = booth;
+        end else if (l == SPLIT) begin : from_register
+            for (genvar r = 0; r < 25; r++) begin : row
+                assign in_rows[r] = (r < COUNT[SPLIT]) ? rows_q[r % COUNT[SPLIT]] : '0;
+            end
+        end else begin : from_level
+            assign in_rows = level[l-1].out_rows;
+        end
+
+        always_comb begin
             for (int r = 0; r < 25; r++) begin
-                rows[l+1][r] = '0;
+                out_rows[r] = '0;
             end
             for (int g = 0; g < COUNT[l] / 3; g++) begin
-                if (l == SPLIT) begin
-                    rows[l+1][2*g] = csa_sum(rows_q[3*g], rows_q[3*g+1], rows_q[3*g+2]);
-                    rows[l+1][2*g+1] = csa_carry(rows_q[3*g], rows_q[3*g+1], rows_q[3*g+2]);
-                end else begin
-                    rows[l+1][2*g] = csa_sum(rows[l][3*g], rows[l][3*g+1], rows[l][3*g+2]);
-                    rows[l+1][2*g+1] = csa_carry(rows[l][3*g], rows[l][3*g+1], rows[l][3*g+2]);
-                end
+                out_rows[2*g] = csa_sum(in_rows[3*g], in_rows[3*g+1], in_rows[3*g+2]);
+                out_rows[2*g+1] = csa_carry(in_rows[3*g], in_rows[3*g+1], in_rows[3*g+2]);
             end
             for (int r = 0; r < COUNT[l] % 3; r++) begin
-                if (l == SPLIT) begin
-                    rows[l+1][2*(COUNT[l]/3)+r] = rows_q[3*(COUNT[l]/3)+r];
-                end else begin
-                    rows[l+1][2*(COUNT[l]/3)+r] = rows[l][3*(COUNT[l]/3)+r];
-                end
+                out_rows[2*(COUNT[l]/3)+r] = in_rows[3*(COUNT[l]/3)+r];
             end
         end
     end
@@ -102,19 +108,19 @@ module solver_multiplier (
     logic         bit30_q;
     logic         bit31_q;
 
-    assign low_sum = {1'b0, rows[LEVELS][0][31:0]} + {1'b0, rows[LEVELS][1][31:0]};
+    assign low_sum = {1'b0, level[LEVELS-1].out_rows[0][31:0]} + {1'b0, level[LEVELS-1].out_rows[1][31:0]};
     // Add the carry from the low half through a spare low bit
     assign high_result = {high_sum_q, 1'b1} + {high_carry_q, low_carry_q};
 
     always_ff @(posedge clk) begin
         for (int r = 0; r < COUNT[SPLIT]; r++) begin
-            rows_q[r] <= rows[SPLIT][r];
+            rows_q[r] <= level[SPLIT-1].out_rows[r];
         end
         shift_m2 <= shift;
         low_q <= low_sum[31:30];
         low_carry_q <= low_sum[32];
-        high_sum_q <= rows[LEVELS][0][95:32];
-        high_carry_q <= rows[LEVELS][1][95:32];
+        high_sum_q <= level[LEVELS-1].out_rows[0][95:32];
+        high_carry_q <= level[LEVELS-1].out_rows[1][95:32];
         shift_m3 <= shift_m2;
         high_q <= high_result[64:1];
         bit30_q <= low_q[30];
