@@ -30,6 +30,13 @@ sdc = ["constraints/bist.sdc"]
 name = "tap"
 sdc = ["constraints/tap.sdc"]
 
+# In scan test, test_mode routes rst_n around its synchronizer, so the
+# tester drives it as a clk input at 40% of the period, like the scan ports
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+
 # Macros with the project's plain-write models
 [[macro]]
 name = "fakeram7_2048x39"

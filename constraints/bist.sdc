@@ -1,0 +1,15 @@
+# Memory BIST mode
+
+set sdc_dir [file dirname [info script]]
+set clk_period 1000
+source $sdc_dir/clocks.sdc
+
+# Hold scan off and the macros on the March path
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_mbist.u_select_buf.u_buf/Y]
+
+source $sdc_dir/ports.sdc
+source $sdc_dir/resets_async.sdc
+source $sdc_dir/crossings_ring.sdc
+source $sdc_dir/crossings_tap.sdc
