@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
-      "+test=tap +stuck_instance=u_ts_bank[5].u_bank.u_ram +stuck_addr=1234 +stuck_bit=17 +stuck_value=0",
+      "+test=tap +stuck_instance=u_ts_bank[5].u_bank.u_ram +stuck_addr=1234 +stuck_addr2=300 +stuck_bit=17 +stuck_value=1",
       "+test=reacquire",
       "+test=resets",
       "+test=bist_traffic",

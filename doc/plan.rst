@@ -320,29 +320,40 @@ latency from the transfer of a batch's last event to beat 0 of its packet
 Units
 -----
 
-===============  ================================================================  ==========
-unit             function                                                          estimate
-===============  ================================================================  ==========
-``evt_intake``   handshake, issue spacing, y check, batch count, time base          400
-``ts_bank`` x8   timestamp macro, merge, held word, sweep, init and BIST muxes,     8 x 700
-                 comparator and first-fail register
-``tsurf_bank``   surface macro, merge, init and BIST muxes, comparator              4 x 500
-x4
-``contour_gate`` age, window and slots, conic value and gradient, distance and     12,000
-                 combined weight, conic and window state
-``glint_tracker``  eight clusters, match and allocation, snapshots                 3,000
-``normal_acc``   holding register, 7 multipliers, 15 moment sums, forgetting        15,000
-``conic_solver`` normalization, elimination, checks, acquisition circle             9,000
-``result_tx``    packet buffer and beat sequencer                                   1,200
-``cam_pipe``     two 289-bit stages, data clock-gated by valid                      1,000
-``ring_port``,   register port, crossing, registers and counters                    1,500
-``csr``
-``mbist``        March C- sequencer for all twelve macros                           800
-``tap``          controller, IR, IDCODE, BYPASS, BIST registers, pad ring controls  700
-===============  ================================================================  ==========
+The table gives each unit's function, the estimate it was planned at, and its
+count at the first synthesis (cells after technology mapping, counted per unit
+in a hierarchical run of flow/synth.tcl's script; runs/ has the record).
 
-The sum is about 50,000 cells. The first synthesis count is recorded in
-runs/ against these figures.
+===============  ================================================================  ==========  ==========
+unit             function                                                          estimate    first
+                                                                                               synthesis
+===============  ================================================================  ==========  ==========
+``evt_intake``   handshake, issue spacing, y check, batch count, time base          400         343
+``ts_bank`` x8   timestamp macro, merge, held word, sweep, init and BIST muxes,     8 x 700     8 x 1,413
+                 comparator and first-fail register
+``tsurf_bank``   surface macro, merge, init and BIST muxes, comparator              4 x 500     4 x 695
+x4
+``contour_gate`` age, window and slots, conic value and gradient, distance and     12,000      42,600
+                 combined weight, conic and window state
+``glint_tracker``  eight clusters, match and allocation, snapshots                 3,000       3,950
+``normal_acc``   holding register, 7 multipliers, 15 moment sums, forgetting        15,000      27,740
+``conic_solver`` normalization, elimination, checks, acquisition circle             9,000       27,420
+``result_tx``    packet buffer and beat sequencer                                   1,200       2,950
+``cam_pipe``     two 289-bit stages, data clock-gated by valid                      1,000       1,160
+``ring_port``,   register port, crossing, registers and counters                    1,500       1,920
+``csr``
+``mbist``        March C- sequencer for all twelve macros                           800         800
+``tap``          controller, IR, IDCODE, BYPASS, BIST registers, pad ring controls  700         820
+===============  ================================================================  ==========  ==========
+
+The hierarchical count is 125,300 cells and the flat synthesis that the flow
+uses gives 102,900, against the 50,000 that the plan estimated. The planned
+size is corrected to 100,000 cells, and nothing was added or removed to meet
+a size. Three estimates were far off. The gate keeps 192 slot times of 13
+bits with their lookups (14,000 cells) and evaluates the conic exactly in
+about 28,000. The accumulator's 15 moment sums are 625 bits of adders and
+flops, each with its forgetting step. The solver's 48 x 48 multiplier alone is
+8,300 cells.
 
 Unit connections
 ----------------
@@ -455,9 +466,11 @@ Floorplan
 ---------
 
 The die is a rectangle 1.2:1 wide at 53% starting utilization, counting the
-standard cells of the scan netlist and the macros over the core. With about
-6,500 um2 of cells and 29,905 um2 of macros that is 68,700 um2, or roughly
-287 x 239 um. The flow derives the outline from the synthesized area
+standard cells of the scan netlist and the macros over the core. The plan
+assumed about 6,500 um2 of cells, which with the 29,905 um2 of macros gave
+68,700 um2, or roughly 287 x 239 um. The first synthesis gives 14,750 um2 of
+cells with every flop counted as its scan twin, so the core is 84,260 um2,
+318.1 x 264.9 um. The flow derives the outline from the synthesized area
 (flow/floorplan.tcl) and records it in runs/.
 
 ::

@@ -253,9 +253,12 @@ class BankFilter:
 def bist():
     case = Case("bist")
     scene = eye(21)
+    case.settle()
+    set_config(case, forget=2)
     case.batches(scene, 6)
     case.settle()
     case.bist(order=0)
+    case.bist(order=1)
     case.batches(scene, 6)
     case.settle()
     case.bist(order=1)
@@ -404,8 +407,16 @@ def idle_wrap():
     case.finish_batch(scene)
     case.settle()
 
-    # Whole sensor silent for longer than the wrap
-    case.wait(68000)
+    # Whole sensor silent for longer than the wrap, with edge pixels in
+    # several banks written before it and read first after it
+    edge = [scene.edge()[:2] for _ in range(12)]
+    for x, y in edge:
+        for _ in range(3):
+            case.event(x, y, 1)
+    start = case.model.counter_at(case.model.cycle)
+    case.wait(start + 65536 + 40 - case.model.next_event_time(0))
+    for x, y in edge:
+        case.event(x, y, 1)
     case.batches(scene, 3)
     case.end()
     return case
@@ -459,6 +470,27 @@ def radius():
     case.fractions = (small_fitted / small_events, large_fitted / large_events)
     case.notes.append("fitted fraction of the events in the window %.3f at "
                       "radius 10 and %.3f at radius 40" % case.fractions)
+
+    # Let the solver see the small pupil, whose pivots fall under the limit
+    case.settle()
+    set_config(case, acquire=10, acquire_band=2)
+    case.mark("solved")
+    case.batches(small, 4)
+    case.mark("solved_end")
+    _, _, outcomes = case.phase("solved", "solved_end")
+    case.small_codes = [outcome[1] for outcome in outcomes]
+    case.notes.append("outcome codes of the radius-10 pupil with the solver "
+                      "running: %s" % case.small_codes)
+
+    # Fit no event in a batch against a minimum of two
+    case.settle()
+    set_config(case, acquire=10, acquire_band=2, min_fitted=2)
+    corners = Scene(93, Pupil(20, 20, 6), noise=0.0, glint_rate=0.0)
+    case.mark("empty")
+    case.batches(corners, 2)
+    case.mark("empty_end")
+    _, _, outcomes = case.phase("empty", "empty_end")
+    case.empty_outcomes = [(outcome[1], outcome[2]) for outcome in outcomes]
     case.end()
     return case
 

@@ -141,6 +141,13 @@ def test_radius_fractions():
     assert abs(small - large) <= 0.1 * max(small, large)
 
 
+def test_small_pupil_and_empty_batch():
+    print("radius: a radius-10 pupil is singular, an empty batch is too few")
+    case = gen_cases.radius()
+    assert case.small_codes and all(code in (2, 3) for code in case.small_codes[2:])
+    assert all(code == 1 and fitted == 0 for code, fitted in case.empty_outcomes)
+
+
 def test_age_margins():
     print("cases: no read within the margin of half the wrap")
     for run in (gen_cases.idle_wrap, gen_cases.window):

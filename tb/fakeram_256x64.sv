@@ -19,6 +19,7 @@ module fakeram_256x64 #(
   string instance_path = $sformatf("%m");
   bit    stuck_enable = 1'b0;
   int    stuck_address = 0;
+  int    stuck_address2 = -1;
   int    stuck_bit = 0;
   logic  stuck_value = 1'b0;
 
@@ -37,6 +38,7 @@ module fakeram_256x64 #(
     value = 0;
     if ($value$plusargs("stuck_instance=%s", wanted) && path_has(instance_path, wanted)) begin
       if ($value$plusargs("stuck_addr=%d", value)) stuck_address = value;
+      if ($value$plusargs("stuck_addr2=%d", value)) stuck_address2 = value;
       if ($value$plusargs("stuck_bit=%d", value)) stuck_bit = value;
       if ($value$plusargs("stuck_value=%d", value)) stuck_value = value[0];
       stuck_enable = stuck_bit >= 0 && stuck_bit < BITS;
@@ -48,7 +50,7 @@ module fakeram_256x64 #(
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) memory[addr_in] <= wd_in;
-      if (stuck_enable && int'(addr_in) == stuck_address) begin
+      if (stuck_enable && (int'(addr_in) == stuck_address || int'(addr_in) == stuck_address2)) begin
         logic [BITS-1:0] word;
         word = memory[addr_in];
         word[stuck_bit] = stuck_value;

@@ -254,6 +254,7 @@ module pupil_tracker_tb;
   string       stuck_instance = "";
   int          stuck_macro = -1;
   int          stuck_address = 0;
+  int          stuck_address2 = -1;
 
   // Report and finish
 
@@ -824,11 +825,23 @@ module pupil_tracker_tb;
 
   task automatic dr_scan(int length, input logic [191:0] data_in, output logic [191:0] data_out);
     logic unused;
+    int   pause_at;
+    pause_at = length >= 8 ? length / 2 - 1 : -1;
     data_out = '0;
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
-    for (int i = 0; i < length; i++) tap_cycle(i == length - 1, data_in[i], data_out[i]);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1 || i == pause_at, data_in[i], data_out[i]);
+
+      // Leave Shift-DR once halfway through Pause-DR and Exit2-DR and come back
+      if (i == pause_at) begin
+        tap_cycle(1'b0, 1'b0, unused);
+        tap_cycle(1'b0, 1'b0, unused);
+        tap_cycle(1'b1, 1'b0, unused);
+        tap_cycle(1'b0, 1'b0, unused);
+      end
+    end
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
     tap_scans++;
@@ -873,6 +886,7 @@ module pupil_tracker_tb;
       bit          expect_fail;
       logic [10:0] expect_address;
       expect_fail = !expect_pass && m == stuck_macro;
+      // The first read elements run up, so the lower stuck address fails first
       expect_address = expect_fail ? 11'(stuck_address) : 11'd0;
       if (status[2 + m] != expect_fail)
         fail($sformatf("MBIST_STATUS fail flag of macro %0d is %0d, expected %0d", m, status[2 + m], expect_fail));
@@ -1197,6 +1211,12 @@ module pupil_tracker_tb;
       position = string_find(stuck_instance, "u_tsurf_bank[");
       if (position >= 0) stuck_macro = 8 + int'(stuck_instance.getc(position + 13)) - 48;
       if (!$value$plusargs("stuck_addr=%d", stuck_address)) stuck_address = 0;
+      if ($value$plusargs("stuck_addr2=%d", stuck_address2) && stuck_address2 < stuck_address) begin
+        int lower;
+        lower = stuck_address2;
+        stuck_address2 = stuck_address;
+        stuck_address = lower;
+      end
       if (stuck_macro < 0 || stuck_macro > 11) begin
         fail({"stuck_instance names no macro: ", stuck_instance});
         finish_run();
