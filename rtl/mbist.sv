@@ -230,6 +230,13 @@ module mbist (
   assign mbist_status = {status_addr, {MACROS{status_done}}, status_fail, status_pass, status_done};
 
   // Drop the done level over the run's initialization pass, so the TAP never captures a changing status
-  assign mbist_done = status_done && !(state == INIT && after_run);
+  // Register the level, because it crosses to tck and must not glitch.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mbist_done <= 1'b0;
+    end else begin
+      mbist_done <= status_done && !(state == INIT && after_run);
+    end
+  end
 
 endmodule
