@@ -1,0 +1,107 @@
+# Pupil tracker implementation
+
+DESIGN := pupil_tracker
+NUM_THREADS ?= 6
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+export NUM_THREADS BUILD_DIR RTL_FILES SDC_FILE FLOW_HOME
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+XVFB ?= xvfb-run -a
+TIME := /usr/bin/time -f "%e %M"
+
+SETTINGS := flow/settings.tcl flow/checks.tcl
+SDC_DEPS := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc) $(wildcard /opt/signoff/sdc.tcl))
+TOOL_VERSIONS := $(shell $(YOSYS) -V 2>&1; openroad -version 2>&1 | head -1)
+STAGE_VARS := $(NUM_THREADS) $(FLOW_HOME) $(RTL_FILES) $(SDC_FILE) $(TOOL_VERSIONS)
+
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+# Run a stage unless the content of its inputs is unchanged since its last pass.
+# $(1) stage, $(2) inputs, $(3) outputs, $(4) commands, each given to step to be logged and timed
+define run_stage
+	@mkdir -p $(BUILD_DIR)/reports $(LOG_DIR) $(STAMP_DIR)
+	@hash=$$( { echo "$(1) $(STAGE_VARS)"; sha256sum $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
+	stamp=$(STAMP_DIR)/$(1).hash; \
+	log=$(LOG_DIR)/$(1).log; \
+	times=$(LOG_DIR)/$(1).time; \
+	step() { $(TIME) -a -o $$times "$$@" >> $$log 2>&1 || { tail -20 $$log; echo "$(1): FAILED, log in $$log"; exit 1; }; }; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && ls $(3) > /dev/null 2>&1; then \
+	    echo "$(1): inputs unchanged, skipped"; \
+	else \
+	    rm -f $$stamp $$times; \
+	    echo "$(1): running, log in $$log"; \
+	    : > $$log; \
+	    $(4); \
+	    grep -h -E '^(Outline|Floorplan|Synthesis|Scan|Pins|Macros|Supply|Constraints|Area):|^(wns|tns) ' $$log || true; \
+	    awk -v stage=$(1) '{ s += $$1; if ($$2 > m) m = $$2 } END { printf "%s: %.0f s, %.0f MB\n", stage, s, m / 1024 }' $$times; \
+	    echo $$hash > $$stamp; \
+	fi
+endef
+
+.PHONY: all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow
+
+all: flow
+
+flow: place
+	@$(MAKE) --no-print-directory times
+
+synth:
+	$(call run_stage,synth,flow/synth.tcl flow/synth_check.tcl $(SETTINGS) $(RTL_FILES) $(SDC_DEPS),$(BUILD_DIR)/1_synth.v,\
+	    step $(YOSYS) -c flow/synth.tcl; step $(OPENROAD) flow/synth_check.tcl)
+
+floorplan: synth
+	$(call run_stage,floorplan,flow/floorplan.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/2_floorplan.odb,\
+	    step $(OPENROAD) flow/floorplan.tcl)
+
+scan: floorplan
+	$(call run_stage,scan,flow/scan.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/2_floorplan.odb,$(BUILD_DIR)/3_scan.odb,\
+	    step $(OPENROAD) flow/scan.tcl)
+
+pdn: scan
+	$(call run_stage,pdn,flow/pdn.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/3_scan.odb,$(BUILD_DIR)/4_pdn.odb,\
+	    step $(OPENROAD) flow/pdn.tcl)
+
+# The picture needs a display and a writable home, so it gets both of its own
+place: pdn
+	$(call run_stage,place,flow/place.tcl flow/image.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/4_pdn.odb,$(BUILD_DIR)/5_place.odb $(BUILD_DIR)/reports/5_place.png,\
+	    step $(OPENROAD) flow/place.tcl; mkdir -p $(BUILD_DIR)/home; \
+	    step env HOME=$(abspath $(BUILD_DIR))/home $(XVFB) openroad -no_init -gui flow/image.tcl)
+	@test -s $(BUILD_DIR)/reports/5_place.png || { echo "place: no layout picture"; rm -f $(STAMP_DIR)/place.hash; exit 1; }
+
+# Sum up time and memory of every stage
+times:
+	@for stage in synth floorplan scan pdn place; do \
+	    awk -v stage=$$stage '{ s += $$1; if ($$2 > m) m = $$2 } END { printf "%-10s %8.0f s %8.0f MB\n", stage, s, m / 1024 }' $(LOG_DIR)/$$stage.time; \
+	done | tee $(BUILD_DIR)/reports/stage_times.rpt
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Move one camera pin to the south edge in a copy of the database: the check must fail on it
+SELFTEST_DIR := $(BUILD_DIR)/selftest
+check-floorplan-selftest: place
+	@mkdir -p $(SELFTEST_DIR)
+	@printf '%s\n' \
+	    'read_db $$::env(BUILD_DIR)/5_place.odb' \
+	    'place_pin -pin_name {cam_in_data[0]} -layer M5 -location {150.012 0.2} -pin_size {0.024 0.4} -placed_status' \
+	    'write_db $$::env(SELFTEST_DIR)/moved_pin.odb' > $(SELFTEST_DIR)/move_pin.tcl
+	SELFTEST_DIR=$(SELFTEST_DIR) $(OPENROAD) $(SELFTEST_DIR)/move_pin.tcl > $(SELFTEST_DIR)/move_pin.log 2>&1
+	@FLOORPLAN_DB=$(SELFTEST_DIR)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)' $(SELFTEST_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL pins: cam_in_data\[0\] on the south edge' $(SELFTEST_DIR)/check.log; then \
+	    echo "check-floorplan-selftest: passed, the check failed on the moved pin"; \
+	else \
+	    echo "check-floorplan-selftest: FAILED, the moved pin was not reported"; exit 1; \
+	fi
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+

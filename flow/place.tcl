@@ -1,0 +1,105 @@
+# Placement
+
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $thread_count
+read_libraries
+read_db $build_dir/4_pdn.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use_cells
+set slvt_cells [get_lib_cells *_ASAP7_75t_$slvt_tag]
+set_dont_use $slvt_cells
+
+# Keep the named buffers, which the SDC refers to, and the scan tie as they are
+foreach pattern $dont_touch_patterns {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] > 0} { set_dont_touch $cells }
+}
+set_dont_touch [get_nets scan_tie_lo_net]
+
+# Give every tied input its own tie cell
+foreach cell [list $tie_hi_cell/H $tie_lo_cell/L] {
+    repair_tie_fanout -separation 0.5 $cell
+}
+
+# Place globally, timing driven. Synthesis buffers go first, because the
+# placer's own repair sizes the nets from their placed lengths.
+remove_buffers
+global_placement -timing_driven -density $place_density \
+    -timing_driven_net_reweight_overflow $place_timing_overflow \
+    -keep_resize_below_overflow $place_keep_resize_overflow
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+
+# Repair setup from the placed wires, then legalize the changes
+if {$place_repair_setup} {
+    estimate_parasitics -placement
+    unset_dont_use $slvt_cells
+    set_dont_use_cells
+    repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
+    detailed_placement
+}
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at SS
+estimate_parasitics -placement
+set timing_report $report_dir/5_place_timing.rpt
+report_wns > $timing_report
+report_tns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_checks -path_delay max -group_path_count 20 -format end >> $timing_report
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_long_paths $report_dir/5_place_long_paths.rpt
+report_wns
+report_tns
+
+# Report area and thresholds
+set counts {}
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    dict incr counts [lindex [split [$master getName] _] end]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set out [open $report_dir/5_place_area.rpt w]
+puts $out [format "cells %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization %.4f" \
+    $cells $cell_area $macro_area $core_area [expr {($cell_area + $macro_area) / $core_area}]]
+dict for {vt count} $counts {
+    puts $out [format "vt_%s %d %.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+close $out
+puts [format "Area: %d cells, %.1f um2, utilization %.1f%%, SLVT %.1f%%" $cells $cell_area \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+    [expr {[dict exists $counts $slvt_tag] ? 100.0 * [dict get $counts $slvt_tag] / $cells : 0}]]
+if {[dict exists $counts $slvt_tag] && [dict get $counts $slvt_tag] > $max_slvt_share * $cells} {
+    stage_error "SLVT holds [dict get $counts $slvt_tag] of $cells cells, above [expr {100 * $max_slvt_share}]%"
+}
+
+# Check and save. The grid was checked at the pdn stage, and cells reach it
+# through the rows, which check_placement has just held them to.
+connect_supplies
+check_stage 5_place
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
