@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/keep_buffer.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/evt_intake.sv",
     "rtl/ts_bank.sv",
     "rtl/tsurf_bank.sv",

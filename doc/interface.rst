@@ -298,7 +298,10 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each passes a
 two-stage synchronizer in its own domain and then acts synchronously, because
-no flop has a reset pin. The TAP has no reset pin and resets through
+no flop has a reset pin. Every unit takes its own registered copy of the core
+reset, so the ports act on ``rst_n`` from the fifth ``clk`` edge after it falls
+(two synchronizer stages, the copy and the port register), and the same delay
+applies when it rises. The TAP has no reset pin and resets through
 ``tap_tms``.
 
 ============  =====================  ===========================================================

@@ -62,6 +62,64 @@ module pupil_tracker #(
     .rst       (ring_rst)
   );
 
+  // Give every unit its own copy of the core reset, one cycle later
+  logic rst_intake;
+  logic rst_gate;
+  logic rst_glint;
+  logic rst_acc;
+  logic rst_solver;
+  logic rst_result;
+  logic rst_csr;
+  logic rst_mbist;
+
+  reset_stage u_reset_intake (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_intake)
+  );
+
+  reset_stage u_reset_gate (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_gate)
+  );
+
+  reset_stage u_reset_glint (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_glint)
+  );
+
+  reset_stage u_reset_acc (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_acc)
+  );
+
+  reset_stage u_reset_solver (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_solver)
+  );
+
+  reset_stage u_reset_result (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_result)
+  );
+
+  reset_stage u_reset_csr (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_csr)
+  );
+
+  reset_stage u_reset_mbist (
+    .clk     (clk),
+    .rst_in  (rst),
+    .rst_out (rst_mbist)
+  );
+
   // Event stream
   logic        ev_valid;
   logic [7:0]  ev_x;
@@ -182,7 +240,7 @@ module pupil_tracker #(
 
   evt_intake u_intake (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_intake),
     .evt_valid    (evt_valid),
     .evt_ready    (evt_ready),
     .evt_data     (evt_data),
@@ -204,11 +262,19 @@ module pupil_tracker #(
   );
 
   for (genvar BANK = 0; BANK < TS_BANKS; BANK++) begin : u_ts_bank
+    logic rst_bank;
+
+    reset_stage u_reset (
+      .clk     (clk),
+      .rst_in  (rst),
+      .rst_out (rst_bank)
+    );
+
     ts_bank #(
       .BANK (BANK)
     ) u_bank (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (rst_bank),
       .test_mode      (test_mode),
       .ev_valid       (ev_valid),
       .ev_x           (ev_x),
@@ -233,11 +299,19 @@ module pupil_tracker #(
   end
 
   for (genvar BANK = 0; BANK < SURF_BANKS; BANK++) begin : u_tsurf_bank
+    logic rst_bank;
+
+    reset_stage u_reset (
+      .clk     (clk),
+      .rst_in  (rst),
+      .rst_out (rst_bank)
+    );
+
     tsurf_bank #(
       .BANK (BANK)
     ) u_bank (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rst_bank),
       .test_mode        (test_mode),
       .surf_rd_valid    (surf_rd_valid),
       .surf_rd_bank     (surf_rd_bank),
@@ -283,7 +357,7 @@ module pupil_tracker #(
 
   contour_gate u_gate (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_gate),
     .ev_valid          (ev_valid),
     .ev_x              (ev_x),
     .ev_y              (ev_y),
@@ -333,7 +407,7 @@ module pupil_tracker #(
 
   glint_tracker u_glint (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_glint),
     .glint_valid         (glint_valid),
     .glint_x             (glint_x),
     .glint_y             (glint_y),
@@ -353,7 +427,7 @@ module pupil_tracker #(
     .MULTIPLIERS (MULTIPLIERS)
   ) u_acc (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_acc),
     .fit_valid     (fit_valid),
     .fit_weight    (fit_weight),
     .fit_x         (fit_x),
@@ -375,7 +449,7 @@ module pupil_tracker #(
 
   conic_solver u_solver (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_solver),
     .snap_valid         (snap_valid),
     .snap_moments       (snap_moments),
     .snap_batch         (snap_batch),
@@ -401,7 +475,7 @@ module pupil_tracker #(
 
   result_tx u_result (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_result),
     .scan_en         (scan_en),
     .result_valid    (result_valid),
     .result_header   (result_header),
@@ -445,7 +519,7 @@ module pupil_tracker #(
 
   csr u_csr (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_csr),
     .cross_req           (cross_req),
     .cross_we            (cross_we),
     .cross_addr          (cross_addr),
@@ -481,7 +555,7 @@ module pupil_tracker #(
 
   mbist u_mbist (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_mbist),
     .mbist_start    (mbist_start),
     .mbist_order    (mbist_order),
     .mbist_clear    (mbist_clear),

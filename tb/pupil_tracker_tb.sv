@@ -256,6 +256,10 @@ module pupil_tracker_tb;
   int          stuck_address = 0;
   int          stuck_address2 = -1;
 
+  // Clock cycles from rst_n falling until the ports act on it: two synchronizer
+  // stages, the unit's reset copy and the port register
+  localparam int RESET_REACTION = 5;
+
   // Report and finish
 
   function automatic void finish_run();
@@ -479,7 +483,7 @@ module pupil_tracker_tb;
     end else begin
       rst_low_count = 0;
     end
-    if (rst_low_count >= 4) judge_core = 1'b1;
+    if (rst_low_count >= RESET_REACTION) judge_core = 1'b1;
 
     if (!finished && cycle > op_deadline) begin
       fail($sformatf("watchdog: operation did not finish by cycle %0d", op_deadline));
@@ -490,7 +494,7 @@ module pupil_tracker_tb;
       // Event port
       if (evt_ready && evt_ready_prev)
         fail("evt_ready high in two consecutive cycles");
-      if (evt_ready && rst_low_count >= 4)
+      if (evt_ready && rst_low_count >= RESET_REACTION)
         fail("evt_ready high during core reset");
       if (evt_valid && evt_ready && rst_n) begin
         event_transfers++;
@@ -505,11 +509,11 @@ module pupil_tracker_tb;
         end
       end
 
-      if (res_valid && rst_low_count >= 4)
+      if (res_valid && rst_low_count >= RESET_REACTION)
         fail("res_valid high during core reset");
 
       // Result beats held while stalled
-      if (res_valid_prev && !res_ready_prev && cycle - last_reset_low_cycle > 4) begin
+      if (res_valid_prev && !res_ready_prev && cycle - last_reset_low_cycle > RESET_REACTION) begin
         if (!res_valid)
           fail("res_valid dropped while res_ready was low");
         else if (res_data != res_data_prev)
@@ -519,7 +523,7 @@ module pupil_tracker_tb;
       // Result packets
       if (res_valid && res_ready) begin
         if (res_data[63]) begin
-          if (rx_in_packet && rx_start_cycle - 4 > last_reset_low_cycle)
+          if (rx_in_packet && rx_start_cycle - RESET_REACTION > last_reset_low_cycle)
             fail($sformatf("packet cut at beat %0d by a new start marker without a core reset", rx_index));
           if (rx_in_packet) packets_discarded++;
           if (res_data[62:60] != 3'd0)
@@ -541,7 +545,7 @@ module pupil_tracker_tb;
           rx_index++;
           if (rx_index == 9) begin
             rx_in_packet = 1'b0;
-            if (rx_start_cycle - 4 <= last_reset_low_cycle)
+            if (rx_start_cycle - RESET_REACTION <= last_reset_low_cycle)
               packets_discarded++;
             else
               compare_packet();
@@ -551,7 +555,7 @@ module pupil_tracker_tb;
           end
         end else begin
           orphan_beats++;
-          if (cycle - last_reset_low_cycle > 4)
+          if (cycle - last_reset_low_cycle > RESET_REACTION)
             fail($sformatf("beat %016h without a start marker outside a packet", res_data));
         end
       end
