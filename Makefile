@@ -45,7 +45,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow
+.PHONY: all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
+	cases cases-check model-test bench four-state four-state-selftest ci signoff
 
 all: flow
 
@@ -105,3 +106,43 @@ check-floorplan-selftest: place
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+
+# Bench cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# The committed cases must equal what the model writes now
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --output build/cases > build/cases.log
+	diff -r -x README.rst tests/cases build/cases > build/cases.diff || { head -20 build/cases.diff; echo "cases-check: tests/cases differs from the model's output"; exit 1; }
+	@echo "cases-check: tests/cases equals the model's output"
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# Function through sign-off's own bench
+bench:
+	signoff run signoff/pupil_tracker.toml --only lock,design,bench --out build/signoff/function
+
+# No control output unknown after the resets, in four-state Icarus
+FOUR_STATE_NETLIST ?= $(BUILD_DIR)/1_synth.v
+four-state: synth
+	scripts/four_state.sh $(FOUR_STATE_NETLIST)
+
+# Without the five TMS-high clocks the TAP stays unknown, and the check must say so
+four-state-selftest: synth
+	@if scripts/four_state.sh $(FOUR_STATE_NETLIST) +no_tms_reset > build/four_state_selftest.log 2>&1; then \
+	    echo "four-state-selftest: FAILED, an unreset TAP passed"; exit 1; \
+	else \
+	    grep -m1 "FOUR-STATE FAIL" build/four_state_selftest.log; \
+	    echo "four-state-selftest: passed, the check failed on an unreset TAP"; \
+	fi
+
+# CI: function, mutants, the flow through placement and its checks
+ci:
+	scripts/ci.sh
+
+# Whole sign-off run and the project's own checks
+signoff: check-floorplan four-state
+	signoff run signoff/pupil_tracker.toml --out build/signoff/full

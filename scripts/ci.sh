@@ -34,11 +34,13 @@ signoff_step() {
 
 run_step model_tests python3 -m pytest -q model/test_model.py
 run_step cases_current make cases-check
-run_step signoff_function signoff_step build/ci/signoff_function run signoff/pupil_tracker.toml --only lock,design,bench
-run_step flow_place make place
+run_step signoff_function signoff_step build/ci/signoff_function run signoff/pupil_tracker.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+run_step flow_place make place NUM_THREADS=8
 run_step floorplan_check make check-floorplan
 run_step floorplan_check_selftest make check-floorplan-selftest
-run_step signoff_early signoff_step build/ci/signoff_early run signoff/pupil_tracker.toml --early build/pupil_tracker/5_place.odb
+run_step four_state make four-state
+run_step four_state_selftest make four-state-selftest
+run_step signoff_early signoff_step build/ci/signoff_early run signoff/pupil_tracker.toml --early build/pupil_tracker/5_place.odb -j 8 --out build/signoff/ci_early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -2,7 +2,8 @@
 # Four-state reset check in Icarus on a netlist or the RTL
 set -euo pipefail
 cd "$(dirname "$0")/.."
-netlist=${1:?usage: four_state.sh NETLIST.v | rtl}
+netlist=${1:?usage: four_state.sh NETLIST.v [PLUSARG...]}
+shift
 out=build/four_state
 mkdir -p "$out"
 
@@ -32,5 +33,5 @@ iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
     tb/four_state_tb.sv tb/fakeram7_2048x39.sv tb/fakeram_256x64.sv "${models[@]}" "${design[@]}" \
     > "$out/compile.log" 2>&1 || { tail -n 20 "$out/compile.log"; echo "FOUR-STATE FAIL: compile"; exit 1; }
 echo "four-state: simulating"
-vvp -n "$out/four_state.vvp" | tee "$out/run.log"
+vvp -n "$out/four_state.vvp" "$@" | tee "$out/run.log"
 grep -q "^FOUR-STATE PASS" "$out/run.log"

@@ -74,9 +74,15 @@ module four_state_tb;
 
   initial begin
     // Assert both resets at their minimum lengths and reset the TAP through TMS
-    $display("four-state: resets asserted, TMS high");
-    repeat (5) @(posedge tck);
-    tap_tms = 1'b0;
+    // Leave TMS low with +no_tms_reset, to see the check fail on a TAP that was never reset
+    if ($test$plusargs("no_tms_reset")) begin
+      $display("four-state: resets asserted, TMS low");
+      tap_tms = 1'b0;
+    end else begin
+      $display("four-state: resets asserted, TMS high");
+      repeat (5) @(posedge tck);
+      tap_tms = 1'b0;
+    end
     repeat (70) @(posedge clk);
     rst_n = 1'b1;
     @(posedge ring_clk);
