@@ -908,7 +908,15 @@ module pupil_tracker_tb;
     tap_begin();
     tap_idle(1);
     mbist_ctrl_write({1'b1, order, 1'b0});
-    mbist_ctrl_write({1'b0, order, 1'b1});
+
+    // Read the status once between the clear and the start: it must be empty
+    ir_scan(IR_MBIST_STATUS);
+    dr_scan(STATUS_BITS + 1, 192'(1), status);
+    if (status[STATUS_BITS - 1:0] != '0)
+      fail($sformatf("MBIST_STATUS not cleared by MBIST_CTRL clear: %040h", status[STATUS_BITS - 1:0]));
+
+    // Start with clear still written 1, since only its rising edge may clear
+    mbist_ctrl_write({1'b1, order, 1'b1});
     if (reset_tap_in_run) begin
       tap_idle(20);
       tap_reset();
