@@ -77,16 +77,22 @@ bypass is needed.
 =====  ============================================================================
 cycle  work
 =====  ============================================================================
+port   the event's port signals are registered as they are taken, before any logic
 0      intake registers the event: bank x[7:5], word {y[5:0], x[4:0]}, entry y[7:6],
        code timestamp[15:3] (0x1FFF is stored as 0x1FFE), batch first and last flags
-1      timestamp bank read (or the bank's held word)
+1      timestamp bank read (or the bank's held word); window check and slot updates
+       decoded into registers
 2      merge: the entry is replaced by the code, the word is written back, and the
        old entry is registered; the gate applies a pending window at a batch's first
        event
-3      age dt, slot check, surface read if the event lies in the window
-4      surface merge and write, surface value registered
-5-12   conic value and gradient, distance weight, glint match, combined weight
-13+    moment products (MULTIPLIERS multipliers), moment sums, batch close
+3      age dt and slot check
+4      surface read if the event lies in the window; each surface bank registers its
+       own copy of the merge controls
+5      surface merge and write
+6      surface value registered
+7-12   glint match (cycle 7), conic value and gradient, distance weight, combined weight
+13+    fitted event to the accumulator, moment products (MULTIPLIERS multipliers) from
+       cycle 14, moment sums, batch close over three cycles
 =====  ============================================================================
 
 Timestamp store
@@ -372,18 +378,18 @@ signal                   bits   from                 to                   meanin
 ``ev_first``             1      evt_intake           gate                 first event of a batch
 ``ev_last``              1      evt_intake           gate                 last event of a batch
 ``now_code``             13     evt_intake           banks, gate          time base bits 15 to 3
-``pipe_busy``            1      evt_intake           mbist                an event is in cycles 0 to 4
+``pipe_busy``            1      evt_intake           mbist                an event is in the port stage or cycles 0 to 5
 ``solve_done``           1      conic_solver         evt_intake           one outcome exists (pulse)
 ``ts_old_valid``         1      each ts_bank         gate (ORed)          the bank's event is in cycle 3
 ``ts_old_code``          13     each ts_bank         gate (ORed)          old entry, 0 when not valid
-``surf_rd_valid``        1      gate                 tsurf banks          surface read in cycle 3
+``surf_rd_valid``        1      gate                 tsurf banks          surface read in cycle 4
 ``surf_rd_bank``         2      gate                 tsurf banks          y[5:4]
 ``surf_rd_addr``         8      gate                 tsurf banks          {y[3:0], x[6:3]}
-``surf_lane``            3      gate                 tsurf banks          x[2:0], in cycle 4
+``surf_lane``            3      gate                 tsurf banks          x[2:0], in cycle 4, registered by the bank
 ``surf_shift``           4      gate                 tsurf banks          decay shift in cycle 4, 8 or more clears
 ``surf_clear``           1      gate                 tsurf banks          old byte taken as 0, in cycle 4
 ``surf_increment``       8      gate                 tsurf banks          in cycle 4
-``surf_value_valid``     1      each tsurf_bank      gate (ORed)          surface value in cycle 5
+``surf_value_valid``     1      each tsurf_bank      gate (ORed)          surface value in cycle 6
 ``surf_value``           8      each tsurf_bank      gate (ORed)          new byte, 0 when not valid
 ``glint_valid``          1      gate                 glint_tracker        in-window event for the tracker
 ``glint_x``, ``glint_y``  8, 8  gate                 glint_tracker

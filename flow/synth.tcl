@@ -26,6 +26,10 @@ hierarchy -check -top $design
 # Elaborate and flatten to one level
 synth -top $design -flatten -booth -noabc -run :fine
 opt -purge
+
+# Build adders as Kogge-Stone prefix trees, since neither the stock mapping nor
+# ABC turns a ripple carry into one, and the 51-bit moment sums need it
+techmap -map +/choices/kogge-stone.v -map +/techmap.v
 synth -top $design -flatten -booth -noabc -run fine:check
 
 # Gate clocks of enabled registers; SE is tied low here and moved to scan_en by the scan stage

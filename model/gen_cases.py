@@ -409,12 +409,17 @@ def idle_wrap():
 
     # Whole sensor silent for longer than the wrap, with edge pixels in
     # several banks written before it and read first after it
+    # A bank 2 pixel is read 4 us past the wrap: aliased, its byte would be
+    # high enough to allocate a glint
     edge = [scene.edge()[:2] for _ in range(12)]
     for x, y in edge:
         for _ in range(3):
             case.event(x, y, 1)
+    for _ in range(3):
+        case.event(80, 100, 1)
     start = case.model.counter_at(case.model.cycle)
-    case.wait(start + 65536 + 40 - case.model.next_event_time(0))
+    case.wait(start + 65536 + 4 - case.model.next_event_time(0))
+    case.event(80, 100, 1)
     for x, y in edge:
         case.event(x, y, 1)
     case.batches(scene, 3)
@@ -434,6 +439,11 @@ def window():
     scene.jump(204, 96)
     scene.glints = [(192, 90)]
     case.batches(scene, 12)
+
+    # Move down, so that row slots take times as well
+    scene.jump(204, 140)
+    scene.glints = [(192, 134)]
+    case.batches(scene, 10)
     case.settle()
 
     # Silent for longer than half the wrap, then traffic at the same place

@@ -223,13 +223,15 @@ module conic_solver (
         end
     end
 
-    // Normalizer, two stages ahead of the issue
+    // Normalizer, four stages ahead of the operand read
     logic signed [50:0] moment_value [MOMENTS];
     logic signed [50:0] norm_value;
     logic [5:0]         norm_amount;
     logic signed [79:0] norm_shifted;
+    logic signed [79:0] shifted_value;
     logic signed [47:0] norm_out;
     logic [3:0]         norm_select;
+    logic [3:0]         select_early;
 
     for (genvar m = 0; m < MOMENTS; m++) begin : moment
         localparam int W = 23 + 7 * DEGREE[m];
@@ -238,13 +240,16 @@ module conic_solver (
 
     assign norm_shifted = $signed({norm_value, 29'b0}) >>> norm_amount;
 
+    // Register the moment select first
     always_ff @(posedge clk) begin
-        norm_value <= moment_value[norm_select];
-        norm_amount <= 6'(7 * DEGREE[norm_select]) + 6'(exponent) - 6'd1;
-        if ((norm_shifted[79:47] != {33{1'b0}}) && (norm_shifted[79:47] != {33{1'b1}})) begin
-            norm_out <= norm_shifted[79] ? MINIMUM : MAXIMUM;
+        select_early <= norm_select;
+        norm_value <= moment_value[select_early];
+        norm_amount <= 6'(7 * DEGREE[select_early]) + 6'(exponent) - 6'd1;
+        shifted_value <= norm_shifted;
+        if ((shifted_value[79:47] != {33{1'b0}}) && (shifted_value[79:47] != {33{1'b1}})) begin
+            norm_out <= shifted_value[79] ? MINIMUM : MAXIMUM;
         end else begin
-            norm_out <= norm_shifted[47:0];
+            norm_out <= shifted_value[47:0];
         end
     end
 
@@ -263,7 +268,8 @@ module conic_solver (
     logic [2:0] back_last;
 
     assign form_issue = form_step(step - 5'd2);
-    assign norm_select = form_step(step).moment;
+    // The normalizer selects one step ahead, the first moment in START
+    assign norm_select = (state == FORM) ? form_step(step + 5'd1).moment : form_step(5'd0).moment;
     assign back_last = 3'd4 - row;
 
     // Build the operation of this cycle
@@ -467,24 +473,52 @@ module conic_solver (
 
     // Register file and operand selection
     logic signed [47:0] file [30];
+    logic signed [47:0] written;
+    logic [29:0]        file_enable;
+    logic [3:0]         low_enable;
     logic signed [47:0] low [4];
     logic [47:0]        inverse [6];
     logic signed [47:0] port_a;
     logic signed [47:0] port_b;
     logic signed [47:0] operand_a;
     logic signed [47:0] operand_b;
+    op_t                read_op;
+    logic               read_valid;
 
-    assign port_a = file[op.read_a];
-    assign port_b = file[op.read_b];
+    // Register the operation before the read
+    // Every operation reaches the file one cycle after the sequencer builds
+    // it, so the distances between dependent steps stay as they are.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_valid <= 1'b0;
+        end else begin
+            read_valid <= op.valid;
+        end
+        read_op <= op;
+    end
+
+    // Bypass flags for a read in the cycle of the write
+    logic bypass_a;
+    logic bypass_b;
+    logic bypass_low;
+
+    always_ff @(posedge clk) begin
+        bypass_a <= file_enable[op.read_a];
+        bypass_b <= file_enable[op.read_b];
+        bypass_low <= low_enable[op.low_index];
+    end
+
+    assign port_a = bypass_a ? written : file[read_op.read_a];
+    assign port_b = bypass_b ? written : file[read_op.read_b];
 
     always_comb begin
-        case (op.a_source)
-            A_LOW: operand_a = low[op.low_index];
+        case (read_op.a_source)
+            A_LOW: operand_a = bypass_low ? written : low[read_op.low_index];
             A_NORM: operand_a = norm_out;
             default: operand_a = port_a;
         endcase
-        case (op.b_source)
-            B_INVERSE: operand_b = inverse[op.inverse_index];
+        case (read_op.b_source)
+            B_INVERSE: operand_b = inverse[read_op.inverse_index];
             B_ONE: operand_b = ONE;
             B_HALF: operand_b = HALF;
             default: operand_b = port_b;
@@ -496,26 +530,27 @@ module conic_solver (
     logic [4:0]         issued_valid;
     stage_t             issue_stage;
     logic [1:0]         issue_shift;
-    logic signed [47:0] old [5];
+    logic               issue_invert;
+    logic signed [47:0] old [4];
     logic signed [47:0] multiplier_a;
     logic signed [47:0] multiplier_b;
     logic signed [47:0] product;
 
     assign issue_stage = '{
-        valid: op.valid,
-        base: op.base,
-        subtract: op.subtract,
-        write_file: op.write_file,
-        write_address: op.write_address,
-        mirror: op.mirror,
-        mirror_address: op.mirror_address,
-        write_low: op.write_low,
-        low_index: op.low_index,
-        pivot: op.pivot,
-        pivot_slot: op.pivot_slot,
-        take_x0: op.take_x0,
-        take_y0: op.take_y0,
-        take_q: op.take_q
+        valid: read_valid,
+        base: read_op.base,
+        subtract: read_op.subtract,
+        write_file: read_op.write_file,
+        write_address: read_op.write_address,
+        mirror: read_op.mirror,
+        mirror_address: read_op.mirror_address,
+        write_low: read_op.write_low,
+        low_index: read_op.low_index,
+        pivot: read_op.pivot,
+        pivot_slot: read_op.pivot_slot,
+        take_x0: read_op.take_x0,
+        take_y0: read_op.take_y0,
+        take_q: read_op.take_q
     };
 
     // Keep the valid bits in a pipeline of their own, so that only they take the reset
@@ -532,11 +567,12 @@ module conic_solver (
         for (int s = 1; s < 5; s++) begin
             issued[s] <= issued[s-1];
         end
-        issue_shift <= op.shift;
+        issue_shift <= read_op.shift;
+        issue_invert <= read_op.subtract;
         multiplier_a <= operand_a;
         multiplier_b <= operand_b;
         old[0] <= port_a;
-        for (int s = 1; s < 5; s++) begin
+        for (int s = 1; s < 4; s++) begin
             old[s] <= old[s-1];
         end
     end
@@ -546,14 +582,15 @@ module conic_solver (
         .a(multiplier_a),
         .b(multiplier_b),
         .shift(issue_shift),
+        .invert(issue_invert),
         .product(product)
     );
 
     // Saturating adder after the multiplier
     stage_t             done_op;
-    logic signed [47:0] accumulator;
     logic signed [47:0] base_value;
     logic signed [48:0] sum;
+    logic [49:0]        sum_carry;
     logic signed [47:0] result;
 
     always_comb begin
@@ -561,33 +598,64 @@ module conic_solver (
         done_op.valid = issued_valid[4];
     end
 
-    always_comb begin
-        case (done_op.base)
-            BASE_OLD: base_value = old[4];
-            BASE_ACC: base_value = accumulator;
-            BASE_ONE: base_value = ONE;
-            default: base_value = '0;
+    // Select the base one stage early
+    // An operation on the accumulator always follows a valid operation in
+    // the cycle before, so its base is that operation's result.
+    always_ff @(posedge clk) begin
+        case (issued[3].base)
+            BASE_OLD: base_value <= old[3];
+            BASE_ACC: base_value <= result;
+            BASE_ONE: base_value <= ONE;
+            default: base_value <= '0;
         endcase
-        if (done_op.subtract) begin
-            sum = 49'(base_value) - 49'(product);
-        end else begin
-            sum = 49'(base_value) + 49'(product);
+    end
+
+    // Decode the write enables one stage early
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 30; e++) begin
+            file_enable[e] <= issued_valid[3] && issued[3].write_file && (issued[3].write_address == 5'(e) || (issued[3].mirror && issued[3].mirror_address == 5'(e)));
         end
+        for (int l = 0; l < 4; l++) begin
+            low_enable[l] <= issued_valid[3] && issued[3].write_low && issued[3].low_index == 2'(l);
+        end
+    end
+
+    // The product comes inverted for a subtraction, which adds its carry-in
+    // through a spare low bit.
+    assign sum_carry = {base_value[47], base_value, 1'b1} + {product[47], product, done_op.subtract};
+    assign sum = sum_carry[49:1];
+
+    always_comb begin
         result = saturate(sum);
     end
 
+    // Write stage
+    // The file takes a result one cycle after the adder. An operand read in
+    // that cycle takes the result from the bypass instead.
+    logic [29:0]        file_write;
+    logic [3:0]         low_write;
+    logic               written_x0;
+    logic               written_y0;
+    logic               written_q;
+
     always_ff @(posedge clk) begin
-        if (done_op.valid) begin
-            accumulator <= result;
-        end
+        written <= result;
+        file_write <= file_enable;
+        low_write <= low_enable;
+        written_x0 <= done_op.valid & done_op.take_x0;
+        written_y0 <= done_op.valid & done_op.take_y0;
+        written_q <= done_op.valid & done_op.take_q;
+    end
+
+    always_ff @(posedge clk) begin
         for (int e = 0; e < 30; e++) begin
-            if (done_op.valid && done_op.write_file && (done_op.write_address == 5'(e) || (done_op.mirror && done_op.mirror_address == 5'(e)))) begin
-                file[e] <= result;
+            if (file_write[e]) begin
+                file[e] <= written;
             end
         end
         for (int l = 0; l < 4; l++) begin
-            if (done_op.valid && done_op.write_low && done_op.low_index == 2'(l)) begin
-                low[l] <= result;
+            if (low_write[l]) begin
+                low[l] <= written;
             end
         end
     end
@@ -597,29 +665,38 @@ module conic_solver (
     logic        divide_done;
     logic [47:0] quotient;
     logic [2:0]  divide_slot;
+    logic        divide_late;
+    logic [47:0] pivot_value;
 
     assign divide_start = done_op.valid & done_op.pivot;
+
+    // The divider takes the divisor from the write stage
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            divide_late <= 1'b0;
+        end else begin
+            divide_late <= divide_start;
+        end
+    end
 
     solver_divider u_divider (
         .clk(clk),
         .rst(rst),
-        .start(divide_start),
-        .divisor(result[46:0]),
+        .start(divide_late),
+        .divisor(written[46:0]),
         .done(divide_done),
         .quotient(quotient)
     );
 
-    // Check the pivot from the registered divisor, one cycle after the start
-    logic pivot_negative;
-    logic [32:0] pivot_high;
-
-    assign pivot_low = pivot_negative | (pivot_high == '0);
+    // Check the pivot from the registered divisor
+    assign pivot_low = pivot_value[47] | (pivot_value[46:14] == '0);
 
     always_ff @(posedge clk) begin
         if (divide_start) begin
             divide_slot <= done_op.pivot_slot;
-            pivot_negative <= result[47];
-            pivot_high <= result[46:14];
+        end
+        if (divide_late) begin
+            pivot_value <= written;
         end
         if (divide_done) begin
             inverse[divide_slot] <= quotient;
@@ -635,17 +712,17 @@ module conic_solver (
     logic               take_y0_late;
 
     always_ff @(posedge clk) begin
-        if (done_op.valid && done_op.take_x0) begin
-            x0 <= result;
+        if (written_x0) begin
+            x0 <= written;
         end
-        if (done_op.valid && done_op.take_y0) begin
-            y0 <= result;
+        if (written_y0) begin
+            y0 <= written;
         end
-        if (done_op.valid && done_op.take_q) begin
-            q_nonnegative <= ~result[47];
+        if (written_q) begin
+            q_nonnegative <= ~written[47];
         end
-        take_x0_late <= done_op.valid & done_op.take_x0;
-        take_y0_late <= done_op.valid & done_op.take_y0;
+        take_x0_late <= written_x0;
+        take_y0_late <= written_y0;
         if (take_x0_late) begin
             centre_x <= 34'sd32768 + 34'(x0 >>> 15);
         end
@@ -755,7 +832,7 @@ module conic_solver (
                     end
                 end
                 CENTRE: begin
-                    if (step == 5'd18) begin
+                    if (step == 5'd20) begin
                         state <= FINISH;
                     end
                 end
@@ -779,7 +856,7 @@ module conic_solver (
                     end
                 end
                 OUTPUT: begin
-                    if (step == 5'd2) begin
+                    if (step == 5'd3) begin
                         state <= IDLE;
                     end
                 end
@@ -791,15 +868,34 @@ module conic_solver (
     // Accepted conic and centre
     logic [179:0] saved_conic;
     logic [31:0]  saved_centre;
+    logic         convert_read;
+    logic         convert_late;
+    logic [1:0]   convert_step;
+    logic [1:0]   convert_step_late;
 
     assign accepted = (outcome == 3'd0);
 
+    // Follow the registered read one cycle after the conversion steps
     always_ff @(posedge clk) begin
-        if (state == CONVERT) begin
-            case (step)
-                5'd0: saved_conic[179:120] <= {coefficient(port_a), coefficient(port_b)};
-                5'd1: saved_conic[119:60] <= {coefficient(port_a), coefficient(port_b)};
-                default: saved_conic[59:0] <= {coefficient(port_a), coefficient(port_b)};
+        if (rst) begin
+            convert_read <= 1'b0;
+            convert_late <= 1'b0;
+        end else begin
+            convert_read <= (state == CONVERT);
+            convert_late <= convert_read;
+        end
+        convert_step <= step[1:0];
+        convert_step_late <= convert_step;
+    end
+
+    // The conversion takes both file reads from the multiplier's operand
+    // registers, one cycle after the read.
+    always_ff @(posedge clk) begin
+        if (convert_late) begin
+            case (convert_step_late)
+                2'd0: saved_conic[179:120] <= {coefficient(multiplier_a), coefficient(multiplier_b)};
+                2'd1: saved_conic[119:60] <= {coefficient(multiplier_a), coefficient(multiplier_b)};
+                default: saved_conic[59:0] <= {coefficient(multiplier_a), coefficient(multiplier_b)};
             endcase
             saved_centre <= {centre_x[15:0], centre_y[15:0]};
         end
@@ -808,7 +904,7 @@ module conic_solver (
     always_ff @(posedge clk) begin
         if (rst) begin
             has_fit <= 1'b0;
-        end else if (state == CONVERT && step == 5'd2) begin
+        end else if (convert_late && convert_step_late == 2'd2) begin
             has_fit <= 1'b1;
         end
     end
@@ -819,6 +915,14 @@ module conic_solver (
     logic [12:0]        square_x;
     logic [12:0]        square_y;
     logic [15:0]        square_r;
+    logic [12:0]        wide_x;
+    logic [12:0]        wide_y;
+    logic [12:0]        part_x_low;
+    logic [5:0]         part_x_high;
+    logic [12:0]        part_y_low;
+    logic [5:0]         part_y_high;
+    logic [15:0]        part_r_low;
+    logic [11:0]        part_r_high;
     logic signed [29:0] circle_f;
     logic signed [29:0] circle_d;
     logic signed [29:0] circle_e;
@@ -827,6 +931,8 @@ module conic_solver (
     assign offset_y = $signed(next_wy0) - 8'sd64;
     assign circle_d = -(30'(offset_x) <<< 19);
     assign circle_e = -(30'(offset_y) <<< 19);
+    assign wide_x = 13'(offset_x);
+    assign wide_y = 13'(offset_y);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -846,12 +952,21 @@ module conic_solver (
                 next_wy0 <= window_origin(mean_y, 8'd32);
             end
         end
+        // Squares in two steps, split at a bit of the second factor
         if (state == OUTPUT && step == 5'd1) begin
-            square_x <= 13'(offset_x * offset_x);
-            square_y <= 13'(offset_y * offset_y);
-            square_r <= radius * radius;
+            part_x_low <= 13'(wide_x * 13'(wide_x[6:0]));
+            part_x_high <= 6'(wide_x[5:0] * wide_x[12:7]);
+            part_y_low <= 13'(wide_y * 13'(wide_y[6:0]));
+            part_y_high <= 6'(wide_y[5:0] * wide_y[12:7]);
+            part_r_low <= 16'(radius * radius[3:0]);
+            part_r_high <= 12'(radius * radius[7:4]);
         end
         if (state == OUTPUT && step == 5'd2) begin
+            square_x <= part_x_low + {part_x_high, 7'b0};
+            square_y <= part_y_low + {part_y_high, 7'b0};
+            square_r <= part_r_low + {part_r_high, 4'b0};
+        end
+        if (state == OUTPUT && step == 5'd3) begin
             circle_f <= (30'(square_x) + 30'(square_y) - 30'(square_r)) <<< 11;
         end
     end
@@ -859,7 +974,7 @@ module conic_solver (
     // Outputs
     logic finish;
 
-    assign finish = (state == OUTPUT) && (step == 5'd2);
+    assign finish = (state == OUTPUT) && (step == 5'd3);
 
     always_ff @(posedge clk) begin
         if (rst) begin

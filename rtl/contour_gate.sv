@@ -90,48 +90,48 @@ module contour_gate (
   end
 
   // Carry the event down the pipeline
-  logic [11:1] valid;
-  logic [7:0]  x [1:11];
-  logic [7:0]  y [1:11];
-  logic [12:0] code [1:11];
-  logic [11:1] last;
+  logic [12:1] valid;
+  logic [7:0]  x [1:12];
+  logic [7:0]  y [1:12];
+  logic [12:0] code [1:12];
+  logic [12:1] last;
   logic [2:1]  first;
   logic [2:1]  parity;
-  logic [6:1]  polarity;
+  logic [7:1]  polarity;
   logic        in_window;
-  logic [11:4] windowed;
-  logic [7:0]  surface [6:11];
-  logic [11:9] taken;
+  logic [12:4] windowed;
+  logic [7:0]  surface [7:12];
+  logic [12:10] taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[10:1], ev_valid};
+      valid <= {valid[11:1], ev_valid};
     end
     x[1] <= ev_x;
     y[1] <= ev_y;
     code[1] <= ev_code;
-    last <= {last[10:1], ev_last};
+    last <= {last[11:1], ev_last};
     first <= {first[1], ev_first};
     parity <= {parity[1], batch_odd};
-    polarity <= {polarity[5:1], ev_polarity};
-    for (int stage = 2; stage <= 11; stage++) begin
+    polarity <= {polarity[6:1], ev_polarity};
+    for (int stage = 2; stage <= 12; stage++) begin
       x[stage] <= x[stage-1];
       y[stage] <= y[stage-1];
       code[stage] <= code[stage-1];
     end
-    windowed <= {windowed[10:4], in_window};
-    surface[6] <= surf_value;
-    surface[7] <= surface[6];
+    windowed <= {windowed[11:4], in_window};
+    surface[7] <= surf_value;
     surface[8] <= surface[7];
     surface[9] <= surface[8];
     surface[10] <= surface[9];
     surface[11] <= surface[10];
-    taken <= {taken[10:9], glint_taken};
+    surface[12] <= surface[11];
+    taken <= {taken[11:10], glint_taken};
   end
 
-  // Apply the window at the first event and look up its slots in cycle 2
+  // Decode the window move in cycle 1, apply it and look up the slots in cycle 2
   logic        column_valid;
   logic [12:0] column_time;
   logic        row_valid;
@@ -139,13 +139,13 @@ module contour_gate (
   gate_slots u_slots (
     .clk           (clk),
     .rst           (rst),
-    .event_valid   (valid[2]),
-    .event_first   (first[2]),
-    .event_x       (x[2]),
-    .event_y       (y[2]),
-    .event_code    (code[2]),
-    .next_origin_x (slot_wx0[parity[2]]),
-    .next_origin_y (slot_wy0[parity[2]]),
+    .event_valid   (valid[1]),
+    .event_first   (first[1]),
+    .event_x       (x[1]),
+    .event_y       (y[1]),
+    .event_code    (code[1]),
+    .next_origin_x (slot_wx0[parity[1]]),
+    .next_origin_y (slot_wy0[parity[1]]),
     .now_code      (now_code),
     .in_window     (in_window),
     .column_valid  (column_valid),
@@ -162,10 +162,16 @@ module contour_gate (
     end
   end
 
-  // Request the surface word in cycle 3
-  assign surf_rd_valid = valid[3] & in_window;
-  assign surf_rd_bank = y[3][5:4];
-  assign surf_rd_addr = {y[3][3:0], x[3][6:3]};
+  // Request the surface word in cycle 4, together with its merge controls
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      surf_rd_valid <= 1'b0;
+    end else begin
+      surf_rd_valid <= valid[3] & in_window;
+    end
+    surf_rd_bank <= y[3][5:4];
+    surf_rd_addr <= {y[3][3:0], x[3][6:3]};
+  end
 
   // Age the pixel and check its slots
   logic [12:0] age;
@@ -187,13 +193,13 @@ module contour_gate (
     surf_increment <= polarity[3] ? cfg_increment_on : cfg_increment_off;
   end
 
-  // Offer in-window events to the glint tracker in cycle 6
-  assign glint_valid = valid[6] & windowed[6];
-  assign glint_x = x[6];
-  assign glint_y = y[6];
-  assign glint_polarity = polarity[6];
-  assign glint_surface = surface[6];
-  assign glint_last = valid[6] & last[6];
+  // Offer in-window events to the glint tracker in cycle 7
+  assign glint_valid = valid[7] & windowed[7];
+  assign glint_x = x[7];
+  assign glint_y = y[7];
+  assign glint_polarity = polarity[7];
+  assign glint_surface = surface[7];
+  assign glint_last = valid[7] & last[7];
 
   // Weigh the event by its distance from the conic
   logic within_half;
@@ -202,10 +208,10 @@ module contour_gate (
 
   gate_distance u_distance (
     .clk              (clk),
-    .event_valid      (ev_valid),
-    .event_x          (ev_x),
-    .event_y          (ev_y),
-    .event_parity     (batch_odd),
+    .event_valid      (valid[1]),
+    .event_x          (x[1]),
+    .event_y          (y[1]),
+    .event_parity     (parity[1]),
     .conic0           (slot_conic[0]),
     .conic1           (slot_conic[1]),
     .conic_reset      (slot_reset),
@@ -217,14 +223,14 @@ module contour_gate (
     .within_double    (within_double)
   );
 
-  // Combine distance and recency in cycle 11
+  // Combine distance and recency in cycle 12
   logic [4:0] recency;
   logic [6:0] weight;
 
-  assign recency = 5'd1 + 5'(surface[11][7:4]);
+  assign recency = 5'd1 + 5'(surface[12][7:4]);
 
   always_comb begin
-    if (~windowed[11] | taken[11]) begin
+    if (~windowed[12] | taken[12]) begin
       weight = '0;
     end else if (within_half) begin
       weight = {recency, 2'b00};
@@ -242,14 +248,14 @@ module contour_gate (
       fit_valid <= 1'b0;
       count_fitted <= 1'b0;
     end else begin
-      fit_valid <= valid[11];
-      count_fitted <= valid[11] & (weight != 7'd0);
+      fit_valid <= valid[12];
+      count_fitted <= valid[12] & (weight != 7'd0);
     end
     fit_weight <= weight;
-    fit_x <= x[11];
-    fit_y <= y[11];
-    fit_code <= code[11];
-    fit_last <= last[11];
+    fit_x <= x[12];
+    fit_y <= y[12];
+    fit_code <= code[12];
+    fit_last <= last[12];
   end
 
 endmodule

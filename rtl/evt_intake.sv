@@ -23,15 +23,31 @@ module evt_intake (
   output logic        count_reject
 );
 
+  // Register the port before any logic. The event's cycle 0 follows one
+  // cycle later, and every stage below runs on the registered copy.
+  logic        port_valid;
+  logic        port_offered;
+  logic [32:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_offered <= 1'b0;
+    end else begin
+      port_offered <= evt_ready;
+    end
+    port_valid <= evt_valid;
+    port_data <= evt_data;
+  end
+
   logic [15:0] timestamp;
   logic [7:0]  in_y;
   logic        take;
   logic        in_array;
   logic        accept;
 
-  assign timestamp = evt_data[32:17];
-  assign in_y = evt_data[15:8];
-  assign take = evt_valid & evt_ready;
+  assign timestamp = port_data[32:17];
+  assign in_y = port_data[15:8];
+  assign take = port_valid & port_offered;
   assign in_array = ~(in_y[7] & in_y[6]);
   assign accept = take & in_array;
 
@@ -65,7 +81,14 @@ module evt_intake (
   // Offer a slot every other cycle
   logic batch_guard;
 
-  assign batch_guard = (batch_count == 8'd0) & unsolved[1];
+  // The guard sees the counts as if the registered event were already in
+  // them, so that the offers are those of an intake without the port stage.
+  logic [7:0] guard_count;
+  logic [1:0] guard_unsolved;
+
+  assign guard_count = accept ? batch_count + 8'd1 : batch_count;
+  assign guard_unsolved = unsolved + 2'(batch_open);
+  assign batch_guard = (guard_count == 8'd0) & guard_unsolved[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,27 +109,27 @@ module evt_intake (
       count_event <= accept;
       count_reject <= take & ~in_array;
     end
-    ev_x <= evt_data[7:0];
+    ev_x <= port_data[7:0];
     ev_y <= in_y;
-    ev_polarity <= evt_data[16];
+    ev_polarity <= port_data[16];
     ev_code <= (timestamp[15:3] == 13'h1FFF) ? 13'h1FFE : timestamp[15:3];
     ev_first <= batch_count == 8'd0;
     ev_last <= batch_count == 8'd255;
   end
 
-  // Track events in cycles 1 to 4
-  logic [3:0] in_flight;
+  // Track events in cycles 1 to 5
+  logic [4:0] in_flight;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
     end else begin
-      in_flight <= {in_flight[2:0], ev_valid};
+      in_flight <= {in_flight[3:0], ev_valid};
     end
   end
 
-  // A slot offered in this cycle may still take an event, so it counts as busy
-  assign pipe_busy = evt_ready | ev_valid | (|in_flight);
+  // A slot offered in this cycle or the last may still hold an event, so it counts as busy
+  assign pipe_busy = evt_ready | port_offered | ev_valid | (|in_flight);
 
   // Advance the microsecond counter every cfg_timebase cycles
   logic [15:0] cycle_count;

@@ -58,12 +58,17 @@ module gate_distance (
   end
 
   // Centre the coordinates
+  logic [7:0] x_centred;
+  logic [7:0] y_centred;
   logic [7:0] xc [1:5];
   logic [7:0] yc [1:5];
 
+  assign x_centred = {~event_x[7], event_x[6:0]};
+  assign y_centred = event_y - 8'd96;
+
   always_ff @(posedge clk) begin
-    xc[1] <= {~event_x[7], event_x[6:0]};
-    yc[1] <= event_y - 8'd96;
+    xc[1] <= x_centred;
+    yc[1] <= y_centred;
     for (int stage = 2; stage <= 5; stage++) begin
       xc[stage] <= xc[stage-1];
       yc[stage] <= yc[stage-1];
@@ -72,9 +77,10 @@ module gate_distance (
 
   // Compress the coordinate products to carry-save pairs. Events are at
   // least two cycles apart, so each compressor forms A xc and B yc in an
-  // event's cycle 1 and C yc and B xc in its cycle 2.
+  // event's cycle 1 and C yc and B xc in its cycle 2. The operands are
+  // chosen a cycle ahead, so that the arrays start on their own registers.
+  logic [179:0] conic_c0;
   logic [179:0] conic_c1;
-  logic [179:0] conic_c2;
   logic [29:0]  first_coefficient;
   logic [7:0]   first_factor;
   logic [29:0]  second_coefficient;
@@ -84,12 +90,15 @@ module gate_distance (
   logic [39:0]  second_sum;
   logic [39:0]  second_carry;
 
+  assign conic_c0 = conic_of(event_parity);
   assign conic_c1 = conic_of(parity[1]);
-  assign conic_c2 = conic_of(parity[2]);
-  assign first_coefficient = valid[1] ? conic_c1[179:150] : conic_c2[119:90];
-  assign first_factor = valid[1] ? xc[1] : yc[2];
-  assign second_coefficient = valid[1] ? conic_c1[149:120] : conic_c2[149:120];
-  assign second_factor = valid[1] ? yc[1] : xc[2];
+
+  always_ff @(posedge clk) begin
+    first_coefficient <= event_valid ? conic_c0[179:150] : conic_c1[119:90];
+    first_factor <= event_valid ? x_centred : yc[1];
+    second_coefficient <= event_valid ? conic_c0[149:120] : conic_c1[149:120];
+    second_factor <= event_valid ? y_centred : xc[1];
+  end
 
   gate_compress #(.WIDTH(40), .COUNT(9)) u_first (
     .rows  (product_rows(first_coefficient, first_factor)),
@@ -119,7 +128,9 @@ module gate_distance (
 
   // Combine into U = A xc + B yc + 2^7 D, V = C yc + 2^7 E and the
   // gradient, so that Q = xc U + yc V + 2^14 F
-  logic [179:0] conic_c3;
+  logic [179:0] conic_c2;
+  logic [29:0]  d_coefficient;
+  logic [29:0]  e_coefficient;
   logic [39:0]  d_term;
   logic [39:0]  e_term;
   logic [39:0]  u_sum;
@@ -131,9 +142,15 @@ module gate_distance (
   logic [39:0]  gy_sum;
   logic [39:0]  gy_carry;
 
-  assign conic_c3 = conic_of(parity[3]);
-  assign d_term = 40'($signed(conic_c3[89:60])) << 7;
-  assign e_term = 40'($signed(conic_c3[59:30])) << 7;
+  assign conic_c2 = conic_of(parity[2]);
+
+  always_ff @(posedge clk) begin
+    d_coefficient <= conic_c2[89:60];
+    e_coefficient <= conic_c2[59:30];
+  end
+
+  assign d_term = 40'($signed(d_coefficient)) << 7;
+  assign e_term = 40'($signed(e_coefficient)) << 7;
 
   gate_compress #(.WIDTH(40), .COUNT(5)) u_u (
     .rows  ({products3[0], products3[1], products3[4], products3[5], d_term}),
@@ -201,13 +218,19 @@ module gate_distance (
   endfunction
 
   // Compress Q and fold the gradient
-  logic [179:0] conic_c5;
+  logic [179:0] conic_c4;
+  logic [29:0]  f_coefficient;
   logic [47:0]  f_term;
   logic [47:0]  q_sum;
   logic [47:0]  q_carry;
 
-  assign conic_c5 = conic_of(parity[5]);
-  assign f_term = 48'($signed(conic_c5[29:0])) << 14;
+  assign conic_c4 = conic_of(parity[4]);
+
+  always_ff @(posedge clk) begin
+    f_coefficient <= conic_c4[29:0];
+  end
+
+  assign f_term = 48'($signed(f_coefficient)) << 14;
 
   gate_compress #(.WIDTH(48), .COUNT(19)) u_q (
     .rows  ({wide_product_rows(u5, xc[5]), wide_product_rows(v5, yc[5]), f_term}),

@@ -28,7 +28,8 @@ module gate_slots (
   logic [ROWS-1:0]    row_live;
   logic [12:0]        row_stamp [ROWS];
 
-  // Apply the next origin at a batch's first event
+  // Decode the move in the event's cycle 1. The origin may change here,
+  // because the next event reaches cycle 1 at least two cycles later.
   logic       move;
   logic [7:0] window_x;
   logic [7:0] window_y;
@@ -57,38 +58,90 @@ module gate_slots (
     return origin[7:6] + 2'(slot < origin[5:0]);
   endfunction
 
-  logic [COLUMNS-1:0] column_move;
-  logic [ROWS-1:0]    row_move;
+  logic [COLUMNS-1:0] column_move_early;
+  logic [ROWS-1:0]    row_move_early;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      column_move[c] = move & (column_page(7'(c), origin_x) != column_page(7'(c), next_origin_x));
+      column_move_early[c] = move & (column_page(7'(c), origin_x) != column_page(7'(c), next_origin_x));
     end
     for (int r = 0; r < ROWS; r++) begin
-      row_move[r] = move & (row_page(6'(r), origin_y) != row_page(6'(r), next_origin_y));
+      row_move_early[r] = move & (row_page(6'(r), origin_y) != row_page(6'(r), next_origin_y));
     end
   end
 
-  // Share the slot read ports between events and the aging scan
+  // Register the slot enables and the event's own move for cycle 2
+  logic [COLUMNS-1:0] column_move;
+  logic [ROWS-1:0]    row_move;
+  logic               own_column_move;
+  logic               own_row_move;
+  logic [12:0]        own_column_code;
+  logic [12:0]        own_row_code;
+  logic [12:0]        stamp_code;
+  logic               window_early;
+  logic               window_late;
+  logic [8:0]         offset_x;
+  logic [8:0]         offset_y;
+  logic               own_column_early;
+  logic               own_row_early;
+
+  assign offset_x = {1'b0, event_x} - {1'b0, window_x};
+  assign offset_y = {1'b0, event_y} - {1'b0, window_y};
+  assign window_early = (offset_x[8:7] == 2'b00) & (offset_y[8:6] == 3'b000);
+  assign own_column_early = move & (column_page(event_x[6:0], origin_x) != column_page(event_x[6:0], next_origin_x));
+  assign own_row_early = move & (row_page(event_y[5:0], origin_y) != row_page(event_y[5:0], next_origin_y));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_move <= '0;
+      row_move <= '0;
+      own_column_move <= 1'b0;
+      own_row_move <= 1'b0;
+    end else begin
+      column_move <= column_move_early;
+      row_move <= row_move_early;
+      own_column_move <= own_column_early;
+      own_row_move <= own_row_early;
+    end
+    // Masked copies of the code feed the lookups, so that they stay
+    // separate from the stamp register that drives all 192 slots
+    own_column_code <= {13{own_column_early}} & event_code;
+    own_row_code <= {13{own_row_early}} & event_code;
+    stamp_code <= event_code;
+    window_late <= window_early;
+  end
+
+  // Share the slot read ports between events and the aging scan. The read
+  // index is registered a cycle ahead from the scan counter's next value.
+  logic        lookup_valid;
   logic [6:0]  scan_column;
   logic [5:0]  scan_row;
   logic [6:0]  read_column;
   logic [5:0]  read_row;
-  logic        own_column_move;
-  logic        own_row_move;
-
-  assign read_column = event_valid ? event_x[6:0] : scan_column;
-  assign read_row = event_valid ? event_y[5:0] : scan_row;
-  assign own_column_move = move & (column_page(event_x[6:0], origin_x) != column_page(event_x[6:0], next_origin_x));
-  assign own_row_move = move & (row_page(event_y[5:0], origin_y) != row_page(event_y[5:0], next_origin_y));
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      lookup_valid <= 1'b0;
       scan_column <= '0;
       scan_row <= '0;
-    end else if (~event_valid) begin
-      scan_column <= scan_column + 7'd1;
-      scan_row <= scan_row + 6'd1;
+      read_column <= '0;
+      read_row <= '0;
+    end else begin
+      lookup_valid <= event_valid;
+      if (~lookup_valid) begin
+        scan_column <= scan_column + 7'd1;
+        scan_row <= scan_row + 6'd1;
+      end
+      if (event_valid) begin
+        read_column <= event_x[6:0];
+        read_row <= event_y[5:0];
+      end else if (lookup_valid) begin
+        read_column <= scan_column;
+        read_row <= scan_row;
+      end else begin
+        read_column <= scan_column + 7'd1;
+        read_row <= scan_row + 6'd1;
+      end
     end
   end
 
@@ -96,25 +149,20 @@ module gate_slots (
   logic        scan_check;
   logic [6:0]  check_column;
   logic [5:0]  check_row;
-  logic [8:0]  offset_x;
-  logic [8:0]  offset_y;
-
-  assign offset_x = {1'b0, event_x} - {1'b0, window_x};
-  assign offset_y = {1'b0, event_y} - {1'b0, window_y};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_check <= 1'b0;
     end else begin
-      scan_check <= ~event_valid;
+      scan_check <= ~lookup_valid;
     end
     check_column <= read_column;
     check_row <= read_row;
-    in_window <= (offset_x[8:7] == 2'b00) & (offset_y[8:6] == 3'b000);
+    in_window <= window_late;
     column_valid <= own_column_move | column_live[read_column];
-    column_time <= own_column_move ? event_code : column_stamp[read_column];
+    column_time <= own_column_move ? own_column_code : column_stamp[read_column];
     row_valid <= own_row_move | row_live[read_row];
-    row_time <= own_row_move ? event_code : row_stamp[read_row];
+    row_time <= own_row_move ? own_row_code : row_stamp[read_row];
   end
 
   // Retire slots 4,096 codes or more behind the time base
@@ -139,7 +187,7 @@ module gate_slots (
         column_live[c] <= 1'b0;
       end
       if (column_move[c]) begin
-        column_stamp[c] <= event_code;
+        column_stamp[c] <= stamp_code;
       end
     end
     for (int r = 0; r < ROWS; r++) begin
@@ -151,7 +199,7 @@ module gate_slots (
         row_live[r] <= 1'b0;
       end
       if (row_move[r]) begin
-        row_stamp[r] <= event_code;
+        row_stamp[r] <= stamp_code;
       end
     end
   end

@@ -317,13 +317,20 @@ module normal_acc #(
     end
 
     // Moment sums and forgetting
-    // A batch close takes two cycles per moment. The first adds the batch sum
-    // and registers the decay of the old total, the second subtracts the
-    // decay. The next product of the same moment comes two cycles after the
-    // closing product at the earliest, so the sum is read before it changes.
+    // Each sum and each total is kept in a low and a high half, and a carry
+    // between them is registered. A product adds its low half in the cycle
+    // of term_add and its high half in the next; the next product of the same
+    // moment comes two cycles later at the earliest. A batch close then folds
+    // the sum into the total over three cycles: the low half of T + B and the
+    // decay, the high half of T + B and the low half of the difference, then
+    // the high half of the difference.
     logic [MOMENTS-1:0] close;
-    logic [MOMENTS-1:0] merge;
+    logic [MOMENTS-1:0] fold;
+    logic [MOMENTS-1:0] fold_high;
+    logic [MOMENTS-1:0] fold_end;
+    logic [MOMENTS-1:0] add_high;
     logic [MOMENTS-1:0] sum_empty;
+    logic [MOMENTS-1:0] high_empty;
     logic [MOMENTS-1:0] total_empty;
     logic [2:0]         shift;
 
@@ -332,25 +339,48 @@ module normal_acc #(
     always_ff @(posedge clk) begin
         if (rst) begin
             close <= '0;
-            merge <= '0;
+            fold <= '0;
+            fold_high <= '0;
+            fold_end <= '0;
+            add_high <= '0;
             sum_empty <= '1;
+            high_empty <= '1;
             total_empty <= '1;
         end else begin
             close <= term_add & term_last;
-            merge <= close;
+            fold <= close;
+            fold_high <= fold;
+            fold_end <= fold_high;
+            add_high <= term_add;
             sum_empty <= (sum_empty | close) & ~term_add;
-            total_empty <= total_empty & ~close;
+            high_empty <= sum_empty;
+            total_empty <= total_empty & ~fold_end;
         end
     end
 
     for (genvar m = 0; m < MOMENTS; m++) begin : moment
         localparam int W = 23 + 7 * DEGREE[m];
-        logic signed [W-1:0] sum;
+        localparam int L = W / 2;
+        localparam int H = W - L;
+        logic [L-1:0] sum_low;
+        logic [H-1:0] sum_high;
+        logic [H-1:0] term_high;
+        logic         sum_carry;
+        logic [L:0]   low_next;
+        logic [L-1:0] total_low;
+        logic [H-1:0] total_high;
+        logic [L-1:0] mid_low;
+        logic [H-1:0] mid_high;
+        logic         mid_carry;
+        logic [L:0]   mid_next;
+        logic [L:0]   difference_low;
+        logic         borrow;
         logic signed [W-1:0] total;
-        logic signed [W-1:0] decay;
         logic signed [W-1:0] kept;
-        logic signed [W-1:0] batch_sum;
-        logic [2:0]          moment_shift;
+        logic signed [W-1:0] decay;
+        logic [L-1:0] batch_low;
+        logic [H-1:0] batch_high;
+        logic [2:0]   moment_shift;
 
         // Sample the shift at the closing product of this moment, so that
         // each moment has its own copy to drive its decay shifter
@@ -360,18 +390,42 @@ module normal_acc #(
             end
         end
 
+        assign total = {total_high, total_low};
         assign kept = total_empty[m] ? '0 : total;
-        assign batch_sum = sum_empty[m] ? '0 : sum;
+        assign batch_low = sum_empty[m] ? '0 : sum_low;
+        assign batch_high = high_empty[m] ? '0 : sum_high;
+
+        // Batch sum, low half then high half
+        assign low_next = {1'b0, batch_low} + {1'b0, term[m][L-1:0]};
 
         always_ff @(posedge clk) begin
             if (term_add[m]) begin
-                sum <= batch_sum + W'(term[m]);
+                sum_low <= low_next[L-1:0];
+                sum_carry <= low_next[L];
+                term_high <= term[m][W-1:L];
             end
-            if (close[m]) begin
-                total <= kept + batch_sum;
+            if (add_high[m]) begin
+                sum_high <= batch_high + term_high + H'(sum_carry);
+            end
+        end
+
+        // Forgetting update T - (T >>> k) + B
+        assign mid_next = {1'b0, kept[L-1:0]} + {1'b0, sum_low};
+        assign difference_low = {1'b0, mid_low} - {1'b0, decay[L-1:0]};
+
+        always_ff @(posedge clk) begin
+            if (fold[m]) begin
+                mid_low <= mid_next[L-1:0];
+                mid_carry <= mid_next[L];
                 decay <= kept >>> moment_shift;
-            end else if (merge[m]) begin
-                total <= total - decay;
+            end
+            if (fold_high[m]) begin
+                mid_high <= kept[W-1:L] + sum_high + H'(mid_carry);
+                total_low <= difference_low[L-1:0];
+                borrow <= difference_low[L];
+            end
+            if (fold_end[m]) begin
+                total_high <= mid_high - decay[W-1:L] - H'(borrow);
             end
         end
 
@@ -384,7 +438,7 @@ module normal_acc #(
             snap_valid <= 1'b0;
             snap_batch <= '0;
         end else begin
-            snap_valid <= merge[MOMENTS-1];
+            snap_valid <= fold_end[MOMENTS-1];
             if (snap_valid) begin
                 snap_batch <= snap_batch + 16'd1;
             end

@@ -15,7 +15,10 @@ module solver_divider (
     logic [46:0] remainder;
     logic [4:0]  count;
     logic        prepare;
+    logic        prepare_high;
     logic        running;
+    logic [24:0] triple_low;
+    logic        triple_carry;
 
     logic [48:0] shifted;
     logic [49:0] minus1;
@@ -30,15 +33,18 @@ module solver_divider (
     always_ff @(posedge clk) begin
         if (rst) begin
             prepare <= 1'b0;
+            prepare_high <= 1'b0;
             running <= 1'b0;
             done <= 1'b0;
         end else begin
             done <= running && (count == 5'd23);
+            prepare_high <= prepare & ~start;
             if (start) begin
                 prepare <= 1'b1;
                 running <= 1'b0;
             end else if (prepare) begin
                 prepare <= 1'b0;
+            end else if (prepare_high) begin
                 running <= 1'b1;
             end else if (running && (count == 5'd23)) begin
                 running <= 1'b0;
@@ -52,8 +58,12 @@ module solver_divider (
             count <= '0;
             remainder <= 47'd1 << 12;
         end
+        // Triple of the divisor, low half then high half
         if (prepare) begin
-            triple <= {1'b0, single, 1'b0} + {2'b00, single};
+            {triple_carry, triple_low} <= {1'b0, single[23:0], 1'b0} + {1'b0, single[24:0]};
+        end
+        if (prepare_high) begin
+            triple <= {24'({1'b0, single[46:24]} + {2'b00, single[46:25]} + 24'(triple_carry)), triple_low};
         end
         if (running) begin
             count <= count + 5'd1;

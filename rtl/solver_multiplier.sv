@@ -4,6 +4,7 @@ module solver_multiplier (
     input  logic signed [47:0] a,
     input  logic signed [47:0] b,
     input  logic [1:0]         shift,
+    input  logic               invert,
     output logic signed [47:0] product
 );
 
@@ -94,21 +95,23 @@ module solver_multiplier (
         end
     end
 
-    // Add the low half, keep the carry
-    logic [32:0]  low_sum;
-    logic [31:30] low_q;
+    // Add the low 40 bits, keep the carry
+    logic [40:0]  low_sum;
+    logic [39:30] low_q;
     logic         low_carry_q;
-    logic [63:0]  high_sum_q;
-    logic [63:0]  high_carry_q;
+    logic [55:0]  high_sum_q;
+    logic [55:0]  high_carry_q;
     logic [1:0]   shift_m2;
     logic [1:0]   shift_m3;
     logic [1:0]   shift_m4;
-    logic [64:0]  high_result;
-    logic [63:0]  high_q;
-    logic         bit30_q;
-    logic         bit31_q;
+    logic         invert_m2;
+    logic         invert_m3;
+    logic         invert_m4;
+    logic [56:0]  high_result;
+    logic [55:0]  high_q;
+    logic [39:30] low_bits_q;
 
-    assign low_sum = {1'b0, level[LEVELS-1].out_rows[0][31:0]} + {1'b0, level[LEVELS-1].out_rows[1][31:0]};
+    assign low_sum = {1'b0, level[LEVELS-1].out_rows[0][39:0]} + {1'b0, level[LEVELS-1].out_rows[1][39:0]};
     // Add the carry from the low half through a spare low bit
     assign high_result = {high_sum_q, 1'b1} + {high_carry_q, low_carry_q};
 
@@ -117,29 +120,35 @@ module solver_multiplier (
             rows_q[r] <= level[SPLIT-1].out_rows[r];
         end
         shift_m2 <= shift;
-        low_q <= low_sum[31:30];
-        low_carry_q <= low_sum[32];
-        high_sum_q <= level[LEVELS-1].out_rows[0][95:32];
-        high_carry_q <= level[LEVELS-1].out_rows[1][95:32];
+        invert_m2 <= invert;
+        low_q <= low_sum[39:30];
+        low_carry_q <= low_sum[40];
+        high_sum_q <= level[LEVELS-1].out_rows[0][95:40];
+        high_carry_q <= level[LEVELS-1].out_rows[1][95:40];
         shift_m3 <= shift_m2;
-        high_q <= high_result[64:1];
-        bit30_q <= low_q[30];
-        bit31_q <= low_q[31];
+        invert_m3 <= invert_m2;
+        high_q <= high_result[56:1];
+        low_bits_q <= low_q;
         shift_m4 <= shift_m3;
+        invert_m4 <= invert_m3;
     end
 
     // Shift by 30, scale by 1, 2 or 4, and saturate to 48 bits
+    // The product leaves inverted for a subtraction after it.
     logic signed [67:0] scaled;
     logic               overflow;
+    logic [47:0]        inversion;
 
-    assign scaled = 68'($signed({high_q, bit31_q, bit30_q})) <<< shift_m4;
+    assign inversion = {48{invert_m4}};
+
+    assign scaled = 68'($signed({high_q, low_bits_q})) <<< shift_m4;
     assign overflow = (scaled[67:47] != {21{1'b0}}) && (scaled[67:47] != {21{1'b1}});
 
     always_ff @(posedge clk) begin
         if (overflow) begin
-            product <= scaled[67] ? {1'b1, 47'b0} : {1'b0, {47{1'b1}}};
+            product <= inversion ^ (scaled[67] ? {1'b1, 47'b0} : {1'b0, {47{1'b1}}});
         end else begin
-            product <= scaled[47:0];
+            product <= inversion ^ scaled[47:0];
         end
     end
 

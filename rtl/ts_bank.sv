@@ -66,7 +66,9 @@ module ts_bank #(
 
   logic [10:0] bist_addr_last;
 
-  // Decode the event in cycle 0
+  // Decode the event in cycle 0. The cycle 1 registers are cleared for
+  // events of other banks, which keeps flat synthesis from merging them
+  // with the other banks' copies into one register driving the whole strip.
   logic [10:0] ev_addr;
   logic        ev_here;
 
@@ -80,9 +82,9 @@ module ts_bank #(
       s1_valid <= ev_here;
     end
     s1_hit <= held_valid & (held_addr == ev_addr);
-    s1_addr <= ev_addr;
-    s1_entry <= {ev_y[7:6] == 2'd2, ev_y[7:6] == 2'd1, ev_y[7:6] == 2'd0};
-    s1_code <= ev_code;
+    s1_addr <= {11{ev_here}} & ev_addr;
+    s1_entry <= {3{ev_here}} & {ev_y[7:6] == 2'd2, ev_y[7:6] == 2'd1, ev_y[7:6] == 2'd0};
+    s1_code <= {13{ev_here}} & ev_code;
   end
 
   // Choose the held word in cycle 1

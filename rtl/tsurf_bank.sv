@@ -35,10 +35,16 @@ module tsurf_bank #(
   logic        we_in;
   logic        ce_in;
 
-  // Hold the request for the merge cycle
+  // Hold the request and its merge controls for the merge cycle. Each bank
+  // keeps its own copy, gated by its own read, so the controls stay local.
+  // A cleared or fully decayed byte picks no lane, which makes it 0.
   logic       read_here;
   logic       merge_valid;
   logic [7:0] merge_addr;
+  logic [7:0] lane_select;
+  logic [7:0] pick_select;
+  logic [2:0] shift_amount;
+  logic [7:0] merge_increment;
 
   assign read_here = surf_rd_valid & (surf_rd_bank == 2'(BANK));
 
@@ -48,57 +54,71 @@ module tsurf_bank #(
     end else begin
       merge_valid <= read_here;
     end
-    merge_addr <= surf_rd_addr;
-  end
-
-  // Decode lane and shift into one select while the macro reads, so that
-  // picking and shifting the old byte is a single AND-OR tree
-  logic [7:0] lane_select;
-  logic [7:0] pick_select [8];
-
-  always_comb begin
+    merge_addr <= {8{read_here}} & surf_rd_addr;
     for (int lane = 0; lane < 8; lane++) begin
-      lane_select[lane] = surf_lane == 3'(lane);
-      for (int shift = 0; shift < 8; shift++) begin
-        pick_select[lane][shift] = lane_select[lane] & ~surf_clear & (surf_shift == 4'(shift));
-      end
+      lane_select[lane] <= read_here & (surf_lane == 3'(lane));
+      pick_select[lane] <= read_here & (surf_lane == 3'(lane)) & ~surf_clear & ~surf_shift[3];
     end
+    shift_amount <= {3{read_here}} & surf_shift[2:0];
+    merge_increment <= {8{read_here}} & surf_increment;
   end
 
-  // Pick, decay and saturate the byte
+  // Pick the old byte, then decay it. A reduction OR maps to a balanced
+  // tree, where an accumulating loop would give a chain of eight.
+  logic [7:0] lane_bits [8];
+  logic [7:0] old_byte;
   logic [7:0] decayed;
-  logic [8:0] sum;
-  logic [7:0] new_byte;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      decayed[bit_index] = 1'b0;
       for (int lane = 0; lane < 8; lane++) begin
-        for (int shift = 0; shift < 8; shift++) begin
-          if (bit_index + shift < 8) begin
-            decayed[bit_index] = decayed[bit_index] | (pick_select[lane][shift] & rd_out[8*lane + bit_index + shift]);
-          end
-        end
+        lane_bits[bit_index][lane] = rd_out[8*lane + bit_index];
       end
+      old_byte[bit_index] = |(pick_select & lane_bits[bit_index]);
     end
   end
 
-  assign sum = {1'b0, decayed} + {1'b0, surf_increment};
-  assign new_byte = sum[8] ? 8'hFF : sum[7:0];
+  assign decayed = old_byte >> shift_amount;
 
-  // Insert the byte into its lane
-  logic [63:0] merged;
-  logic        functional;
+  // Add and saturate through a Kogge-Stone prefix, written out because a
+  // plain addition is mapped to a ripple chain on this short-looking path
+  logic [7:0] generate0;
+  logic [7:0] propagate0;
+  logic [7:0] generate1;
+  logic [7:0] propagate1;
+  logic [7:0] generate2;
+  logic [7:0] propagate2;
+  logic [7:0] generate3;
+  logic [7:0] carry;
+  logic [7:0] new_byte;
+
+  assign generate0 = decayed & merge_increment;
+  assign propagate0 = decayed ^ merge_increment;
+  assign generate1 = generate0 | (propagate0 & {generate0[6:0], 1'b0});
+  assign propagate1 = propagate0 & {propagate0[6:0], 1'b1};
+  assign generate2 = generate1 | (propagate1 & {generate1[5:0], 2'b00});
+  assign propagate2 = propagate1 & {propagate1[5:0], 2'b11};
+  assign generate3 = generate2 | (propagate2 & {generate2[3:0], 4'b0000});
+  assign carry = {generate3[6:0], 1'b0};
+  assign new_byte = (propagate0 ^ carry) | {8{generate3[7]}};
+
+  // Insert the byte into its lane. The lane selects are formed from early
+  // controls, so the new byte meets one AND-OR level before the macro.
+  logic       functional;
+  logic [7:0] write_new;
+  logic [7:0] write_old;
+  logic       write_fill;
 
   assign functional = ~bist_active & ~init_active;
+  assign write_new = lane_select & {8{functional}};
+  assign write_old = ~lane_select & {8{functional}};
+  assign write_fill = bist_active & bist_data;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      merged[8*lane +: 8] = lane_select[lane] ? new_byte : rd_out[8*lane +: 8];
+      wd_in[8*lane +: 8] = ({8{write_new[lane]}} & new_byte) | ({8{write_old[lane]}} & rd_out[8*lane +: 8]) | {8{write_fill}};
     end
   end
-
-  assign wd_in = bist_active ? {64{bist_data}} : (merged & {64{functional}});
 
   // Select the macro port owner
   logic bist_here;
@@ -137,7 +157,7 @@ module tsurf_bank #(
     .ce_in   (ce_in)
   );
 
-  // Register the surface value for cycle 5
+  // Register the surface value for cycle 6
   always_ff @(posedge clk) begin
     if (rst) begin
       surf_value_valid <= 1'b0;
