@@ -10,46 +10,46 @@ status column says where it stands.
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
 id     failing case                                                          severity  fix or reason                                               covered by                      status
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
-R1     The reset conic sits 60 px from the pupil, no event is fitted, and a  high      A batch is 256 accepted events whatever their weights. A    bench run reacquire             see README
+R1     The reset conic sits 60 px from the pupil, no event is fitted, and a  high      A batch is 256 accepted events whatever their weights. A    bench run reacquire             passes, bench-1
        batch of 256 fitted events never closes, so tracking freezes.                   failed batch keeps the conic and puts the gate into
                                                                                        acquisition (wide band, circle around the batch mean).
-R2     The shift SDC held scan_en at 1, so OpenSTA passed no edge through   high      In shift only test_mode is held and scan_en is timed.       constraints/shift.sdc, shift    see README
-       the ICGs and every gated flop's shift hold went unchecked.                                                                                  timing in the flow and signoff
-R3     A TAP-started BIST leaves the start toggle at 1; rst_n alone resets   high      Crossings carry levels that reset to 0, receivers act on    bench run resets                see README
+R2     The shift SDC held scan_en at 1, so no edge passed the ICGs in        high      In shift only test_mode is held and scan_en is timed.       constraints/shift.sdc, shift    open
+       OpenSTA and every gated flop's shift hold went unchecked.                                                                                   timing in the flow and signoff
+R3     A TAP-started BIST leaves the start toggle at 1; rst_n alone resets   high      Crossings carry levels that reset to 0, receivers act on    bench run resets                passes, bench-1
        the clk-side edge register, and March C- restarts over live data.               a synchronized rising edge, and an edge register follows
        A completed ring write is repeated the same way.                                its level during its own reset.
-R4     With the camera valid bit inside the gated stage, valid = 1, 0, 0     high      Only the 288 data bits are gated; the valid flops run       bench run camera, four-state    see README
+R4     With the camera valid bit inside the gated stage, valid = 1, 0, 0     high      Only the 288 data bits are gated; the valid flops run       bench run camera, four-state    passes, bench-1
        makes the ISP see one beat three times.                                         free (see R17 for their reset).                             check
-R5     BIST starts while events stream and collides with a timestamp write.  medium    A BIST start drops evt_ready and drains the pipeline        bench run bist_traffic          see README
-                                                                                       first; the initialization pass runs before traffic resumes.
-R6     A pixel idle for 65.6 ms aliases, so dt reads 64 us.                  medium    Stale code, initialization pass, age sweep, dt saturates.   bench run idle_wrap             see README
-R7     After a recentre a pixel inherits the surface byte of a pixel 128     medium    Column and row slot times; the old byte counts as 0 when    bench run window                see README
+R5     BIST starts while events stream and collides with a timestamp write.  medium    A BIST start drops evt_ready and drains the pipeline        bench run bist_traffic          passes, bench-1
+                                                                                       first; initialization runs before traffic resumes.
+R6     A pixel idle for 65.6 ms aliases, so dt reads 64 us.                  medium    Stale code, initialization pass, age sweep, dt saturates.   bench run idle_wrap             passes, bench-1
+R7     After a recentre a pixel inherits the surface byte of a pixel 128     medium    Column and row slot times; the old byte counts as 0 when    bench run window                passes, bench-1
        columns away.                                                                   the pixel's previous event is not newer than its slot.
-R8     A reset in beat 1 of a packet misframes every later packet.           medium    Beat 0 carries a start marker, and beats carry an index.    bench run resets                see README
-R9     A fixed band on abs(Q) is 3 px at r = 10 and 0.75 px at r = 40.       medium    First-order distance, Q^2 against delta^2 times the         bench run radius, model test    see README
+R8     A reset in beat 1 of a packet misframes every later packet.           medium    Beat 0 carries a start marker, and beats carry an index.    bench run resets                passes, bench-1
+R9     A fixed band on abs(Q) is 3 px at r = 10 and 0.75 px at r = 40.       medium    First-order distance, Q^2 against delta^2 times the         bench run radius, model test    passes, bench-1
                                                                                        squared gradient. The run holds each pupil on a circle of
                                                                                        its own radius, since R20 keeps r = 10 from a fit.
-R10    ceil(21/M) leaves multipliers idle, 6 of 21 sums are duplicates,      medium    15 moments, holding register, MULTIPLIERS = 7 (P = 14).     synthesis record in runs/,      see README
+R10    ceil(21/M) leaves multipliers idle, 6 of 21 sums are duplicates,      medium    15 moments, holding register, MULTIPLIERS = 7 (P = 14).     synthesis record in runs/,      passes, bench-1
        and a 3-cycle accumulator drops every other event.                                                                                          workload figures
 R11    In four-state simulation the TAP state stays X under TMS, and the     medium    Five-bit TMS history forces Test-Logic-Reset; plain-write   four-state check on the final   open
        kit's RAM model never clears X.                                                 macro models in the project's simulations.                  netlist (not run yet)
-R12    289 camera pins do not fit an 18 um band on M4 alone.                 medium    Pins on M4 and M6; band height derived from the pin slots.  floorplan check in CI           see README
-R13    The south band runs at twice the die's average power density.        medium    Accumulator and solver in the centre column; bumps as       IR drop at sign-off (not run    open
+R12    289 camera pins do not fit an 18 um band on M4 alone.                 medium    Pins on M4 and M6; band height derived from the pin slots.  floorplan check in CI           passes, place-1
+R13    The south band runs at twice the die's mean power density.            medium    Accumulator and solver in the centre column; bumps as       IR drop at sign-off (not run    open
                                                                                        feed points under a 20 um pad; mesh sized for the densest   yet)
                                                                                        region.
-R14    A TAP reset, or a random power-up value, flips a BIST start toggle    high      Start and ring requests are levels that reset to 0, acted   bench runs resets and tap,      see README
+R14    A TAP reset, or a random power-up value, flips a BIST start toggle    high      Start and ring requests are levels that reset to 0, acted   bench runs resets and tap,      passes, bench-1
        and starts BIST in mission mode; inverting X never resolves.                    on only at a synchronized rising edge.                      four-state check
 R15    No production test covers the read-modify-write merges: the merge     medium    None yet. An at-speed BIST pass through the functional      none                            open
        path starts at an unknown macro output and ends at an unobservable              merges would cover it; it is not built.
        macro input, and March C- bypasses it.
-R16    Every event in one bank at the full rate leaves the sweep no free     medium    One held word per bank: hits need no macro cycle, and the   bench run one_bank              see README
+R16    Every event in one bank at the full rate leaves the sweep no free     medium    One held word per bank: hits need no macro cycle, and the   bench run one_bank              partly open
        macro cycle, so an entry ages past the wrap.                                    sweep uses them. A stream that never touches the held word
                                                                                        while it is held still starves the sweep (open weakness).
-R17    rst_n clears the camera valid flops, so about 100 beats vanish while  medium    The two valid flops have no reset; two clocks with a known  bench run camera                see README
+R17    rst_n clears the camera valid flops, so about 100 beats vanish while  medium    The two valid flops have no reset; two clocks with a known  bench run camera                passes, bench-1
        the camera keeps sending.                                                       input flush them.
-R18    Slot times alias: equal codes keep a foreign byte, and a slot older   medium    Equal codes count as older; a scan clears each slot's       bench run window                see README
+R18    Slot times alias: equal codes keep a foreign byte, and a slot older   medium    Equal codes count as older; a scan clears each slot's       bench run window                passes, bench-1
        than half the wrap discards a valid one.                                        valid bit once it is half a wrap old.
-R19    With the whole sensor silent for a wrap, the latest timestamp as      medium    A microsecond time base on clk, reloaded by every accepted  bench run idle_wrap             see README
+R19    With the whole sensor silent for a wrap, the latest timestamp as      medium    A microsecond time base on clk, reloaded by every accepted  bench run idle_wrap             passes, bench-1
        current time lets entries alias.                                                event, drives the sweep.
 R20    A pupil under about 15 px of radius has fourth-order pivots below     low       None in this design: the reciprocals must fit 48 bits. The  model test, bench run radius    open
        the 2^14 limit after normalization by 128 px, so it is never fitted              gate still weights it correctly on the acquisition circle
@@ -59,5 +59,7 @@ R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low
        clusters that then take edge events out of the fit.
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
 
-The status of each row that depends on a run is given with that run's figures
-in the README's table of checks.
+A status names the run in runs/ that showed the fix. R2 stays open until the
+shift mode is timed after the clock tree, R11 until the final netlist with
+scan stitched passes (the synthesized netlist does, run four-state-1), and R13
+until the routed grid is analysed.

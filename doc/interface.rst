@@ -188,29 +188,29 @@ Registers
 Every register is 32 bits. Reset values apply after a core reset; the
 register port's own reset changes no register.
 
-=====  ============  ====  ===============================================================
-index  name          type  fields (reset value)
-=====  ============  ====  ===============================================================
-0x00   ``ID``        RO    0x5054_0001
-0x01   ``STATUS``    RO    [0] tracking, [1] initialization running, [2] BIST running,
-                           [3] BIST done, [4] BIST pass (all twelve macros)
-0x02   ``TIMEBASE``  RW    [15:0] clk cycles per microsecond (1000), 0 is taken as 1
-0x03   ``SURFACE``   RW    [7:0] increment for polarity 1 (64), [15:8] increment for
-                           polarity 0 (32), [19:16] decay shift tau (2)
-0x04   ``GATE``      RW    [4:0] tracking band in pixels (3), [12:8] acquisition band (24),
-                           [23:16] minimum fitted events per batch (32),
-                           [26:24] forgetting shift k (1), 0 is taken as 1
-0x05   ``GLINT``     RW    [3:0] match radius in pixels (3), [15:8] allocation threshold
-                           of the surface value (224), [19:16] age limit in batches (6)
-0x06   ``ACQUIRE``   RW    [7:0] acquisition circle radius in pixels (24)
-0x08   ``EVENTS``    RC    events accepted (y at most 191)
-0x09   ``REJECTED``  RC    events accepted with y above 191
-0x0A   ``FITTED``    RC    fitted events
-0x0B   ``DROPPED``   RC    fitted events dropped by the accumulator
-0x0C   ``GLINTED``   RC    events taken by the glint tracker
-0x0D   ``BATCHES``   RC    batches closed
-0x0E   ``RESULTS_LOST`` RC result packets replaced before they started
-=====  ============  ====  ===============================================================
+=====  ================  =====  ===============================================================
+index  name              type   fields (reset value)
+=====  ================  =====  ===============================================================
+0x00   ``ID``            RO     0x5054_0001
+0x01   ``STATUS``        RO     [0] tracking, [1] initialization running, [2] BIST running,
+                                [3] BIST done, [4] BIST pass (all twelve macros)
+0x02   ``TIMEBASE``      RW     [15:0] clk cycles per microsecond (1000), 0 is taken as 1
+0x03   ``SURFACE``       RW     [7:0] increment for polarity 1 (64), [15:8] increment for
+                                polarity 0 (32), [19:16] decay shift tau (2)
+0x04   ``GATE``          RW     [4:0] tracking band in pixels (3), [12:8] acquisition band (24),
+                                [23:16] minimum fitted events per batch (32),
+                                [26:24] forgetting shift k (1), 0 is taken as 1
+0x05   ``GLINT``         RW     [3:0] match radius in pixels (3), [15:8] allocation threshold
+                                of the surface value (224), [19:16] age limit in batches (6)
+0x06   ``ACQUIRE``       RW     [7:0] acquisition circle radius in pixels (24)
+0x08   ``EVENTS``        RC     events accepted (y at most 191)
+0x09   ``REJECTED``      RC     events accepted with y above 191
+0x0A   ``FITTED``        RC     fitted events
+0x0B   ``DROPPED``       RC     fitted events dropped by the accumulator
+0x0C   ``GLINTED``       RC     events taken by the glint tracker
+0x0D   ``BATCHES``       RC     batches closed
+0x0E   ``RESULTS_LOST``     RC  result packets replaced before they started
+=====  ================  =====  ===============================================================
 
 RC registers are counters that wrap at 2^32. Any write to one clears it. If
 the hardware counts in the same cycle as the write, the write wins and the
@@ -259,16 +259,16 @@ ignored. Clear at 1 in Update-DR clears the BIST status in the core.
 
 MBIST_STATUS captures, from bit 0 (first out):
 
-========  ===============================================================
-bits      field
-========  ===============================================================
-0         done: a run has completed since the last core reset or clear
-1         pass: done, and every macro passed
-2 to 13   fail flag of each macro: ts banks 0 to 7, then surface banks 0 to 3
-14 to 25  done flag of each macro, in the same order
-26 to 157 first failing address of each macro, 11 bits each, in the same order
-          (bits 26 + 11 i to 36 + 11 i for macro i)
-========  ===============================================================
+=========  ===============================================================
+bits       field
+=========  ===============================================================
+0          done: a run has completed since the last core reset or clear
+1          pass: done, and every macro passed
+2 to 13    fail flag of each macro: ts banks 0 to 7, then surface banks 0 to 3
+14 to 25   done flag of each macro, in the same order
+26 to 157  first failing address of each macro, 11 bits each, in the same order
+           (bits 26 + 11 i to 36 + 11 i for macro i)
+=========  ===============================================================
 
 Each first failing address is 0 for a macro that passed. The status is held
 while a run is going on, so a capture then returns the previous result.
@@ -304,19 +304,19 @@ reset, so the ports act on ``rst_n`` from the fifth ``clk`` edge after it falls
 applies when it rises. The TAP has no reset pin and resets through
 ``tap_tms``.
 
-============  =====================  ===========================================================
-reset         minimum length         effect
-============  =====================  ===========================================================
-``rst_n``     64 clk cycles and      the clk domain returns to its reset state: registers to their
-              4 ring_clk cycles      reset values, pipeline emptied, accumulator and conic cleared,
-                                     BIST status cleared, result packet in progress cut. After
-                                     release the initialization pass runs and ``evt_ready`` rises
-                                     when it ends.
-``ring_rst_n``  8 ring_clk cycles    the register port returns to idle, ``ring_ack`` low. The clk
-                                     domain and every register keep their state.
-5 x TMS high  5 tck cycles           TAP to Test-Logic-Reset, IDCODE selected, MBIST_CTRL cleared.
-                                     The clk domain is not affected and no BIST is started.
-============  =====================  ===========================================================
+==============  =====================  ===========================================================
+reset           minimum length         effect
+==============  =====================  ===========================================================
+``rst_n``       64 clk cycles and      the clk domain returns to its reset state: registers to their
+                4 ring_clk cycles      reset values, pipeline emptied, accumulator and conic cleared,
+                                       BIST status cleared, result packet in progress cut. After
+                                       release the initialization pass runs and ``evt_ready`` rises
+                                       when it ends.
+``ring_rst_n``    8 ring_clk cycles    the register port returns to idle, ``ring_ack`` low. The clk
+                                       domain and every register keep their state.
+5 x TMS high    5 tck cycles           TAP to Test-Logic-Reset, IDCODE selected, MBIST_CTRL cleared.
+                                       The clk domain is not affected and no BIST is started.
+==============  =====================  ===========================================================
 
 The lengths cover the synchronizers and the request and acknowledge levels
 that cross between ``clk`` and ``ring_clk``. No reset of one domain alone ever

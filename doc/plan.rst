@@ -177,7 +177,7 @@ coordinates x / 128 and y / 128. The gate evaluates exactly, in integers:
 * The distance weight wd is 4 if 4 L <= R, else 2 if L <= R, else 1 if
   L <= 4 R, else 0.
 
-Q / |grad Q| is the first-order distance from the conic, so L <= R means a
+Q divided by the gradient magnitude is the first-order distance from the conic, so L <= R means a
 distance of at most delta pixels, whatever the pupil's size. The event's
 weight is w = wd (1 + (s >> 4)), from 0 to 64. It is 0 for an event outside
 the window and for an event taken by the glint tracker. An event with w > 0 is
@@ -191,7 +191,7 @@ unsigned 8.4), a saturating 4-bit hit count and a 4-bit age. Only events in
 the window are looked at, in order, each seeing every update of the events
 before it.
 
-1. Match: the lowest valid cluster with |x - gx[11:4]| and |y - gy[11:4]| both
+1. Match: the lowest valid cluster with abs(x - gx[11:4]) and abs(y - gy[11:4]) both
    at most the match radius. The centroid moves by gx = gx + (((x << 4) - gx)
    >>> 3), the same for y, hits = min(15, hits + 1) and age = 0.
 2. Allocation: with no match, polarity 1 and s at least the allocation
@@ -330,27 +330,27 @@ The table gives each unit's function, the estimate it was planned at, and its
 count at the first synthesis (cells after technology mapping, counted per unit
 in a hierarchical run of flow/synth.tcl's script; runs/ has the record).
 
-===============  ================================================================  ==========  ==========
-unit             function                                                          estimate    first
-                                                                                               synthesis
-===============  ================================================================  ==========  ==========
-``evt_intake``   handshake, issue spacing, y check, batch count, time base          400         343
-``ts_bank`` x8   timestamp macro, merge, held word, sweep, init and BIST muxes,     8 x 700     8 x 1,413
-                 comparator and first-fail register
-``tsurf_bank``   surface macro, merge, init and BIST muxes, comparator              4 x 500     4 x 695
+=================  =================================================================  ==========  ==========
+unit               function                                                           estimate    first
+                                                                                                  synthesis
+=================  =================================================================  ==========  ==========
+``evt_intake``     handshake, issue spacing, y check, batch count, time base           400         343
+``ts_bank`` x8     timestamp macro, merge, held word, sweep, init and BIST muxes,      8 x 700     8 x 1,413
+                   comparator and first-fail register
+``tsurf_bank``     surface macro, merge, init and BIST muxes, comparator               4 x 500     4 x 695
 x4
-``contour_gate`` age, window and slots, conic value and gradient, distance and     12,000      42,600
-                 combined weight, conic and window state
-``glint_tracker``  eight clusters, match and allocation, snapshots                 3,000       3,950
-``normal_acc``   holding register, 7 multipliers, 15 moment sums, forgetting        15,000      27,740
-``conic_solver`` normalization, elimination, checks, acquisition circle             9,000       27,420
-``result_tx``    packet buffer and beat sequencer                                   1,200       2,950
-``cam_pipe``     two 289-bit stages, data clock-gated by valid                      1,000       1,160
-``ring_port``,   register port, crossing, registers and counters                    1,500       1,920
+``contour_gate``   age, window and slots, conic value and gradient, distance and      12,000      42,600
+                   combined weight, conic and window state
+``glint_tracker``    eight clusters, match and allocation, snapshots                  3,000       3,950
+``normal_acc``     holding register, 7 multipliers, 15 moment sums, forgetting         15,000      27,740
+``conic_solver``   normalization, elimination, checks, acquisition circle              9,000       27,420
+``result_tx``      packet buffer and beat sequencer                                    1,200       2,950
+``cam_pipe``       two 289-bit stages, data clock-gated by valid                       1,000       1,160
+``ring_port``,     register port, crossing, registers and counters                     1,500       1,920
 ``csr``
-``mbist``        March C- sequencer for all twelve macros                           800         800
-``tap``          controller, IR, IDCODE, BYPASS, BIST registers, pad ring controls  700         820
-===============  ================================================================  ==========  ==========
+``mbist``          March C- sequencer for all twelve macros                            800         800
+``tap``            controller, IR, IDCODE, BYPASS, BIST registers, pad ring controls   700         820
+=================  =================================================================  ==========  ==========
 
 The hierarchical count is 125,300 cells and the flat synthesis that the flow
 uses gives 102,900, against the 50,000 that the plan estimated. The planned
@@ -368,72 +368,72 @@ Every unit has ``clk`` and ``rst`` (the synchronized core reset, active high,
 acting synchronously) unless it says otherwise. Signals keep their names from
 the driving port to every receiving port.
 
-=======================  =====  ===================  ===================  ==================================================
-signal                   bits   from                 to                   meaning
-=======================  =====  ===================  ===================  ==================================================
-``ev_valid``             1      evt_intake           banks, gate          event in cycle 0 (registered)
-``ev_x``, ``ev_y``       8, 8   evt_intake           banks, gate          pixel
-``ev_polarity``          1      evt_intake           gate
-``ev_code``              13     evt_intake           banks, gate          stored code of the event
-``ev_first``             1      evt_intake           gate                 first event of a batch
-``ev_last``              1      evt_intake           gate                 last event of a batch
-``now_code``             13     evt_intake           banks, gate          time base bits 15 to 3
-``pipe_busy``            1      evt_intake           mbist                an event is in the port stage or cycles 0 to 5
-``solve_done``           1      conic_solver         evt_intake           one outcome exists (pulse)
-``ts_old_valid``         1      each ts_bank         gate (ORed)          the bank's event is in cycle 3
-``ts_old_code``          13     each ts_bank         gate (ORed)          old entry, 0 when not valid
-``surf_rd_valid``        1      gate                 tsurf banks          surface read in cycle 4
-``surf_rd_bank``         2      gate                 tsurf banks          y[5:4]
-``surf_rd_addr``         8      gate                 tsurf banks          {y[3:0], x[6:3]}
-``surf_lane``            3      gate                 tsurf banks          x[2:0], in cycle 4, registered by the bank
-``surf_shift``           4      gate                 tsurf banks          decay shift in cycle 4, 8 or more clears
-``surf_clear``           1      gate                 tsurf banks          old byte taken as 0, in cycle 4
-``surf_increment``       8      gate                 tsurf banks          in cycle 4
-``surf_value_valid``     1      each tsurf_bank      gate (ORed)          surface value in cycle 6
-``surf_value``           8      each tsurf_bank      gate (ORed)          new byte, 0 when not valid
-``glint_valid``          1      gate                 glint_tracker        in-window event for the tracker
-``glint_x``, ``glint_y``  8, 8  gate                 glint_tracker
-``glint_polarity``       1      gate                 glint_tracker
-``glint_surface``        8      gate                 glint_tracker
-``glint_last``           1      gate                 glint_tracker        batch close after this event; valid alone too
-``glint_taken``          1      glint_tracker        gate                 two cycles after ``glint_valid``
-``glint_snapshot0``, 1   232    glint_tracker        result_tx            clusters at the close of even and odd batches,
-                                                                          cluster i at bits 29i+28 to 29i: {valid, x, y, hits}
-``fit_valid``            1      gate                 normal_acc           every event, in order
-``fit_weight``           7      gate                 normal_acc           w, 0 when not fitted
-``fit_x``, ``fit_y``     8, 8   gate                 normal_acc
-``fit_code``             13     gate                 normal_acc
-``fit_last``             1      gate                 normal_acc           last event of the batch
-``snap_valid``           1      normal_acc           conic_solver         snapshot ready (pulse)
-``snap_moments``         see    normal_acc           conic_solver         T_ab packed in the order 00, 10, 01, 20, 11, 02, 30,
-                                                                          21, 12, 03, 40, 31, 22, 13, 04, each 23 + 7d bits
-``snap_batch``           16     normal_acc           conic_solver         batch index
-``snap_fitted``          9      normal_acc           conic_solver         fitted events in the batch
-``snap_dropped``         9      normal_acc           conic_solver
-``snap_mean_x``, ``_y``  8, 8   normal_acc           conic_solver         batch mean position
-``snap_code``            13     normal_acc           conic_solver         code of the batch's last event
-``next_valid``           1      conic_solver         gate                 gate state for batch index + 2 (pulse)
-``next_slot``            1      conic_solver         gate                 batch index bit 0
-``next_tracking``        1      conic_solver         gate
-``next_conic``           180    conic_solver         gate                 {A, B, C, D, E, F}, A at the top
-``next_wx0``, ``_wy0``   8, 8   conic_solver         gate
-``result_valid``         1      conic_solver         result_tx            outcome ready (pulse)
-``result_header``        60     conic_solver         result_tx            beat 0 payload with the glint mask as 0
-``result_conic``         180    conic_solver         result_tx            last accepted conic
-``result_centre``        32     conic_solver         result_tx            {cx, cy}
-``bist_active``          1      mbist                banks                BIST select, macros on the March path
-``bist_ce``, ``bist_we``  1, 1  mbist                banks
-``bist_addr``            11     mbist                banks                surface banks act when bits 10 to 8 are 0
-``bist_data``            1      mbist                banks                word of all zeros or all ones
-``bist_check``           1      mbist                banks                compare read data in this cycle
-``bist_expect``          1      mbist                banks
-``bist_clear``           1      mbist                banks                clear fail records (run start)
-``bist_fail``            1      each bank            mbist                mismatch seen in this run
-``bist_fail_addr``       11     each bank            mbist                first failing address
-``init_active``          1      mbist                banks, evt_intake    initialization pass
-``init_addr``            11     mbist                banks                word written this cycle
-``bist_hold``            1      mbist                evt_intake           stop taking events (BIST requested)
-=======================  =====  ===================  ===================  ==================================================
+========================  =====  ===================  ===================  ==================================================
+signal                    bits   from                 to                   meaning
+========================  =====  ===================  ===================  ==================================================
+``ev_valid``              1      evt_intake           banks, gate          event in cycle 0 (registered)
+``ev_x``, ``ev_y``        8, 8   evt_intake           banks, gate          pixel
+``ev_polarity``           1      evt_intake           gate
+``ev_code``               13     evt_intake           banks, gate          stored code of the event
+``ev_first``              1      evt_intake           gate                 first event of a batch
+``ev_last``               1      evt_intake           gate                 last event of a batch
+``now_code``              13     evt_intake           banks, gate          time base bits 15 to 3
+``pipe_busy``             1      evt_intake           mbist                an event is in the port stage or cycles 0 to 5
+``solve_done``            1      conic_solver         evt_intake           one outcome exists (pulse)
+``ts_old_valid``          1      each ts_bank         gate (ORed)          the bank's event is in cycle 3
+``ts_old_code``           13     each ts_bank         gate (ORed)          old entry, 0 when not valid
+``surf_rd_valid``         1      gate                 tsurf banks          surface read in cycle 4
+``surf_rd_bank``          2      gate                 tsurf banks          y[5:4]
+``surf_rd_addr``          8      gate                 tsurf banks          {y[3:0], x[6:3]}
+``surf_lane``             3      gate                 tsurf banks          x[2:0], in cycle 4, registered by the bank
+``surf_shift``            4      gate                 tsurf banks          decay shift in cycle 4, 8 or more clears
+``surf_clear``            1      gate                 tsurf banks          old byte taken as 0, in cycle 4
+``surf_increment``        8      gate                 tsurf banks          in cycle 4
+``surf_value_valid``      1      each tsurf_bank      gate (ORed)          surface value in cycle 6
+``surf_value``            8      each tsurf_bank      gate (ORed)          new byte, 0 when not valid
+``glint_valid``           1      gate                 glint_tracker        in-window event for the tracker
+``glint_x``, ``glint_y``   8, 8  gate                 glint_tracker
+``glint_polarity``        1      gate                 glint_tracker
+``glint_surface``         8      gate                 glint_tracker
+``glint_last``            1      gate                 glint_tracker        batch close after this event; valid alone too
+``glint_taken``           1      glint_tracker        gate                 two cycles after ``glint_valid``
+``glint_snapshot0``, 1    232    glint_tracker        result_tx            clusters at the close of even and odd batches,
+                                                                           cluster i at bits 29i+28 to 29i: {valid, x, y, hits}
+``fit_valid``             1      gate                 normal_acc           every event, in order
+``fit_weight``            7      gate                 normal_acc           w, 0 when not fitted
+``fit_x``, ``fit_y``      8, 8   gate                 normal_acc
+``fit_code``              13     gate                 normal_acc
+``fit_last``              1      gate                 normal_acc           last event of the batch
+``snap_valid``            1      normal_acc           conic_solver         snapshot ready (pulse)
+``snap_moments``          see    normal_acc           conic_solver         T_ab packed in the order 00, 10, 01, 20, 11, 02, 30,
+                                                                           21, 12, 03, 40, 31, 22, 13, 04, each 23 + 7d bits
+``snap_batch``            16     normal_acc           conic_solver         batch index
+``snap_fitted``           9      normal_acc           conic_solver         fitted events in the batch
+``snap_dropped``          9      normal_acc           conic_solver
+``snap_mean_x``, ``_y``   8, 8   normal_acc           conic_solver         batch mean position
+``snap_code``             13     normal_acc           conic_solver         code of the batch's last event
+``next_valid``            1      conic_solver         gate                 gate state for batch index + 2 (pulse)
+``next_slot``             1      conic_solver         gate                 batch index bit 0
+``next_tracking``         1      conic_solver         gate
+``next_conic``            180    conic_solver         gate                 {A, B, C, D, E, F}, A at the top
+``next_wx0``, ``_wy0``    8, 8   conic_solver         gate
+``result_valid``          1      conic_solver         result_tx            outcome ready (pulse)
+``result_header``         60     conic_solver         result_tx            beat 0 payload with the glint mask as 0
+``result_conic``          180    conic_solver         result_tx            last accepted conic
+``result_centre``         32     conic_solver         result_tx            {cx, cy}
+``bist_active``           1      mbist                banks                BIST select, macros on the March path
+``bist_ce``, ``bist_we``   1, 1  mbist                banks
+``bist_addr``             11     mbist                banks                surface banks act when bits 10 to 8 are 0
+``bist_data``             1      mbist                banks                word of all zeros or all ones
+``bist_check``            1      mbist                banks                compare read data in this cycle
+``bist_expect``           1      mbist                banks
+``bist_clear``            1      mbist                banks                clear fail records (run start)
+``bist_fail``             1      each bank            mbist                mismatch seen in this run
+``bist_fail_addr``        11     each bank            mbist                first failing address
+``init_active``           1      mbist                banks, evt_intake    initialization pass
+``init_addr``             11     mbist                banks                word written this cycle
+``bist_hold``             1      mbist                evt_intake           stop taking events (BIST requested)
+========================  =====  ===================  ===================  ==================================================
 
 The gate's ``fit_*`` stream carries every event, fitted or not, in order,
 so that the accumulator closes batches and forms the mean position itself.
@@ -449,12 +449,12 @@ counters count one-cycle pulses (``count_event``, ``count_reject``,
 Memories
 --------
 
-===================  ================  ==============  ===========================================
-instances            macro             size (um)       contents
-===================  ================  ==============  ===========================================
-``u_ts_bank[0..7]``  fakeram7_2048x39  20.33 x 166.6   16,384 words of three 13-bit entries
-``u_tsurf_bank[0..3]``  fakeram_256x64  16.72 x 42.0    1,024 words of eight 8-bit surface values
-===================  ================  ==============  ===========================================
+======================  =================  ==============  ===========================================
+instances               macro              size (um)       contents
+======================  =================  ==============  ===========================================
+``u_ts_bank[0..7]``     fakeram7_2048x39   20.33 x 166.6   16,384 words of three 13-bit entries
+``u_tsurf_bank[0..3]``     fakeram_256x64   16.72 x 42.0    1,024 words of eight 8-bit surface values
+======================  =================  ==============  ===========================================
 
 The macros' pins are on the left edge on M4: read data in the bottom third,
 write data in the middle third, address and controls at the top. The merge
