@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something; each has a record of its own in
+this folder. Hold, overflow and DRC are empty where the stage was not reached.
+
+===============  ==============  =========  =========  ======  ========  =====  ==========================
+run              stage reached   WNS (ps)   TNS (ns)   hold    overflow  DRC    area
+===============  ==============  =========  =========  ======  ========  =====  ==========================
+synth-1          synthesis                                                      102,925 cells, 14,754 um2
+bench-1          RTL bench                                                      12 of 12 runs pass
+mutants-1        RTL mutants                                                    27 of 30, 14 of 20 caught
+four-state-1     synth netlist                                                  control outputs known
+place-1          placement       -348       -545                                110,054 cells, 53.7%
+place-2          placement       -12.8      -0.24                               116,017 cells, 53.5%
+bench-2          RTL bench                                                      12 of 12, solve 406 cycles
+===============  ==============  =========  =========  ======  ========  =====  ==========================
+
+The figures of place-1 and place-2 are func mode at SS with estimated wires.
+The synthesis experiments that chose Kogge-Stone adders are in place-2.

@@ -10,7 +10,7 @@ batch of 256 events. Ellipse and glints leave on a 64-bit stream, and a 288-bit
 camera bus crosses the block through two register stages. Test access is full
 scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
-![Placed layout, run place-1](runs/place-1.png)
+![Placed layout, run place-2](runs/place-2.png)
 
 The specification is doc/plan.rst (function, numerics, floorplan, clocking,
 power) and doc/interface.rst (ports, registers, packets, TAP, resets). The
@@ -21,16 +21,16 @@ decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained intake | 2.0 cycles per event | 2.000 | bench-1 (signoff bench) |
-| batch close to ellipse | 512 cycles | 381 | bench-1 |
-| fitted events dropped | 0 at full rate | 0 | bench-1 |
-| bench runs passing on RTL | 12 of 12 | 12 of 12 | bench-1 |
+| sustained intake | 2.0 cycles per event | 2.000 | bench-2 (signoff bench) |
+| batch close to ellipse | 512 cycles | 406 | bench-2 |
+| fitted events dropped | 0 at full rate | 0 | bench-2 |
+| bench runs passing on RTL | 12 of 12 | 12 of 12 | bench-2 |
 | mutants caught | 85% of 30, 70% of 20 control | pass (both bars) | mutants-1 |
 | MULTIPLIERS | 7 to 11, admissible only | 7 (only admissible value, P = 14) | synth-1 |
-| cells | planned 100,000 (limit 150,000) | 102,925 flat | synth-1 |
-| outline | 53%, 1.2:1 | 318.1 x 264.9 um core, 53.7% placed | place-1 |
-| placed func WNS at SS | -50 ps | see runs/README.rst | place runs |
-| SLVT share | at most 32% of cells | 1.7% | place-1 |
+| cells | planned 100,000 (limit 150,000) | 111,216 logic cells | place-2 |
+| outline | 53%, 1.2:1 | 324.1 x 269.7 um core (1.202:1), 53.5% placed | place-2 |
+| placed func WNS at SS | -50 ps | -12.8 ps (TNS -0.24 ns) | place-2 |
+| SLVT share | at most 32% of cells | 1.4% | place-2 |
 | four-state control outputs after reset | none unknown | pass on the synthesized netlist | four-state-1 |
 
 Scan chains, clock tree, routing, GDS, hold, IR drop and the other modes have
