@@ -417,12 +417,13 @@ def idle_wrap():
             case.event(x, y, 1)
     for _ in range(3):
         case.event(80, 100, 1)
+    start = case.model.counter_at(case.model.cycle)
 
     # Touch other words of bank 2, so that the pixel's word is not the one
     # the bank holds in its register, which is aged apart from the sweep
-    for column in range(64, 80):
-        case.event(column, 110, 0)
-    start = case.model.counter_at(case.model.cycle)
+    for row in range(104, 112):
+        for column in range(64, 80):
+            case.event(column, row, 0)
     case.wait(start + 65536 + 4 - case.model.next_event_time(0))
     case.event(80, 100, 1)
     for x, y in edge:
