@@ -14,6 +14,7 @@ four-state-1     synth netlist                                                  
 place-1          placement       -348       -545                                110,054 cells, 53.7%
 place-2          placement       -12.8      -0.24                               116,017 cells, 53.5%
 bench-2          RTL bench                                                      12 of 12, solve 406 cycles
+mutants-2        RTL mutants                                                    27 of 30, 14 of 20 caught
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires.

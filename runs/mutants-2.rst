@@ -28,8 +28,15 @@ control mutants at 13 of 20. The survivors:
   it keeps its value.
 
 For the sweep and the row scan, the window case now moves the window down so
-that row slots take times, and idle_wrap reads a bank 2 pixel 4 us past a
-silent wrap after evicting the held word. Scratch copies of the RTL with the
-row scan held and with the dirty flag inverted in every bank fail those runs,
-but sign-off's mutants, applied as it draws them, still pass every run. The
-reason was not found in this session, so the miss stands in signoff/pending.
+that row slots take times, and idle_wrap reads a bank 2 pixel past a silent
+wrap. In the first try the read came 36 us after the pixel's last write, so
+the aliased byte had decayed below the glint threshold, and the pixel's word
+was still the bank's held word, which is aged apart from the sweep. With the
+read timed from the pixel's own write and 128 events on other words of the
+bank first, a scratch copy with the dirty flag inverted in bank 2 alone fails
+idle_wrap, and so does sign-off's mutant (mutants-2b).
+
+mutants-2b (``--only mutants -j 4``): all 27 of 30 (90%), control 14 of 20
+(70%), both bars met. The row-scan survivor (gate_slots.sv:131) remains,
+although a scratch copy with bit 1 of the row index held at 0 fails the
+window run.

@@ -25,7 +25,7 @@ decided something.
 | batch close to ellipse | 512 cycles | 406 | bench-2 |
 | fitted events dropped | 0 at full rate | 0 | bench-2 |
 | bench runs passing on RTL | 12 of 12 | 12 of 12 | bench-2 |
-| mutants caught | 85% of 30, 70% of 20 control | pass (both bars) | mutants-1 |
+| mutants caught | 85% of 30, 70% of 20 control | 90% and 70% | mutants-2 |
 | MULTIPLIERS | 7 to 11, admissible only | 7 (only admissible value, P = 14) | synth-1 |
 | cells | planned 100,000 (limit 150,000) | 111,216 logic cells | place-2 |
 | outline | 53%, 1.2:1 | 324.1 x 269.7 um core (1.202:1), 53.5% placed | place-2 |
