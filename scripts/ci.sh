@@ -3,6 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+
+# Pin the thread count for every stage, since it is part of each stage's hash
+export NUM_THREADS=8
 passed=0
 failed=0
 failures=()
@@ -35,7 +38,7 @@ signoff_step() {
 run_step model_tests python3 -m pytest -q model/test_model.py
 run_step cases_current make cases-check
 run_step signoff_function signoff_step build/ci/signoff_function run signoff/pupil_tracker.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
-run_step flow_place make place NUM_THREADS=8
+run_step flow_place make place
 run_step floorplan_check make check-floorplan
 run_step floorplan_check_selftest make check-floorplan-selftest
 run_step four_state make four-state
