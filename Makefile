@@ -45,7 +45,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
+.PHONY: cts all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
 	cases cases-check model-test bench four-state four-state-selftest ci signoff
 
 all: flow
@@ -75,6 +75,11 @@ place: pdn
 	    step $(OPENROAD) flow/place.tcl; mkdir -p $(BUILD_DIR)/home; \
 	    step env HOME=$(abspath $(BUILD_DIR))/home $(XVFB) openroad -no_init -gui flow/image.tcl)
 	@test -s $(BUILD_DIR)/reports/5_place.png || { echo "place: no layout picture"; rm -f $(STAMP_DIR)/place.hash; exit 1; }
+
+# Clock tree, outside CI for now
+cts: place
+	$(call run_stage,cts,flow/cts.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_place.odb,$(BUILD_DIR)/6_cts.odb,\
+	    step $(OPENROAD) flow/cts.tcl)
 
 # Sum up time and memory of every stage
 times:

@@ -15,6 +15,7 @@ place-1          placement       -348       -545                                
 place-2          placement       -12.8      -0.24                               116,017 cells, 53.5%
 bench-2          RTL bench                                                      12 of 12, solve 406 cycles
 mutants-2        RTL mutants                                                    27 of 30, 14 of 20 caught
+cts-1            clock tree      -116       -0.37      -22.2                      2,575 hold buffers
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires.

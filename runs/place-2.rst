@@ -27,20 +27,20 @@ signals, the gate decodes slot updates a cycle early, each surface bank keeps
 its own merge controls, and the accumulator and solver split their wide adds
 and register their operands, selects and write enables.
 
-========================  ============  ============
-figure                    place-1       place-2
-========================  ============  ============
-logic cells (synthesis)   102,925       111,216
-flops                     16,729        18,803
-placed cells              110,054       116,017
-core                      318.1 x 264.9 324.1 x 269.7 um
-utilization               53.7%         53.5%
-SLVT share                1.7%          1.4%
-func WNS at SS            -348 ps       -12.8 ps
-func TNS at SS            -545 ns       -0.24 ns
-stage times (8 threads)   --            synth 157 s, floorplan 14 s,
-                                        scan 16 s, pdn 134 s, place 272 s
-========================  ============  ============
+========================  ==============  =================================
+figure                    place-1         place-2
+========================  ==============  =================================
+logic cells (synthesis)   102,925         111,216
+flops                     16,729          18,803
+placed cells              110,054         116,017
+core                      318.1 x 264.9   324.1 x 269.7 um
+utilization               53.7%           53.5%
+SLVT share                1.7%            1.4%
+func WNS at SS            -348 ps         -12.8 ps
+func TNS at SS            -545 ns         -0.24 ns
+stage times (8 threads)   --              synth 157 s, floorplan 14 s,
+                                          scan 16 s, pdn 134 s, place 272 s
+========================  ==============  =================================
 
 The remaining failing families, from reports/5_place_long_paths.rpt:
 

@@ -33,8 +33,10 @@ decided something.
 | SLVT share | at most 32% of cells | 1.4% | place-2 |
 | four-state control outputs after reset | none unknown | pass on the synthesized netlist | four-state-1 |
 
-Scan chains, clock tree, routing, GDS, hold, IR drop and the other modes have
-not been run yet, so the block is not signed off.
+A first clock tree (`make cts`, run cts-1) leaves func WNS at -116 ps and
+hold at -22 ps at SS, led by the camera's first clock gate. Scan stitching,
+routing, GDS, the fast corner, IR drop and the other modes have not been run
+yet, so the block is not signed off.
 
 ## Using the repository
 
@@ -60,6 +62,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make flow` | synthesis, floorplan, scan swap, power grid and placement into build/pupil_tracker/ |
+| `make cts` | clock tree and repair on the placed database (not yet in CI) |
 | `make cases` | regenerate the bench cases from model/ |
 | `make bench` | signoff's lock, design and bench checks |
 | `make four-state` | Icarus four-state reset check on the synthesized netlist |
