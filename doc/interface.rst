@@ -6,7 +6,7 @@ The pupil tracker is one flat block, ``pupil_tracker``, with three clocks
 seen at its ports: the port list, the transfer rules of each interface, the
 register map, the result packet, the TAP instructions, and what each reset
 does. The behaviour behind the ports (time surface, gate, fit) is specified in
-the plan (doc/plan.rst, sections "Event pipeline" and "Numerics").
+the Pupil tracker plan, sections "Event pipeline" and "Solver".
 
 Ports
 -----

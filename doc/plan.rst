@@ -12,7 +12,7 @@ March C- BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) and
 is one flat level, ``pupil_tracker``. What is seen at the ports and registers
-is specified in doc/interface.rst. This page gives the function behind them,
+is specified in the Pupil tracker interface. This page gives the function behind them,
 the numerics that the reference model (model/) and the RTL share bit for bit,
 and the floorplan, clocking, power and test plan.
 
@@ -438,7 +438,7 @@ signal                    bits   from                 to                   meani
 The gate's ``fit_*`` stream carries every event, fitted or not, in order,
 so that the accumulator closes batches and forms the mean position itself.
 The configuration fields reach the units from ``csr`` under the register field
-names of doc/interface.rst (``cfg_timebase``, ``cfg_increment_on``,
+names of the Pupil tracker interface, section "Registers" (``cfg_timebase``, ``cfg_increment_on``,
 ``cfg_increment_off``, ``cfg_tau``, ``cfg_band_track``, ``cfg_band_acquire``,
 ``cfg_min_fitted``, ``cfg_forget``, ``cfg_glint_radius``,
 ``cfg_glint_threshold``, ``cfg_glint_age``, ``cfg_acquire_radius``), and the
@@ -543,7 +543,7 @@ Verification
 
 The reference model (model/) implements this page at event level and writes
 the testbench's stimulus and expected packets to tests/cases/. The
-self-checking testbench (tb/) is written from doc/interface.rst and this page.
+self-checking testbench (tb/) is written from the Pupil tracker interface and this page.
 It compares every result packet with the model's and checks the port rules on
 the way. Its runs:
 

@@ -12,10 +12,10 @@ scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
 ![Placed layout, run place-2](runs/place-2.png)
 
-The specification is doc/plan.rst (function, numerics, floorplan, clocking,
-power) and doc/interface.rst (ports, registers, packets, TAP, resets). The
-review table is doc/design_review.rst, and runs/ records every run that
-decided something.
+The specification is in doc/: the Pupil tracker plan (function, numerics,
+floorplan, clocking, power), the Pupil tracker interface (ports, registers,
+packets, TAP, resets) and the Design review table. runs/ records every run
+that decided something.
 
 ## Targets and measured results
 
