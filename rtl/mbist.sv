@@ -102,10 +102,12 @@ module mbist (
   assign last_address = &count;
   assign last_op = (element == 3'd0) || (element == 3'd5) || phase;
 
-  // Sequence the runs and the initialization pass
+  // Sequence the runs and the initialization pass. init_active is a flop of its
+  // own that follows state == INIT, because it fans out to every bank.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= INIT;
+      init_active <= 1'b1;
       mbist_running <= 1'b0;
       after_run <= 1'b0;
       select <= 1'b0;
@@ -128,6 +130,7 @@ module mbist (
           if (last_address) begin
             after_run <= 1'b0;
             state <= IDLE;
+            init_active <= 1'b0;
             if (after_run) begin
               mbist_running <= 1'b0;
             end
@@ -172,13 +175,13 @@ module mbist (
             after_run <= 1'b1;
             count <= '0;
             state <= INIT;
+            init_active <= 1'b1;
           end
         end
       endcase
     end
   end
 
-  assign init_active = (state == INIT);
   assign init_addr = count;
   assign bist_hold = mbist_running;
 
