@@ -23,14 +23,15 @@ foreach lib [lsort -unique [concat $map_libs $wrapper_libs $macro_libs]] {
 read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
-# Elaborate and flatten to one level
-synth -top $design -flatten -booth -noabc -run :fine
+# Elaborate and flatten to one level. State machines keep the RTL's encoding,
+# so that the netlist's state registers match the RTL's bit for bit.
+synth -top $design -flatten -booth -noabc -nofsm -run :fine
 opt -purge
 
 # Build adders as Kogge-Stone prefix trees, since neither the stock mapping nor
 # ABC turns a ripple carry into one, and the 51-bit moment sums need it
 techmap -map +/choices/kogge-stone.v -map +/techmap.v
-synth -top $design -flatten -booth -noabc -run fine:check
+synth -top $design -flatten -booth -noabc -nofsm -run fine:check
 
 # Gate clocks of enabled registers; SE is tied low here and moved to scan_en by the scan stage
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
