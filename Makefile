@@ -4,7 +4,7 @@ DESIGN := pupil_tracker
 NUM_THREADS ?= 6
 BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SDC_FILE ?= constraints/func.sdc
+SDC_FILE ?= constraints/flow.sdc
 FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS BUILD_DIR RTL_FILES SDC_FILE FLOW_HOME
 
@@ -45,7 +45,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: cts all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
+.PHONY: stitch cts groute droute final layout all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
 	cases cases-check model-test bench four-state four-state-selftest ci signoff
 
 all: flow
@@ -76,14 +76,36 @@ place: pdn
 	    step env HOME=$(abspath $(BUILD_DIR))/home $(XVFB) openroad -no_init -gui flow/image.tcl)
 	@test -s $(BUILD_DIR)/reports/5_place.png || { echo "place: no layout picture"; rm -f $(STAMP_DIR)/place.hash; exit 1; }
 
-# Clock tree, outside CI for now
-cts: place
-	$(call run_stage,cts,flow/cts.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_place.odb,$(BUILD_DIR)/6_cts.odb,\
+# Scan chains, clock tree and routing, outside CI
+stitch: place
+	$(call run_stage,stitch,flow/stitch.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_place.odb,$(BUILD_DIR)/5_stitch.odb $(BUILD_DIR)/scan_chains.tsv,\
+	    step $(OPENROAD) flow/stitch.tcl)
+
+cts: stitch
+	$(call run_stage,cts,flow/cts.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_stitch.odb,$(BUILD_DIR)/6_cts.odb,\
 	    step $(OPENROAD) flow/cts.tcl)
 
+groute: cts
+	$(call run_stage,groute,flow/groute.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/6_cts.odb,$(BUILD_DIR)/7_groute.odb,\
+	    step $(OPENROAD) flow/groute.tcl)
+
+droute: groute
+	$(call run_stage,droute,flow/droute.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_groute.odb,$(BUILD_DIR)/7_route.odb,\
+	    step $(OPENROAD) flow/droute.tcl)
+
+# The final stage fills, streams and draws the layout
+final: droute
+	$(call run_stage,final,flow/final.tcl flow/gds.sh flow/image.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds $(BUILD_DIR)/reports/7_final.png,\
+	    step $(OPENROAD) flow/final.tcl; step flow/gds.sh; mkdir -p $(BUILD_DIR)/home; \
+	    step env HOME=$(abspath $(BUILD_DIR))/home IMAGE_DB=$(BUILD_DIR)/7_final.odb IMAGE_FILE=$(BUILD_DIR)/reports/7_final.png $(XVFB) openroad -no_init -gui flow/image.tcl)
+
+layout: final
+	@$(MAKE) --no-print-directory times STAGES="synth floorplan scan pdn place stitch cts groute droute final"
+
 # Sum up time and memory of every stage
+STAGES ?= synth floorplan scan pdn place
 times:
-	@for stage in synth floorplan scan pdn place; do \
+	@for stage in $(STAGES); do \
 	    awk -v stage=$$stage '{ s += $$1; if ($$2 > m) m = $$2 } END { printf "%-10s %8.0f s %8.0f MB\n", stage, s, m / 1024 }' $(LOG_DIR)/$$stage.time; \
 	done | tee $(BUILD_DIR)/reports/stage_times.rpt
 
@@ -148,6 +170,13 @@ four-state-selftest: synth
 ci:
 	scripts/ci.sh
 
-# Whole sign-off run and the project's own checks
-signoff: check-floorplan four-state
-	signoff run signoff/pupil_tracker.toml --out build/signoff/full
+# The project's own checks on the final layout
+include scripts/own_checks.mk
+
+# Whole sign-off run and the project's own checks, from a clean checkout to GDS
+signoff: layout
+	@status=0; \
+	signoff run signoff/pupil_tracker.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
+	exit $$status

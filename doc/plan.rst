@@ -538,6 +538,22 @@ Clock gates are ICGx* cells with their test enable on ``scan_en``. Scan ports
 stand in the RTL, with ``scan_out`` driven low until the flow stitches the
 chains.
 
+The flow stitches the chains after placement. The scan flops are cut into 16
+strips of equal count from west to east, and each chain runs down the west
+half of its strip and back up the east half in bands 2.16 um high, snaking
+east and west. The flops behind one clock gate move through a band as one
+group, so that neighbours in a chain mostly share a branch of the clock tree
+and shift hold needs fewer buffers. The ``ring_clk`` flops of a strip come
+last, after one lockup latch clocked by ``clk``, the launching side. Neither a
+lockup latch nor ``scan_out`` is ever fed by a synchronizer's first stage.
+
+The flow writes the chains to ``scan_chains.tsv`` beside the database, one
+line per element in shift order (chain, position, instance, cell, kind, clock,
+input pin, output pin, inverting), and a summary ``scan_chains.rpt`` (chain,
+``scan_in`` and ``scan_out`` port, flops, lockups). A tester shifts at 100
+MHz with ``test_mode`` and ``scan_en`` high, and with ``clk`` and ``ring_clk``
+driven from one source.
+
 Verification
 ------------
 

@@ -5,7 +5,7 @@ proc stage_error {message} {
     exit 1
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
     global tech_lef cell_lefs wrapper_lef macro_lefs cell_libs wrapper_libs macro_libs platform_dir
     source $platform_dir/liberty_suppressions.tcl
     read_lef $tech_lef
@@ -13,8 +13,20 @@ proc read_libraries {} {
     foreach lef $macro_lefs { read_lef $lef }
 
     # Read cell Liberty ahead of the macros', so that ps and fF stay the units
-    foreach lib [lsort -unique [concat $cell_libs $wrapper_libs]] { read_liberty $lib }
-    foreach lib $macro_libs { read_liberty $lib }
+    if {[llength $corners] == 0} {
+        foreach lib [lsort -unique [concat $cell_libs $wrapper_libs]] { read_liberty $lib }
+        foreach lib $macro_libs { read_liberty $lib }
+        return
+    }
+
+    # Load each named corner from the SS files' names; the macros have one view for all
+    define_corners {*}[dict keys $corners]
+    dict for {corner process} $corners {
+        foreach lib [lsort -unique [concat $cell_libs $wrapper_libs]] {
+            read_liberty -corner $corner [string map [list _SS_ _${process}_] $lib]
+        }
+        foreach lib $macro_libs { read_liberty -corner $corner $lib }
+    }
 }
 
 proc set_dont_use_cells {} {
@@ -162,4 +174,27 @@ proc report_long_paths {report {limit 20}} {
         incr shown
     }
     close $out
+}
+
+# Follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        switch -glob [[$inst getMaster] getName] {
+            ICG* { set iterm [$inst findITerm CLK] }
+            BUF* - INV* - HB* { set iterm [$inst findITerm A] }
+            default { return "" }
+        }
+    }
+    return ""
 }

@@ -2,38 +2,138 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/clock_balance.tcl
 set_thread_count $thread_count
-read_libraries
-read_db $build_dir/5_place.odb
+read_libraries $timing_corners
+read_db $build_dir/5_stitch.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use_cells
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # Estimate clock wires on M5, which has a third of the platform's clock resistance
 set_wire_rc -clock -layer M5
 
+# Buffer each clock port at its pin. The port's driver is weak, and with the
+# tree's wire on it the port net's slew and its early and late delays differ
+# by about 100 ps, which hold between the tree's branches then pays for.
+set db [ord::get_db]
+set clock_port_buffer BUFx12f_ASAP7_75t_L
+set clock_balance_buffer BUFx12f_ASAP7_75t_L
+set clock_balance_step 18.0
+set clock_balance_tolerance 10.0
+foreach port {clk ring_clk tck} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_port_buffer] ${port}_port_buffer]
+    set out [odb::dbNet_create $block ${port}_port]
+    $out setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - 5000, ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# Take the macros' clock pins off the net, because the tree builder would give
+# them a tree of their own, clocked well ahead of the registers
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} { stage_error "macro [$inst getName] has no clock" }
+    lappend macro_clocks [list $inst [$net getName]]
+    $pin disconnect
+}
+
 # Build the tree from large buffers, LVT like the flops
-set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
+
+# Hang each macro's clock pin on the nearest net of its old net's tree that clocks flops
+proc leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend pending $out
+                }
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+    return $leaves
+}
+foreach entry $macro_clocks {
+    lassign $entry inst net_name
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [leaf_nets [$block findNet $net_name]] {
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { stage_error "no leaf of $net_name for macro [$inst getName]" }
+    $pin connect $best
+    puts [format "Clock: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Bring the early gated and free-running groups of clk flops to the late ones
+balance_clock_groups clk $clock_balance_buffer $clock_balance_step $clock_balance_tolerance
+detailed_placement
 
 # Read the SDC again, so that port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold, from the placed wires
+# Repair setup, then hold at both corners, from the placed wires. Hold may use the
+# platform's delay cells, which the general list keeps out.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
-# Leave 10 ps of hold margin for the fast corner, which is not loaded here
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells $hold_cells]
+# Give hold repair many passes, since it mends one endpoint at a time and the
+# default count stops it with thousands of shift paths left
+set hold_repair_passes 1000
+repair_timing -hold -hold_margin $cts_hold_margin -max_passes $hold_repair_passes
+set_dont_use_cells
 detailed_placement
 check_placement -verbose
 
-# Report timing at SS
+# Report timing at both corners
 estimate_parasitics -placement
 set timing_report $report_dir/6_cts_timing.rpt
 report_wns > $timing_report
@@ -43,11 +143,13 @@ report_worst_slack -min >> $timing_report
 report_clock_skew >> $timing_report
 report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
 report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $timing_report
+report_long_paths $report_dir/6_cts_long_paths.rpt
 report_wns
 report_tns
 report_worst_slack -min
 
 # Connect the supplies of the new buffers
 connect_supplies
-check_stage cts
+check_stage 6_cts
 write_db $build_dir/6_cts.odb

@@ -1,7 +1,9 @@
 # Layout picture
 
 source flow/settings.tcl
-read_db $build_dir/5_place.odb
+set image_db [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "$build_dir/5_place.odb"}]
+set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$report_dir/5_place.png"}]
+read_db $image_db
 
 # Draw cells, macros, pins and blockages without the power grid. An error
 # must end the session, because the window would otherwise stay open.
@@ -9,7 +11,7 @@ set status [catch {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Blockages/*" visible true
-    set image [file normalize $report_dir/5_place.png]
+    set image [file normalize $image_file]
     file delete $image
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

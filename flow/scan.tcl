@@ -9,29 +9,6 @@ read_db $build_dir/2_floorplan.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Follow a clock pin back through buffers, inverters and clock gates to its port
-proc clock_source {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            ICG* { set iterm [$inst findITerm CLK] }
-            BUF* - INV* - HB* { set iterm [$inst findITerm A] }
-            default { return "" }
-        }
-    }
-    return ""
-}
-
 # Find the scan enable and tie the scan inputs low until the chains are stitched
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 if {$enable_net eq "NULL"} { stage_error "port $scan_enable_port drives no net" }

@@ -43,6 +43,9 @@ set wrapper_lef $platform_dir/lef/asap7sc7p5t_28_${wrapper_vt}_1x_220121a.lef
 set wrapper_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 set wrapper_libs [list $wrapper_lib $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz]
 
+# Corners loaded from the clock tree on: SS for setup, FF for hold
+set timing_corners {slow SS fast FF}
+
 # Cells kept out of mapping and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQNx2* *DFFHQNx3* *DFFHQx4* *DFFLQNx2* *DFFLQNx3* *DFFLQx4* *DFFASRHQNx1* *DHLx* *DLLx*}
 
@@ -139,3 +142,20 @@ set top_signal_layer M7
 set max_slvt_share 0.32
 set dont_touch_patterns {*u_buf}
 set image_width 1600
+
+# Scan chains
+set scan_chain_count 16
+set scan_band_height 2.16
+set lockup_cell DLLx1_ASAP7_75t_L
+
+# Clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_hold_margin 15
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set global_route_adjustment 0.25
+set route_hold_margin 10
+set droute_end_iteration 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,82 @@
+# Clock group balancing
+
+# Trace a flop's clock pin up through buffers to the clock gate or port buffer
+# that heads its group
+proc clock_group {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [$inst getName] }
+        if {[string match clkbuf_regs_0_* [$inst getName]]} { return [$inst getName] }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Put a chain of buffers in front of a clock pin
+proc delay_clock_pin {iterm count master} {
+    set block [ord::get_db_block]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set name "[$inst getName]_balance_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $iterm connect $net
+}
+
+# Delay each early group of clk flops, headed by a clock gate or by the root of
+# the register tree, to the late groups' latency. The tree builder balances a
+# gate's clock pin and not the flops behind it, which left gated flops 50 ps
+# later on average and up to 160 ps apart from free-running neighbours.
+proc balance_clock_groups {clock buffer_master step_ps tolerance_ps} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    estimate_parasitics -placement
+    set groups {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![string match *DF* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {[clock_source $iterm] ne $clock} continue
+        set group [clock_group $iterm]
+        if {$group eq ""} continue
+        dict lappend groups $group [get_property $pin arrival_max_rise]
+    }
+    set means {}
+    set all {}
+    dict for {group arrivals} $groups {
+        dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend all {*}$arrivals
+    }
+    set all [lsort -real $all]
+    set target [lindex $all [expr {[llength $all] * 3 / 4}]]
+    puts [format "Clock: %s has %d groups, target latency %.1f ps" $clock [dict size $groups] $target]
+    set moved 0
+    set inserted 0
+    dict for {group mean} $means {
+        set count [expr {int(round(($target - $mean) / $step_ps))}]
+        if {$target - $mean < $tolerance_ps || $count < 1} continue
+        set head [$block findInst $group]
+        set pin [expr {[string match ICG* [[$head getMaster] getName]] ? [$head findITerm CLK] : [$head findITerm A]}]
+        delay_clock_pin $pin $count $master
+        incr moved
+        incr inserted $count
+    }
+    puts "Clock: $moved groups of $clock delayed with $inserted buffers"
+}

@@ -1,0 +1,59 @@
+# Global routing
+
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $thread_count
+read_libraries $timing_corners
+read_db $build_dir/6_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use_cells
+
+# Route globally, with part of each layer kept for the detailed router
+set_global_routing_layer_adjustment [join $signal_layers -] $global_route_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_groute_congestion.rpt
+
+# Repair from the routed wires, then route the changed nets again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
+unset_dont_use [get_lib_cells $hold_cells]
+# Give hold repair many passes, since it mends one endpoint at a time and the
+# default count stops it with thousands of shift paths left
+set hold_repair_passes 1000
+repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
+set_dont_use_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_timing.rpt
+check_placement -verbose
+
+# Report timing at both corners
+estimate_parasitics -global_routing
+set timing_report $report_dir/7_groute_timing.rpt
+report_wns > $timing_report
+report_tns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_checks -path_delay max -group_path_count 20 -format end >> $timing_report
+report_checks -path_delay min -group_path_count 20 -format end >> $timing_report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_long_paths $report_dir/7_groute_long_paths.rpt
+report_wns
+report_tns
+report_worst_slack -min
+
+# Check and save
+connect_supplies
+check_stage 7_groute
+write_db $build_dir/7_groute.odb
