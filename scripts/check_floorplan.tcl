@@ -34,7 +34,7 @@ set core_y1 [um [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
-# Utilization and aspect
+# Utilization and aspect, without taps, fill and decaps
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -235,7 +235,7 @@ result taps [expr {$far == 0}] "[llength $cells] cells, $far beyond $tap_reach u
 
 # Scan: clk and ring_clk flops are scan flops, test enables on scan_en
 proc driving_port {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 256} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
         foreach bterm [$net getBTerms] { return [$bterm getName] }

@@ -4,14 +4,20 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:?usage: four_state.sh NETLIST.v [PLUSARG...]}
 shift
-out=build/four_state
+out=${FOUR_STATE_DIR:-build/four_state}
 mkdir -p "$out"
 
-# Make cell models for every threshold flavour from the kit's RVT models
+if [ "$netlist" != rtl ] && [ ! -s "$netlist" ]; then
+    echo "FOUR-STATE FAIL: $netlist is missing"
+    exit 1
+fi
+
+# Make cell models for every threshold flavour from the kit's RVT models, with
+# empty ones for the taps, fill and decaps of a final netlist
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 models=()
 for flavour in R L SL; do
-    for file in "$cells"/asap7sc7p5t_*_RVT_TT_*.v; do
+    for file in "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells"/empty.v; do
         target="$out/$(basename "$file" .v)_$flavour.v"
         if [ "$flavour" = R ]; then
             cp "$file" "$target"

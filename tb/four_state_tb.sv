@@ -75,18 +75,20 @@ module four_state_tb;
   initial begin
     // Assert both resets at their minimum lengths and reset the TAP through TMS
     // Leave TMS low with +no_tms_reset, to see the check fail on a TAP that was never reset
+    // Inputs change 0.2 ns after an edge, because a netlist's clock tree buffers
+    // delay the edge by a few zero-delay steps and the flops would see the new value.
     if ($test$plusargs("no_tms_reset")) begin
       $display("four-state: resets asserted, TMS low");
       tap_tms = 1'b0;
     end else begin
       $display("four-state: resets asserted, TMS high");
       repeat (5) @(posedge tck);
-      tap_tms = 1'b0;
+      #0.2 tap_tms = 1'b0;
     end
     repeat (70) @(posedge clk);
-    rst_n = 1'b1;
+    #0.2 rst_n = 1'b1;
     @(posedge ring_clk);
-    ring_rst_n = 1'b1;
+    #0.2 ring_rst_n = 1'b1;
 
     // Check a few cycles after release, then across the initialization pass
     repeat (8) @(posedge clk);
