@@ -1,13 +1,19 @@
 # Pupil tracker sign-off configuration
 
-include = "signoff/pupil_tracker.limits.toml"
+include = ["signoff/pupil_tracker.limits.toml", "signoff/logic.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
+# The layout under test, which -D layout=... can point at an earlier stage
+[vars]
+layout = "build/pupil_tracker/7_final"
+# The bench run whose activity gives power, which -D power_run=... can change
+power_run = "test=workload"
+
 [files]
 synth = "build/pupil_tracker/1_synth.v"
-odb = "build/pupil_tracker/6_final.odb"
-gds = "build/pupil_tracker/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # Modes, each with its own SDC
 [[mode]]
@@ -54,4 +60,4 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement, so the RTL only declares the scan ports"
 
 [power]
-workload = "test=workload"
+workload = "$power_run"

@@ -237,6 +237,12 @@ module pupil_tracker_tb;
   int          ring_accesses = 0;
   logic [31:0] register_shadow [0:15];
 
+  // Forked threads still running. Verilator's coverage build loses the sync variable of
+  // fork-join when it splits a long function, so each fork is join_none and waits on its count.
+  int          power_up_threads = 0;
+  int          access_threads = 0;
+  int          reset_threads = 0;
+
   // TAP tracking
   logic [4:0]  tms_history = '0;
   bit          tap_known = 1'b0;
@@ -851,6 +857,53 @@ module pupil_tracker_tb;
     tap_scans++;
   endtask
 
+  // Shift an instruction in through Pause-IR, once halfway and once before Update-IR
+  task automatic ir_scan_paused(logic [3:0] instruction);
+    logic unused;
+    logic [3:0] captured;
+    captured = '0;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_cycle(i == 1 || i == 3, instruction[i], captured[i]);
+      if (i == 1 || i == 3) begin
+        tap_cycle(1'b0, 1'b0, unused);
+        tap_cycle(1'b0, 1'b0, unused);
+        tap_cycle(1'b1, 1'b0, unused);
+        tap_cycle(i == 3, 1'b0, unused);
+      end
+    end
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_scans++;
+    if (captured != 4'b0001)
+      fail($sformatf("Capture-IR shifted out %04b through Pause-IR, expected 0001", captured));
+  endtask
+
+  // Go from Capture-IR straight to Update-IR, which loads the captured 0001
+  task automatic ir_capture_update();
+    logic unused;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_scans++;
+  endtask
+
+  // Go from Capture-DR straight to Update-DR
+  task automatic dr_capture_update();
+    logic unused;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_scans++;
+  endtask
+
   task automatic mbist_ctrl_write(logic [2:0] value);
     logic [191:0] captured;
     ir_scan(IR_MBIST_CTRL);
@@ -990,6 +1043,28 @@ module pupil_tracker_tb;
     ir_scan(IR_MBIST_CTRL);
     dr_scan(3, 192'(3'b000), captured);
     if (captured[2:0] != 3'b000) fail($sformatf("MBIST_CTRL not cleared by TAP reset: %03b", captured[2:0]));
+
+    // Update without a shift, which keeps MBIST_CTRL and loads the pad ring's capture
+    dr_scan(3, 192'(3'b010), captured);
+    dr_capture_update();
+    dr_scan(3, 192'(3'b000), captured);
+    if (captured[2:0] != 3'b010)
+      fail($sformatf("MBIST_CTRL captured %03b after an update without a shift, last written 010", captured[2:0]));
+    ir_scan(IR_SAMPLE);
+    updates_before = pad_updates;
+    dr_capture_update();
+    #1.0;
+    if (pad_updates != updates_before + 1 || pad_update != PAD_CAPTURE)
+      fail($sformatf("pad ring update holds 0x%04h after %0d updates without a shift, expected 0x%04h after 1",
+                     pad_update, pad_updates - updates_before, PAD_CAPTURE));
+
+    // Load BYPASS through Pause-IR, then select IDCODE by an IR update with no shift
+    ir_scan_paused(IR_BYPASS);
+    dr_scan(2, 192'(2'b01), captured);
+    if (captured[1:0] != 2'b10)
+      fail($sformatf("BYPASS loaded through Pause-IR shifted out %02b for 01, expected 10", captured[1:0]));
+    ir_capture_update();
+    idcode_check("after an IR update with no shift");
     mbist_ctrl_shadow = '0;
 
     if (stuck_macro < 0) $display("tap: BIST down with a TAP reset during the run, no fault injected");
@@ -1041,12 +1116,14 @@ module pupil_tracker_tb;
     // Forked threads share results through module variables, not automatic ones
     access_reset_time = 0.0;
     access_acked = 1'b0;
+    access_threads = 2;
     fork
       begin
         logic [31:0] ignored;
         bit          ring_acked;
         ring_access(1'b1, address, data, ignored, ring_acked);
         access_acked = ring_acked;
+        access_threads--;
       end
       begin
         @(posedge ring_clk);
@@ -1056,12 +1133,22 @@ module pupil_tracker_tb;
           #(ring_drive_delay);
         end
         access_reset_time = $realtime;
+        reset_threads = 2;
         fork
-          if (core) core_reset_pulse(core_reset_min);
-          if (ring) ring_reset_pulse(RING_RESET_MIN);
-        join
+          begin
+            if (core) core_reset_pulse(core_reset_min);
+            reset_threads--;
+          end
+          begin
+            if (ring) ring_reset_pulse(RING_RESET_MIN);
+            reset_threads--;
+          end
+        join_none
+        wait (reset_threads == 0);
+        access_threads--;
       end
-    join
+    join_none
+    wait (access_threads == 0);
     reset_time = access_reset_time;
     acked = access_acked;
     ack_time = ring_ack_time;
@@ -1137,21 +1224,26 @@ module pupil_tracker_tb;
   // Power-up: all three resets at their minimum lengths
   task automatic power_up();
     op_deadline = 200000;
+    power_up_threads = 3;
     fork
       begin
         clk_align();
         core_reset_pulse(core_reset_min);
+        power_up_threads--;
       end
       begin
         @(posedge ring_clk);
         #(ring_drive_delay);
         ring_reset_pulse(RING_RESET_MIN);
+        power_up_threads--;
       end
       begin
         tap_begin();
         tap_reset();
+        power_up_threads--;
       end
-    join
+    join_none
+    wait (power_up_threads == 0);
     wait_evt_ready();
     judge_ring = 1'b1;
     $display("power-up done at cycle %0d", cycle);
