@@ -45,7 +45,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: stitch cts groute droute final layout all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
+.PHONY: stitch cts hold groute droute final layout all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
 	cases cases-check model-test bench four-state four-state-selftest ci signoff
 
 all: flow
@@ -85,8 +85,12 @@ cts: stitch
 	$(call run_stage,cts,flow/cts.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_stitch.odb,$(BUILD_DIR)/6_cts.odb,\
 	    step $(OPENROAD) flow/cts.tcl)
 
-groute: cts
-	$(call run_stage,groute,flow/groute.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/6_cts.odb,$(BUILD_DIR)/7_groute.odb,\
+hold: cts
+	$(call run_stage,hold,flow/hold.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/6_cts.odb,$(BUILD_DIR)/6_hold.odb,\
+	    step $(OPENROAD) flow/hold.tcl)
+
+groute: hold
+	$(call run_stage,groute,flow/groute.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/6_hold.odb,$(BUILD_DIR)/7_groute.odb,\
 	    step $(OPENROAD) flow/groute.tcl)
 
 droute: groute
@@ -100,7 +104,7 @@ final: droute
 	    step env HOME=$(abspath $(BUILD_DIR))/home IMAGE_DB=$(BUILD_DIR)/7_final.odb IMAGE_FILE=$(BUILD_DIR)/reports/7_final.png $(XVFB) openroad -no_init -gui flow/image.tcl)
 
 layout: final
-	@$(MAKE) --no-print-directory times STAGES="synth floorplan scan pdn place stitch cts groute droute final"
+	@$(MAKE) --no-print-directory times STAGES="synth floorplan scan pdn place stitch cts hold groute droute final"
 
 # Sum up time and memory of every stage
 STAGES ?= synth floorplan scan pdn place

@@ -510,6 +510,29 @@ from the west pins to stage 1 in the 470 ps left after the 500 ps input budget,
 144 um between the stages in a full cycle, and 72 um to the east pins within
 the 500 ps output budget.
 
+Clock tree and routing
+----------------------
+
+Each clock port drives one BUFx12f beside its pin, because the port's own
+driver is a BUFx2 and the tree's wire on the port net would give it about
+370 ps of slew. The tree is built from LVT BUFx4 to BUFx12f with clock wires
+estimated on M5. The macros' clock pins are taken off the clock before the
+tree is built and hung afterwards on the nearest net of the register tree
+that clocks flops, so that each macro is clocked with the registers around
+it. The tree builder balances a clock gate's clock pin but not the flops
+behind it, which left gated flops up to 160 ps later than free-running
+neighbours, so each group of ``clk`` flops (behind one gate, or free-running)
+that is more than 10 ps early is delayed by a chain of buffers to the upper
+quartile of the flops' latency.
+
+Repair after the tree and after global routing loads the SS and FF corners,
+so hold is repaired at both. The flow's SDC is func mode with ``scan_en``
+left free, so that the shift paths through the chains are timed and their
+hold is repaired with the rest. Global routing keeps a quarter of each layer
+for the detailed router, signals use M2 to M7 (M1 only for pin access) and
+clocks M4 to M7. Filler and decap cells fill every free site after detailed
+routing.
+
 Power
 -----
 

@@ -125,10 +125,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
 unset_dont_use [get_lib_cells $hold_cells]
-# Give hold repair many passes, since it mends one endpoint at a time and the
-# default count stops it with thousands of shift paths left
-set hold_repair_passes 1000
-repair_timing -hold -hold_margin $cts_hold_margin -max_passes $hold_repair_passes
+# Repair hold a first time; the hold stage carries on from here
+repair_timing -hold -hold_margin $cts_hold_margin -max_passes 1000
 set_dont_use_cells
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $thread_count
 read_libraries $timing_corners
-read_db $build_dir/6_cts.odb
+read_db $build_dir/6_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -27,9 +27,9 @@ global_route -end_incremental -congestion_report_file $report_dir/7_groute_conge
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
 unset_dont_use [get_lib_cells $hold_cells]
-# Give hold repair many passes, since it mends one endpoint at a time and the
-# default count stops it with thousands of shift paths left
-set hold_repair_passes 1000
+# Mend only what routing moved. Each hold pass here reroutes its nets, which
+# made a full repair take over 15 minutes without an end in sight.
+set hold_repair_passes 10
 repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
 set_dont_use_cells
 global_route -start_incremental

@@ -36,6 +36,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "the tester controls both resets in scan test, and the SDC times rst_n against clk and ring_rst_n against ring_clk like its other inputs"
 
+# Scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["cross_addr", "cross_wdata", "u_ring_rst_sync.u_sync.u_stage2"]
+to = ["scan_out"]
+reason = "these ring_clk flops end scan chains, so each drives its scan_out port from ring_clk, while the port is timed on clk. The tester reads scan_out only in shift mode, where clk and ring_clk come from one source and the shift SDC times the path against ring_clk"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
