@@ -174,8 +174,9 @@ four-state-selftest: synth
 ci:
 	scripts/ci.sh
 
-# The project's own checks on the final layout
+# The project's own checks on the final layout, and the power sources and IR figure
 include scripts/own_checks.mk
+include scripts/power.mk
 
 # Whole sign-off run and the project's own checks, from a clean checkout to GDS
 signoff: layout
@@ -183,4 +184,6 @@ signoff: layout
 	signoff run signoff/pupil_tracker.toml -j 8 --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
+	$(MAKE) --no-print-directory power-sources-check power-sources-selftest || status=1; \
+	$(MAKE) --no-print-directory ir-figure ir-figure-selftest || status=1; \
 	exit $$status

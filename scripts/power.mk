@@ -14,16 +14,13 @@ power-sources:
 
 # The committed points must equal what the grid gives now
 power-sources-check:
-	@mkdir -p $(POWER_DIR)
-	python3 scripts/power_sources.py --odb $(POWER_GRID_DB) --output $(POWER_DIR)/power_sources.toml
-	@diff $(POWER_SOURCES) $(POWER_DIR)/power_sources.toml > $(POWER_DIR)/power_sources.diff || { head -20 $(POWER_DIR)/power_sources.diff; echo "power-sources-check: $(POWER_SOURCES) differs from the grid's points"; exit 1; }
-	@echo "power-sources-check: $(POWER_SOURCES) equals the grid's points"
+	python3 scripts/power_sources.py --odb $(POWER_GRID_DB) --compare $(POWER_SOURCES) --scratch $(POWER_DIR)
 
 # Spoiled point files must be refused, and so must a stale copy of the committed one
 power-sources-selftest:
 	python3 scripts/power_sources.py --odb $(POWER_GRID_DB) --self-test $(POWER_DIR)/sources_selftest
 	@sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.000, /' $(POWER_SOURCES) > $(POWER_DIR)/sources_selftest/stale.toml
-	@if $(MAKE) --no-print-directory -f scripts/power.mk power-sources-check POWER_SOURCES=$(POWER_DIR)/sources_selftest/stale.toml > $(POWER_DIR)/sources_selftest/stale.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -f scripts/power.mk power-sources-check POWER_GRID_DB=$(POWER_GRID_DB) POWER_DIR=$(POWER_DIR) POWER_SOURCES=$(POWER_DIR)/sources_selftest/stale.toml > $(POWER_DIR)/sources_selftest/stale.log 2>&1; then \
 	    echo "power-sources-selftest: FAILED, a stale point file passed the check"; exit 1; \
 	else \
 	    grep -m1 "differs" $(POWER_DIR)/sources_selftest/stale.log; \

@@ -254,6 +254,23 @@ def generate(args):
     log(f"wrote {output}: " + ", ".join(f"{net} {count} points" for net, count in sorted(counts.items())) + f" from {bump_count} bumps")
 
 
+def compare(args):
+    """Regenerate into the scratch folder and fail if the committed file feeds other points."""
+    fresh = Path(args.scratch) / "power_sources.toml"
+    generate(argparse.Namespace(**vars(args) | {"output": str(fresh)}))
+    try:
+        committed = tomllib.loads(Path(args.compare).read_text())["power"]["sources"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"cannot read the sources of {args.compare}: {error}")
+    now = tomllib.loads(fresh.read_text())["power"]["sources"]
+    differing = {net: len({tuple(point) for point in committed.get(net, [])} ^ {tuple(point) for point in now.get(net, [])})
+                 for net in sorted(set(committed) | set(now))}
+    if any(differing.values()):
+        raise Failure(f"{args.compare} differs from the grid's points (" +
+                      ", ".join(f"{net} {count} points" for net, count in differing.items() if count) + "); run make power-sources")
+    log(f"{args.compare} feeds the same points as the grid gives now")
+
+
 def self_test(args):
     """Spoil a good file in several ways; the check must refuse each."""
     folder = Path(args.self_test)
@@ -317,9 +334,16 @@ def main():
     parser.add_argument("--first", choices=("power", "ground"), default="power", help="net of the lower left bump")
     parser.add_argument("--origin", type=float, nargs=2, metavar=("X", "Y"), help="a lattice point in um; default: centred")
     parser.add_argument("--self-test", metavar="FOLDER", help="check that spoiled files in FOLDER are refused")
+    parser.add_argument("--compare", metavar="FILE", help="fail unless FILE feeds the points that the grid gives now")
+    parser.add_argument("--scratch", default="build/power", help="folder for the fresh file of --compare")
     args = parser.parse_args()
     try:
-        self_test(args) if args.self_test else generate(args)
+        if args.self_test:
+            self_test(args)
+        elif args.compare:
+            compare(args)
+        else:
+            generate(args)
     except Failure as error:
         print(f"power-sources: FAIL {error}", file=sys.stderr)
         sys.exit(1)

@@ -1,6 +1,6 @@
 # Pupil tracker sign-off configuration
 
-include = ["signoff/pupil_tracker.limits.toml", "signoff/logic.toml", "signoff/coverage.toml"]
+include = ["signoff/pupil_tracker.limits.toml", "signoff/logic.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
