@@ -23,6 +23,13 @@ foreach lib [lsort -unique [concat $map_libs $wrapper_libs $macro_libs]] {
 read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
+# Map arrays to flip-flops before synth's memory passes, which would join
+# neighbouring entries into wide words (cluster_x[1][0] then holds entry 4)
+# and so lose the RTL's register names for the rtl check
+yosys proc
+memory_collect
+memory_map
+
 # Elaborate and flatten to one level. State machines keep the RTL's encoding,
 # so that the netlist's state registers match the RTL's bit for bit.
 synth -top $design -flatten -booth -noabc -nofsm -run :fine
