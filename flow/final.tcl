@@ -8,8 +8,13 @@ read_db $build_dir/7_route.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Fill every free site
-filler_placement $fill_cells
+# Fill every free site, with fillers of each threshold flavour, since a row
+# next to a cell takes only its own flavour's fillers
+set fill_masters {}
+foreach vt $vt_tags {
+    foreach cell $fill_cells { lappend fill_masters [regsub {_L$} $cell _$vt] }
+}
+filler_placement $fill_masters
 check_placement -verbose
 
 # Check and save, with the DEF beside the database for streaming

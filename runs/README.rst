@@ -16,7 +16,20 @@ place-2          placement       -12.8      -0.24                               
 bench-2          RTL bench                                                      12 of 12, solve 406 cycles
 mutants-2        RTL mutants                                                    27 of 30, 14 of 20 caught
 cts-1            clock tree      -116       -0.37      -22.2                      2,575 hold buffers
+layout-1         sign-off        -26.7      -0.12      -28.2   0         0      140,634 cells, 57.0%
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
-The figures of place-1 and place-2 are func mode at SS with estimated wires.
+The figures of place-1 and place-2 are func mode at SS with estimated wires;
+those of layout-1 are sign-off's func mode at SS on the extracted, routed
+layout, whose other modes are in its record.
+
+runs/signoff.csv holds the main figures of run layout-1, written by ``signoff
+run --record``; later runs are compared with it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 384e452 (sliced camera clock gates, registered
+``init_active``), the RTL of run layout-1. After it, an RTL change needs a
+reason from a report, a review or a failing test.
 The synthesis experiments that chose Kogge-Stone adders are in place-2.

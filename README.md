@@ -10,7 +10,7 @@ batch of 256 events. Ellipse and glints leave on a 64-bit stream, and a 288-bit
 camera bus crosses the block through two register stages. Test access is full
 scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
-![Placed layout, run place-2](runs/place-2.png)
+![Routed layout, run layout-1](runs/layout-1.png)
 
 The specification is in doc/: the Pupil tracker plan (function, numerics,
 floorplan, clocking, power), the Pupil tracker interface (ports, registers,
@@ -19,24 +19,33 @@ that decided something.
 
 ## Targets and measured results
 
+The figures come from run layout-1, the routed layout of the RTL at commit
+384e452 (RTL freeze), signed off with the scripts of commit 36fd7a4. The
+block is not signed off: `signoff run` ends with SIGNOFF FAIL, and every miss
+stands in signoff/pending with its figure.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained intake | 2.0 cycles per event | 2.000 | bench-2 (signoff bench) |
-| batch close to ellipse | 512 cycles | 406 | bench-2 |
-| fitted events dropped | 0 at full rate | 0 | bench-2 |
-| bench runs passing on RTL | 12 of 12 | 12 of 12 | bench-2 |
-| mutants caught | 85% of 30, 70% of 20 control | 90% and 70% | mutants-2 |
-| MULTIPLIERS | 7 to 11, admissible only | 7 (only admissible value, P = 14) | synth-1 |
-| cells | planned 100,000 (limit 150,000) | 111,216 logic cells | place-2 |
-| outline | 53%, 1.2:1 | 324.1 x 269.7 um core (1.202:1), 53.5% placed | place-2 |
-| placed func WNS at SS | -50 ps | -12.8 ps (TNS -0.24 ns) | place-2 |
-| SLVT share | at most 32% of cells | 1.4% | place-2 |
-| four-state control outputs after reset | none unknown | pass on the synthesized netlist | four-state-1 |
-
-A first clock tree (`make cts`, run cts-1) leaves func WNS at -116 ps and
-hold at -22 ps at SS, led by the camera's first clock gate. Scan stitching,
-routing, GDS, the fast corner, IR drop and the other modes have not been run
-yet, so the block is not signed off.
+| sustained intake | 2.0 cycles per event | 2.000 | layout-1 (signoff bench) |
+| batch close to ellipse | 512 cycles | 406 | layout-1 |
+| fitted events dropped | 0 at full rate | 0 | layout-1 |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-1 |
+| coverage | 90% of lines and branches | 99.3% and 98.5% | layout-1 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 and 15 | layout-1 |
+| cells | planned 100,000 (limit 150,000) | 110,889 logic cells | layout-1 |
+| outline | 53%, 1.2:1 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2 | layout-1 |
+| func setup at SS | 0 | -26.7 ps (16 endpoints) | layout-1 |
+| hold, every mode and corner | 0 | -375 ps in shift, -28 ps in func | layout-1 |
+| setup in capture, tap, shift, bist | 0 | -13.9, -13.9, -4.9, -3.0 ns (unbuffered BIST select) | layout-1 |
+| slew and capacitance | Liberty's | 1,095 pins over, one unbuffered net | layout-1 |
+| DRC, LVS, routing | clean | clean, 0 router markers | layout-1 |
+| clock-pin slew at TT, port skew | 60 ps, 50 ps | 58.8 ps, 53.0 ps of 500 allowed in shift | layout-1 |
+| IR drop at workload power | 2.4% | 2.47% at 106 mW | layout-1 |
+| IR drop at 1.25 x larger of saccade and BIST power | 3% | 3.88% | layout-1 (own script) |
+| chains | 16, within 10 flops | 1,161 to 1,162, 4 lockups | layout-1 (own script) |
+| SLVT share | at most 32% of cells | 1.5% | layout-1 (own script) |
+| hold buffers | under 8% of cell area | 6.71% | layout-1 (own script) |
+| scan shift, four-state reset | pass | pass on the final netlist | layout-1 (own scripts) |
 
 ## Using the repository
 
@@ -50,7 +59,7 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs the model's tests, checks that tests/cases equals the model's output,
-runs `signoff run signoff/pupil_tracker.toml --only lock,design,bench,mutants`,
+runs `signoff run signoff/pupil_tracker.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement (failing on an unconstrained endpoint, an
 SDC object that matches nothing, an illegal macro or an unconnected supply),
 runs the floorplan check and the four-state check with their self-tests, and
@@ -62,11 +71,43 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make flow` | synthesis, floorplan, scan swap, power grid and placement into build/pupil_tracker/ |
-| `make cts` | clock tree and repair on the placed database (not yet in CI) |
+| `make layout` | the flow on through stitching, clock tree, hold repair, routing, fill and GDS |
+| `make own-checks` | the project's own checks on the final layout, `make own-checks-selftest` their self-tests |
+| `make ir-figure` | signoff's power and IR for the saccade-burst and BIST runs, scaled to 1.25 times the larger power |
 | `make cases` | regenerate the bench cases from model/ |
 | `make bench` | signoff's lock, design and bench checks |
 | `make four-state` | Icarus four-state reset check on the synthesized netlist |
-| `make signoff` | the floorplan and four-state checks and a whole signoff run |
+| `make signoff` | `make layout`, then a whole signoff run, the own checks and the IR figure |
 
 Stages rerun only when the content of their inputs changes. Make build/ a
 link to a folder outside the checkout.
+
+## Layout and sign-off
+
+`make layout` takes the design from synthesis to a filled, streamed GDS:
+synthesis, floorplan, scan flop swap, power grid, placement, scan stitching,
+clock tree, hold repair, global and detailed routing, fill and streaming.
+`make signoff` does that from a clean checkout and then runs `signoff run`
+whole, the project's own checks with their self-tests, the power-source check
+and the IR figure at 1.25 times the larger of the saccade-burst and BIST
+power. It takes several hours and runs outside CI.
+
+The project's own checks (scripts/, run by `make own-checks`) cover what
+`signoff` does not measure: chain structure and balance against the chain
+description, SLVT share, hold-buffer area, utilization, aspect and pin sides
+on the final database, clock-path slew where an SDC limits it, a scan shift
+through every chain on the final netlist (Icarus, zero-delay models) and the
+four-state reset check on the final netlist. Each has a self-test that feeds
+it a bad input (`make own-checks-selftest`).
+
+The flow writes the scan chain description beside the database:
+`scan_chains.tsv` (every element in shift order) and `scan_chains.rpt`
+(chain, scan_in and scan_out port, flops, lockups).
+
+Open items, each in signoff/pending with its figure: the BIST select net,
+which the flow held by case analysis and so never buffered (setup in every
+test mode and slew), shift-mode hold on the functional crossings between
+`clk` and `ring_clk`, port buffers, the last 27 ps of func setup and hold,
+IR drop at the measured power of 106 mW, and the RTL comparison, whose cause
+is fixed in synthesis but not yet in a layout. The Design review table lists
+the design's own open findings.
