@@ -45,7 +45,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: stitch cts hold groute droute final layout all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
+.PHONY: cts stitch hold groute droute eco final layout all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
 	cases cases-check model-test bench four-state four-state-selftest ci signoff
 
 all: flow
@@ -76,17 +76,18 @@ place: pdn
 	    step env HOME=$(abspath $(BUILD_DIR))/home $(XVFB) openroad -no_init -gui flow/image.tcl)
 	@test -s $(BUILD_DIR)/reports/5_place.png || { echo "place: no layout picture"; rm -f $(STAMP_DIR)/place.hash; exit 1; }
 
-# Scan chains, clock tree and routing, outside CI
-stitch: place
-	$(call run_stage,stitch,flow/stitch.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_place.odb,$(BUILD_DIR)/5_stitch.odb $(BUILD_DIR)/scan_chains.tsv,\
-	    step $(OPENROAD) flow/stitch.tcl)
-
-cts: stitch
-	$(call run_stage,cts,flow/cts.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_stitch.odb,$(BUILD_DIR)/6_cts.odb,\
+# Clock tree, scan chains and routing, outside CI. The chains are stitched on
+# the built tree, so that chain neighbours share its leaf nets.
+cts: place
+	$(call run_stage,cts,flow/cts.tcl flow/clock_balance.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/5_place.odb,$(BUILD_DIR)/6_cts.odb,\
 	    step $(OPENROAD) flow/cts.tcl)
 
-hold: cts
-	$(call run_stage,hold,flow/hold.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/6_cts.odb,$(BUILD_DIR)/6_hold.odb,\
+stitch: cts
+	$(call run_stage,stitch,flow/stitch.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/6_cts.odb,$(BUILD_DIR)/6_stitch.odb $(BUILD_DIR)/scan_chains.tsv,\
+	    step $(OPENROAD) flow/stitch.tcl)
+
+hold: stitch
+	$(call run_stage,hold,flow/hold.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/6_stitch.odb,$(BUILD_DIR)/6_hold.odb,\
 	    step $(OPENROAD) flow/hold.tcl)
 
 groute: hold
@@ -97,14 +98,19 @@ droute: groute
 	$(call run_stage,droute,flow/droute.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_groute.odb,$(BUILD_DIR)/7_route.odb,\
 	    step $(OPENROAD) flow/droute.tcl)
 
+# Fix the last timing misses on the routed wires
+eco: droute
+	$(call run_stage,eco,flow/eco.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
+	    step $(OPENROAD) flow/eco.tcl)
+
 # The final stage fills, streams and draws the layout
-final: droute
-	$(call run_stage,final,flow/final.tcl flow/gds.sh flow/image.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds $(BUILD_DIR)/reports/7_final.png,\
+final: eco
+	$(call run_stage,final,flow/final.tcl flow/gds.sh flow/image.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_eco.odb,$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds $(BUILD_DIR)/reports/7_final.png,\
 	    step $(OPENROAD) flow/final.tcl; step flow/gds.sh; mkdir -p $(BUILD_DIR)/home; \
 	    step env HOME=$(abspath $(BUILD_DIR))/home IMAGE_DB=$(BUILD_DIR)/7_final.odb IMAGE_FILE=$(BUILD_DIR)/reports/7_final.png $(XVFB) openroad -no_init -gui flow/image.tcl)
 
 layout: final
-	@$(MAKE) --no-print-directory times STAGES="synth floorplan scan pdn place stitch cts hold groute droute final"
+	@$(MAKE) --no-print-directory times STAGES="synth floorplan scan pdn place cts stitch hold groute droute eco final"
 
 # Sum up time and memory of every stage
 STAGES ?= synth floorplan scan pdn place
@@ -177,6 +183,8 @@ ci:
 # The project's own checks on the final layout, and the power sources and IR figure
 include scripts/own_checks.mk
 include scripts/power.mk
+include scripts/merge_test.mk
+include scripts/bench_selftests.mk
 
 # Whole sign-off run and the project's own checks, from a clean checkout to GDS
 signoff: layout

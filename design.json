@@ -3,7 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
-    "rtl/keep_buffer.sv",
+    "rtl/select_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_stage.sv",
     "rtl/evt_intake.sv",

@@ -7,7 +7,7 @@ source $sdc_dir/clocks.sdc
 # Hold scan off and the macros on the March path
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_pins u_mbist.u_select_buf.u_buf/Y]
+set_case_analysis 1 [get_pins u_*_bank*.u_select.u_flop/QN]
 
 source $sdc_dir/ports.sdc
 source $sdc_dir/resets_async.sdc

@@ -4,11 +4,14 @@ set sdc_dir [file dirname [info script]]
 set clk_period 1000
 source $sdc_dir/clocks.sdc
 
-# Hold scan test and BIST off as in mission mode. scan_en stays free, unlike in
-# the func mode, so that repair also sees the shift paths through the chains and
-# their lockup latches and closes their hold.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_mbist.u_select_buf.u_buf/Y]
+# Hold nothing by case analysis. scan_en, test_mode and the banks' BIST selects
+# stay free, unlike in the func mode, so that repair also sees the shift paths
+# through the chains and their lockup latches, the resets that test_mode passes
+# around their synchronizers in capture, and the select nets of BIST.
+
+# Time no path from test_mode itself. It is static in every mode, where each
+# mode's SDC holds it by case analysis, so its own paths are never real.
+set_false_path -from [get_ports test_mode]
 
 source $sdc_dir/ports.sdc
 source $sdc_dir/resets_async.sdc

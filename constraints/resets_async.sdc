@@ -5,8 +5,8 @@ set_input_delay {*}$at_clk -max 0 [get_ports rst_n]
 set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
 
 # Bound each reset port into its synchronizer's first stage, the only register that it reaches while test_mode is 0.
-# The ports are asynchronous to every clock, so hold is not checked. ring_rst_n also masks ring_ack directly and
-# keeps the register port's 4 ns budget for that path, so its bound is those 4 ns outside and 1 ns inside.
+# The ports are asynchronous to every clock, so hold is not checked. ring_rst_n keeps the
+# register port's 4 ns input budget, so its bound is those 4 ns outside and 1 ns inside.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_stage1/D]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins *u_stage1/D]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins *u_stage1/D]

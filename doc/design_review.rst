@@ -39,9 +39,11 @@ R13    The south band runs at twice the die's mean power density.            med
                                                                                        region.
 R14    A TAP reset, or a random power-up value, flips a BIST start toggle    high      Start and ring requests are levels that reset to 0, acted   bench runs resets and tap,      passes, bench-1
        and starts BIST in mission mode; inverting X never resolves.                    on only at a synchronized rising edge.                      four-state check
-R15    No production test covers the read-modify-write merges: the merge     medium    None yet. An at-speed BIST pass through the functional      none                            open
-       path starts at an unknown macro output and ends at an unobservable              merges would cover it; it is not built.
-       macro input, and March C- bypasses it.
+R15    No production test covers the read-modify-write merges: the merge     medium    A merge pass follows March C- in every BIST run: 256        make merge-faults: 951 faults   passes
+       path starts at an unknown macro output and ends at an unobservable              patterns, each read, merged through the bank's own merge    planted, 951 detected, 616 of
+       macro input, and March C- bypasses it.                                          registers and gates and written in the next cycle, then     them only by the merge pass,
+                                                                                       read back. Mismatches set the fail flag and address, and    and bench runs bist and tap
+                                                                                       a merge flag per macro in MBIST_STATUS.
 R16    Every event in one bank at the full rate leaves the sweep no free     medium    One held word per bank: hits need no macro cycle, and the   bench run one_bank              partly open
        macro cycle, so an entry ages past the wrap.                                    sweep uses them. A stream that never touches the held word
                                                                                        while it is held still starves the sweep (open weakness).
@@ -62,4 +64,5 @@ R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low
 A status names the run in runs/ that showed the fix. R2 stays open until the
 shift mode is timed after the clock tree, R11 until the final netlist with
 scan stitched passes (the synthesized netlist does, run four-state-1), and R13
-until the routed grid is analysed.
+until the routed grid is analysed. R15 is closed by its own fault campaign,
+which the covering column names.

@@ -169,11 +169,37 @@ because the request and its acknowledge cross to ``clk`` and back as levels.
 ``ring_ack`` stays low while the core is in reset. A request that is held
 during a core reset is carried out once, after the reset, on the registers as
 the reset left them. A write performed just before a core reset was erased by
-that reset, so it is not repeated on the old contents. ``ring_ack`` also
-stays low while ``ring_rst_n`` is asserted, and the requester must drop
-``ring_req`` then, because the ring is reset with it. An access that is in
-flight when ``ring_rst_n`` is asserted is either performed once or not at all,
-and gets no ``ring_ack``. No access is ever performed twice.
+that reset, so it is not repeated on the old contents.
+
+A core reset can also drop the acknowledge of an access early, while it is
+high in the ``clk`` domain and before the request has fallen. What follows
+depends on whether the register port had sampled the acknowledge by then:
+
+* If it had, the access is complete. Its ``ring_ack`` comes in the first
+  four ``ring_clk`` cycles after ``rst_n`` falls, before the reset reaches the
+  register port, and the reset erased its write, so the register holds its
+  reset value.
+* If it had not, the register port sees the core go into reset, drops its
+  request and raises it again when the core is out of reset. The access is
+  then carried out on the registers as the reset left them, and its
+  ``ring_ack`` comes after the reset. The first attempt leaves nothing that
+  outlasts the reset, so the access takes effect once.
+
+In both cases the requester gets one ``ring_ack``. A write acknowledged while
+``rst_n`` is still low has been erased, and one acknowledged after
+``rst_n`` rises holds its written value.
+
+``ring_ack`` is a register output, and ``ring_rst_n`` acts through its
+two-stage synchronizer. ``ring_ack`` can therefore still be high in the first
+two ``ring_clk`` cycles after ``ring_rst_n`` falls, and it stays low from the
+third ``ring_clk`` edge until the reset ends. The requester must drop
+``ring_req`` while it asserts ``ring_rst_n`` and ignore ``ring_ack`` then,
+because the ring is reset with it. An access that is in flight when
+``ring_rst_n`` is asserted is either performed once or not at all, and it
+gets a ``ring_ack`` only if it completes within those two cycles. No access is
+ever performed twice. A request raised in the first ``ring_clk`` cycle after
+``ring_rst_n`` rises waits in the synchronizer's reset and is carried out
+once.
 
 A write to a read-only register or to an unused index has no effect. A read of
 an unused index returns 0. Writes take effect in the ``clk`` cycle in which
@@ -236,7 +262,7 @@ IR      instruction         data register
 0010    SAMPLE/PRELOAD      pad ring boundary register through ``tap_bsr_*``
 1000    MBIST_CTRL          3 bits: [0] start, [1] address order of the first and last
                             March elements (0 up, 1 down), [2] clear status
-1001    MBIST_STATUS        158 bits, below
+1001    MBIST_STATUS        170 bits, below
 1111    BYPASS              1 bit, captures 0
 others  BYPASS              1 bit, captures 0
 ======  ==================  =============================================================
@@ -259,19 +285,28 @@ ignored. Clear at 1 in Update-DR clears the BIST status in the core.
 
 MBIST_STATUS captures, from bit 0 (first out):
 
-=========  ===============================================================
-bits       field
-=========  ===============================================================
-0          done: a run has completed since the last core reset or clear
-1          pass: done, and every macro passed
-2 to 13    fail flag of each macro: ts banks 0 to 7, then surface banks 0 to 3
-14 to 25   done flag of each macro, in the same order
-26 to 157  first failing address of each macro, 11 bits each, in the same order
-           (bits 26 + 11 i to 36 + 11 i for macro i)
-=========  ===============================================================
+==========  ===============================================================
+bits        field
+==========  ===============================================================
+0           done: a run has completed since the last core reset or clear
+1           pass: done, and every macro passed
+2 to 13     fail flag of each macro: ts banks 0 to 7, then surface banks 0 to 3
+14 to 25    done flag of each macro, in the same order
+26 to 157   first failing address of each macro, 11 bits each, in the same order
+            (bits 26 + 11 i to 36 + 11 i for macro i)
+158 to 169  merge flag of each macro, in the same order: the macro's first
+            mismatch was in the merge pass, so March C- passed
+==========  ===============================================================
 
 Each first failing address is 0 for a macro that passed. The status is held
 while a run is going on, so a capture then returns the previous result.
+
+A core reset clears the status, and the done level that qualifies the
+capture drops with it. A Capture-DR of MBIST_STATUS from the fifth ``clk``
+edge after ``rst_n`` falls until the next run completes therefore returns 0
+in every bit, also while ``rst_n`` is still asserted. A capture in the
+first four ``clk`` cycles after ``rst_n`` falls can return the old value or 0
+in each bit, because the clear is not synchronized to ``tck``.
 
 Memory BIST
 -----------
@@ -289,9 +324,53 @@ rate:
 
 The 2048-word timestamp macros take part at every address, and the 256-word
 surface macros at addresses 0 to 255 of each element. Words are all zeros or
-all ones. A run takes 10 x 2,048 cycles plus a few, and is followed by the
-initialization pass. The first mismatch of each macro records its address.
-``STATUS`` shows BIST running, done and pass in the ``clk`` domain.
+all ones.
+
+A merge pass follows March C- in the same run. It tests each bank's
+read-modify-write merge at speed, because March C- writes every word whole
+and never sends read data through a merge. The pass works on addresses 0 to
+255 of every macro at once, four cycles an address:
+
+1. write the background word, all zeros or all ones
+2. read it
+3. merge the read data with the address's pattern in the bank's own merge
+   logic and write the result, in the cycle after the read as an event does
+4. read the result back and compare it
+
+Address a carries the background a[0], the lane a[3:1] and the operand
+a[7:4] from the table below. A surface bank writes min(255, d + increment)
+into the lane, where d is 0 when clear is 1 or the shift is 8 or more, and
+the lane's old byte shifted right by the shift otherwise, as for an event
+(Pupil tracker plan, section "Age and surface"). A timestamp bank writes the
+13-bit operand into the entry of that number, and keeps every entry for lanes
+3 to 7. Every other lane and entry keeps the background.
+
+=======  ==========  =====  =====  =========
+operand  value       clear  shift  increment
+=======  ==========  =====  =====  =========
+0        0x0000      0      0      0x00
+1        0x1FFF      1      15     0xFF
+2        0x1000      1      0      0x00
+3        0x0800      0      8      0x00
+4        0x040F      0      4      0x0F
+5        0x0170      0      1      0x70
+6        0x077F      0      7      0x7F
+7        0x0001      0      0      0x01
+8        0x0080      0      0      0x80
+9        0x0601      0      6      0x01
+10       0x0201      0      2      0x01
+11       0x0355      0      3      0x55
+12       0x05AA      0      5      0xAA
+13       0x00FF      0      0      0xFF
+14       0x03F1      0      3      0xF1
+15       0x165A      1      6      0x5A
+=======  ==========  =====  =====  =========
+
+A run takes 10 x 2,048 + 1,024 cycles plus a few, and is followed by the
+initialization pass, so ``evt_ready`` stays low for about 23,600 cycles. The
+first mismatch of each macro, in March C- or in the merge pass, records its
+address, and the merge flag tells the two apart. ``STATUS`` shows BIST
+running, done and pass in the ``clk`` domain.
 
 Resets
 ------

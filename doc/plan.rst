@@ -8,7 +8,8 @@ from the predicted conic and by its recency, tracks up to eight glints, and
 fits a new ellipse to every batch of 256 events. Ellipse and glints leave on a
 64-bit stream. A 288-bit camera pixel bus crosses the block from west to east
 through two register stages. Test access is full scan in 16 chains, at-speed
-March C- BIST on all twelve macros, and an IEEE 1149.1 TAP.
+BIST on all twelve macros (March C- and a pass through the read-modify-write
+merges), and an IEEE 1149.1 TAP.
 
 The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) and
 is one flat level, ``pupil_tracker``. What is seen at the ports and registers
@@ -348,7 +349,7 @@ x4
 ``cam_pipe``       two 289-bit stages, data clock-gated by valid                       1,000       1,160
 ``ring_port``,     register port, crossing, registers and counters                     1,500       1,920
 ``csr``
-``mbist``          March C- sequencer for all twelve macros                            800         800
+``mbist``          March C- and merge pass sequencer for all twelve macros             800         800
 ``tap``            controller, IR, IDCODE, BYPASS, BIST registers, pad ring controls   700         820
 =================  =================================================================  ==========  ==========
 
@@ -428,6 +429,12 @@ signal                    bits   from                 to                   meani
 ``bist_check``            1      mbist                banks                compare read data in this cycle
 ``bist_expect``           1      mbist                banks
 ``bist_clear``            1      mbist                banks                clear fail records (run start)
+``bist_merge``            1      mbist                banks                merge write in the next cycle, registered again
+                                                                           in each bank (``merge_test``)
+``bist_lane``             8      mbist                banks                merge pattern lane, one-hot, 0 outside the merge
+                                                                           pass, bits 2 to 0 select the timestamp entries
+``bist_operand``          13     mbist                banks                merge code, or {clear, shift, increment}
+``bist_result``           8      mbist                tsurf banks          expected byte of the pattern's lane
 ``bist_fail``             1      each bank            mbist                mismatch seen in this run
 ``bist_fail_addr``        11     each bank            mbist                first failing address
 ``init_active``           1      mbist                banks, evt_intake    initialization pass
@@ -476,8 +483,13 @@ standard cells of the scan netlist and the macros over the core. The plan
 assumed about 6,500 um2 of cells, which with the 29,905 um2 of macros gave
 68,700 um2, or roughly 287 x 239 um. The first synthesis gives 14,750 um2 of
 cells with every flop counted as its scan twin, so the core is 84,260 um2,
-318.1 x 264.9 um. The flow derives the outline from the synthesized area
-(flow/floorplan.tcl) and records it in runs/.
+318.1 x 264.9 um. The scan netlist of commit 505acb4 (the first RTL freeze)
+held 16,401 um2 of cells and 29,905 um2 of macros, and 53% at 1.2:1 gave a
+core of 323.892 x 269.730 um (5,998 sites by 999 rows). With the 2.16 um core
+margin on each side, the die is 328.212 x 274.050 um, or 89,946 um2. These
+numbers are fixed in flow/settings.tcl, so that a later netlist change moves
+the utilization and leaves the outline, and every run records the
+utilization in runs/.
 
 ::
 
@@ -561,14 +573,20 @@ Clock gates are ICGx* cells with their test enable on ``scan_en``. Scan ports
 stand in the RTL, with ``scan_out`` driven low until the flow stitches the
 chains.
 
-The flow stitches the chains after placement. The scan flops are cut into 16
-strips of equal count from west to east, and each chain runs down the west
-half of its strip and back up the east half in bands 2.16 um high, snaking
-east and west. The flops behind one clock gate move through a band as one
-group, so that neighbours in a chain mostly share a branch of the clock tree
-and shift hold needs fewer buffers. The ``ring_clk`` flops of a strip come
-last, after one lockup latch clocked by ``clk``, the launching side. Neither a
-lockup latch nor ``scan_out`` is ever fed by a synchronizer's first stage.
+The flow stitches the chains once the clock tree is built. The scan flops are
+cut into 16 strips of equal count from west to east, and each chain runs down
+the west half of its strip and back up the east half in bands 2.16 um high,
+snaking east and west. The flops on one leaf net of the tree move through a
+band as one group, so that neighbours in a chain mostly share a leaf buffer
+and shift hold needs few buffers. The ``ring_clk`` flops of a strip follow the
+chain's first ``clk`` flop, between two lockup latches, each clocked by its
+launching side. Both scan ports therefore meet ``clk`` flops. Neither a lockup
+latch nor ``scan_out`` is ever fed by a synchronizer's first stage. Every scan
+port has a buffer at its pin.
+
+The tester drives ``clk`` and ``ring_clk`` from one source in shift, so the
+flow delays the ``ring_clk`` tree at its port buffer to the mean latency of
+the ``clk`` tree.
 
 The flow writes the chains to ``scan_chains.tsv`` beside the database, one
 line per element in shift order (chain, position, instance, cell, kind, clock,
@@ -576,6 +594,75 @@ input pin, output pin, inverting), and a summary ``scan_chains.rpt`` (chain,
 ``scan_in`` and ``scan_out`` port, flops, lockups). A tester shifts at 100
 MHz with ``test_mode`` and ``scan_en`` high, and with ``clk`` and ``ring_clk``
 driven from one source.
+
+BIST
+~~~~
+
+A BIST run tests the twelve macros at the clock rate with March C-, then with
+a merge pass, and then runs the initialization pass. March C- writes each word
+whole through the fill term of the bank's merge, with every keep bit at 0, so
+it never sees the path from a macro's read data through the merge into its
+write data. That path is the block's one-cycle loop at 1 GHz, and most of its
+gates (the keep terms, the surface lane pick, the decay shift, the adder and
+the lane insert) carry only merged data. The merge pass sends read data
+through the same gates, with the same timing as an event: the macro reads in
+one cycle, and the merged word is written in the next.
+
+The pass takes four cycles for each of the addresses 0 to 255, in all macros
+at once: write the background, read it, merge and write, read back. The
+address picks the pattern (background, lane and one of 16 operands, listed in
+the Pupil tracker interface, section "Memory BIST"), so the pass adds 1,024
+cycles to the run's 20,480 March cycles. The compare of a pattern falls in the
+first cycle of the next one. ``mbist`` computes the expected surface byte with
+a plain saturating adder of its own, and each bank compares its read data with
+the expected word, in which the pattern's lane or entry holds that byte or the
+operand and the rest holds the background. A mismatch sets the bank's fail flag
+and first failing address as in March C-, and ``mbist`` marks a macro whose
+first mismatch came after March C- in the merge flags of MBIST_STATUS.
+
+The pattern enters each bank through the registers that hold the merge
+controls of an event: ``s2_entry`` and ``s2_code`` in ``ts_bank``, and
+``lane_select``, ``pick_select``, ``shift_amount`` and ``merge_increment`` in
+``tsurf_bank``. While BIST select is high, a multiplexer before each of these
+registers takes the broadcast pattern in place of the event's controls. A flop
+in each bank (``merge_test``) enables the keep terms, or the lane insert, for
+the merge write. Nothing was added on the read data or between the merge and
+the macro's write data, so the loop keeps the gates and timing that the func
+mode signs off. In the bist mode the same loop is timed with the pattern
+registers as its controls.
+
+The 16 operands were chosen so that every stuck-at bit of the merge path
+reaches the written word: each keep, fill, read and write data bit is driven to
+0 and to 1 while the other merge inputs let it through, and so are every lane
+pick and insert select, every shift amount, each node of the adder's prefix
+tree, each carry and the saturation. The
+campaign ``make merge-faults`` (scripts/merge_test.mk) checks this on copies of
+the banks. It plants one fault a run, in ``u_ts_bank[0]`` or
+``u_tsurf_bank[0]``, and runs reset, one BIST and the status read in a short
+testbench (tb/bist_run_tb.sv). It fails when a fault is not reported or a run
+gives no result. Six bits of the prefix tree's propagate terms, which are
+only ANDed with shifted-in zeros, and stuck-at-0 on the constant carry into
+bit 0 reach no output and are not planted. A slow merge is planted as the
+value of the cycle before at the capturing edge, which is what a path of one
+to two clock periods delivers, on the timestamp read data into the merge, the
+new surface byte, and the write data of each bank kind.
+
+====================================  =======  ========  ====================
+fault                                 planted  detected  first found by the
+                                                         merge pass
+====================================  =======  ========  ====================
+timestamp bank, stuck-at                  312       312                   117
+surface bank, stuck-at                    635       635                   497
+slow merges                                 4         4                     2
+====================================  =======  ========  ====================
+
+A scan test of the merge was the alternative. It would need the macro's read
+data from scan flops, a multiplexer on the read data or a bypass around the
+macro, and observation flops on the write data, which either adds a gate to
+the loop or loads it, and it would still not time the loop from the macro's
+own clock-to-output. The BIST pass uses the macros as the source and the sink
+of the loop. It costs 65 flops and 1,520 logic cells at synthesis (110,972 to
+112,492 logic cells, 1.4%).
 
 Verification
 ------------
@@ -592,7 +679,8 @@ run                  what it shows
 workload             sustained saccade burst at one event every two cycles over random and
                      worst-case addresses; FIGURE cycles_per_event, solve_cycles, fitted and
                      dropped counts; gives the activity for power
-bist                 March C- on all twelve macros passes, status read over the TAP
+bist                 March C- and the merge pass on all twelve macros pass, status read
+                     over the TAP
 tap                  alternating bits through BYPASS, IDCODE, BIST started and read back,
                      an injected stuck bit found at its address
 reacquire            a pupil far from the reset conic, and one that jumps out of the window

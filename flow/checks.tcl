@@ -198,3 +198,59 @@ proc clock_source {iterm} {
     }
     return ""
 }
+
+# Put a buffer between each named port and its logic, at the port's pin. Ports
+# that already meet only a buffer, or nothing, are left alone. Repair may take
+# a port buffer out again, since a kept one stops its buffering (RSZ-3006), so
+# the routing stages call this once more.
+proc buffer_port_pins {ports input_master output_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set core [$block getCoreArea]
+    set buffers {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} { stage_error "no port $port to buffer" }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+        }
+        if {!$logic} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set name port_buffer_[regsub -all {[][]} $port _]
+        while {[$block findInst $name] ne "NULL"} { append name _1 }
+        set master [$db findMaster [expr {$input ? $input_master : $output_master}]]
+        set buffer [odb::dbInst_create $block $master $name]
+        set inner [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        if {$input} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set pin [$bterm getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$pin yMin] + [$pin yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $name
+    }
+    return $buffers
+}
+
+# Every signal port but the clocks, which the tree stage buffers
+proc signal_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk tck}} continue
+        lappend ports [$bterm getName]
+    }
+    return $ports
+}

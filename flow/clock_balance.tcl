@@ -80,3 +80,30 @@ proc balance_clock_groups {clock buffer_master step_ps tolerance_ps} {
     }
     puts "Clock: $moved groups of $clock delayed with $inserted buffers"
 }
+
+# Delay a clock's whole tree, at its port buffer, to another clock's mean latency
+proc mean_flop_latency {clock} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![string match *DF* [[$inst getMaster] getName]]} continue
+        if {[clock_source [$inst findITerm CLK]] ne $clock} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} { stage_error "no flop is clocked by $clock" }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc balance_clock_roots {reference clock buffer_master step_ps tolerance_ps} {
+    estimate_parasitics -placement
+    set target [mean_flop_latency $reference]
+    set mean [mean_flop_latency $clock]
+    set count [expr {int(round(($target - $mean) / $step_ps))}]
+    puts [format "Clock: %s mean latency %.1f ps, %s %.1f ps" $reference $target $clock $mean]
+    if {$target - $mean < $tolerance_ps || $count < 1} return
+    set head [[ord::get_db_block] findInst ${clock}_port_buffer]
+    if {$head eq "NULL"} { stage_error "no port buffer on $clock" }
+    delay_clock_pin [$head findITerm A] $count [[ord::get_db] findMaster $buffer_master]
+    estimate_parasitics -placement
+    puts [format "Clock: %s delayed by %d buffers to %.1f ps" $clock $count [mean_flop_latency $clock]]
+}

@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/clock_balance.tcl
 set_thread_count $thread_count
 read_libraries $timing_corners
-read_db $build_dir/5_stitch.odb
+read_db $build_dir/5_place.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -44,6 +44,27 @@ foreach port {clk ring_clk tck} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+
+# Move each clock gate to the middle of its flops, so that its branch of the
+# tree starts where its flops are
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$out getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr moved_gates
+}
+puts "Clock: $moved_gates clock gates moved to their flops"
 detailed_placement
 
 # Take the macros' clock pins off the net, because the tree builder would give
@@ -112,6 +133,10 @@ foreach entry $macro_clocks {
 
 # Bring the early gated and free-running groups of clk flops to the late ones
 balance_clock_groups clk $clock_balance_buffer $clock_balance_step $clock_balance_tolerance
+
+# Delay the ring_clk tree to the clk tree's mean latency, since the tester
+# drives both clocks from one source in scan shift
+balance_clock_roots clk ring_clk $clock_balance_buffer $clock_balance_step $clock_balance_tolerance
 detailed_placement
 
 # Read the SDC again, so that port budgets count from the built tree's mean arrival
@@ -119,15 +144,10 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold at both corners, from the placed wires. Hold may use the
-# platform's delay cells, which the general list keeps out.
+# Repair setup from the placed wires. Hold waits for the chains.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
-unset_dont_use [get_lib_cells $hold_cells]
-# Repair hold a first time; the hold stage carries on from here
-repair_timing -hold -hold_margin $cts_hold_margin -max_passes 1000
-set_dont_use_cells
 detailed_placement
 check_placement -verbose
 

@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# Size the core from the scan netlist
+# Measure the scan netlist against the fixed core
 set scan_master [$db findMaster ${scan_flop_cell}_$primary_vt]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,9 +24,10 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# The outline is fixed, so that a netlist change moves utilization rather than the outline
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    stage_error "core $core_width x $core_height um is off the site grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

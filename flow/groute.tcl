@@ -12,8 +12,16 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use_cells
 
-# Route globally, with part of each layer kept for the detailed router
-set_global_routing_layer_adjustment [join $signal_layers -] $global_route_adjustment
+# Buffer again any port whose buffer repair has taken out
+set port_buffers [buffer_port_pins [signal_ports] $port_input_buffer $port_output_buffer]
+puts "Pins: [llength $port_buffers] port buffers put back"
+if {[llength $port_buffers] > 0} { detailed_placement }
+
+# Route globally, with part of each layer kept for the detailed router. M2
+# and M3 keep more, because the cells' pin access crowds them.
+dict for {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_groute_congestion.rpt
 

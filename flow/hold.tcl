@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $thread_count
 read_libraries $timing_corners
-read_db $build_dir/6_cts.odb
+read_db $build_dir/6_stitch.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -12,11 +12,7 @@ set_dont_use_cells
 set slvt_cells [get_lib_cells *_ASAP7_75t_$slvt_tag]
 set_dont_use $slvt_cells
 
-# Keep the named buffers, which the SDC refers to, and the scan tie as they are
-foreach pattern $dont_touch_patterns {
-    set cells [get_cells -quiet $pattern]
-    if {[llength $cells] > 0} { set_dont_touch $cells }
-}
+# Keep the scan tie as it is
 set_dont_touch [get_nets scan_tie_lo_net]
 
 # Give every tied input its own tie cell
@@ -24,12 +20,43 @@ foreach cell [list $tie_hi_cell/H $tie_lo_cell/L] {
     repair_tie_fanout -separation 0.5 $cell
 }
 
-# Place globally, timing driven. Synthesis buffers go first, because the
-# placer's own repair sizes the nets from their placed lengths.
+# Take out the synthesis buffers, because the placer's own repair sizes the
+# nets from their placed lengths
 remove_buffers
+
+# Buffer every port at its pin but the clocks, which the tree stage buffers,
+# and the scan ports, which the chains connect later
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ports [lsearch -all -inline -not -regexp [signal_ports] {^scan_(in|out)\[}]
+set port_buffers [buffer_port_pins $ports $port_input_buffer $port_output_buffer]
+puts "Pins: [llength $port_buffers] of [llength $ports] signal ports buffered"
+
+# Place globally, timing driven
 global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $place_timing_overflow \
     -keep_resize_below_overflow $place_keep_resize_overflow
+
+# Put the camera's first stage by the west pins and its second by the east
+# pins, each flop level with its own pin, so that only the stage-to-stage path
+# crosses the die. The placer's regions fail here (GPL-0305), so the flops are
+# moved after global placement and legalized with the rest.
+set core [$block getCoreArea]
+foreach {pattern port west} {u_cam.stage1_data* cam_in_data 1 cam_out_data* cam_out_data 0} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name]} continue
+        if {![regexp {data\\?\[(\d+)\\?\]} $name -> bit]} { stage_error "camera flop $name has no bit index" }
+        set pin [[$block findBTerm "$port\[$bit\]"] getBBox]
+        set offset [expr {round((1.0 + ($bit % $camera_columns) * $camera_column_pitch) * $dbu)}]
+        set x [expr {$west ? [$core xMin] + $offset : [$core xMax] - $offset - [[$inst getMaster] getWidth]}]
+        $inst setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        incr count
+    }
+    if {$count != 288} { stage_error "$count camera flops match $pattern, 288 expected" }
+    puts "Pins: $count flops of $pattern moved to the $port pins"
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -47,11 +47,13 @@ foreach inst $flops {
     dict lappend replaced $source $name
 }
 
-# Move every tied clock gate test enable to the scan enable
+# Move the tied test enables of the scanned clocks' gates to the scan enable.
+# The TAP's gates on tck keep theirs tied low, since their flops are outside scan.
 set gates 0
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] ni $scan_clocks} continue
     incr gates
     set pin [$inst findITerm SE]
     set net [$pin getNet]

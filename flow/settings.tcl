@@ -60,7 +60,10 @@ set tie_hi_cell TIEHIx1_ASAP7_75t_$primary_vt
 set tie_lo_cell TIELOx1_ASAP7_75t_$primary_vt
 set buffer_cell BUFx2_ASAP7_75t_$primary_vt
 
-# Floorplan: outline
+# Floorplan: outline, fixed at 53% of the scan netlist of commit 505acb4 and
+# 1.2:1 (Pupil tracker plan, Floorplan)
+set core_width 323.892
+set core_height 269.730
 set target_utilization 0.53
 # Placement may add repair buffers on top of the scan netlist's 53%
 set utilization_tolerance {0.01 0.05}
@@ -127,8 +130,13 @@ set cut_pitch_m8_m9 {0.114 0.114}
 # analysis, so they get the extraction rules' values.
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
-# Placement
-set place_density 0.62
+# Placement. The cells need about 30% of the free core, and a target density
+# of 0.62 packed them into the centre, so the placer spreads them further.
+set place_density 0.45
+set port_input_buffer BUFx2_ASAP7_75t_L
+set port_output_buffer BUFx4_ASAP7_75t_L
+set camera_columns 6
+set camera_column_pitch 1.6
 # One timing-driven pass, and its repair undone, since the full rebuffering
 # pass costs 15 minutes at 100,000 cells.
 set place_timing_overflow {30}
@@ -140,7 +148,6 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set top_signal_layer M7
 set max_slvt_share 0.32
-set dont_touch_patterns {*u_buf}
 set image_width 1600
 
 # Scan chains
@@ -156,7 +163,8 @@ set hold_repair_rounds 6
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
-set global_route_adjustment 0.25
+set global_route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_hold_margin 10
 set droute_end_iteration 64
+set eco_hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

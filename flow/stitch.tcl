@@ -4,8 +4,10 @@ source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $thread_count
 read_libraries
-read_db $build_dir/5_place.odb
+read_db $build_dir/6_cts.odb
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use_cells
@@ -21,8 +23,7 @@ foreach inst [$block getInsts] {
     set clock [clock_source [$inst findITerm CLK]]
     if {$clock ni $scan_clocks} { stage_error "scan flop [$inst getName] is clocked from '$clock'" }
     lassign [$inst getLocation] x y
-    set clock_net [[$inst findITerm CLK] getNet]
-    set group [expr {[llength [$clock_net getBTerms]] > 0 ? [$inst getName] : [$clock_net getName]}]
+    set group [[[$inst findITerm CLK] getNet] getName]
     lappend flops [list $inst $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $group]
 }
 set flop_count [llength $flops]
@@ -39,8 +40,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # Order a half strip in bands, snaking east and west, from north to south or
-# back. The flops behind one clock gate move as one group, placed at their mean,
-# so that chain neighbours mostly share a branch of the clock tree.
+# back. The flops on one leaf net of the clock tree move as one group, placed
+# at their mean, so that chain neighbours mostly share a leaf buffer and their
+# shift paths need little hold repair.
 proc band_order {members southward} {
     global scan_band_height
     set groups {}
@@ -63,8 +65,19 @@ proc band_order {members southward} {
     return $order
 }
 
-# Run each chain down the west half of its strip and back up the east half,
-# with the ring_clk flops last, so that it changes domain at most once
+# End a run on a flop that is not a synchronizer's first stage, since that
+# flop feeds a lockup latch or the scan_out port
+proc end_on_plain_flop {part} {
+    for {set index [expr {[llength $part] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *u_stage1* [[lindex $part $index 0] getName]]} break
+    }
+    if {$index < 0} { stage_error "every flop of a chain's [lindex $part 0 1] run is a synchronizer's first stage" }
+    return [concat [lreplace $part $index $index] [list [lindex $part $index]]]
+}
+
+# Run each chain down the west half of its strip and back up the east half.
+# The ring_clk flops follow the chain's first clk flop, so that both scan
+# ports meet clk flops, and the chain changes domain twice at most.
 set chains {}
 foreach strip $strips {
     set by_x [lsort -real -index 2 $strip]
@@ -72,19 +85,16 @@ foreach strip $strips {
     set order [concat [band_order [lrange $by_x 0 [expr {$half - 1}]] 1] [band_order [lrange $by_x $half end] 0]]
     set core_part [lsearch -all -inline -index 1 -exact $order clk]
     set ring_part [lsearch -all -inline -index 1 -exact $order ring_clk]
-
-    # End each domain's run on a flop that is not a synchronizer's first stage,
-    # since that flop would feed a lockup latch or the scan_out port
-    set order {}
-    foreach part [list $core_part $ring_part] {
-        if {[llength $part] == 0} continue
-        for {set index [expr {[llength $part] - 1}]} {$index >= 0} {incr index -1} {
-            if {![string match *u_stage1* [[lindex $part $index 0] getName]]} break
-        }
-        if {$index < 0} { stage_error "every flop of a chain's [lindex $part 0 1] run is a synchronizer's first stage" }
-        lappend order {*}[lreplace $part $index $index] [lindex $part $index]
+    if {[llength $core_part] < 2} { stage_error "a chain has [llength $core_part] clk flops, two needed" }
+    if {[llength $ring_part] == 0} {
+        lappend chains [end_on_plain_flop $core_part]
+        continue
     }
-    lappend chains $order
+    set lead [lsearch -not -regexp [lmap member $core_part { [lindex $member 0] getName }] {u_stage1}]
+    if {$lead < 0} { stage_error "every clk flop of a chain is a synchronizer's first stage" }
+    set first [lindex $core_part $lead]
+    set rest [lreplace $core_part $lead $lead]
+    lappend chains [concat [list $first] [end_on_plain_flop $ring_part] [end_on_plain_flop $rest]]
 }
 
 # Return the net on a pin, creating one for an open output
@@ -185,7 +195,15 @@ if {$tie_net ne "NULL"} {
     odb::dbNet_destroy $tie_net
 }
 
-# Legalize the latches and buffer the long port nets
+# Buffer the scan ports at their pins
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} { lappend scan_ports [$bterm getName] }
+}
+set port_buffers [buffer_port_pins $scan_ports $port_input_buffer $port_output_buffer]
+puts "Pins: [llength $port_buffers] of [llength $scan_ports] scan ports buffered"
+
+# Legalize the latches and buffers and repair the long port nets
 detailed_placement
 estimate_parasitics -placement
 repair_design
@@ -194,5 +212,5 @@ check_placement -verbose
 
 # Check and save
 connect_supplies
-check_stage 5_stitch
-write_db $build_dir/5_stitch.odb
+check_stage 6_stitch
+write_db $build_dir/6_stitch.odb

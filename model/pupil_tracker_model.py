@@ -14,6 +14,8 @@ END = 9
 ACCESS_RESET = 10
 ACCESS_RING_RESET = 11
 ACCESS_BOTH_RESET = 12
+TAP_STATUS = 13
+ACK_RESET = 14
 
 # Register indices
 ID = 0x00
@@ -63,10 +65,11 @@ MOMENTS = ((0, 0), (1, 0), (0, 1), (2, 0), (1, 1), (0, 2), (3, 0), (2, 1),
 
 # Cycle estimates of the bench operations, for the time base and run length
 RING_ACCESS_CYCLES = 150
-BIST_CYCLES = 28000
+BIST_CYCLES = 36000
 INIT_CYCLES = 2100
 END_CYCLES = 1200
 PACKET_WAIT_CYCLES = 500
+TAP_STATUS_CYCLES = 3800
 
 
 # Fixed-point helpers
@@ -295,6 +298,8 @@ class Model:
         self.accepted_centre = RESET_CENTRE
         self.current = None
         self.pending = None
+        self.bist_done = False
+        self.bist_pass = False
 
     def count(self, index):
         self.counters[index] += 1
@@ -324,6 +329,14 @@ class Model:
         if index in self.counters:
             return self.counters[index] & 0xFFFFFFFF
         return 0
+
+    def bist_status(self, in_reset=False):
+        """Done and pass bits that MBIST_STATUS captures now or in a core reset."""
+        if in_reset:
+            return 0
+        if self.bist_done and not self.bist_pass:
+            raise ValueError("the status of a failing BIST is not modelled")
+        return int(self.bist_pass) << 1 | int(self.bist_done)
 
     def field(self, index, low, bits):
         return self.registers[index] >> low & ((1 << bits) - 1)
@@ -593,6 +606,8 @@ class Model:
         elif op == BIST:
             self.cycle += BIST_CYCLES
             self.clear_memories()
+            self.bist_done = True
+            self.bist_pass = bool(arg >> 1 & 1)
         elif op == CORE_RESET:
             self.cycle += (arg & 0xFFFF) + INIT_CYCLES
             self.core_reset()
@@ -623,6 +638,16 @@ class Model:
             self.core_reset()
         elif op == ACCESS_RING_RESET:
             self.cycle += 10 * (arg >> 40 & 0xF) + 80 + 2 * RING_ACCESS_CYCLES
+        elif op == TAP_STATUS:
+            self.cycle += TAP_STATUS_CYCLES
+            if arg >> 2 & 1:
+                self.cycle += 64 + INIT_CYCLES
+                self.core_reset()
+            return self.bist_status()
+        elif op == ACK_RESET:
+            self.cycle += (arg >> 40 & 0xF) + 64 + INIT_CYCLES
+            self.cycle += 2 * RING_ACCESS_CYCLES
+            self.core_reset()
         else:
             raise ValueError(f"unknown operation {op}")
         return None

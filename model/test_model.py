@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases  # noqa: E402
 import pupil_tracker_model as model  # noqa: E402
 from pupil_tracker_model import (  # noqa: E402
-    EVENT, FITTED, GLINTED, MOMENTS, RESET_CONIC, RING_CHECK, Model,
-    decode, event_data, gate_weight, solve)
+    BIST, CORE_RESET, EVENT, FITTED, GLINTED, MOMENTS, RESET_CONIC, RING_CHECK,
+    TAP_STATUS, Model, decode, event_data, gate_weight, solve)
 
 CASES = gen_cases.CASES_DIRECTORY
 
@@ -29,6 +29,8 @@ def replay(name, **options):
         op, gap, arg = decode(word)
         value = engine.apply(op, gap, arg)
         if op == RING_CHECK and value != arg & 0xFFFFFFFF:
+            failed += 1
+        if op == TAP_STATUS and value != arg & 3:
             failed += 1
     return failed, [beat for packet in engine.packets for beat in packet]
 
@@ -98,6 +100,19 @@ def test_surface_and_glint():
     engine.apply(EVENT, 300, event_data(300, 0, 91, 110))
     engine.apply(EVENT, 300, event_data(600, 0, 91, 110))
     assert engine.surface[(91 & 63) * 128 + (110 & 127)] == 32
+
+
+def test_bist_status():
+    print("BIST status: set by a passing run, cleared by a core reset")
+    engine = Model()
+    assert engine.apply(TAP_STATUS, 0, 0) == 0
+    engine.apply(BIST, 0, 2)
+    assert engine.apply(TAP_STATUS, 0, 0) == 3
+    assert engine.bist_status(in_reset=True) == 0
+    assert engine.apply(TAP_STATUS, 0, 4) == 0
+    engine.apply(BIST, 0, 2)
+    engine.apply(CORE_RESET, 0, 64)
+    assert engine.apply(TAP_STATUS, 0, 0) == 0
 
 
 def test_cases_replay():

@@ -8,7 +8,7 @@ module mbist (
   input  logic         mbist_clear,
   input  logic         pipe_busy,
   output logic         bist_hold,
-  output logic         bist_active,
+  output logic         bist_select_next,
   output logic         bist_ce,
   output logic         bist_we,
   output logic [10:0]  bist_addr,
@@ -16,11 +16,15 @@ module mbist (
   output logic         bist_check,
   output logic         bist_expect,
   output logic         bist_clear,
+  output logic         bist_merge,
+  output logic [7:0]   bist_lane,
+  output logic [12:0]  bist_operand,
+  output logic [7:0]   bist_result,
   input  logic [11:0]  bist_fail,
   input  logic [131:0] bist_fail_addr,
   output logic         init_active,
   output logic [10:0]  init_addr,
-  output logic [157:0] mbist_status,
+  output logic [169:0] mbist_status,
   output logic         mbist_done,
   output logic         mbist_running
 );
@@ -30,9 +34,17 @@ module mbist (
   localparam logic [2:0] DRAIN  = 3'd2;
   localparam logic [2:0] CLEAR  = 3'd3;
   localparam logic [2:0] MARCH  = 3'd4;
-  localparam logic [2:0] FINISH = 3'd5;
+  localparam logic [2:0] MERGE  = 3'd5;
+  localparam logic [2:0] FINISH = 3'd6;
 
   localparam int MACROS = 12;
+
+  // Merge operands {clear, shift[3:0], increment[7:0]}. The timestamp banks take
+  // the same 13 bits as the code of the entry that they replace.
+  localparam logic [12:0] OPERANDS [16] = '{
+    13'h0000, 13'h1FFF, 13'h1000, 13'h0800, 13'h040F, 13'h0170, 13'h077F, 13'h0001,
+    13'h0080, 13'h0601, 13'h0201, 13'h0355, 13'h05AA, 13'h00FF, 13'h03F1, 13'h165A
+  };
 
   logic [2:0]          state;
   logic                start_sync;
@@ -52,10 +64,18 @@ module mbist (
   logic                down;
   logic                op_write;
   logic                op_data;
+  logic                merge_write;
+  logic                merge_data;
+  logic                merge_load;
+  logic [12:0]         operand;
+  logic [7:0]          old_byte;
+  logic [8:0]          sum;
   logic                status_done;
   logic                status_pass;
   logic [MACROS-1:0]   status_fail;
   logic [MACROS*11-1:0] status_addr;
+  logic [MACROS-1:0]   status_merge;
+  logic [MACROS-1:0]   march_fail;
 
   // Synchronize the TAP levels and act on their rising edges only
   sync_cell u_start_sync (
@@ -162,9 +182,16 @@ module mbist (
             if (last_address) begin
               element <= element + 3'd1;
               if (element == 3'd5) begin
-                state <= FINISH;
+                state <= MERGE;
               end
             end
+          end
+        end
+        MERGE: begin
+          count <= count + 11'd1;
+          if (&count[9:0]) begin
+            count <= '0;
+            state <= FINISH;
           end
         end
         default: begin
@@ -185,23 +212,57 @@ module mbist (
   assign init_addr = count;
   assign bist_hold = mbist_running;
 
-  // Register the March broadcast
+  // Step the merge pass, four cycles a pattern at address count[9:2]: write the
+  // background count[2], read, merge and write, then read back for the compare.
+  // The pattern picks lane (entry) count[5:3] and operand count[9:6].
+  assign merge_write = !count[0];
+  assign merge_data = count[2] && (count[1:0] != 2'd2);
+  assign merge_load = (state == MERGE) && (count[1:0] == 2'd1);
+
+  // Work out the written byte as the surface banks must, with a plain adder
+  assign operand = OPERANDS[count[9:6]];
+  assign old_byte = (count[2] && !operand[12] && !operand[11]) ? 8'hFF : 8'h00;
+  assign sum = {1'b0, old_byte >> operand[10:8]} + {1'b0, operand[7:0]};
+
+  // Register the broadcast
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_ce <= 1'b0;
       bist_check <= 1'b0;
       bist_clear <= 1'b0;
+      bist_merge <= 1'b0;
     end else begin
-      bist_ce <= (state == MARCH);
-      bist_check <= bist_ce && !bist_we;
+      bist_ce <= (state == MARCH) || (state == MERGE);
+      bist_check <= bist_ce && !bist_we && !bist_merge;
       bist_clear <= (state == CLEAR);
+      bist_merge <= merge_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    bist_we <= op_write;
-    bist_data <= op_data;
-    bist_addr <= down ? ~count : count;
+    if (state == MERGE) begin
+      bist_we <= merge_write;
+      bist_data <= merge_data;
+      bist_addr <= 11'(count[9:2]);
+    end else begin
+      bist_we <= op_write;
+      bist_data <= op_data;
+      bist_addr <= down ? ~count : count;
+    end
+  end
+
+  // Hold each pattern from its merge read until its compare, one cycle into the next pattern.
+  // No lane is selected in March C-, so the banks then expect uniform words.
+  always_ff @(posedge clk) begin
+    if (rst || state == CLEAR) begin
+      bist_lane <= '0;
+    end else if (merge_load) begin
+      bist_lane <= 8'b1 << count[5:3];
+    end
+    if (merge_load) begin
+      bist_operand <= operand;
+      bist_result <= sum[8] ? 8'hFF : sum[7:0];
+    end
   end
 
   // Compare in the cycle after the read, when the macro's data is out
@@ -209,10 +270,25 @@ module mbist (
     bist_expect <= bist_data;
   end
 
-  keep_buffer u_select_buf (
-    .a (select),
-    .y (bist_active)
-  );
+  // Give the banks the select's next value, which each registers next to its macro
+  always_comb begin
+    bist_select_next = select;
+    if (rst) begin
+      bist_select_next = 1'b0;
+    end else if (state == DRAIN && count[1] && !pipe_busy) begin
+      bist_select_next = 1'b1;
+    end else if (state >= FINISH && count[3]) begin
+      bist_select_next = 1'b0;
+    end
+  end
+
+  // Note the macros that failed March C-. The last March compare has reached the
+  // fail flags by merge step 3, and the first merge compare comes at step 5.
+  always_ff @(posedge clk) begin
+    if (state == MERGE && count == 11'd3) begin
+      march_fail <= bist_fail;
+    end
+  end
 
   // Publish the result at the end of the run's initialization pass.
   // The banks hold a passing macro's address at 0, so it is copied as it is.
@@ -222,15 +298,17 @@ module mbist (
       status_pass <= 1'b0;
       status_fail <= '0;
       status_addr <= '0;
+      status_merge <= '0;
     end else if (state == INIT && last_address && after_run) begin
       status_done <= 1'b1;
       status_pass <= !(|bist_fail);
       status_fail <= bist_fail;
       status_addr <= bist_fail_addr;
+      status_merge <= bist_fail & ~march_fail;
     end
   end
 
-  assign mbist_status = {status_addr, {MACROS{status_done}}, status_fail, status_pass, status_done};
+  assign mbist_status = {status_merge, status_addr, {MACROS{status_done}}, status_fail, status_pass, status_done};
 
   // Drop the done level over the run's initialization pass, so the TAP never captures a changing status
   // Register the level, because it crosses to tck and must not glitch.

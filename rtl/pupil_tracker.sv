@@ -188,7 +188,7 @@ module pupil_tracker #(
   logic                   tracking;
 
   // Memory test
-  logic                  bist_active;
+  logic                  bist_select_next;
   logic                  bist_ce;
   logic                  bist_we;
   logic [10:0]           bist_addr;
@@ -196,6 +196,10 @@ module pupil_tracker #(
   logic                  bist_check;
   logic                  bist_expect;
   logic                  bist_clear;
+  logic                  bist_merge;
+  logic [7:0]            bist_lane;
+  logic [12:0]           bist_operand;
+  logic [7:0]            bist_result;
   logic [MACROS-1:0]     bist_fail;
   logic [MACROS*11-1:0]  bist_fail_addr;
   logic                  init_active;
@@ -204,7 +208,7 @@ module pupil_tracker #(
   logic                  mbist_start;
   logic                  mbist_order;
   logic                  mbist_clear;
-  logic [157:0]          mbist_status;
+  logic [169:0]          mbist_status;
   logic                  mbist_done;
   logic                  mbist_running;
 
@@ -263,11 +267,18 @@ module pupil_tracker #(
 
   for (genvar BANK = 0; BANK < TS_BANKS; BANK++) begin : u_ts_bank
     logic rst_bank;
+    logic bist_active;
 
     reset_stage u_reset (
       .clk     (clk),
       .rst_in  (rst),
       .rst_out (rst_bank)
+    );
+
+    select_stage u_select (
+      .clk         (clk),
+      .select_next (bist_select_next),
+      .select      (bist_active)
     );
 
     ts_bank #(
@@ -291,6 +302,9 @@ module pupil_tracker #(
       .bist_check     (bist_check),
       .bist_expect    (bist_expect),
       .bist_clear     (bist_clear),
+      .bist_merge     (bist_merge),
+      .bist_lane      (bist_lane[2:0]),
+      .bist_operand   (bist_operand),
       .bist_fail      (bist_fail[BANK]),
       .bist_fail_addr (bist_fail_addr[BANK*11 +: 11]),
       .init_active    (init_active),
@@ -300,11 +314,18 @@ module pupil_tracker #(
 
   for (genvar BANK = 0; BANK < SURF_BANKS; BANK++) begin : u_tsurf_bank
     logic rst_bank;
+    logic bist_active;
 
     reset_stage u_reset (
       .clk     (clk),
       .rst_in  (rst),
       .rst_out (rst_bank)
+    );
+
+    select_stage u_select (
+      .clk         (clk),
+      .select_next (bist_select_next),
+      .select      (bist_active)
     );
 
     tsurf_bank #(
@@ -330,6 +351,10 @@ module pupil_tracker #(
       .bist_check       (bist_check),
       .bist_expect      (bist_expect),
       .bist_clear       (bist_clear),
+      .bist_merge       (bist_merge),
+      .bist_lane        (bist_lane),
+      .bist_operand     (bist_operand),
+      .bist_result      (bist_result),
       .bist_fail        (bist_fail[TS_BANKS+BANK]),
       .bist_fail_addr   (bist_fail_addr[(TS_BANKS+BANK)*11 +: 11]),
       .init_active      (init_active),
@@ -500,7 +525,6 @@ module pupil_tracker #(
 
   ring_port u_ring (
     .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_rst_n),
     .ring_rst    (ring_rst),
     .ring_req    (ring_req),
     .ring_we     (ring_we),
@@ -561,7 +585,7 @@ module pupil_tracker #(
     .mbist_clear    (mbist_clear),
     .pipe_busy      (pipe_busy),
     .bist_hold      (bist_hold),
-    .bist_active    (bist_active),
+    .bist_select_next (bist_select_next),
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
@@ -569,6 +593,10 @@ module pupil_tracker #(
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
+    .bist_merge     (bist_merge),
+    .bist_lane      (bist_lane),
+    .bist_operand   (bist_operand),
+    .bist_result    (bist_result),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr),
     .init_active    (init_active),

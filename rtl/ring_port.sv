@@ -2,7 +2,6 @@
 
 module ring_port (
   input  logic        ring_clk,
-  input  logic        ring_rst_n,
   input  logic        ring_rst,
   input  logic        ring_req,
   input  logic        ring_we,
@@ -91,7 +90,8 @@ module ring_port (
           end
         end
         default: begin
-          // An acknowledge that rises here was raised after the core reset, so the access is done
+          // An acknowledge that rises here was raised before the core reset and seen late, so the
+          // access is done, although the reset may have erased its write
           if (ack_rise) begin
             ack_pulse <= 1'b1;
             state <= RELEASE;
@@ -111,7 +111,6 @@ module ring_port (
     end
   end
 
-  // Mask the acknowledge with the raw reset port, because the synchronized reset arrives two cycles late
-  assign ring_ack = ack_pulse && ring_rst_n;
+  assign ring_ack = ack_pulse;
 
 endmodule

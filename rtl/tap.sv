@@ -14,7 +14,7 @@ module tap (
   output logic         mbist_start,
   output logic         mbist_order,
   output logic         mbist_clear,
-  input  logic [157:0] mbist_status,
+  input  logic [169:0] mbist_status,
   input  logic         mbist_done
 );
 
@@ -42,7 +42,7 @@ module tap (
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h10EA_7001;
-  localparam int STATUS_BITS = 158;
+  localparam int STATUS_BITS = 170;
 
   logic [3:0]             state;
   logic [3:0]             state_next;

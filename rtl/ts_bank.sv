@@ -21,6 +21,9 @@ module ts_bank #(
   input  logic        bist_check,
   input  logic        bist_expect,
   input  logic        bist_clear,
+  input  logic        bist_merge,
+  input  logic [2:0]  bist_lane,
+  input  logic [12:0] bist_operand,
   output logic        bist_fail,
   output logic [10:0] bist_fail_addr,
   input  logic        init_active,
@@ -116,8 +119,8 @@ module ts_bank #(
     end
     s2_hit <= s1_hit;
     s2_addr <= (s1_pick & held_valid) ? held_addr : s1_addr;
-    s2_entry <= s1_entry;
-    s2_code <= s1_code;
+    s2_entry <= bist_active ? bist_lane : s1_entry;
+    s2_code <= bist_active ? bist_operand : s1_code;
   end
 
   // Mark the new held word a cycle before its data arrives, so that the
@@ -144,6 +147,13 @@ module ts_bank #(
     end
   end
 
+  // Take the BIST merge write into a flop beside the merge
+  logic merge_test;
+
+  always_ff @(posedge clk) begin
+    merge_test <= bist_merge;
+  end
+
   // Select the macro port owner
   logic functional;
   logic macro_free;
@@ -153,7 +163,7 @@ module ts_bank #(
 
   assign functional = ~bist_active & ~init_active;
   assign macro_free = functional & ~s1_miss & ~s2_miss;
-  assign write_merge = functional & s2_miss & ~s2_evict;
+  assign write_merge = (functional & s2_miss & ~s2_evict) | merge_test;
 
   always_comb begin
     if (bist_active) begin
@@ -186,7 +196,9 @@ module ts_bank #(
 
   always_comb begin
     keep_write = keep_mask & {39{write_merge}};
-    if (bist_active) begin
+    if (merge_test) begin
+      fill_write = code_fill;
+    end else if (bist_active) begin
       fill_write = {39{bist_data}};
     end else if (init_active) begin
       fill_write = '1;
@@ -303,10 +315,18 @@ module ts_bank #(
     ts_old_code <= old_entry & {13{s2_valid}};
   end
 
-  // Compare March reads and keep the first failing address
-  logic bist_mismatch;
+  // Compare BIST reads and keep the first failing address. In the merge pass the
+  // entry of the pattern's lane holds the operand, and the others the background.
+  logic [38:0] bist_word;
+  logic        bist_mismatch;
 
-  assign bist_mismatch = bist_check & (rd_out != {39{bist_expect}});
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      bist_word[13*entry +: 13] = bist_lane[entry] ? bist_operand : {13{bist_expect}};
+    end
+  end
+
+  assign bist_mismatch = bist_check & (rd_out != bist_word);
 
   always_ff @(posedge clk) begin
     bist_addr_last <= bist_addr;

@@ -23,6 +23,10 @@ module tsurf_bank #(
   input  logic        bist_check,
   input  logic        bist_expect,
   input  logic        bist_clear,
+  input  logic        bist_merge,
+  input  logic [7:0]  bist_lane,
+  input  logic [12:0] bist_operand,
+  input  logic [7:0]  bist_result,
   output logic        bist_fail,
   output logic [10:0] bist_fail_addr,
   input  logic        init_active,
@@ -38,7 +42,12 @@ module tsurf_bank #(
   // Hold the request and its merge controls for the merge cycle. Each bank
   // keeps its own copy, gated by its own read, so the controls stay local.
   // A cleared or fully decayed byte picks no lane, which makes it 0.
+  // BIST loads the same registers with its merge pattern.
   logic       read_here;
+  logic [7:0] lane_request;
+  logic       clear_request;
+  logic [3:0] shift_request;
+  logic [7:0] increment_request;
   logic       merge_valid;
   logic [7:0] merge_addr;
   logic [7:0] lane_select;
@@ -48,6 +57,22 @@ module tsurf_bank #(
 
   assign read_here = surf_rd_valid & (surf_rd_bank == 2'(BANK));
 
+  always_comb begin
+    if (bist_active) begin
+      lane_request = bist_lane;
+      clear_request = bist_operand[12];
+      shift_request = bist_operand[11:8];
+      increment_request = bist_operand[7:0];
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_request[lane] = read_here & (surf_lane == 3'(lane));
+      end
+      clear_request = surf_clear;
+      shift_request = {4{read_here}} & surf_shift;
+      increment_request = {8{read_here}} & surf_increment;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_valid <= 1'b0;
@@ -55,12 +80,10 @@ module tsurf_bank #(
       merge_valid <= read_here;
     end
     merge_addr <= {8{read_here}} & surf_rd_addr;
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_select[lane] <= read_here & (surf_lane == 3'(lane));
-      pick_select[lane] <= read_here & (surf_lane == 3'(lane)) & ~surf_clear & ~surf_shift[3];
-    end
-    shift_amount <= {3{read_here}} & surf_shift[2:0];
-    merge_increment <= {8{read_here}} & surf_increment;
+    lane_select <= lane_request;
+    pick_select <= lane_request & {8{~clear_request & ~shift_request[3]}};
+    shift_amount <= shift_request[2:0];
+    merge_increment <= increment_request;
   end
 
   // Pick the old byte, then decay it. A reduction OR maps to a balanced
@@ -104,15 +127,22 @@ module tsurf_bank #(
 
   // Insert the byte into its lane. The lane selects are formed from early
   // controls, so the new byte meets one AND-OR level before the macro.
+  logic       merge_test;
   logic       functional;
+  logic       insert;
   logic [7:0] write_new;
   logic [7:0] write_old;
   logic       write_fill;
 
+  always_ff @(posedge clk) begin
+    merge_test <= bist_merge;
+  end
+
   assign functional = ~bist_active & ~init_active;
-  assign write_new = lane_select & {8{functional}};
-  assign write_old = ~lane_select & {8{functional}};
-  assign write_fill = bist_active & bist_data;
+  assign insert = functional | merge_test;
+  assign write_new = lane_select & {8{insert}};
+  assign write_old = ~lane_select & {8{insert}};
+  assign write_fill = bist_active & ~merge_test & bist_data;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -167,11 +197,19 @@ module tsurf_bank #(
     surf_value <= new_byte & {8{merge_valid}};
   end
 
-  // Compare March reads and keep the first failing address
+  // Compare BIST reads and keep the first failing address. In the merge pass the
+  // pattern's lane holds the expected byte, and the others the background.
   logic [10:0] bist_addr_last;
+  logic [63:0] bist_word;
   logic        bist_mismatch;
 
-  assign bist_mismatch = bist_check & (bist_addr_last[10:8] == 3'd0) & (rd_out != {64{bist_expect}});
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      bist_word[8*lane +: 8] = bist_lane[lane] ? bist_result : {8{bist_expect}};
+    end
+  end
+
+  assign bist_mismatch = bist_check & (bist_addr_last[10:8] == 3'd0) & (rd_out != bist_word);
 
   always_ff @(posedge clk) begin
     bist_addr_last <= bist_addr;

@@ -37,6 +37,10 @@ signoff_step() {
 
 run_step model_tests python3 -m pytest -q model/test_model.py
 run_step cases_current make cases-check
+run_step bench_probes make bench-probes
+run_step bench_selftests make bench-selftests
+run_step merge_faults make merge-faults
+run_step merge_faults_selftest make merge-faults-selftest
 run_step signoff_function signoff_step build/ci/signoff_function run signoff/pupil_tracker.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 run_step flow_place make place
 run_step floorplan_check make check-floorplan

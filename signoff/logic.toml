@@ -13,8 +13,6 @@ names = ["ring_wdata[27]", "ring_wdata[28]", "ring_wdata[29]", "ring_wdata[30]",
 reason = "no register field lies above bit 26 (the top of GATE), so the register port keeps only bits 26 to 0"
 
 # Resets
-# ring_rst_n also masks ring_ack on its way to the port (ring_port), an asynchronous path to an
-# output that this check does not search and that no entry here covers.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -35,13 +33,6 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "the tester controls both resets in scan test, and the SDC times rst_n against clk and ring_rst_n against ring_clk like its other inputs"
-
-# Scan chain ends
-[[crossing]]
-scheme = "other"
-from = ["cross_addr", "cross_wdata", "u_ring_rst_sync.u_sync.u_stage2"]
-to = ["scan_out"]
-reason = "these ring_clk flops end scan chains, so each drives its scan_out port from ring_clk, while the port is timed on clk. The tester reads scan_out only in shift mode, where clk and ring_clk come from one source and the shift SDC times the path against ring_clk"
 
 # Register port handshake
 [[crossing]]
@@ -91,6 +82,6 @@ reason = "registered done level through sync_cell u_tap.u_done_sync, dropped ove
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.status_addr", "u_mbist.status_fail", "u_csr.mbist_done", "u_csr.mbist_pass"]
+from = ["u_mbist.status_addr", "u_mbist.status_fail", "u_mbist.status_merge", "u_csr.mbist_done", "u_csr.mbist_pass"]
 to = ["u_tap.dr_shift"]
 reason = "the status is written only at the end of a run's initialization pass, after mbist_done has been low for the whole pass, and Capture-DR loads it only while the synchronized done level is high. A clear from MBIST_CTRL empties it a few clk cycles after its Update-DR, so at least 30 ns before the next Capture-DR, two tck cycles later"

@@ -21,6 +21,8 @@ module pupil_tracker_tb;
   localparam int OP_ACCESS_RESET      = 10;
   localparam int OP_ACCESS_RING_RESET = 11;
   localparam int OP_ACCESS_BOTH_RESET = 12;
+  localparam int OP_TAP_STATUS        = 13;
+  localparam int OP_ACK_RESET         = 14;
 
   // Minimum reset lengths
   localparam int RING_RESET_MIN = 8;
@@ -35,7 +37,7 @@ module pupil_tracker_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
   localparam logic [31:0] IDCODE_VALUE   = 32'h10EA_7001;
-  localparam int STATUS_BITS = 158;
+  localparam int STATUS_BITS = 170;
 
   localparam logic [3:0] TAP_RESET      = 4'd0;
   localparam logic [3:0] TAP_IDLE       = 4'd1;
@@ -232,9 +234,15 @@ module pupil_tracker_tb;
   logic        ring_ack_prev = 1'b0;
   realtime     ring_ack_time = 0.0;
   realtime     access_reset_time = 0.0;
+  realtime     access_release_time = 0.0;
   bit          access_acked = 1'b0;
   int          core_low_ring_count = 0;
+  int          ring_reset_edges = 0;
+  int          ring_release_edges = 0;
+  bit          ring_request_after_reset = 1'b0;
+  bit          ring_reset_acked = 1'b0;
   int          ring_accesses = 0;
+  int          ack_reset_late = 0;
   logic [31:0] register_shadow [0:15];
 
   // Forked threads still running. Verilator's coverage build loses the sync variable of
@@ -255,6 +263,8 @@ module pupil_tracker_tb;
   logic [15:0] pad_update = '0;
   int          pad_updates = 0;
   int          tap_scans = 0;
+  logic        capture_rst_n = 1'b1;
+  int          capture_rst_low = 0;
 
   // Stuck-bit expectation
   string       stuck_instance = "";
@@ -371,6 +381,8 @@ module pupil_tracker_tb;
       OP_ACCESS_RESET:      return "ACCESS_RESET";
       OP_ACCESS_RING_RESET: return "ACCESS_RING_RESET";
       OP_ACCESS_BOTH_RESET: return "ACCESS_BOTH_RESET";
+      OP_TAP_STATUS:        return "TAP_STATUS";
+      OP_ACK_RESET:         return "ACK_RESET";
       default:              return "unknown";
     endcase
   endfunction
@@ -625,16 +637,26 @@ module pupil_tracker_tb;
   always @(posedge ring_clk) begin
     if (!rst_n) core_low_ring_count++;
     else core_low_ring_count = 0;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      ring_release_edges = 0;
+    end else begin
+      ring_reset_edges = 0;
+      ring_release_edges++;
+    end
 
+    // An acknowledge set on the first or second edge after ring_rst_n falls is seen here
+    // one edge later, so it may still show on the third
     if (judge_ring && ring_ack) begin
       if (ring_ack_prev)
         fail("ring_ack high in two consecutive ring_clk cycles");
       else if (!ring_outstanding)
         fail("ring_ack with no access outstanding");
-      else if (!ring_rst_n)
-        fail("ring_ack while ring_rst_n is asserted");
+      else if (ring_reset_edges > 3)
+        fail($sformatf("ring_ack %0d ring_clk edges after ring_rst_n fell", ring_reset_edges));
       else if (core_low_ring_count >= CORE_RESET_MIN_RING)
         fail("ring_ack during a core reset");
+      if (ring_reset_edges > 0) ring_reset_acked = 1'b1;
       ring_outstanding = 1'b0;
     end
     ring_ack_prev = ring_ack;
@@ -665,6 +687,10 @@ module pupil_tracker_tb;
   always @(posedge tck) begin
     logic select;
     select = ir_current == IR_EXTEST || ir_current == IR_SAMPLE;
+    if (tap_state == TAP_CAPTURE_DR) begin
+      capture_rst_n = rst_n;
+      capture_rst_low = rst_low_count;
+    end
     if (tap_known) begin
       if (tap_tdo_en != (tap_state == TAP_SHIFT_IR || tap_state == TAP_SHIFT_DR))
         fail($sformatf("tap_tdo_en is %0d in TAP state %0d", tap_tdo_en, tap_state));
@@ -748,6 +774,15 @@ module pupil_tracker_tb;
     ring_wdata = data;
     ring_outstanding = 1'b1;
     ring_accesses++;
+    if (ring_request_after_reset) begin
+      ring_request_after_reset = 1'b0;
+      if (ring_release_edges != 1)
+        fail($sformatf("request raised %0d ring_clk edges after ring_rst_n rose, not in the first cycle",
+                       ring_release_edges));
+      else
+        $display("RING_RESET: %s requested in the first ring_clk cycle after ring_rst_n rose",
+                 register_name(address));
+    end
     forever begin
       @(posedge ring_clk);
       if (ring_abort) break;
@@ -780,14 +815,17 @@ module pupil_tracker_tb;
     ring_access(1'b0, address, '0, data, acked);
   endtask
 
+  // Keep the access outstanding into the reset, since its acknowledge may still come in
+  // the first two cycles, and abandon it at the release
   task automatic ring_reset_pulse(int length);
     ring_rst_n = 1'b0;
     ring_abort = 1'b1;
     ring_req = 1'b0;
-    ring_outstanding = 1'b0;
+    ring_reset_acked = 1'b0;
     repeat (length) @(posedge ring_clk);
     #(ring_drive_delay);
     ring_rst_n = 1'b1;
+    ring_outstanding = 1'b0;
   endtask
 
   // TAP access
@@ -952,6 +990,9 @@ module pupil_tracker_tb;
       if (status[26 + 11 * m +: 11] != expect_address)
         fail($sformatf("MBIST_STATUS first failing address of macro %0d is %0d, expected %0d",
                        m, status[26 + 11 * m +: 11], expect_address));
+      // A stuck bit fails March C- first, so no macro's first mismatch is in the merge pass
+      if (status[158 + m] != 1'b0)
+        fail($sformatf("MBIST_STATUS merge flag of macro %0d is 1", m));
     end
   endtask
 
@@ -985,7 +1026,7 @@ module pupil_tracker_tb;
         fail($sformatf("MBIST_STATUS not clear while the run goes on: %040h", status[STATUS_BITS - 1:0]));
     end
     if (status[STATUS_BITS] != 1'b1)
-      fail("MBIST_STATUS is not 158 bits long");
+      fail($sformatf("MBIST_STATUS is not %0d bits long", STATUS_BITS));
     $display("BIST order %0d done after %0d polls: pass %0d, fail flags (macro 11 to 0) %012b",
              order, polls, status[1], status[13:2]);
     if (status[1] != expect_pass)
@@ -1100,6 +1141,7 @@ module pupil_tracker_tb;
     logic [31:0] read_back;
     logic [31:0] unused;
     bit          acked;
+    bit          reset_acked;
     bit          core;
     bit          ring;
     realtime     reset_time;
@@ -1151,6 +1193,7 @@ module pupil_tracker_tb;
     wait (access_threads == 0);
     reset_time = access_reset_time;
     acked = access_acked;
+    reset_acked = ring && ring_reset_acked;
     ack_time = ring_ack_time;
     ack_delay = (ack_time - reset_time) / 10.0;
     if (core) wait_evt_ready();
@@ -1162,14 +1205,14 @@ module pupil_tracker_tb;
     if (kind == OP_ACCESS_RESET) begin
       if (acked && ack_time <= reset_time)
         ok = read_back == reset_value;
-      // An acknowledge that leaves within four ring_clk cycles of rst_n may belong to a
-      // write that the reset then erased, so both values are accepted there.
+      // An acknowledge within four ring_clk cycles of rst_n belongs to a write that the
+      // reset then erased
       else if (acked && ack_time <= reset_time + 4 * 10.0)
-        ok = read_back == reset_value || read_back == written;
+        ok = read_back == reset_value;
       else
         ok = read_back == written;
     end else if (kind == OP_ACCESS_RING_RESET) begin
-      if (acked && ack_time <= reset_time)
+      if ((acked && ack_time <= reset_time) || reset_acked)
         ok = read_back == written;
       else
         ok = read_back == written || read_back == old_value;
@@ -1180,7 +1223,8 @@ module pupil_tracker_tb;
     else if (core && read_back == reset_value) outcome = "reset";
     else if (read_back == old_value) outcome = "old";
     else outcome = "other";
-    if (!acked) acknowledge = "not acknowledged";
+    if (reset_acked) acknowledge = "acknowledged in the first cycles of the ring reset";
+    else if (!acked) acknowledge = "not acknowledged";
     else if (ack_time <= reset_time) acknowledge = $sformatf("acknowledged %0.1f ring cycles before the reset", -ack_delay);
     else acknowledge = $sformatf("acknowledged %0.1f ring cycles after the reset", ack_delay);
     $display("%s: %s 0x%08h with a reset %0d ring cycles into the access, %s, read back the %s value",
@@ -1188,6 +1232,117 @@ module pupil_tracker_tb;
     if (!ok)
       fail($sformatf("%s read back 0x%08h: written 0x%08h, old 0x%08h, reset 0x%08h",
                      register_name(address), read_back, written, old_value, reset_value));
+    register_shadow[address[3:0]] = read_back;
+  endtask
+
+  // Capture MBIST_STATUS, optionally with rst_n asserted from the Capture-DR state on
+  task automatic status_capture(bit in_reset, logic [1:0] expected);
+    logic [191:0] status;
+    logic [191:0] want;
+    logic         unused;
+    string        when;
+    status = '0;
+    want = '0;
+    if (expected[0]) begin
+      want[0] = 1'b1;
+      want[1] = expected[1];
+      want[25:14] = '1;
+    end
+    tap_begin();
+    tap_idle(1);
+    ir_scan(IR_MBIST_STATUS);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+
+    // Assert rst_n in Capture-DR, nearly a tck cycle before the capture edge
+    if (in_reset) begin
+      reset_threads = 1;
+      fork
+        begin
+          core_reset_pulse(core_reset_min);
+          reset_threads--;
+        end
+      join_none
+    end
+    tap_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i <= STATUS_BITS; i++) tap_cycle(i == STATUS_BITS, i == 0, status[i]);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_scans++;
+    if (in_reset) begin
+      wait (reset_threads == 0);
+      if (capture_rst_n || capture_rst_low < RESET_REACTION)
+        fail($sformatf("Capture-DR came %0d clk cycles into the core reset, %0d needed",
+                       capture_rst_n ? 0 : capture_rst_low, RESET_REACTION));
+    end
+    if (status[STATUS_BITS] != 1'b1)
+      fail($sformatf("MBIST_STATUS is not %0d bits long", STATUS_BITS));
+    when = "";
+    if (in_reset) when = $sformatf(" %0d clk cycles into a core reset", capture_rst_low);
+    if (status[STATUS_BITS - 1:0] != want[STATUS_BITS - 1:0])
+      fail($sformatf("MBIST_STATUS captured 0x%0h%s, expected 0x%0h", status[STATUS_BITS - 1:0], when,
+                     want[STATUS_BITS - 1:0]));
+    $display("TAP_STATUS: captured done %0d pass %0d%s", status[0], status[1], when);
+  endtask
+
+  // Write with rst_n asserted a given number of clk cycles after cross_ack rises. The ring
+  // side raises cross_req on the edge that samples ring_req, and the core's two synchronizer
+  // stages and its acknowledge register add three clk edges, so the bench times the reset
+  // from the ports alone.
+  task automatic ack_reset(logic [7:0] address, logic [31:0] data, int offset);
+    logic [31:0] written;
+    logic [31:0] reset_value;
+    logic [31:0] read_back;
+    realtime     ack_time;
+    bit          ok;
+    written = data & register_mask(address);
+    reset_value = register_reset(address);
+    access_reset_time = 0.0;
+    access_acked = 1'b0;
+    access_threads = 2;
+    fork
+      begin
+        logic [31:0] ignored;
+        bit          ring_acked;
+        ring_access(1'b1, address, data, ignored, ring_acked);
+        access_acked = ring_acked;
+        access_threads--;
+      end
+      begin
+        @(posedge ring_clk);
+        #(ring_drive_delay);
+        @(posedge ring_clk);
+        repeat (3 + offset + ack_reset_late) @(posedge clk);
+        #(drive_delay);
+        access_reset_time = $realtime;
+        $display("ACK_RESET: rst_n asserted %0d clk cycles after cross_ack rose", offset + ack_reset_late);
+        core_reset_pulse(core_reset_min);
+        access_release_time = $realtime;
+        access_threads--;
+      end
+    join_none
+    wait (access_threads == 0);
+    ack_time = ring_ack_time;
+    wait_evt_ready();
+    ring_read(address, read_back);
+    read_back &= register_mask(address);
+
+    // An acknowledge before the release belongs to a write that the reset erased, and one
+    // after it to the access repeated on the reset contents
+    if (!access_acked) begin
+      fail("write not acknowledged");
+      ok = 1'b0;
+    end else if (ack_time < access_release_time) begin
+      ok = read_back == reset_value;
+    end else begin
+      ok = read_back == written;
+    end
+    $display("ACK_RESET: %s 0x%08h acknowledged %0.1f ring cycles after rst_n fell, read back 0x%08h",
+             register_name(address), data, (ack_time - access_reset_time) / 10.0, read_back);
+    if (!ok)
+      fail($sformatf("%s read back 0x%08h: written 0x%08h, reset 0x%08h, acknowledged %0.1f ring cycles after rst_n fell",
+                     register_name(address), read_back, written, reset_value,
+                     (ack_time - access_reset_time) / 10.0));
     register_shadow[address[3:0]] = read_back;
   endtask
 
@@ -1306,6 +1461,7 @@ module pupil_tracker_tb;
     for (int i = 0; i < 9; i++) rx_beats[i] = '0;
     shadow_reset();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("ack_reset_late=%d", ack_reset_late)) ack_reset_late = 0;
     is_workload = test_name == "workload";
     is_camera = test_name == "camera";
     if ($value$plusargs("stuck_instance=%s", stuck_instance)) begin
@@ -1397,7 +1553,10 @@ module pupil_tracker_tb;
           @(posedge ring_clk);
           #(ring_drive_delay);
           ring_reset_pulse(max_int(int'(arg[15:0]), RING_RESET_MIN));
-          clk_align();
+
+          // Leave the next access to raise its request on the following ring_clk edge
+          if (arg[16]) ring_request_after_reset = 1'b1;
+          else clk_align();
         end
         OP_RES_READY: begin
           res_ready_mode = int'(arg[1:0]);
@@ -1435,6 +1594,15 @@ module pupil_tracker_tb;
           access_with_reset(code, arg[39:32], arg[31:0], int'(arg[43:40]));
           clk_align();
         end
+        OP_TAP_STATUS: begin
+          status_capture(arg[2], arg[1:0]);
+          if (arg[2]) wait_evt_ready();
+          else clk_align();
+        end
+        OP_ACK_RESET: begin
+          ack_reset(arg[39:32], arg[31:0], int'(arg[43:40]));
+          clk_align();
+        end
         default: begin
           fail($sformatf("unknown operation code %0d in line %0d", code, op_index));
           finish_run();
@@ -1446,6 +1614,59 @@ module pupil_tracker_tb;
     op_name = "END";
     op_deadline = cycle + 50000;
     end_run();
+  end
+
+endmodule
+
+// Checks on design internals. Signoff's bench may not reach inside the design, so these
+// are bound in only by the bench probe targets of scripts/bench_selftests.mk.
+
+// Solver register file and inverse reads in range
+module solver_range_check (
+  input logic       clk,
+  input logic       rst,
+  input logic       used,
+  input logic       file_a_used,
+  input logic       file_b_used,
+  input logic       inverse_used,
+  input logic [4:0] read_a,
+  input logic [4:0] read_b,
+  input logic [2:0] inverse_index,
+  input int         file_entries,
+  input int         inverse_entries
+);
+
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) armed <= 1'b1;
+  end
+
+  // Judge only the cycles whose read reaches the multiplier, the base or the conversion,
+  // because the sequencer builds an operation in every cycle
+  always @(posedge clk) begin
+    if (armed && !rst && used) begin
+      assert (!file_a_used || int'(read_a) < file_entries)
+        else $error("solver reads file entry %0d of %0d on port a", read_a, file_entries);
+      assert (!file_b_used || int'(read_b) < file_entries)
+        else $error("solver reads file entry %0d of %0d on port b", read_b, file_entries);
+      assert (!inverse_used || int'(inverse_index) < inverse_entries)
+        else $error("solver reads inverse %0d of %0d", inverse_index, inverse_entries);
+    end
+  end
+
+endmodule
+
+// Core reset that drops cross_ack while the request is still up
+module cross_ack_cut_monitor (
+  input logic clk,
+  input logic rst,
+  input logic cross_ack,
+  input logic req_sync
+);
+
+  always @(posedge clk) begin
+    if (rst && cross_ack && req_sync) $display("PROBE: cross_ack cut by a core reset");
   end
 
 endmodule
