@@ -1,7 +1,7 @@
 # Pupil tracker implementation
 
 DESIGN := pupil_tracker
-NUM_THREADS ?= 6
+NUM_THREADS ?= 8
 BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/flow.sdc
@@ -183,15 +183,23 @@ ci:
 # The project's own checks on the final layout, and the power sources and IR figure
 include scripts/own_checks.mk
 include scripts/power.mk
+include scripts/handoff.mk
 include scripts/merge_test.mk
 include scripts/bench_selftests.mk
 
-# Whole sign-off run and the project's own checks, from a clean checkout to GDS
+# Whole sign-off run and the project's own checks, from a clean checkout to GDS,
+# then the hand-off views and their checks
 signoff: layout
 	@status=0; \
 	signoff run signoff/pupil_tracker.toml -j 8 --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
+	$(MAKE) --no-print-directory clock-report clock-report-selftest || status=1; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-selftest || status=1; \
 	$(MAKE) --no-print-directory ir-figure ir-figure-selftest || status=1; \
+	$(MAKE) --no-print-directory merge-faults merge-faults-selftest || status=1; \
+	$(MAKE) --no-print-directory bench-probes bench-selftests || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-check handoff-check-selftest || status=1; \
+	$(MAKE) --no-print-directory final-netlist-sims final-netlist-sims-selftest || status=1; \
 	exit $$status

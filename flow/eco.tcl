@@ -80,18 +80,22 @@ dict for {name net} $changed_nets {
 }
 puts "ECO: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 
-set markers 0
-if {[file exists $report_dir/7_eco_drc.rpt]} {
-    set report [open $report_dir/7_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
+# Route only when the repair changed something, since the router's pin access
+# alone took 11 minutes on four threads at this size
+if {$changed_cells > 0} {
+    detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+    set markers 0
+    if {[file exists $report_dir/7_eco_drc.rpt]} {
+        set report [open $report_dir/7_eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts "ECO: $markers router markers"
+    extract_routed $build_dir/7_eco_after.spef
 }
-puts "ECO: $markers router markers"
 
 # Report from the wires as routed now
-extract_routed $build_dir/7_eco_after.spef
 set timing_report $report_dir/7_eco_timing.rpt
 report_worst_slack -max > $timing_report
 report_worst_slack -min >> $timing_report

@@ -17,8 +17,7 @@ set port_buffers [buffer_port_pins [signal_ports] $port_input_buffer $port_outpu
 puts "Pins: [llength $port_buffers] port buffers put back"
 if {[llength $port_buffers] > 0} { detailed_placement }
 
-# Route globally, with part of each layer kept for the detailed router. M2
-# and M3 keep more, because the cells' pin access crowds them.
+# Route globally, with part of each layer kept for the detailed router
 dict for {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -122,8 +122,11 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m5_macro {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
-set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
-set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+# M8 and M9 run at 7.2 um, a third of the first grid's 21.6 um. At 21.6 um the
+# BIST current beside the surface banks dropped 4.5% at 1.25 times the larger
+# power. The 21.6 um straps stay in place, so the bump points still land.
+set strap_m8 {width 1.6 spacing 1.6 pitch 7.2 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 7.2 offset 2.0}
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 # The platform leaves M8 and M9 without resistance, which stops the grid
@@ -135,8 +138,10 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density 0.45
 set port_input_buffer BUFx2_ASAP7_75t_L
 set port_output_buffer BUFx4_ASAP7_75t_L
-set camera_columns 6
-set camera_column_pitch 1.6
+# The camera flops stand in 12 columns 2 um apart beside their pins. In 6
+# columns 1.6 um apart the stage's gated clock nets overflowed in global routing.
+set camera_columns 12
+set camera_column_pitch 2.0
 # One timing-driven pass, and its repair undone, since the full rebuffering
 # pass costs 15 minutes at 100,000 cells.
 set place_timing_overflow {30}
@@ -158,13 +163,16 @@ set lockup_cell DLLx1_ASAP7_75t_L
 # Clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_hold_margin 15
+# Shift paths between neighbours on one leaf net keep 15 to 20 ps of hold at FF,
+# so a 15 ps margin buffered most of them. The ECO stage repairs what routing
+# takes from the 5 ps left here, on extracted wires.
+set cts_hold_margin 5
 set hold_repair_rounds 6
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
-set global_route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_hold_margin 10
+set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_hold_margin 5
 set droute_end_iteration 64
 set eco_hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -600,8 +600,8 @@ def camera():
     return case
 
 
-def one_bank():
-    case = Case("one_bank")
+def one_bank(**options):
+    case = Case("one_bank", **options)
     case.wait(64)
     set_config(case, timebase=1)
     rng = eye(111).random
@@ -631,6 +631,55 @@ def one_bank():
     for _ in range(2):
         case.event(*idle, 1)
     traffic(70000)
+
+    # Keep one word of bank 5 held and hit by its two rows outside the window.
+    # An event in bank 6 in every 128 leaves the bank the idle cycles in
+    # which the sweep can age the held word.
+    pixel = (176, 100)
+    rows = [(176, 36), (176, 164)]
+    others = [(200, 36), (200, 164)]
+    count = 0
+
+    def hold(until):
+        nonlocal count
+        while case.model.next_event_time(0) < until:
+            if count % 128 == 127:
+                case.event(*others[count >> 7 & 1], 1)
+            case.event(*rows[count % 2], count >> 1 & 1)
+            count += 1
+
+    # Settle the window around the word's third row, then fire that pixel
+    hold(case.model.next_event_time(0) + 3 * 512)
+    for _ in range(3):
+        case.event(*pixel, 1)
+    written = case.model.timestamps[pixel][1]
+
+    # Pick row slots that the window moved, at least four rows apart, since
+    # a row scan stuck on a few rows under traffic would leave one of them live
+    slots = [1, 57, 62]
+    moved = [case.model.row_slots[slot][1] for slot in slots]
+    case.wait(min(moved + [written]) + 32768 - 1000
+              - case.model.next_event_time(0))
+
+    # Fire a pixel of each moved row past the slot's half wrap
+    hold(max(moved) + 32768 + 2000)
+    glinted = case.model.lifetime[GLINTED]
+    for index, slot in enumerate(slots):
+        for _ in range(4):
+            case.event(200 + 8 * index, 64 * (1 + (slot < 4)) + slot, 1)
+    case.moved_glints = case.model.lifetime[GLINTED] - glinted
+
+    # Read the bank 5 pixel one wrap after it fired. Aliased, its surface
+    # would be high enough to allocate a glint.
+    hold(written + 65536 + 4)
+    glinted = case.model.lifetime[GLINTED]
+    case.event(*pixel, 1)
+    case.held_glints = case.model.lifetime[GLINTED] - glinted
+    case.notes.append("glints from the pixels of the moved rows: %d, from "
+                      "the bank 5 pixel %d us after it fired: %d"
+                      % (case.moved_glints,
+                         case.model.timestamps[pixel][1] - written,
+                         case.held_glints))
     case.end()
     return case
 

@@ -149,6 +149,19 @@ def test_rules_are_exercised():
         assert failed or packets != expected_packets(name), (name, options)
 
 
+def test_one_bank_wrap_phases():
+    print("one_bank: glints of the moved rows and of the pixel past the wrap")
+    case = gen_cases.one_bank()
+    print("  %d from the moved rows, %d from the held pixel"
+          % (case.moved_glints, case.held_glints))
+    assert case.moved_glints == 3
+    assert case.held_glints == 0
+
+    # Break each rule in turn, which must change the outcome
+    assert gen_cases.one_bank(slot_expiry=False).moved_glints == 0
+    assert gen_cases.one_bank(sweep=False).held_glints == 1
+
+
 def test_radius_fractions():
     print("radius: fitted fractions at radius 10 and 40")
     small, large = gen_cases.radius().fractions

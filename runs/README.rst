@@ -17,6 +17,7 @@ bench-2          RTL bench                                                      
 mutants-2        RTL mutants                                                    27 of 30, 14 of 20 caught
 cts-1            clock tree      -116       -0.37      -22.2                      2,575 hold buffers
 layout-1         sign-off        -26.7      -0.12      -28.2   0         0      140,634 cells, 57.0%
+mutants-3        RTL mutants                                                    28 of 30, 18 of 20 caught
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -29,7 +30,22 @@ run --record``; later runs are compared with it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 384e452 (sliced camera clock gates, registered
-``init_active``), the RTL of run layout-1. After it, an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was first frozen at commit 384e452 (sliced camera clock gates,
+registered ``init_active``), the RTL of run layout-1. After it, an RTL change
+needs a reason from a report, a review or a failing test.
+
+It is frozen again at commit 98b88a4, with these changes and their reasons:
+
+=========================================  ================================================================
+change                                     reason
+=========================================  ================================================================
+a registered BIST select beside each       layout-1's select flop drove 1,095 mux pins, with 6.56 ns slew
+macro (``select_stage``)                   and -13.9 ns of setup in capture and tap mode
+``ring_ack`` taken from its register       layout-1's ``ring_ack`` was ANDed with the raw ``ring_rst_n``
+                                           port, a combinational path from an asynchronous input to an
+                                           output
+BIST merge pass after March C-, with       design review R15: no production test covered the timestamp and
+twelve merge flags in MBIST_STATUS         surface read-modify-write merges, which March C- bypasses
+=========================================  ================================================================
+
 The synthesis experiments that chose Kogge-Stone adders are in place-2.

@@ -130,3 +130,28 @@ four-state-final:
 
 four-state-final-selftest:
 	$(call own_selftest,$@,FOUR_STATE_DIR=$(OWN_SELFTEST_DIR)/four_state scripts/four_state.sh $(FINAL_NETLIST) +no_tms_reset,^FOUR-STATE FAIL (after release|during initialization))
+
+# Clock latency and skew of every clock, mode and corner, on the final database
+CLOCK_REPORT_DIR ?= $(OWN_DIR)/clock_report
+CLOCK_REPORT_JOBS ?= 2
+
+.PHONY: clock-report clock-report-selftest
+
+clock-report:
+	$(call own_check,$@,FINAL_DB=$(FINAL_DB) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) CLOCK_REPORT_JOBS=$(CLOCK_REPORT_JOBS) \
+	    $(OPENROAD) scripts/clock_report.tcl)
+
+# Drop tck from the tap mode, name a corner with no Liberty, and leave out a mode SDC
+clock-report-selftest:
+	@rm -rf $(OWN_SELFTEST_DIR)/no_tck $(OWN_SELFTEST_DIR)/no_bist
+	@mkdir -p $(OWN_SELFTEST_DIR)/no_tck $(OWN_SELFTEST_DIR)/no_bist
+	cp constraints/*.sdc $(OWN_SELFTEST_DIR)/no_tck/
+	echo 'delete_clock [get_clocks tck]' >> $(OWN_SELFTEST_DIR)/no_tck/tap.sdc
+	$(call own_selftest,$@-clock,CONSTRAINTS_DIR=$(OWN_SELFTEST_DIR)/no_tck CLOCK_REPORT_MODES=tap CLOCK_REPORT_CORNERS=SS \
+	    FINAL_DB=$(FINAL_DB) CLOCK_REPORT_DIR=$(OWN_SELFTEST_DIR)/clock_report $(OPENROAD) scripts/clock_report.tcl,^FAIL clock-report tap SS: clock tck is not defined)
+	$(call own_selftest,$@-corner,CLOCK_REPORT_CORNERS="SS XX" FINAL_DB=$(FINAL_DB) CLOCK_REPORT_DIR=$(OWN_SELFTEST_DIR)/clock_report \
+	    $(OPENROAD) scripts/clock_report.tcl,^FAIL clock-report XX: no Liberty for the corner)
+	cp constraints/*.sdc $(OWN_SELFTEST_DIR)/no_bist/
+	rm $(OWN_SELFTEST_DIR)/no_bist/bist.sdc
+	$(call own_selftest,$@-mode,CONSTRAINTS_DIR=$(OWN_SELFTEST_DIR)/no_bist FINAL_DB=$(FINAL_DB) CLOCK_REPORT_DIR=$(OWN_SELFTEST_DIR)/clock_report \
+	    $(OPENROAD) scripts/clock_report.tcl,^FAIL clock-report bist: .*bist.sdc is missing)

@@ -61,3 +61,8 @@ reason = "scan flops are swapped in and chains stitched after placement, so the 
 
 [power]
 workload = "$power_run"
+# Count power over the steady saccade traffic only. The window opens at 2630 ns,
+# when the first batch closes and the solver starts, and closes at 22646 ns, when
+# the last event is taken. Power-up and the initialization pass end at 2116 ns.
+from_ns = 2630
+to_ns = 22646

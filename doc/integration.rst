@@ -1,0 +1,328 @@
+Pupil tracker integration
+=========================
+
+The pupil tracker is delivered as a hard macro, ``pupil_tracker``, of 328.212
+x 274.050 um in the ASAP7 kit. Its signals use M1 to M7, and M8 and M9 carry
+its power mesh, whose M9 straps are the supply pins. The block has three
+clocks (``clk`` at 1.0 GHz, ``ring_clk`` at 100 MHz and ``tck`` at 50 MHz),
+twelve macros, 16 scan chains and an IEEE 1149.1 TAP. The function at its
+ports is specified in the Pupil tracker interface, and this page covers what
+the engineer who places and times the block needs in addition. Sizes and
+figures here are those of run layout-1, and the views of a later run carry
+their own.
+
+Views
+-----
+
+``make handoff`` writes every view from the final database into
+``build/pupil_tracker/handoff/`` (the variable ``HANDOFF_DIR``), and
+``manifest.sha256`` there lists a checksum of each file with that of the
+database.
+
+============================================  ===============================================================
+file                                          contents
+============================================  ===============================================================
+``gds/pupil_tracker.gds``                     the filled layout, with the macros as empty cells
+``lef/pupil_tracker.lef``                     abstract with signal pins, VDD and VSS on M9, obstructions
+``netlist/pupil_tracker.v``                   netlist without taps, fill and decaps, as simulated at sign-off
+``netlist/pupil_tracker.physical.v``          netlist with every cell and the supply connections
+``netlist/physical_cells.txt``                masters that have no signal pin, with their instance counts
+``spef/pupil_tracker.{SS,TT,FF}.spef``        extracted parasitics of the routed layout
+``sdc/pupil_tracker.{mode}.sdc``              constraints of each mode in one file
+``lib/pupil_tracker_{mode}_{corner}.lib``     timing models of func and shift at SS and FF
+``scan/scan_chains.txt``                      chains with their ports, length, lockups and inversion
+``scan/scan_elements.tsv``                    every chain element in shift order
+``scan/tap_instructions.txt``                 TAP instructions and the MBIST_STATUS fields
+============================================  ===============================================================
+
+The kit has one set of RC extraction rules, so the three SPEF files are one
+extraction. Each timing model is written in an OpenROAD session with only its
+corner's libraries and that corner's parasitics loaded, from its mode's
+constraints without ``set_driving_cell`` and ``set_load``, because the model
+generator counts a port driver into every arc and sweeps the output load
+itself.
+
+Each SDC file is the mode's constraint file with its includes in place. Port
+budgets count from a register clock pin (``-reference_pin``), and the pin is
+the one nearest the mean clock arrival of this layout at SS, TT and FF
+together. Sign-off picks the pin at each corner alone, so slack read with these
+files can differ slightly from sign-off's. On run layout-1 the worst func
+setup and hold slack read with them at SS and FF was within 1.1 ps of
+sign-off's.
+
+Pins
+----
+
+Every pin is 0.4 um deep on the die's edge. The supply pins are the 15 VDD and
+15 VSS straps on M9, 1.6 um wide and running north to south, at a pitch of
+21.6 um for each net. The M8 straps under them run east to west and stand in
+the abstract as obstructions, and M1 to M7 are obstructed over the whole die.
+
+==========  ===========  ===================================================================
+side        layers       pins
+==========  ===========  ===================================================================
+west        M4, M6       ``cam_in_valid``, ``cam_in_data``, in the top 20 um of the edge
+east        M4, M6       ``cam_out_valid``, ``cam_out_data``, in the top 20 um of the edge
+north       M5, M7       ``ring_*``, ``tap_*``, ``tck``, ``scan_en``, ``scan_in``, ``scan_out``,
+                         ``test_mode``
+south       M5, M7       ``evt_*``, ``clk`` and ``rst_n`` in the west half, ``res_*`` in the east half
+==========  ===========  ===================================================================
+
+The camera bus crosses the block through two register stages, so the ISP on
+the west and its consumer on the east should face these edges.
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD at 0.7 V, and ground VSS. Its mesh was sized
+for bumps on a 50 um lattice centred on the die, VDD and VSS alternating in a
+checkerboard, each bump with a 20 um pad over the M9 straps of its own net. In
+block coordinates the bumps stand at x = 14.106 + 50 i (i from 0 to 6) and
+y = 12.025 + 50 j (j from 0 to 5), with VDD where i + j is even and VSS where
+it is odd, 21 of each. The drop figures below hold for that pattern only. A
+top grid that feeds the block elsewhere must reach every M9 strap.
+
+Clocks
+------
+
+=========  ========  ==========  =========  =====================================================
+mode       clk       ring_clk    tck        relation
+=========  ========  ==========  =========  =====================================================
+func       1.0 ns    10 ns       20 ns      asynchronous
+shift      10 ns     10 ns       20 ns      ``clk`` and ``ring_clk`` from one source, ``tck`` asynchronous
+capture    1.0 ns    10 ns       20 ns      asynchronous
+bist       1.0 ns    10 ns       20 ns      asynchronous
+tap        1.0 ns    10 ns       20 ns      asynchronous
+=========  ========  ==========  =========  =====================================================
+
+Every crossing between the clocks is a level through a two-stage synchronizer
+with its data held, as the Pupil tracker plan, section "Crossings", describes,
+so the top may drive the three clocks from unrelated sources in every mode but
+shift. The mean clock arrival at the registers of run layout-1 was:
+
+=========  =========  =========  =========
+clock      SS         TT         FF
+=========  =========  =========  =========
+clk        549 ps     419 ps     346 ps
+ring_clk   155 ps     112 ps     88 ps
+tck        197 ps     143 ps     114 ps
+=========  =========  =========  =========
+
+The ``clk`` tree is about 400 ps later than the ``ring_clk`` tree. In shift
+mode, where both come from one source, a chain that ends on ``ring_clk`` flops
+launches its ``scan_out`` that much earlier than the others.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers, with a BUFx2_ASAP7_75t_R driving each input and 10
+fF on each output. The minimum delay is 0 on every port, so an input may change
+at the mean arrival and must not change earlier.
+
+=====================================  ==========  =================  =================
+ports                                  clock       input, maximum     output, maximum
+=====================================  ==========  =================  =================
+``evt_valid``, ``evt_data``,           clk         450 ps             450 ps
+``evt_ready``
+``res_ready``, ``res_valid``,          clk         400 ps             400 ps
+``res_data``
+``cam_in_*``, ``cam_out_*``            clk         500 ps             500 ps
+``ring_*``                             ring_clk    4.0 ns             4.0 ns
+``tap_*``                              tck         40% of the period  40% of the period
+``scan_en``, ``scan_in``,              clk         40% of the period  40% of the period
+``scan_out``, ``test_mode``
+=====================================  ==========  =================  =================
+
+``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tck`` and are
+sampled on the next rising edge. ``rst_n`` and ``ring_rst_n`` are asynchronous
+and are bounded inside the block to their synchronizers. In shift and capture
+``test_mode`` routes ``rst_n`` around its synchronizer, and the tester then
+drives it as a ``clk`` input at 40% of the period.
+
+Timing models
+-------------
+
+``make handoff-check`` loads each model alone in OpenSTA under its mode's
+constraints, with the global derates that the top applies to any cell, and
+compares the worst setup and hold slack at every data port with the flat
+layout's at the same corner. The margin is 10 ps. Ports whose worst path ends
+in a ``set_max_delay`` bound (the resets, and in func the ``scan_out`` ports
+of the chains that end on ``ring_clk`` flops) are not compared.
+
+No model of run layout-1 meets the margin. The table gives the model's slack
+less the flat layout's, so a positive figure means that the model is
+optimistic. The shift models stay within the same ranges, except that the
+setup of the inputs on ``clk`` reaches +46 ps at SS and +29 ps at FF.
+
+============================================  ===========  ===========  ===========  ===========
+ports                                         setup, SS    hold, SS     setup, FF    hold, FF
+============================================  ===========  ===========  ===========  ===========
+inputs on ``clk`` (camera, events,            +26 to +44   +27 to +40   +17 to +26   +17 to +26
+``res_ready``, ``scan_in``)
+inputs on ``ring_clk`` and ``tck``            +11 to +27   +11 to +17   +6 to +15    +6 to +9
+data outputs (camera, results, ring,          0 to +6      +3 to +28    0 to +5      +1 to +14
+``tap_tdo``)
+``evt_ready``                                 +21          +10          +27          -9
+``scan_out``                                  +5 to +15    +14 to +26   +5 to +17    0 to +10
+``tap_bsr_capture``, ``_shift``,              +3 to +6     +66 to +110  +3 to +5     +37 to +62
+``_update``, ``_extest``
+============================================  ===========  ===========  ===========  ===========
+
+Two causes were found. write_timing_model ignores ``set_timing_derate``, so
+a model written with the mode's derates equals one written without them, and
+its setup and hold arcs at the inputs lack the 5% early and late derate of the
+block's own clock tree and data paths. The top's derate on the model's arcs
+corrects the output delays for setup, but not the check arcs. A Liberty arc
+also has one delay for early and late paths, taken from the slowest path, so
+outputs whose fastest path is much shorter (the boundary-register controls,
+decoded from the TAP state) are optimistic for hold.
+
+Until the models meet the margin, time the block's ports at the top from the
+netlist and its SPEF, or allow the figures above as margin. The flat layout at
+140,000 cells loads in OpenSTA in about a minute a corner.
+
+Power
+-----
+
+The figures come from sign-off's power analysis at TT on bench activity with
+zero-delay cells. The macros have no power data of their own beyond their
+Liberty models, so every figure is an estimate. Run layout-1 also added the
+specified 3.0 mW per 2048x39 macro and 1.2 mW per 256x64 macro on top of what
+the models draw, so its macro share is an upper estimate.
+
+================================  =======  ========  ========  =========  ==========
+mode and activity                 total    macros    clock     leakage    run
+================================  =======  ========  ========  =========  ==========
+func, saccade burst (workload)    106 mW   63.1 mW   16.6 mW   1.74 mW    layout-1
+bist, March C- on all macros      99.7 mW  62.9 mW   16.3 mW   1.76 mW    layout-1
+shift, capture, tap               not measured
+================================  =======  ========  ========  =========  ==========
+
+The static drop inside the block, from the bumps above taken as ideal sources,
+was:
+
+================================  ===========  ===========  ==========
+case                              VDD          VSS          run
+================================  ===========  ===========  ==========
+workload, 106 mW                  2.47%        2.46%        layout-1
+BIST, 99.7 mW                     2.92%        2.88%        layout-1
+1.25 times the larger power       3.88%                     layout-1
+================================  ===========  ===========  ==========
+
+The block's limits are 2.4% at the workload's power and 3% at 1.25 times the
+larger of the two, and layout-1 misses both. The drop in the package, the
+bumps and the top grid comes on top of these figures.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the register port. Both
+are active low and asynchronous, and each passes a two-stage synchronizer in
+its own domain, since no flop has a reset pin. The TAP has no TRST and is
+reset by five ``tck`` cycles with ``tap_tms`` high, which the top must give
+after power-up before it uses the TAP. Minimum lengths and the effect of each
+reset are in the Pupil tracker interface, section "Resets".
+
+Scan test
+---------
+
+Every ``clk`` and ``ring_clk`` flop is in one of 16 chains from
+``scan_in[k]`` to ``scan_out[k]``. The TAP's ``tck`` flops are in no chain.
+``scan/scan_chains.txt`` gives each chain's length in shift cycles, its
+lockup latches and whether it inverts, and ``scan/scan_elements.tsv`` gives
+every element in shift order. A DLLx1 lockup latch clocked by ``clk`` stands
+wherever a chain passes from ``clk`` to ``ring_clk`` flops, and adds no shift
+cycle. Every scan flop has only an inverted output, so a chain with an odd
+number of flops gives the complement of what was shifted in.
+
+In run layout-1 the chains held 1,161 to 1,162 flops, chains 3 to 6 ended on
+``ring_clk`` flops after one lockup latch each, and chain 15 (1,161 flops) was
+the only one that inverted. The test sequence is:
+
+1. Hold ``test_mode`` at 1 for the whole test. It holds every macro's chip
+   enable low, so shift and capture never write a macro, and it lets
+   ``rst_n`` reach the flops directly.
+2. Drive ``clk`` and ``ring_clk`` from one 100 MHz source.
+3. Raise ``scan_en`` and shift as many cycles as the longest chain has flops.
+4. Drop ``scan_en``, then give the capture pulses on ``clk`` (the capture
+   mode is timed at 1.0 ns).
+5. Raise ``scan_en`` and shift the response out while the next pattern goes
+   in.
+
+``scan_en`` and ``scan_in`` are timed as ``clk`` inputs at 40% of the period,
+and ``scan_out`` as outputs at 40%.
+
+Memory BIST through the TAP
+---------------------------
+
+The TAP shifts its four-bit instruction register and its data registers LSB
+first. ``scan/tap_instructions.txt`` gives the instruction codes and the
+MBIST_STATUS fields, taken from the RTL and the Pupil tracker interface,
+section "Test access port", and checked against each other and against the
+length of the TAP's data register in the netlist. A BIST run on all twelve
+macros is:
+
+1. Reset the TAP with five ``tck`` cycles at ``tap_tms`` high.
+2. Load IR 1000 (MBIST_CTRL) and shift the 3 bits {clear, order, start} =
+   100, which clears the status.
+3. Shift 101, or 111 to run the first and last March elements downwards. The
+   run starts on the rising edge of start, drops ``evt_ready``, and takes
+   10 x 2,048 ``clk`` cycles and the initialization pass after it, about
+   23 us at 1.0 GHz.
+4. Load IR 1001 (MBIST_STATUS) and shift the whole register until bit 0
+   (done) reads 1. Bit 1 is pass for all twelve macros, and the fields after
+   it give each macro's fail and done flags and its first failing address,
+   which is 0 for a macro that passed.
+5. Shift 000 into MBIST_CTRL, so that the start level falls before the next
+   run.
+
+A capture during a run returns the previous result, and a TAP reset during a
+run does not stop it.
+
+BYPASS and IDCODE
+-----------------
+
+After a TAP reset the instruction is IDCODE, and a 32-bit data scan reads
+0x10EA7001 (version 1, part 0x0EA7, manufacturer 0x000, which the chip
+replaces). IR 1111 and every unused code select the one-bit BYPASS register,
+which captures 0, so a scan of n bits returns a 0 followed by the first n - 1
+bits shifted in. EXTEST (0000) and SAMPLE/PRELOAD (0010) hand the data scan to
+the pad ring through ``tap_bsr_*``.
+
+Checks of the views
+-------------------
+
+==============================  ==================================================================
+check                           what it shows
+==============================  ==================================================================
+``handoff-check-lef``           the abstract read back into OpenROAD has the die's size, every signal
+                                pin with the layout's shapes and layer, VDD and VSS as the M9 straps,
+                                and M1 to M7 obstructed over the die
+``handoff-check-netlist``       the netlist without physical cells equals the one that sign-off's
+                                gate-level runs simulated, from a report of this database, and the
+                                flow's final netlist without its physical cells
+``handoff-check-model-*``       each timing model against the flat layout, as above
+``final-netlist-sims``          the tap and bist bench runs (BYPASS with alternating bits, IDCODE,
+                                BIST started and read back over the TAP, an injected stuck bit found
+                                at its address) passed on the final netlist in sign-off's gatesim
+                                for this database, and the scan shift check passed through all 16
+                                chains
+==============================  ==================================================================
+
+``make handoff-check-selftest`` feeds each check a bad input (a moved pin, two
+swapped nets, a model arc 500 ps late, a failed or stale gate-level report, a
+failed chain, unresolvable constraints and inconsistent scan and TAP tables)
+and expects it to fail.
+
+Not checked
+-----------
+
+The GDS is a copy of the one that sign-off judged, with the macros as empty
+cells, so the macros' layouts must be merged at the top. The abstract has no
+antenna data. Timing models exist for func and shift only, at SS and FF, and
+none for capture, bist or tap. No power figure exists for shift, capture or
+tap, and scan shift power in particular was never estimated. The shift
+simulation has zero delay, and the gate-level runs use cells without delay,
+so neither shows a timing fault. The bump pattern is the block's own
+assumption, not the chip's.
