@@ -16,7 +16,8 @@ XVFB ?= xvfb-run -a
 TIME := /usr/bin/time -f "%e %M"
 
 SETTINGS := flow/settings.tcl flow/checks.tcl
-SDC_DEPS := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc) $(wildcard /opt/signoff/sdc.tcl))
+# The flow SDC and the files that it sources; the mode SDCs are sign-off's alone
+SDC_DEPS := $(SDC_FILE) $(addprefix $(dir $(SDC_FILE)),$(shell sed -n 's|^source $$sdc_dir/||p' $(SDC_FILE))) $(wildcard /opt/signoff/sdc.tcl)
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>&1; openroad -version 2>&1 | head -1)
 STAGE_VARS := $(NUM_THREADS) $(FLOW_HOME) $(RTL_FILES) $(SDC_FILE) $(TOOL_VERSIONS)
 

@@ -15,8 +15,13 @@ source $sdc_dir/resets_scan.sdc
 # them are timed like any other path, and only the TAP crossings keep their bound.
 source $sdc_dir/crossings_tap.sdc
 
-# Leave out the functional data paths between clk and ring_clk. While scan_en is 1 every flop
-# loads its SI pin, so a path that ends on a D pin carries no shift data. The scan paths from
-# the lockup latches into SI, and scan_en into SE, stay timed.
-set_false_path -from [get_clocks clk] -to [get_clocks ring_clk] -through [get_pins */D]
-set_false_path -from [get_clocks ring_clk] -to [get_clocks clk] -through [get_pins */D]
+# Bound the functional data paths between clk and ring_clk as in the other modes, without a
+# hold check. While scan_en is 1 every flop loads its SI pin, so a path that ends on a D pin
+# carries no shift data. The scan paths from the lockup latches into SI, and scan_en into SE,
+# stay timed as related.
+set ring_data_pins [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "name == D"]
+set core_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_data_pins
+set_false_path -hold -from [get_clocks clk] -to $ring_data_pins
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_data_pins
+set_false_path -hold -from [get_clocks ring_clk] -to $core_data_pins

@@ -219,7 +219,8 @@ foreach cell $cells {
 }
 result taps [expr {$far == 0}] "[llength $cells] cells, $far beyond $tap_reach um of a tap in their row"
 
-# Scan: clk and ring_clk flops are scan flops, test enables on scan_en
+# Scan: clk and ring_clk flops are scan flops, test enables on scan_en, and
+# the TAP's tck gates, outside scan, with their test enables tied low
 proc driving_port {iterm} {
     for {set depth 0} {$depth < 256} {incr depth} {
         set net [$iterm getNet]
@@ -236,11 +237,22 @@ proc driving_port {iterm} {
 }
 set plain 0
 set scan 0
+set tck_gates 0
 set bad {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFFHQN* $master]} { incr plain }
-    if {[string match SDFH* $master] || [string match ICG* $master]} {
+    if {[string match ICG* $master] && [driving_port [$inst findITerm CLK]] eq "tck"} {
+        set tie [[$inst findITerm SE] getNet]
+        set tied 0
+        if {$tie ne "NULL"} {
+            foreach other [$tie getITerms] {
+                if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+            }
+        }
+        if {!$tied} { lappend bad "[$inst getName] on tck with SE not tied low" }
+        incr tck_gates
+    } elseif {[string match SDFH* $master] || [string match ICG* $master]} {
         if {[driving_port [$inst findITerm SE]] ne $scan_enable_port} { lappend bad "[$inst getName] SE off $scan_enable_port" }
         if {[string match SDFH* $master]} { incr scan }
     }
@@ -257,7 +269,7 @@ if {[file exists $report_file]} {
     lappend bad "$report_file is missing"
 }
 if {$plain != $expected_plain} { lappend bad "$plain DFFHQN flops, $expected_plain expected on tck" }
-result scan [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "$scan scan flops, $plain tck flops, every test enable on $scan_enable_port"}]
+result scan [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "$scan scan flops, $plain tck flops, every test enable on $scan_enable_port but those of $tck_gates tck gates, tied low"}]
 
 if {$failures > 0} {
     puts "check_floorplan: $failures checks FAILED"
