@@ -24,6 +24,12 @@ source $sdc_dir/crossings_tap.sdc
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
 
+# Give the scan inputs the shift period too. A flop loads SI only while scan_en
+# is 1, which only shift mode allows, at the 10 ns tester period, so a 1 GHz
+# setup check on SI is never real. The hold check stays at the launch edge.
+set_multicycle_path 10 -setup -to [get_pins */SI]
+set_multicycle_path 9 -hold -to [get_pins */SI]
+
 # Leave scan_en out of the clk to ring_clk bound. It reaches ring_clk flops only
 # in shift mode, where the shift SDC times it against ring_clk at 10 ns.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
