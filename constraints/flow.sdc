@@ -27,8 +27,12 @@ set_multicycle_path 9 -hold -from [get_ports scan_en]
 # Give the scan inputs the shift period too. A flop loads SI only while scan_en
 # is 1, which only shift mode allows, at the 10 ns tester period, so a 1 GHz
 # setup check on SI is never real. The hold check stays at the launch edge.
-set_multicycle_path 10 -setup -to [get_pins */SI]
-set_multicycle_path 9 -hold -to [get_pins */SI]
+# Synthesis and the floorplan have no scan flops yet.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+    set_multicycle_path 10 -setup -to $scan_inputs
+    set_multicycle_path 9 -hold -to $scan_inputs
+}
 
 # Leave scan_en out of the clk to ring_clk bound. It reaches ring_clk flops only
 # in shift mode, where the shift SDC times it against ring_clk at 10 ns.
