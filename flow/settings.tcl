@@ -171,7 +171,10 @@ set hold_repair_rounds 6
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
-set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M2 and M3 keep more of their tracks for the detailed router. With 0.25 on every
+# layer, global routing put 28% of the wire on M2 and 37% on M3 and almost none
+# on M7, and detailed routing began with 33,035 violations, 22,193 of them on M2.
+set global_route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_hold_margin 5
 set droute_end_iteration 64
 set eco_hold_margin 5

@@ -18,11 +18,14 @@ mutants-2        RTL mutants                                                    
 cts-1            clock tree      -116       -0.37      -22.2                      2,575 hold buffers
 layout-1         sign-off        -26.7      -0.12      -28.2   0         0      140,634 cells, 57.0%
 mutants-3        RTL mutants                                                    28 of 30, 18 of 20 caught
+layout-2         global route    -7.57      -0.016     -1.65   0                137,025 cells, hold 4.40%
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
 those of layout-1 are sign-off's func mode at SS on the extracted, routed
-layout, whose other modes are in its record.
+layout, whose other modes are in its record. Those of layout-2 are the flow's
+own at global route, from the flow SDC at SS and FF; its detailed routing had
+not ended when the record was written.
 
 runs/signoff.csv holds the main figures of run layout-1, written by ``signoff
 run --record``; later runs are compared with it.

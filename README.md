@@ -20,9 +20,12 @@ that decided something.
 ## Targets and measured results
 
 The figures come from run layout-1, the routed layout of the RTL at commit
-384e452 (RTL freeze), signed off with the scripts of commit 36fd7a4. The
-block is not signed off: `signoff run` ends with SIGNOFF FAIL, and every miss
-stands in signoff/pending with its figure.
+384e452 (the first RTL freeze), signed off with the scripts of commit
+36fd7a4, unless the run column names another. The block is not signed off:
+`signoff run` ends with SIGNOFF FAIL, and every miss stands in
+signoff/pending with its figure. The RTL was frozen again at commit 98b88a4;
+its layout, run layout-2, reached global routing with the flow's own figures
+in runs/layout-2.rst and has no sign-off figures yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,7 +34,7 @@ stands in signoff/pending with its figure.
 | fitted events dropped | 0 at full rate | 0 | layout-1 |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-1 |
 | coverage | 90% of lines and branches | 99.3% and 98.5% | layout-1 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 and 15 | layout-1 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 and 18 | mutants-3 (RTL of 98b88a4) |
 | cells | planned 100,000 (limit 150,000) | 110,889 logic cells | layout-1 |
 | outline | 53%, 1.2:1 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2 | layout-1 |
 | func setup at SS | 0 | -26.7 ps (16 endpoints) | layout-1 |
@@ -44,7 +47,7 @@ stands in signoff/pending with its figure.
 | IR drop at 1.25 x larger of saccade and BIST power | 3% | 3.88% | layout-1 (own script) |
 | chains | 16, within 10 flops | 1,161 to 1,162, 4 lockups | layout-1 (own script) |
 | SLVT share | at most 32% of cells | 1.5% | layout-1 (own script) |
-| hold buffers | under 8% of cell area | 6.71% | layout-1 (own script) |
+| hold buffers | under 8% of cell area | 6.71%; 4.40% at global route | layout-1, layout-2 (own script) |
 | scan shift, four-state reset | pass | pass on the final netlist | layout-1 (own scripts) |
 
 ## Using the repository
@@ -59,6 +62,7 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs the model's tests, checks that tests/cases equals the model's output,
+runs the bench probes and the merge fault campaign with their self-tests,
 runs `signoff run signoff/pupil_tracker.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement (failing on an unconstrained endpoint, an
 SDC object that matches nothing, an illegal macro or an unconnected supply),
@@ -77,7 +81,11 @@ Other targets:
 | `make cases` | regenerate the bench cases from model/ |
 | `make bench` | signoff's lock, design and bench checks |
 | `make four-state` | Icarus four-state reset check on the synthesized netlist |
-| `make signoff` | `make layout`, then a whole signoff run, the own checks and the IR figure |
+| `make signoff` | `make layout`, then a whole signoff run, the own checks, the IR figure, the merge fault campaign, the bench probes and the hand-off views with their checks |
+| `make handoff` | GDS, netlists, LEF, Liberty, SPEF, per-mode SDC, chain and TAP tables into build/pupil_tracker/handoff/; `make handoff-check` checks them |
+| `make clock-report` | insertion delay and skew of every clock in every mode at SS and FF, on the final database |
+| `make merge-faults` | plants stuck bits and slow merges in the merge paths and runs the BIST on each |
+| `make bench-probes` | binds the solver address-range assertion and the cross_ack watch into a bench of its own |
 
 Stages rerun only when the content of their inputs changes. Make build/ a
 link to a folder outside the checkout.
@@ -85,8 +93,10 @@ link to a folder outside the checkout.
 ## Layout and sign-off
 
 `make layout` takes the design from synthesis to a filled, streamed GDS:
-synthesis, floorplan, scan flop swap, power grid, placement, scan stitching,
-clock tree, hold repair, global and detailed routing, fill and streaming.
+synthesis, floorplan, scan flop swap, power grid, placement, clock tree, scan
+stitching on the built tree, hold repair, global and detailed routing, a
+timing ECO on the extracted wires of the routed database, fill and
+streaming.
 `make signoff` does that from a clean checkout and then runs `signoff run`
 whole, the project's own checks with their self-tests, the power-source check
 and the IR figure at 1.25 times the larger of the saccade-burst and BIST
@@ -104,10 +114,13 @@ The flow writes the scan chain description beside the database:
 `scan_chains.tsv` (every element in shift order) and `scan_chains.rpt`
 (chain, scan_in and scan_out port, flops, lockups).
 
-Open items, each in signoff/pending with its figure: the BIST select net,
-which the flow held by case analysis and so never buffered (setup in every
-test mode and slew), shift-mode hold on the functional crossings between
-`clk` and `ring_clk`, port buffers, the last 27 ps of func setup and hold,
-IR drop at the measured power of 106 mW, and the RTL comparison, whose cause
-is fixed in synthesis but not yet in a layout. The Design review table lists
-the design's own open findings.
+Open items, each in signoff/pending with its figure from layout-1: the BIST
+select net, shift-mode hold on the functional crossings between `clk` and
+`ring_clk`, port buffers, the last 27 ps of func setup and hold, IR drop, and
+the RTL comparison. The RTL of commit 98b88a4 and the flow since commit
+0c0db2f address each of them (runs/README.rst, RTL freeze, and
+runs/layout-2.rst), but no sign-off run has judged a layout of that RTL yet.
+The hand-off check finds the Liberty models 17 to 110 ps optimistic against
+flat timing on layout-1, because `write_timing_model` drops the derates and
+keeps one delay per arc. The Design review table lists the design's own open
+findings.
