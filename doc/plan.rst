@@ -516,11 +516,11 @@ The camera pins stand in the north band on the west and east edges, on M4 and
 M6. At two-track spacing M4 gives a pin every 96 nm and M6 every 128 nm, so a
 band of height h holds h (1 / 0.096 + 1 / 0.128) pins a side. The 289 pins of
 one side need h = 15.9 um, and the band is made 18 um high to leave room for
-the power straps. Stage 1 sits near a quarter of the width and stage 2 near
-three quarters, so each camera segment crosses at most about 150 um: 72 um
-from the west pins to stage 1 in the 470 ps left after the 500 ps input budget,
-144 um between the stages in a full cycle, and 72 um to the east pins within
-the 500 ps output budget.
+the power straps. Stage 1 stands in 12 columns beside the west pins and stage
+2 beside the east pins, each flop level with its own pin, so that the pin
+paths stay within the 470 ps left after the 500 ps port budgets and only the
+stage-to-stage path crosses the die, in a full cycle. Every signal port has a
+buffer at its pin.
 
 Clock tree and routing
 ----------------------
@@ -533,26 +533,36 @@ tree is built and hung afterwards on the nearest net of the register tree
 that clocks flops, so that each macro is clocked with the registers around
 it. The tree builder balances a clock gate's clock pin but not the flops
 behind it, which left gated flops up to 160 ps later than free-running
-neighbours, so each group of ``clk`` flops (behind one gate, or free-running)
-that is more than 10 ps early is delayed by a chain of buffers to the upper
-quartile of the flops' latency.
+neighbours, so each clock gate is first moved to the middle of its flops, and
+each group of ``clk`` flops (behind one gate, or free-running) that is more
+than 10 ps early is delayed by a chain of buffers to the upper quartile of the
+flops' latency. The tester drives ``clk`` and ``ring_clk`` from one source in
+shift, so the ``ring_clk`` tree is then delayed at its port buffer to the
+``clk`` tree's mean latency.
 
 Repair after the tree and after global routing loads the SS and FF corners,
-so hold is repaired at both. The flow's SDC is func mode with ``scan_en``
-left free, so that the shift paths through the chains are timed and their
-hold is repaired with the rest. Global routing keeps a quarter of each layer
-for the detailed router, signals use M2 to M7 (M1 only for pin access) and
-clocks M4 to M7. Filler and decap cells fill every free site after detailed
-routing.
+so hold is repaired at both, with a 5 ps margin. The flow's SDC holds nothing
+by case analysis: ``scan_en``, ``test_mode`` and the BIST selects stay free, so
+that the shift paths, the reset bypasses of capture and the select nets of
+BIST are repaired with the rest. Paths from ``test_mode`` itself are false,
+and ``scan_en`` and the SI pins take the 10 ns shift period for setup.
+Global routing keeps half of M2, a third of M3 and a fifth of the layers
+above for the detailed router. Signals use M2 to M7 (M1 only for pin access)
+and clocks M4 to M7. An ECO stage extracts the routed wires, repairs slew,
+setup and hold at SS and FF, and routes again only the nets of changed cells.
+Filler and decap cells fill every free site after that.
 
 Power
 -----
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
 followpins, M5 straps over every macro to reach its M4 pins, M6 and M7
-straps, and an M8 and M9 mesh fed by bumps on a 50 um grid with VDD and VSS
-alternating, so each rail has one bump per 5,000 um2. Each bump is modelled by
-feed points on the M9 straps under its pad, about 20 um across.
+straps, and an M8 and M9 mesh of 1.6 um straps at a 7.2 um pitch, fed by
+bumps on a 50 um grid with VDD and VSS alternating, so each rail has one bump
+per 5,000 um2. Each bump is modelled by feed points on the M9 straps under its
+pad, about 20 um across. At the first mesh's 21.6 um pitch, the BIST current
+beside the surface banks dropped 4.5% at 1.25 times the larger power on
+layout-1, and 2.54% at 7.2 um.
 
 Each rail may drop 3% at 1.25 times the larger of the saccade-burst and the
 BIST power. Static drop scales with current, so at the workload's own power
@@ -569,7 +579,9 @@ invert) in 16 chains balanced within 10 flops and ordered by placement. A
 DLLx1 lockup latch sits wherever a chain passes between ``clk`` and
 ``ring_clk``. The TAP's ``tck`` flops stay out of the chains, so the TAP stays
 under ``tap_tms`` control and ``tck`` never has to run at the shift rate.
-Clock gates are ICGx* cells with their test enable on ``scan_en``. Scan ports
+Clock gates are ICGx* cells with their test enable on ``scan_en``, but the
+TAP's gate on ``tck``, whose flops are outside the chains, keeps its test
+enable tied low. Scan ports
 stand in the RTL, with ``scan_out`` driven low until the flow stitches the
 chains.
 
