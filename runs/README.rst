@@ -24,8 +24,8 @@ layout-2         global route    -7.57      -0.016     -1.65   0                
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
 those of layout-1 are sign-off's func mode at SS on the extracted, routed
 layout, whose other modes are in its record. Those of layout-2 are the flow's
-own at global route, from the flow SDC at SS and FF; its detailed routing had
-not ended when the record was written.
+own at global route, from the flow SDC at SS and FF; its detailed routing was
+stopped in its second iteration.
 
 runs/signoff.csv holds the main figures of run layout-1, written by ``signoff
 run --record``; later runs are compared with it.

@@ -10,8 +10,8 @@ good stage: placement, once the camera flops had been spread over 12 columns
 (global routing of run ``exp``, on the RTL before the merge pass, did not end
 in 30 minutes with the camera's gated clock nets overflowing beside the pins),
 and synthesis, because a change to flow/settings.tcl reruns every stage.
-Detailed routing was still running when this record was written, so no
-sign-off check has run on this layout.
+Detailed routing was stopped in its second iteration, so no sign-off check
+has run on this layout.
 
 ===================  ===============================================================
 stage                result
@@ -33,7 +33,8 @@ hold                 three rounds, worst hold +0.24 ps, WNS -41.0 ps (199 s)
 global route         no overflow; WNS -7.57 ps, TNS -16.3 ps, hold -1.65 ps;
                      11,681 hold buffers, 851.5 um2, 4.40% of cell area (839 s)
 detailed route       33,035 violations after the first iteration (34 min, 41.5 GB
-                     peak on 8 threads), still running
+                     peak on 8 threads), 24,692 at 30% of the second (47 min);
+                     stopped there
 ===================  ===============================================================
 
 The timing figures are the flow's own, from the flow SDC (every mode's paths at
@@ -77,8 +78,9 @@ registers' D pins.
 Detailed routing. With a flat 0.25 adjustment, global routing left 28% of the
 wire on M2 and 37% on M3 and only 0.1% on M7, and the first iteration ended
 with 33,035 violations, 22,193 of them on M2 (11,601 end-of-line keep-outs,
-3,058 shorts). The settings now keep half of M2 and a third of M3 for the
-detailed router, for the next run.
+3,058 shorts). At that rate the router would have needed about two hours, as
+on layout-1, so it was stopped. The settings now keep half of M2 and a third
+of M3 for the detailed router, for the next run.
 
 Not checked
 -----------

@@ -43,8 +43,8 @@ in runs/layout-2.rst and has no sign-off figures yet.
 | slew and capacitance | Liberty's | 1,095 pins over, one unbuffered net | layout-1 |
 | DRC, LVS, routing | clean | clean, 0 router markers | layout-1 |
 | clock-pin slew at TT, port skew | 60 ps, 50 ps | 58.8 ps, 53.0 ps of 500 allowed in shift | layout-1 |
-| IR drop at workload power | 2.4% | 2.47% at 106 mW | layout-1 |
-| IR drop at 1.25 x larger of saccade and BIST power | 3% | 3.88% | layout-1 (own script) |
+| IR drop at workload power | 2.4% | 1.92% VDD, 2.04% VSS at 81.7 mW, macro power counted once, steady window | layout-1 (signoff --only power,ir) |
+| IR drop at 1.25 x larger of saccade and BIST power | 3% | 4.51% on the 21.6 um top mesh; 2.54% in trials of the 7.2 um mesh | layout-1 (own script) |
 | chains | 16, within 10 flops | 1,161 to 1,162, 4 lockups | layout-1 (own script) |
 | SLVT share | at most 32% of cells | 1.5% | layout-1 (own script) |
 | hold buffers | under 8% of cell area | 6.71%; 4.40% at global route | layout-1, layout-2 (own script) |
@@ -116,8 +116,8 @@ The flow writes the scan chain description beside the database:
 
 Open items, each in signoff/pending with its figure from layout-1: the BIST
 select net, shift-mode hold on the functional crossings between `clk` and
-`ring_clk`, port buffers, the last 27 ps of func setup and hold, IR drop, and
-the RTL comparison. The RTL of commit 98b88a4 and the flow since commit
+`ring_clk`, port buffers, the last 27 ps of func setup and hold, the IR
+figure at 1.25 times the larger power, and the RTL comparison. The RTL of commit 98b88a4 and the flow since commit
 0c0db2f address each of them (runs/README.rst, RTL freeze, and
 runs/layout-2.rst), but no sign-off run has judged a layout of that RTL yet.
 The hand-off check finds the Liberty models 17 to 110 ps optimistic against
