@@ -82,6 +82,23 @@ with 33,035 violations, 22,193 of them on M2 (11,601 end-of-line keep-outs,
 on layout-1, so it was stopped. The settings now keep half of M2 and a third
 of M3 for the detailed router, for the next run.
 
+Run ``exp2`` took layout-2's hold database through global and detailed routing
+with those adjustments and the scan-input multicycle of the flow SDC. Global
+routing took 17 minutes with no overflow, WNS -0.63 ps and hold -3.46 ps.
+The first detailed iteration took 39 minutes and ended with 28,763
+violations, 18,609 of them on M2, against 33,035 and 22,193, with 23% of the
+wire on M2 (223,178 um, against 276,630). The gain is small, so the M2
+crowding is local pin access rather than through traffic, and where the
+markers lie is still to be read. The run was stopped there.
+
+====================  ===========  ===========  =============  ============
+global routing        M2 wire      M4 to M6     violations     of them on
+adjustments           (um)         wire (um)    (iteration 1)  M2
+====================  ===========  ===========  =============  ============
+0.25 on every layer   276,630      339,280      33,035         22,193
+0.5, 0.35, 0.2        223,178      421,388      28,763         18,609
+====================  ===========  ===========  =============  ============
+
 Not checked
 -----------
 
