@@ -186,33 +186,37 @@ Power
 -----
 
 The figures come from sign-off's power analysis at TT on bench activity with
-zero-delay cells. The macros have no power data of their own beyond their
-Liberty models, so every figure is an estimate. Run layout-1 also added the
-specified 3.0 mW per 2048x39 macro and 1.2 mW per 256x64 macro on top of what
-the models draw, so its macro share is an upper estimate.
+zero-delay cells, over each run's steady traffic (from the first batch's solve
+to the last event taken, and over the March run for BIST). The macros have no
+power data of their own beyond their Liberty models, which draw about 2.8 mW
+each at 1 GHz, and each 2048x39 macro gets 0.3 mW more to reach its specified
+3.0 mW, so every macro figure is an estimate.
 
-================================  =======  ========  ========  =========  ==========
-mode and activity                 total    macros    clock     leakage    run
-================================  =======  ========  ========  =========  ==========
-func, saccade burst (workload)    106 mW   63.1 mW   16.6 mW   1.74 mW    layout-1
-bist, March C- on all macros      99.7 mW  62.9 mW   16.3 mW   1.76 mW    layout-1
-shift, capture, tap               not measured
-================================  =======  ========  ========  =========  ==========
+================================  ========  ========  ==========
+mode and activity                 total     macros    run
+================================  ========  ========  ==========
+func, saccade burst (workload)    81.7 mW   36.7 mW   layout-1
+bist, March C- on all macros      75.7 mW   36.4 mW   layout-1
+shift, capture, tap               no run
+================================  ========  ========  ==========
 
 The static drop inside the block, from the bumps above taken as ideal sources,
 was:
 
-================================  ===========  ===========  ==========
-case                              VDD          VSS          run
-================================  ===========  ===========  ==========
-workload, 106 mW                  2.47%        2.46%        layout-1
-BIST, 99.7 mW                     2.92%        2.88%        layout-1
-1.25 times the larger power       3.88%                     layout-1
-================================  ===========  ===========  ==========
+==================================  ===========  ===========  ==========
+case                                VDD          VSS          run
+==================================  ===========  ===========  ==========
+workload, 81.7 mW                   1.92%        2.04%        layout-1
+1.25 times the larger power         4.51%        4.49%        layout-1
+same, 7.2 um top mesh (trial)       2.54%        2.49%        layout-1
+==================================  ===========  ===========  ==========
 
 The block's limits are 2.4% at the workload's power and 3% at 1.25 times the
-larger of the two, and layout-1 misses both. The drop in the package, the
-bumps and the top grid comes on top of these figures.
+larger of the two. Layout-1, on the 21.6 um top mesh, meets the first and
+misses the second, where the BIST current beside the surface banks sets the
+worst point. The 7.2 um mesh of the flow was tried on layout-1's placement
+and has not yet been measured in a routed layout. The drop in the package,
+the bumps and the top grid comes on top of these figures.
 
 Resets
 ------
