@@ -103,9 +103,18 @@ Not checked
 -----------
 
 No sign-off check, own check on the final layout, clock report, IR figure or
-hand-off view has run on this layout. The ECO stage ran once on layout-1's
-routed database (1,036 cells changed, 2,005 nets to route again) and ended
-on signal 9 in its detailed routing at 33.7 GB, with other runs on the
-machine, so it has not finished on any database. Run ``exp`` (the RTL before the merge pass, up to global routing)
+hand-off view has run on this layout.
+
+The ECO stage has not finished on any database, and its routing step does not
+work as written. On layout-1's routed database (run ``ecotest2``, 8 threads,
+alone on the machine) the extraction and repair took 10 minutes and changed
+1,018 cells (67 repair buffers, 359 hold buffers, 406 port buffers, resized
+cells), and the wires of their 1,971 nets were removed. The detailed router
+then assigned tracks to every net of the design, not only to those, and its
+first iteration reached 1,463,770 violations at 30% and 44.5 GB, so it was
+stopped. A first try (``ecotest``, 4 threads, beside other runs) ended on
+signal 9 at 33.7 GB at the same step. The router has to be given the changed
+nets alone, or the stage must remove every wire and route the whole design
+again from the updated guides, at the cost of a full detailed route. Run ``exp`` (the RTL before the merge pass, up to global routing)
 gave the hold figures quoted above; its global route with the camera flops in
 6 columns was stopped after 30 minutes.

@@ -120,7 +120,11 @@ select net, shift-mode hold on the functional crossings between `clk` and
 figure at 1.25 times the larger power, and the RTL comparison. The RTL of commit 98b88a4 and the flow since commit
 0c0db2f address each of them (runs/README.rst, RTL freeze, and
 runs/layout-2.rst), but no sign-off run has judged a layout of that RTL yet.
-The hand-off check finds the Liberty models 17 to 110 ps optimistic against
+The ECO stage's routing step does not yet work: on a routed database the
+detailed router took up every net rather than the changed ones, and was
+stopped at 1.46 million violations and 44.5 GB (runs/layout-2.rst), so
+`make layout` cannot yet finish. The hand-off check finds the Liberty models
+17 to 110 ps optimistic against
 flat timing on layout-1, because `write_timing_model` drops the derates and
 keeps one delay per arc. The Design review table lists the design's own open
 findings.
