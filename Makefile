@@ -101,7 +101,7 @@ droute: groute
 
 # Fix the last timing misses on the routed wires
 eco: droute
-	$(call run_stage,eco,flow/eco.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
+	$(call run_stage,eco,flow/eco.tcl flow/vt_swap.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
 	    step $(OPENROAD) flow/eco.tcl)
 
 # The final stage fills, streams and draws the layout

@@ -1,8 +1,25 @@
 # Timing ECO on the routed database
+#
+# The stage mends the last setup and hold misses by threshold-voltage swaps
+# alone (flow/vt_swap.tcl): the three flavours share outline and pins, so no
+# wire changes and the routed database stays as the router left it. Buffers or
+# resizing would need routing again, and the detailed router in a new session
+# takes up every net of the design: on run layout-1's routed database, 40 nets
+# to route again took 12 minutes of pin access, track assignment of all
+# 958,000 guide wires and 18 minutes and 37 GB for the first 30% of its first
+# iteration on four threads (runs/layout-3.rst). A miss that swaps cannot mend
+# is left to sign-off, which reports it.
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/vt_swap.tcl
 set_thread_count $thread_count
+
+# Setup slack in ps that a hold swap may not take a path below, and the most
+# passes of each kind of swap
+set eco_setup_floor 10
+set eco_passes 6
+
 read_libraries $timing_corners
 read_db $build_dir/7_route.odb
 set ::clock_tree_built 1
@@ -10,101 +27,51 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use_cells
-
-set block [ord::get_db_block]
 
 # Extract the routed wires and read them at both corners
-proc extract_routed {spef} {
-    global platform_dir timing_corners
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach {corner tag} $timing_corners {
-        read_spef -corner $corner $spef
-    }
-}
-extract_routed $build_dir/7_eco_before.spef
-
-# Record every cell's master and place, to find what the repair changes
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $states
-}
-set before [cell_states]
-puts [format "ECO: before, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
-# Repair slew and capacitance, then setup and hold, on the extracted wires
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes $place_repair_passes
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -max_passes 1000
-set_dont_use_cells
-set port_buffers [buffer_port_pins [signal_ports] $port_input_buffer $port_output_buffer]
-puts "ECO: [llength $port_buffers] port buffers put back"
-
-# Legalize the new and resized cells only, with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] in {PLACED}} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Take the wires off every net on a changed cell, and route them again
-set changed_nets {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
-    }
-}
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
-
-# Route only when the repair changed something, since the router's pin access
-# alone took 11 minutes on four threads at this size
-if {$changed_cells > 0} {
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-    set markers 0
-    if {[file exists $report_dir/7_eco_drc.rpt]} {
-        set report [open $report_dir/7_eco_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
-    }
-    puts "ECO: $markers router markers"
-    extract_routed $build_dir/7_eco_after.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/7_eco.spef
+write_spef $spef
+foreach {corner process} $timing_corners {
+    read_spef -corner $corner $spef
 }
 
-# Report from the wires as routed now
+proc report_state {when} {
+    lassign [timing_state] setup_ws setup_tns hold_ws hold_tns
+    puts [format "ECO: %s, setup worst %.1f ps total %.1f ps, hold worst %.1f ps total %.1f ps, SLVT %.1f%%" \
+        $when [expr {$setup_ws * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold_ws * 1e12}] \
+        [expr {$hold_tns * 1e12}] [expr {[slvt_share] * 100}]]
+}
+report_state before
+set report $report_dir/7_eco_before.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $report
+report_checks -path_delay min -group_path_count 20 -format end >> $report
+
+# Hold first, since it fails the chip at any clock; then setup, with the hold
+# target as its floor; then hold once more for what the setup swaps took.
+set hold_target [expr {$eco_hold_margin * 1e-12}]
+set setup_target 0.0
+set hold_floor $hold_target
+set setup_floor [expr {$eco_setup_floor * 1e-12}]
+set swaps [vt_repair min $hold_target $setup_floor $max_slvt_share $eco_passes]
+report_state "after $swaps hold swaps"
+set swaps [vt_repair max $setup_target $hold_floor $max_slvt_share $eco_passes]
+report_state "after $swaps setup swaps"
+set swaps [vt_repair min $hold_target $setup_floor $max_slvt_share $eco_passes]
+report_state "after $swaps more hold swaps"
+
+# Report from the wires as routed
 set timing_report $report_dir/7_eco_timing.rpt
 report_worst_slack -max > $timing_report
 report_worst_slack -min >> $timing_report
 report_tns >> $timing_report
 report_checks -path_delay max -group_path_count 20 -format end >> $timing_report
 report_checks -path_delay min -group_path_count 20 -format end >> $timing_report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-puts [format "ECO: after, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-file delete $build_dir/7_eco_before.spef $build_dir/7_eco_after.spef
+file delete $spef
 
 # Check and save
 connect_supplies

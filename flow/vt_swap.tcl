@@ -1,0 +1,176 @@
+# Threshold-voltage swaps for the ECO stage
+#
+# The ASAP7 cells of the three flavours share one layout but for their implant
+# layers: the same outline and the same pin shapes. A swap therefore changes
+# no wire and needs no routing, and the routed database stays clean.
+
+# The flavour of a cell master, or "" when it has none
+proc vt_flavour {master_name} {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> vt]} { return $vt }
+    return ""
+}
+
+# The master of another flavour, or "" when the library has none
+proc vt_master {master_name vt} {
+    set new [regsub {_ASAP7_75t_(SL|L|R)$} $master_name _ASAP7_75t_$vt]
+    if {[[ord::get_db] findMaster $new] eq "NULL"} { return "" }
+    return $new
+}
+
+# Instances that drive a clock net, which the swaps leave alone
+proc clock_instances {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set names [[$iterm getInst] getName] 1 }
+        }
+    }
+    return $names
+}
+
+# Share of cell area in SLVT, over every standard cell
+proc slvt_share {} {
+    set total 0.0
+    set slvt 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set total [expr {$total + $area}]
+        if {[vt_flavour [$master getName]] eq "SL"} { set slvt [expr {$slvt + $area}] }
+    }
+    return [expr {$total > 0 ? $slvt / $total : 0.0}]
+}
+
+# The driving pins on a path's data part, launch register included, as
+# {instance pin-name} pairs. The path's pins run from the endpoint back to the clock
+# source; the startpoint (the launch register's clock pin) ends the data part.
+proc data_drivers {path_end clock_cells} {
+    set drivers {}
+    set start [get_full_name [get_property $path_end startpoint]]
+    foreach pin [[$path_end path] pins] {
+        if {[get_full_name $pin] eq $start} break
+        if {![$pin is_driver]} continue
+        set inst [$pin instance]
+        if {$inst eq "NULL"} continue
+        set name [get_full_name $inst]
+        if {[dict exists $clock_cells $name]} continue
+        lappend drivers [list $name [get_full_name $pin]]
+    }
+    return $drivers
+}
+
+# Slack through a pin in seconds; get_property gives user units (ps)
+proc pin_slack {pin_name min_max} {
+    set object [get_pins -quiet $pin_name]
+    if {[llength $object] == 0} { set object [get_ports $pin_name] }
+    set slack [get_property $object slack_$min_max]
+    if {![string is double -strict $slack]} { return 1.0 }
+    return [expr {$slack * 1e-12}]
+}
+
+# Worst and total negative slack, setup then hold, in seconds
+proc timing_state {} {
+    return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+        [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+}
+
+# The flavours one step faster and one step slower. The platform's RVT library
+# at FF is a later characterization than the LVT one: in a trial on run
+# layout-2's global-route database, a NOR2 swapped to RVT took 3.3 ps less, and
+# the flop driving it 11.6 ps less, so that a hold miss grew from 1.6 to 16.6
+# ps. Every swap is therefore timed and kept only if it helps.
+set vt_faster {R L L SL SL ""}
+set vt_slower {SL L L R R ""}
+
+# Swap one cell and keep the swap only if the endpoint's slack rose, the worst
+# and total slack of the other kind stayed above their floors, and the kind's
+# own worst and total slack did not fall. Returns 1 when kept.
+proc try_swap {name vt endpoint kind floor} {
+    set inst [[ord::get_db_block] findInst $name]
+    set old [[$inst getMaster] getName]
+    set new [vt_master $old $vt]
+    if {$new eq ""} { return 0 }
+    lassign [timing_state] setup_ws setup_tns hold_ws hold_tns
+    set before [pin_slack $endpoint $kind]
+    replace_cell $name $new
+    lassign [timing_state] setup_ws2 setup_tns2 hold_ws2 hold_tns2
+    set after [pin_slack $endpoint $kind]
+    if {$kind eq "min"} {
+        set keep [expr {$after > $before && $hold_ws2 >= min($hold_ws, $after) && $hold_tns2 >= $hold_tns
+                        && $setup_ws2 >= min($setup_ws, $floor) && $setup_tns2 >= $setup_tns}]
+    } else {
+        set keep [expr {$after > $before && $setup_ws2 >= min($setup_ws, $after) && $setup_tns2 >= $setup_tns
+                        && $hold_ws2 >= min($hold_ws, $floor) && $hold_tns2 >= $hold_tns}]
+    }
+    if {[info exists ::env(ECO_DEBUG)]} {
+        puts [format "ECO: try %s %s -> %s keep %d endpoint %.2f -> %.2f setup %.2f/%.2f -> %.2f/%.2f hold %.2f/%.2f -> %.2f/%.2f" \
+            $name $old $new $keep [expr {$before*1e12}] [expr {$after*1e12}] [expr {$setup_ws*1e12}] [expr {$setup_tns*1e12}] \
+            [expr {$setup_ws2*1e12}] [expr {$setup_tns2*1e12}] [expr {$hold_ws*1e12}] [expr {$hold_tns*1e12}] [expr {$hold_ws2*1e12}] [expr {$hold_tns2*1e12}]]
+    }
+    if {!$keep} {
+        replace_cell $name $old
+        return 0
+    }
+    if {[info exists ::env(ECO_DEBUG)]} {
+        puts [format "ECO: %s %s -> %s, endpoint %.1f -> %.1f ps" $name $old $new [expr {$before * 1e12}] [expr {$after * 1e12}]]
+    }
+    return 1
+}
+
+# Mend the endpoints under the target: on each, try the path's cells in order
+# of the other kind's slack through their outputs, one flavour at a time
+# (slower for hold, faster for setup), until the endpoint meets the target or
+# the cells run out. kind is min (hold) or max (setup); floor is the slack of
+# the other kind that a swap may not cross. Returns the number of kept swaps.
+proc vt_repair {kind target floor max_share max_passes} {
+    global vt_faster vt_slower
+    set other [expr {$kind eq "min" ? "max" : "min"}]
+    set steps [expr {$kind eq "min" ? $vt_slower : $vt_faster}]
+    set name [expr {$kind eq "min" ? "hold" : "setup"}]
+    set clock_cells [clock_instances]
+    set total 0
+    for {set pass 0} {$pass < $max_passes} {incr pass} {
+        set ends [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max [expr {$target * 1e12}]]
+        if {[llength $ends] == 0} break
+        set records {}
+        foreach path_end $ends {
+            lappend records [list [get_full_name [get_property $path_end endpoint]] [$path_end slack] \
+                [data_drivers $path_end $clock_cells]]
+        }
+        set kept 0
+        set tried {}
+        set share [slvt_share]
+        foreach record $records {
+            lassign $record endpoint slack drivers
+            if {[pin_slack $endpoint $kind] >= $target} continue
+            set candidates {}
+            foreach driver $drivers {
+                lassign $driver inst_name pin
+                if {[dict exists $tried $inst_name]} continue
+                set vt [vt_flavour [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]]
+                set step [dict get $steps $vt]
+                if {$step eq ""} continue
+                if {$step eq "SL" && $share >= $max_share} continue
+                set spare [pin_slack $pin $other]
+                if {$spare < $floor} continue
+                lappend candidates [list $inst_name $step $spare]
+            }
+            foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+                lassign $candidate inst_name step
+                dict set tried $inst_name 1
+                if {[try_swap $inst_name $step $endpoint $kind $floor]} {
+                    incr kept
+                    if {[pin_slack $endpoint $kind] >= $target} break
+                }
+            }
+        }
+        incr total $kept
+        puts [format "ECO: %s pass %d, %d endpoints under %.1f ps, %d swaps kept, worst now %.1f ps" \
+            $name $pass [llength $records] [expr {$target * 1e12}] $kept [expr {[sta::worst_slack_cmd $kind] * 1e12}]]
+        if {$kept == 0} break
+    }
+    return $total
+}
