@@ -189,18 +189,23 @@ include scripts/merge_test.mk
 include scripts/bench_selftests.mk
 
 # Whole sign-off run and the project's own checks, from a clean checkout to GDS,
-# then the hand-off views and their checks
+# then the hand-off views and their checks. The merge fault campaign and the
+# bench probes do not read the layout, so they run beside signoff's run.
 signoff: layout
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
+	{ part=0; \
+	  $(MAKE) --no-print-directory merge-faults merge-faults-selftest MERGE_JOBS=3 || part=1; \
+	  $(MAKE) --no-print-directory bench-probes bench-selftests BENCH_PROBE_THREADS=3 || part=1; \
+	  exit $$part; } > build/signoff/beside.log 2>&1 & beside=$$!; \
 	signoff run signoff/pupil_tracker.toml -j 8 --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-selftest || status=1; \
 	$(MAKE) --no-print-directory power-sources-check power-sources-selftest || status=1; \
 	$(MAKE) --no-print-directory ir-figure ir-figure-selftest || status=1; \
-	$(MAKE) --no-print-directory merge-faults merge-faults-selftest || status=1; \
-	$(MAKE) --no-print-directory bench-probes bench-selftests || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check handoff-check-selftest || status=1; \
 	$(MAKE) --no-print-directory final-netlist-sims final-netlist-sims-selftest || status=1; \
+	wait $$beside || { echo "signoff: the merge fault campaign or the bench probes failed"; status=1; }; \
+	cat build/signoff/beside.log; \
 	exit $$status
