@@ -61,7 +61,10 @@ report_state "after $swaps setup swaps"
 set swaps [vt_repair min $hold_target $setup_floor $max_slvt_share $eco_passes]
 report_state "after $swaps more hold swaps"
 
-# Report from the wires as routed
+# Report from the wires as routed. After many swaps in one session the setup
+# figures can be far off: run layout-3's stage printed -905.6 ps, and the saved
+# database, read anew on the same wires, gave +2.0 ps (runs/layout-3.rst).
+# Sign-off's own timing is the judge.
 set timing_report $report_dir/7_eco_timing.rpt
 report_worst_slack -max > $timing_report
 report_worst_slack -min >> $timing_report

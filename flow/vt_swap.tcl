@@ -23,7 +23,7 @@ proc clock_instances {} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set names [[$iterm getInst] getName] 1 }
+            if {[$iterm isOutputSignal]} { dict set names [string map {\\[ [ \\] ]} [[$iterm getInst] getName]] 1 }
         }
     }
     return $names
@@ -43,20 +43,27 @@ proc slvt_share {} {
     return [expr {$total > 0 ? $slvt / $total : 0.0}]
 }
 
+# The database instance of a timing name
+proc odb_inst {name} {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} { return "NULL" }
+    return [sta::sta_to_db_inst $cell]
+}
+
 # The driving pins on a path's data part, launch register included, as
-# {instance pin-name} pairs. The path's pins run from the endpoint back to the clock
-# source; the startpoint (the launch register's clock pin) ends the data part.
+# {instance pin-name} pairs. The path's pins run from the endpoint back to the
+# clock source; the startpoint (the launch register's output or clock pin)
+# ends the data part.
 proc data_drivers {path_end clock_cells} {
     set drivers {}
     set start [get_full_name [get_property $path_end startpoint]]
     foreach pin [[$path_end path] pins] {
-        if {[get_full_name $pin] eq $start} break
-        if {![$pin is_driver]} continue
-        set inst [$pin instance]
-        if {$inst eq "NULL"} continue
-        set name [get_full_name $inst]
-        if {[dict exists $clock_cells $name]} continue
-        lappend drivers [list $name [get_full_name $pin]]
+        set pin_name [get_full_name $pin]
+        if {[$pin is_driver] && [$pin instance] ne "NULL"} {
+            set name [get_full_name [$pin instance]]
+            if {![dict exists $clock_cells $name]} { lappend drivers [list $name $pin_name] }
+        }
+        if {$pin_name eq $start} break
     }
     return $drivers
 }
@@ -88,7 +95,8 @@ set vt_slower {SL L L R R ""}
 # and total slack of the other kind stayed above their floors, and the kind's
 # own worst and total slack did not fall. Returns 1 when kept.
 proc try_swap {name vt endpoint kind floor} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [odb_inst $name]
+    if {$inst eq "NULL"} { return 0 }
     set old [[$inst getMaster] getName]
     set new [vt_master $old $vt]
     if {$new eq ""} { return 0 }
@@ -146,11 +154,19 @@ proc vt_repair {kind target floor max_share max_passes} {
         foreach record $records {
             lassign $record endpoint slack drivers
             if {[pin_slack $endpoint $kind] >= $target} continue
+            # The capturing register too: its flavour moves its setup and hold times
+            set endpoint_pin [get_pins -quiet $endpoint]
+            if {[llength $endpoint_pin] > 0} {
+                lappend drivers [list [get_full_name [$endpoint_pin instance]] $endpoint]
+            }
             set candidates {}
             foreach driver $drivers {
                 lassign $driver inst_name pin
                 if {[dict exists $tried $inst_name]} continue
-                set vt [vt_flavour [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]]
+                set inst [odb_inst $inst_name]
+                if {$inst eq "NULL"} continue
+                set vt [vt_flavour [[$inst getMaster] getName]]
+                if {$vt eq ""} continue
                 set step [dict get $steps $vt]
                 if {$step eq ""} continue
                 if {$step eq "SL" && $share >= $max_share} continue
