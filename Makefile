@@ -101,8 +101,8 @@ droute: groute
 
 # Fix the last timing misses on the routed wires
 eco: droute
-	$(call run_stage,eco,flow/eco.tcl flow/vt_swap.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
-	    step $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
+	    step $(OPENROAD) flow/eco.tcl; step $(OPENROAD) flow/eco_apply.tcl)
 
 # The final stage fills, streams and draws the layout
 final: eco

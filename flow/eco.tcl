@@ -28,7 +28,16 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Extract the routed wires and read them at both corners
+# The master of every cell as routed, to list what the swaps change
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Extract the routed wires and read them at both corners. Extraction drops the
+# router's patches (min-area and via-enclosure fills), so this session's
+# database is never written: flow/eco_apply.tcl makes the swaps on the routed
+# database as read from disk.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/7_eco.spef
@@ -76,7 +85,18 @@ report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance sl
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 file delete $spef
 
-# Check and save
-connect_supplies
-check_stage 7_eco
-write_db $build_dir/7_eco.odb
+# List the swaps, one "instance master" line each, in the database's names
+set swap_file $build_dir/7_eco_swaps.txt
+set out [open $swap_file w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} { stage_error "the swaps added instance $name" }
+    if {[dict get $masters_before $name] ne $master} {
+        puts $out [list $name $master]
+        incr count
+    }
+}
+close $out
+puts "ECO: $count cells swapped, listed in $swap_file"
