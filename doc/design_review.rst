@@ -13,7 +13,7 @@ id     failing case                                                          sev
 R1     The reset conic sits 60 px from the pupil, no event is fitted, and a  high      A batch is 256 accepted events whatever their weights. A    bench run reacquire             passes, bench-1
        batch of 256 fitted events never closes, so tracking freezes.                   failed batch keeps the conic and puts the gate into
                                                                                        acquisition (wide band, circle around the batch mean).
-R2     The shift SDC held scan_en at 1, so no edge passed the ICGs in        high      In shift only test_mode is held and scan_en is timed.       constraints/shift.sdc, shift    open
+R2     The shift SDC held scan_en at 1, so no edge passed the ICGs in        high      In shift only test_mode is held and scan_en is timed.       constraints/shift.sdc, shift    partly open
        OpenSTA and every gated flop's shift hold went unchecked.                                                                                   timing in the flow and signoff
 R3     A TAP-started BIST leaves the start toggle at 1; rst_n alone resets   high      Crossings carry levels that reset to 0, receivers act on    bench run resets                passes, bench-1
        the clk-side edge register, and March C- restarts over live data.               a synchronized rising edge, and an edge register follows
@@ -31,11 +31,11 @@ R9     A fixed band on abs(Q) is 3 px at r = 10 and 0.75 px at r = 40.       med
                                                                                        its own radius, since R20 keeps r = 10 from a fit.
 R10    ceil(21/M) leaves multipliers idle, 6 of 21 sums are duplicates,      medium    15 moments, holding register, MULTIPLIERS = 7 (P = 14).     synthesis record in runs/,      passes, bench-1
        and a 3-cycle accumulator drops every other event.                                                                                          workload figures
-R11    In four-state simulation the TAP state stays X under TMS, and the     medium    Five-bit TMS history forces Test-Logic-Reset; plain-write   four-state check on the final   open
-       kit's RAM model never clears X.                                                 macro models in the project's simulations.                  netlist (not run yet)
+R11    In four-state simulation the TAP state stays X under TMS, and the     medium    Five-bit TMS history forces Test-Logic-Reset; plain-write   four-state check on the final   passes, layout-3
+       kit's RAM model never clears X.                                                 macro models in the project's simulations.                  netlist
 R12    289 camera pins do not fit an 18 um band on M4 alone.                 medium    Pins on M4 and M6; band height derived from the pin slots.  floorplan check in CI           passes, place-1
-R13    The south band runs at twice the die's mean power density.            medium    Accumulator and solver in the centre column; bumps as       IR drop at sign-off (not run    open
-                                                                                       feed points under a 20 um pad; mesh sized for the densest   yet)
+R13    The south band runs at twice the die's mean power density.            medium    Accumulator and solver in the centre column; bumps as       IR drop at sign-off, and the    passes, layout-3
+                                                                                       feed points under a 20 um pad; mesh sized for the densest   IR figure
                                                                                        region.
 R14    A TAP reset, or a random power-up value, flips a BIST start toggle    high      Start and ring requests are levels that reset to 0, acted   bench runs resets and tap,      passes, bench-1
        and starts BIST in mission mode; inverting X never resolves.                    on only at a synchronized rising edge.                      four-state check
@@ -61,8 +61,13 @@ R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low
        clusters that then take edge events out of the fit.
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
 
-A status names the run in runs/ that showed the fix. R2 stays open until the
-shift mode is timed after the clock tree, R11 until the final netlist with
-scan stitched passes (the synthesized netlist does, run four-state-1), and R13
-until the routed grid is analysed. R15 is closed by its own fault campaign,
+A status names the run in runs/ that showed the fix. R2 is partly open: run
+layout-3 timed the shift mode on the built tree at sign-off, every gated flop
+included, and met setup; shift hold misses only at the ``ring_rst_n`` port
+(-40.9 ps at SS), which stays open in signoff/pending. R2 closes when shift
+hold passes. R11 passed on run layout-3's final netlist with the chains
+stitched (make four-state-final, as on the synthesized netlist in run
+four-state-1). R13 passed on run
+layout-3: signoff's drop at workload power is 1.15% (limit 2.4%), and the
+project's figure at 1.25 times the larger power is 1.44% (limit 3%). R15 is closed by its own fault campaign,
 which the covering column names.

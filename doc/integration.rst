@@ -8,8 +8,9 @@ clocks (``clk`` at 1.0 GHz, ``ring_clk`` at 100 MHz and ``tck`` at 50 MHz),
 twelve macros, 16 scan chains and an IEEE 1149.1 TAP. The function at its
 ports is specified in the Pupil tracker interface, and this page covers what
 the engineer who places and times the block needs in addition. Sizes and
-figures here are those of run layout-1, and the views of a later run carry
-their own.
+figures here are those of run layout-1 unless a table names run layout-3,
+the latest layout (not signed off: runs/layout-3.rst), and the views of a
+later run carry their own.
 
 Views
 -----
@@ -98,19 +99,21 @@ tap        1.0 ns    10 ns       20 ns      asynchronous
 Every crossing between the clocks is a level through a two-stage synchronizer
 with its data held, as the Pupil tracker plan, section "Crossings", describes,
 so the top may drive the three clocks from unrelated sources in every mode but
-shift. The mean clock arrival at the registers of run layout-1 was:
+shift. The mean clock arrival at the registers (sign-off's figures) was:
 
-=========  =========  =========  =========
-clock      SS         TT         FF
-=========  =========  =========  =========
-clk        549 ps     419 ps     346 ps
-ring_clk   155 ps     112 ps     88 ps
-tck        197 ps     143 ps     114 ps
-=========  =========  =========  =========
+=========  =================  =================  =================
+clock      SS                 TT                 FF
+=========  =================  =================  =================
+clk        520 ps (549 ps)    400 ps (419 ps)    332 ps (346 ps)
+ring_clk   545 ps (155 ps)    404 ps (112 ps)    325 ps (88 ps)
+tck        187 ps (197 ps)    138 ps (143 ps)    111 ps (114 ps)
+=========  =================  =================  =================
 
-The ``clk`` tree is about 400 ps later than the ``ring_clk`` tree. In shift
-mode, where both come from one source, a chain that ends on ``ring_clk`` flops
-launches its ``scan_out`` that much earlier than the others.
+The first figure is run layout-3's, the one in brackets layout-1's. In
+layout-1 the ``clk`` tree was about 400 ps later than the ``ring_clk`` tree;
+layout-3 delays the ``ring_clk`` tree at its port buffer to the ``clk``
+tree's mean, since the tester drives both from one source in shift, and
+every chain ends on a ``clk`` flop.
 
 Port budgets
 ------------
@@ -196,6 +199,7 @@ each at 1 GHz, and each 2048x39 macro gets 0.3 mW more to reach its specified
 mode and activity                 total     macros    run
 ================================  ========  ========  ==========
 func, saccade burst (workload)    81.7 mW   36.7 mW   layout-1
+func, saccade burst (workload)    84.4 mW   not read  layout-3
 bist, March C- on all macros      75.7 mW   36.4 mW   layout-1
 shift, capture, tap               no run
 ================================  ========  ========  ==========
@@ -207,6 +211,8 @@ was:
 case                                VDD          VSS          run
 ==================================  ===========  ===========  ==========
 workload, 81.7 mW                   1.92%        2.04%        layout-1
+workload, 84.4 mW                   0.82%        1.15%        layout-3
+1.25 times the larger, 105.5 mW     1.16%        1.44%        layout-3
 1.25 times the larger power         4.51%        4.49%        layout-1
 same, 7.2 um top mesh (trial)       2.54%        2.49%        layout-1
 ==================================  ===========  ===========  ==========
@@ -242,7 +248,10 @@ number of flops gives the complement of what was shifted in.
 
 In run layout-1 the chains held 1,161 to 1,162 flops, chains 3 to 6 ended on
 ``ring_clk`` flops after one lockup latch each, and chain 15 (1,161 flops) was
-the only one that inverted. The test sequence is:
+the only one that inverted. In run layout-3 every chain holds 1,166 flops
+(none inverts), the 79 ``ring_clk`` flops run between two lockup latches after
+a chain's first ``clk`` flop (10 latches in all), and every chain begins and
+ends on ``clk`` flops; build/pupil_tracker/scan_chains.rpt lists them. The test sequence is:
 
 1. Hold ``test_mode`` at 1 for the whole test. It holds every macro's chip
    enable low, so shift and capture never write a macro, and it lets

@@ -19,16 +19,32 @@ cts-1            clock tree      -116       -0.37      -22.2                    
 layout-1         sign-off        -26.7      -0.12      -28.2   0         0      140,634 cells, 57.0%
 mutants-3        RTL mutants                                                    28 of 30, 18 of 20 caught
 layout-2         global route    -7.57      -0.016     -1.65   0                137,025 cells, hold 4.40%
+layout-3         sign-off        -40.4      -0.78      -43.3   0         fail   137,026 cells, 56.8%
+layout-3b        ECO, timing     -39.4      -0.73      -43.3                    registers swapped, 1,480 swaps
+layout-3c        ECO, checks                                             pass   routing and LVS pass
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
 those of layout-1 are sign-off's func mode at SS on the extracted, routed
 layout, whose other modes are in its record. Those of layout-2 are the flow's
 own at global route, from the flow SDC at SS and FF; its detailed routing was
-stopped in its second iteration.
+stopped in its second iteration. Those of layout-3 are sign-off's: WNS and TNS
+are the worst mode's output setup at SS (every register path met), hold the
+worst of every mode and corner (TT), DRC the deck's verdict. layout-3b and
+layout-3c        ECO, checks                                             pass   routing and LVS pass
+are judged by ``signoff run --only`` on the checks named in their records.
 
 runs/signoff.csv holds the main figures of run layout-1, written by ``signoff
-run --record``; later runs are compared with it.
+run --record``; later runs are compared with it. Run layout-3 differs in six
+of them because of its fixes, and the file is written again by the first
+whole run that passes.
+
+Release
+-------
+
+Release 1.0 has not been made: no run has passed sign-off, and ``signoff run
+signoff/pupil_tracker.toml --release``, which fails on any open item, has not
+been run. Its row is added here by the run that makes it.
 
 RTL freeze
 ----------

@@ -10,7 +10,7 @@ batch of 256 events. Ellipse and glints leave on a 64-bit stream, and a 288-bit
 camera bus crosses the block through two register stages. Test access is full
 scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
-![Routed layout, run layout-1](runs/layout-1.png)
+![Routed layout, run layout-3](runs/layout-3.png)
 
 The specification is in doc/: the Pupil tracker plan (function, numerics,
 floorplan, clocking, power), the Pupil tracker interface (ports, registers,
@@ -19,36 +19,39 @@ that decided something.
 
 ## Targets and measured results
 
-The figures come from run layout-1, the routed layout of the RTL at commit
-384e452 (the first RTL freeze), signed off with the scripts of commit
-36fd7a4, unless the run column names another. The block is not signed off:
-`signoff run` ends with SIGNOFF FAIL, and every miss stands in
-signoff/pending with its figure. The RTL was frozen again at commit 98b88a4;
-its layout, run layout-2, reached global routing with the flow's own figures
-in runs/layout-2.rst and has no sign-off figures yet.
+The figures come from run layout-3: the RTL frozen at commit 98b88a4, routed
+by `make droute` at commit ad8fa56 and taken on by `make signoff` at commit
+114ddca (the flow files that the stages read are the same at both), unless
+the run column names another. The block is not signed off: `signoff run`
+ends with SIGNOFF FAIL, and every miss stands in signoff/pending with its
+figure and cause (runs/layout-3.rst). The largest, the router's patches that
+the ECO stage's extraction dropped (routing, DRC and the GDS), is fixed in the
+flow after that run: run layout-3c, the same routed database through the
+corrected stage, passes signoff's routing, drc and lvs checks (`--only`), but
+no whole run has judged it yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained intake | 2.0 cycles per event | 2.000 | layout-1 (signoff bench) |
-| batch close to ellipse | 512 cycles | 406 | layout-1 |
-| fitted events dropped | 0 at full rate | 0 | layout-1 |
-| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-1 |
-| coverage | 90% of lines and branches | 99.3% and 98.5% | layout-1 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 and 18 | mutants-3 (RTL of 98b88a4) |
-| cells | planned 100,000 (limit 150,000) | 110,889 logic cells | layout-1 |
-| outline | 53%, 1.2:1 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2 | layout-1 |
-| func setup at SS | 0 | -26.7 ps (16 endpoints) | layout-1 |
-| hold, every mode and corner | 0 | -375 ps in shift, -28 ps in func | layout-1 |
-| setup in capture, tap, shift, bist | 0 | -13.9, -13.9, -4.9, -3.0 ns (unbuffered BIST select) | layout-1 |
-| slew and capacitance | Liberty's | 1,095 pins over, one unbuffered net | layout-1 |
-| DRC, LVS, routing | clean | clean, 0 router markers | layout-1 |
-| clock-pin slew at TT, port skew | 60 ps, 50 ps | 58.8 ps, 53.0 ps of 500 allowed in shift | layout-1 |
-| IR drop at workload power | 2.4% | 1.92% VDD, 2.04% VSS at 81.7 mW, macro power counted once, steady window | layout-1 (signoff --only power,ir) |
-| IR drop at 1.25 x larger of saccade and BIST power | 3% | 4.51% on the 21.6 um top mesh; 2.54% in trials of the 7.2 um mesh | layout-1 (own script) |
-| chains | 16, within 10 flops | 1,161 to 1,162, 4 lockups | layout-1 (own script) |
-| SLVT share | at most 32% of cells | 1.5% | layout-1 (own script) |
-| hold buffers | under 8% of cell area | 6.71%; 4.40% at global route | layout-1, layout-2 (own script) |
-| scan shift, four-state reset | pass | pass on the final netlist | layout-1 (own scripts) |
+| sustained intake | 2.0 cycles per event | 2.000 | layout-3 (signoff bench) |
+| batch close to ellipse | 512 cycles | 406 | layout-3 |
+| fitted events dropped | 0 at full rate | 0 | layout-3 |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-3 |
+| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-3 |
+| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-3 |
+| cells | planned 100,000 (limit 150,000) | 112,492 logic cells | layout-3 |
+| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 56.8% placed | layout-3 |
+| setup, every mode, SS | 0 | every register path met; -40.4 ps at 44 cam_out_data outputs | layout-3 |
+| hold, every mode and corner | 0 | -43.3 ps at TT, -40.9 at SS, -37.5 at FF, input ports only | layout-3 |
+| slew and capacitance | Liberty's | 54 pins over slew at SS (worst 424 ps), none over capacitance | layout-3 |
+| routing, DRC, LVS | clean | fail: router patches dropped by the ECO's extraction; pass with the corrected stage | layout-3; layout-3c (signoff --only) |
+| clock-pin slew at TT, port skew | 60 ps, 50 ps | 129.4 ps and 83.0 ps, both on one leaf | layout-3 |
+| RTL against netlist | equivalent | passes | layout-3 |
+| IR drop at workload power | 2.4% | 1.15% at 84.4 mW (8.1 mV) | layout-3 |
+| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.44% (VSS) at 105.5 mW, 1.25 x the saccade burst | layout-3 (own script) |
+| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-3 (own script) |
+| SLVT share | at most 32% of cells | 1.7% | layout-3 (own script) |
+| hold buffers | under 8% of cell area | 4.41% | layout-3 (own script) |
+| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-3 (own scripts) |
 
 ## Using the repository
 
@@ -95,12 +98,16 @@ link to a folder outside the checkout.
 `make layout` takes the design from synthesis to a filled, streamed GDS:
 synthesis, floorplan, scan flop swap, power grid, placement, clock tree, scan
 stitching on the built tree, hold repair, global and detailed routing, a
-timing ECO on the extracted wires of the routed database, fill and
-streaming.
+timing ECO of threshold-voltage swaps chosen on the extracted wires and made
+on the routed database, fill and streaming.
 `make signoff` does that from a clean checkout and then runs `signoff run`
-whole, the project's own checks with their self-tests, the power-source check
-and the IR figure at 1.25 times the larger of the saccade-burst and BIST
-power. It takes several hours and runs outside CI.
+whole, the project's own checks with their self-tests, the power-source check,
+the IR figure at 1.25 times the larger of the saccade-burst and BIST power,
+the clock report, the hand-off views with their checks and the final-netlist
+simulations; the merge fault campaign and the bench probes run beside
+signoff's run. Run layout-3 took about 45 minutes to global routing, 2 h 22
+min of detailed routing (43.5 GB on 8 threads) and 1 h 13 min for signoff's
+run; it runs outside CI.
 
 The project's own checks (scripts/, run by `make own-checks`) cover what
 `signoff` does not measure: chain structure and balance against the chain
@@ -114,17 +121,14 @@ The flow writes the scan chain description beside the database:
 `scan_chains.tsv` (every element in shift order) and `scan_chains.rpt`
 (chain, scan_in and scan_out port, flops, lockups).
 
-Open items, each in signoff/pending with its figure from layout-1: the BIST
-select net, shift-mode hold on the functional crossings between `clk` and
-`ring_clk`, port buffers, the last 27 ps of func setup and hold, the IR
-figure at 1.25 times the larger power, and the RTL comparison. The RTL of commit 98b88a4 and the flow since commit
-0c0db2f address each of them (runs/README.rst, RTL freeze, and
-runs/layout-2.rst), but no sign-off run has judged a layout of that RTL yet.
-The ECO stage's routing step does not yet work: on a routed database the
-detailed router took up every net rather than the changed ones, and was
-stopped at 1.46 million violations and 44.5 GB (runs/layout-2.rst), so
-`make layout` cannot yet finish. The hand-off check finds the Liberty models
-17 to 110 ps optimistic against
-flat timing on layout-1, because `write_timing_model` drops the derates and
-keeps one delay per arc. The Design review table lists the design's own open
-findings.
+Open items, each in signoff/pending with its figure and cause from run
+layout-3: the routing and DRC markers from the router's dropped patches (the
+ECO stage now makes its swaps on the routed database as read from disk,
+flow/eco_apply.tcl), 19 M2 shapes missing from the GDS, hold at the input
+ports at TT and SS (the flow repairs hold at SS and FF only, and its swaps
+took no register until commit 97bf3a7), output setup at `cam_out_data`, one
+clock leaf's slew and skew, 54 slew misses, the record of layout-1's figures
+and the Liberty models' optimism. The ECO stage mends timing by threshold-voltage swaps only,
+since the detailed router, given a few changed nets on a routed database,
+takes up the whole design again (runs/layout-3.rst). The Design review table
+lists the design's own open findings.
