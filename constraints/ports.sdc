@@ -4,6 +4,10 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The layout flow sets input_hold_margin to repair input hold beyond the budget
+# (flow SDC); every mode leaves it at 0, so that sign-off times the budget itself
+if {![info exists ::input_hold_margin]} { set ::input_hold_margin 0 }
+
 # Count budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
@@ -14,7 +18,7 @@ set at_tck [at_mean_arrival tck]
 set port_inputs [get_ports {evt_valid evt_data*}]
 set port_outputs [get_ports evt_ready]
 set_input_delay {*}$at_clk -max 450 $port_inputs
-set_input_delay {*}$at_clk -min 0 $port_inputs
+set_input_delay {*}$at_clk -min [expr {-$::input_hold_margin}] $port_inputs
 set_output_delay {*}$at_clk -max 450 $port_outputs
 set_output_delay {*}$at_clk -min 0 $port_outputs
 
@@ -22,7 +26,7 @@ set_output_delay {*}$at_clk -min 0 $port_outputs
 set port_inputs [get_ports res_ready]
 set port_outputs [get_ports {res_valid res_data*}]
 set_input_delay {*}$at_clk -max 400 $port_inputs
-set_input_delay {*}$at_clk -min 0 $port_inputs
+set_input_delay {*}$at_clk -min [expr {-$::input_hold_margin}] $port_inputs
 set_output_delay {*}$at_clk -max 400 $port_outputs
 set_output_delay {*}$at_clk -min 0 $port_outputs
 
@@ -30,7 +34,7 @@ set_output_delay {*}$at_clk -min 0 $port_outputs
 set port_inputs [get_ports {cam_in_valid cam_in_data*}]
 set port_outputs [get_ports {cam_out_valid cam_out_data*}]
 set_input_delay {*}$at_clk -max 500 $port_inputs
-set_input_delay {*}$at_clk -min 0 $port_inputs
+set_input_delay {*}$at_clk -min [expr {-$::input_hold_margin}] $port_inputs
 set_output_delay {*}$at_clk -max 500 $port_outputs
 set_output_delay {*}$at_clk -min 0 $port_outputs
 
@@ -38,7 +42,7 @@ set_output_delay {*}$at_clk -min 0 $port_outputs
 set port_inputs [get_ports {ring_rst_n ring_req ring_we ring_addr* ring_wdata*}]
 set port_outputs [get_ports {ring_ack ring_rdata*}]
 set_input_delay {*}$at_ring_clk -max 4000 $port_inputs
-set_input_delay {*}$at_ring_clk -min 0 $port_inputs
+set_input_delay {*}$at_ring_clk -min [expr {-$::input_hold_margin}] $port_inputs
 set_output_delay {*}$at_ring_clk -max 4000 $port_outputs
 set_output_delay {*}$at_ring_clk -min 0 $port_outputs
 
@@ -47,7 +51,7 @@ set_output_delay {*}$at_ring_clk -min 0 $port_outputs
 set port_inputs [get_ports {tap_tms tap_tdi tap_bsr_tdo}]
 set port_outputs [get_ports {tap_tdo tap_tdo_en tap_bsr_capture tap_bsr_shift tap_bsr_update tap_bsr_extest}]
 set_input_delay {*}$at_tck -max 8000 $port_inputs
-set_input_delay {*}$at_tck -min 0 $port_inputs
+set_input_delay {*}$at_tck -min [expr {-$::input_hold_margin}] $port_inputs
 set_output_delay {*}$at_tck -max 8000 $port_outputs
 set_output_delay {*}$at_tck -min 0 $port_outputs
 
@@ -55,6 +59,6 @@ set_output_delay {*}$at_tck -min 0 $port_outputs
 set port_inputs [get_ports {scan_en test_mode scan_in*}]
 set port_outputs [get_ports scan_out*]
 set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $port_inputs
-set_input_delay {*}$at_clk -min 0 $port_inputs
+set_input_delay {*}$at_clk -min [expr {-$::input_hold_margin}] $port_inputs
 set_output_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $port_outputs
 set_output_delay {*}$at_clk -min 0 $port_outputs

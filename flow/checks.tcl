@@ -49,6 +49,16 @@ proc read_constraints {} {
     }
 }
 
+# Read the SDC again once the wires have parasitics. Port budgets count from
+# the register nearest the mean clock arrival, chosen when the SDC is read. Read
+# before the parasitics, it was chosen from latencies without wires, and on run
+# layout-3 its early arrival at SS came 37 ps after sign-off's reference, so the
+# flow saw every input hold and output setup check that much too well.
+proc reread_constraints {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
 # Fail on endpoints without a timing check
 proc check_constraints {report} {
     utl::teeStringBegin

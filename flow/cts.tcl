@@ -23,6 +23,8 @@ set_wire_rc -clock -layer M5
 set db [ord::get_db]
 set clock_port_buffer BUFx12f_ASAP7_75t_L
 set clock_balance_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_segment 70.0
 set clock_balance_step 18.0
 set clock_balance_tolerance 10.0
 foreach port {clk ring_clk tck} {
@@ -127,8 +129,35 @@ foreach entry $macro_clocks {
         }
     }
     if {$best eq ""} { stage_error "no leaf of $net_name for macro [$inst getName]" }
-    $pin connect $best
-    puts [format "Clock: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+
+    # Drive the macro's clock pin through buffers of its own, the first beside
+    # the leaf's driver and fed from the same net, each wire at most 70 um. Hung on the leaf itself, two macros 140 um from its
+    # driver gave that leaf 129 ps of clock slew at its flops (run layout-3).
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    set feed [[$leaf_driver findITerm A] getNet]
+    if {$feed eq "NULL"} { stage_error "leaf driver [$leaf_driver getName] has no input net" }
+    lassign [$leaf_driver getLocation] sx sy
+    set bbox [$inst getBBox]
+    set ex [expr {$x < ([$bbox xMin] + [$bbox xMax]) / 2 ? [$bbox xMin] - round(3.0 * $dbu) : [$bbox xMax] + round(2.0 * $dbu)}]
+    set ey $y
+    set count [expr {max(1, int(ceil((abs($ex - $sx) + abs($ey - $sy)) / ($macro_clock_segment * $dbu))))}]
+    set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    set net $feed
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {double($index) / $count}]
+        set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_${label}_$index]
+        $buffer setLocation [expr {round($sx + ($ex - $sx) * $fraction)}] [expr {round($sy + ($ey - $sy) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clknet_macro_${label}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $pin connect $net
+    puts [format "Clock: %s fed from %s through %d buffers, %.1f um from the leaf driver" [$inst getName] [$feed getName] $count [expr {$best_distance / double($dbu)}]]
 }
 
 # Bring the early gated and free-running groups of clk flops to the late ones
@@ -139,13 +168,13 @@ balance_clock_groups clk $clock_balance_buffer $clock_balance_step $clock_balanc
 balance_clock_roots clk ring_clk $clock_balance_buffer $clock_balance_step $clock_balance_tolerance
 detailed_placement
 
-# Read the SDC again, so that port budgets count from the built tree's mean arrival
+# Read the SDC again, so that port budgets count from the built tree's mean
+# arrival on the placed wires
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+reread_constraints
 
 # Repair setup from the placed wires. Hold waits for the chains.
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
 detailed_placement

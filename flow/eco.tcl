@@ -23,6 +23,8 @@ set eco_passes 6
 read_libraries $timing_corners
 read_db $build_dir/7_route.odb
 set ::clock_tree_built 1
+# Extracted wires need no margin on the input budgets (flow SDC)
+set ::input_hold_margin 0
 read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
@@ -45,6 +47,7 @@ write_spef $spef
 foreach {corner process} $timing_corners {
     read_spef -corner $corner $spef
 }
+reread_constraints
 
 proc report_state {when} {
     lassign [timing_state] setup_ws setup_tns hold_ws hold_tns

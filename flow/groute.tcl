@@ -26,6 +26,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_gro
 
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
+reread_constraints
 repair_design
 global_route -start_incremental
 detailed_placement

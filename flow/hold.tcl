@@ -13,6 +13,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer M5
 set_dont_use_cells
 estimate_parasitics -placement
+reread_constraints
 
 # Repeat hold repair while it gains. One call stops after some thousand
 # buffers with hold still short, and the next call carries on from there.

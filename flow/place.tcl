@@ -44,6 +44,7 @@ global_placement -timing_driven -density $place_density \
 set core [$block getCoreArea]
 foreach {pattern port west} {u_cam.stage1_data* cam_in_data 1 cam_out_data* cam_out_data 0} {
     set count 0
+    set followers 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match $pattern $name]} continue
@@ -51,11 +52,28 @@ foreach {pattern port west} {u_cam.stage1_data* cam_in_data 1 cam_out_data* cam_
         set pin [[$block findBTerm "$port\[$bit\]"] getBBox]
         set offset [expr {round((1.0 + ($bit % $camera_columns) * $camera_column_pitch) * $dbu)}]
         set x [expr {$west ? [$core xMin] + $offset : [$core xMax] - $offset - [[$inst getMaster] getWidth]}]
-        $inst setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        $inst setLocation $x $y
         incr count
+        # Take along the inverters and buffers on the flop's output, which the
+        # placer put by the flop's old place: left there, the path from the
+        # second stage to its pin crossed the die twice and missed output setup
+        # by 40 ps, and the flops' QN nets broke the slew limit (run layout-3).
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+                $cell setLocation [expr {$west ? $x + [[$inst getMaster] getWidth] : $x - [[$cell getMaster] getWidth]}] $y
+                incr followers
+            }
+        }
     }
     if {$count != 288} { stage_error "$count camera flops match $pattern, 288 expected" }
-    puts "Pins: $count flops of $pattern moved to the $port pins"
+    puts "Pins: $count flops of $pattern moved to the $port pins, $followers output cells with them"
 }
 
 # Repair slew, capacitance and fanout
