@@ -191,13 +191,16 @@ include scripts/bench_selftests.mk
 # Whole sign-off run and the project's own checks, from a clean checkout to GDS,
 # then the hand-off views and their checks. The merge fault campaign and the
 # bench probes do not read the layout, so they run beside signoff's run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, after a change that moves the
+# run's main figures, from this run
+SIGNOFF_ARGS ?=
 signoff: layout
 	@status=0; mkdir -p build/signoff; \
 	{ part=0; \
 	  $(MAKE) --no-print-directory merge-faults merge-faults-selftest MERGE_JOBS=3 || part=1; \
 	  $(MAKE) --no-print-directory bench-probes bench-selftests BENCH_PROBE_THREADS=3 || part=1; \
 	  exit $$part; } > build/signoff/beside.log 2>&1 & beside=$$!; \
-	signoff run signoff/pupil_tracker.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/pupil_tracker.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-selftest || status=1; \
