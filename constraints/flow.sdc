@@ -13,13 +13,16 @@ source $sdc_dir/clocks.sdc
 # mode's SDC holds it by case analysis, so its own paths are never real.
 set_false_path -from [get_ports test_mode]
 
-# Repair input hold 50 ps beyond the budget. The flow's placement estimate made
+# Repair input hold 20 ps beyond the budget. The flow's placement estimate made
 # the wires from the input pins to their port buffers about twice as slow as
 # extraction later did (cam_in_valid: 132 ps against 76 ps at SS in run
 # layout-3), so hold repair left ports short that sign-off then missed by up to
-# 28 ps. Sign-off's modes time the budget itself (input_hold_margin 0), and
-# so does the ECO stage, which times extracted wires.
-if {![info exists ::input_hold_margin]} { set ::input_hold_margin 50 }
+# 28 ps. The margin is paid at FF, where delay cells are about 2.3 times
+# faster than at SS: at 50 ps, hold repair put 11 buffers before a camera input
+# flop and broke its setup at SS by 80 ps. Sign-off's modes time the budget
+# itself (input_hold_margin 0), and so does the ECO stage, which times
+# extracted wires.
+if {![info exists ::input_hold_margin]} { set ::input_hold_margin 20 }
 
 # Time the reset ports' hold into their synchronizers' first stages, which the
 # func mode leaves unchecked as asynchronous, because capture and shift mode
