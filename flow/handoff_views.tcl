@@ -13,6 +13,7 @@ set final_db $::env(FINAL_DB)
 set spef_dir $handoff_dir/spef
 set work_dir $handoff_dir/work
 set corner_names {SS TT FF}
+source scripts/port_slacks.tcl
 
 proc env_or_fail {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stage_error "$name is not set" }
@@ -177,10 +178,15 @@ proc write_model {mode corner} {
     read_libraries [list $corner $corner]
     read_final
     read_corner_spef $corner
-    # Drop set_load from the driverless copy, since the model sweeps the output load itself
+    # Drop set_load from the driverless copy, since the model sweeps the output
+    # load itself, and count every port delay from the clock's ideal edge, as
+    # the top will: the model's arcs do not depend on the port delays, but the
+    # derates' share measured below would then include the 5% of the reference
+    # register's latency, which the top does not have (25 ps on run layout-3).
     set in [open $work_dir/$mode.boundary.sdc]
     set lines [lsearch -all -inline -not -regexp [split [read $in] \n] {^\s*set_load\s}]
     close $in
+    set lines [lmap line $lines { regsub {\s*-reference_pin \[get_pins \{[^\}]*\}\]} $line "" }]
     set sdc_file $work_dir/${mode}_$corner.model.sdc
     set out [open $sdc_file w]
     puts $out [join $lines \n]
@@ -188,9 +194,38 @@ proc write_model {mode corner} {
     timed "read $sdc_file" { read_constraints }
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+
+    # write_timing_model leaves set_timing_derate out of every arc, so a model
+    # written with the block's derates equals one written without them, and
+    # its input checks lack the 5% that the derates take from the block's own
+    # clock tree and data paths (17 to 44 ps at SS on run layout-1). Measure,
+    # for each input, how much slack the derates take from its worst setup and
+    # hold path in this session, for scripts/handoff_model_derate.py to add to
+    # that input's check arcs. Outputs need nothing: the top derates the
+    # model's clock-to-output arcs as it derates any cell.
+    set inputs [data_inputs]
+    timed "inputs with derates" { set derated [list [input_ends max $inputs] [input_ends min $inputs]] }
+    unset_timing_derate
+    timed "inputs without derates" { set plain [list [input_ends max $inputs] [input_ends min $inputs]] }
+    set out [open $work_dir/${mode}_$corner.derate.tsv w]
+    puts $out [join {port setup_ps hold_ps} \t]
+    foreach port $inputs {
+        set name [get_full_name $port]
+        set row [list $name]
+        foreach with $derated without $plain {
+            if {[dict exists $with $name] && [dict exists $without $name]} {
+                lappend row [format %.2f [expr {[lindex [dict get $without $name] 0] - [lindex [dict get $with $name] 0]}]]
+            } else {
+                lappend row -
+            }
+        }
+        puts $out [join $row \t]
+    }
+    close $out
+
     timed "timing model" {
         write_timing_model -library_name pupil_tracker_${mode}_$corner -cell_name pupil_tracker \
-            $handoff_dir/lib/pupil_tracker_${mode}_$corner.lib
+            $work_dir/pupil_tracker_${mode}_$corner.raw.lib
     }
     puts "Model: $mode at $corner written"
 }

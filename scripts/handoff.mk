@@ -68,9 +68,11 @@ handoff-sdc: handoff-spef
 
 # Timing models, one session each with only its corner loaded
 handoff-models: handoff-sdc
-	$(call run_stage,handoff_models,flow/handoff_views.tcl $(SETTINGS) $(FINAL_DB) $(HANDOFF_SDCS) $(HANDOFF_SPEFS),$(HANDOFF_LIBS),\
+	$(call run_stage,handoff_models,flow/handoff_views.tcl scripts/port_slacks.tcl scripts/handoff_model_derate.py $(SETTINGS) $(FINAL_DB) $(HANDOFF_SDCS) $(HANDOFF_SPEFS),$(HANDOFF_LIBS),\
 	    for view in $(HANDOFF_MODELS); do \
 	        step env $(HANDOFF_ENV) HANDOFF_VIEW=model HANDOFF_MODE=$${view%_*} HANDOFF_CORNER=$${view#*_} $(OPENROAD) flow/handoff_views.tcl; \
+	        step python3 scripts/handoff_model_derate.py --raw $(HANDOFF_DIR)/work/pupil_tracker_$$view.raw.lib \
+	            --deltas $(HANDOFF_DIR)/work/$$view.derate.tsv --output $(HANDOFF_DIR)/lib/pupil_tracker_$$view.lib; \
 	    done)
 
 # Scan chains and TAP instructions, the latter checked against the netlist's TAP register
