@@ -138,9 +138,11 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density 0.45
 set port_input_buffer BUFx2_ASAP7_75t_L
 set port_output_buffer BUFx4_ASAP7_75t_L
-# The camera flops stand in 12 columns 2 um apart beside their pins. In 6
-# columns 1.6 um apart the stage's gated clock nets overflowed in global routing.
-set camera_columns 12
+# The camera flops stand in 24 columns 2 um apart beside their pins. In 6
+# columns 1.6 um apart the stage's gated clock nets overflowed in global routing,
+# and in 12 columns global routing stalled on them once the input ports' hold
+# repair put about 2,000 buffers in the 20 um beside the west pins.
+set camera_columns 24
 set camera_column_pitch 2.0
 # One timing-driven pass, and its repair undone, since the full rebuffering
 # pass costs 15 minutes at 100,000 cells.
