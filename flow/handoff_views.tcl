@@ -223,6 +223,27 @@ proc write_model {mode corner} {
     }
     close $out
 
+    # A Liberty arc has one delay, which write_timing_model takes from each
+    # output's slowest path, so the model's clock-to-output arcs are late for
+    # the top's hold check (8 to 104 ps at SS on run layout-3). Measure each
+    # output's latest and earliest arrival without derates, for the early
+    # view that scripts/handoff_model_derate.py writes beside the model.
+    timed "outputs without derates" {
+        set arrivals {}
+        foreach edge {rise fall} { foreach delay {max min} { lappend arrivals [output_arrivals $delay $edge] } }
+    }
+    set out [open $work_dir/${mode}_$corner.outputs.tsv w]
+    puts $out [join {port late_rise_ps early_rise_ps late_fall_ps early_fall_ps} \t]
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set row [list $name]
+        foreach arrival $arrivals {
+            lappend row [expr {[dict exists $arrival $name] ? [format %.2f [dict get $arrival $name]] : "-"}]
+        }
+        puts $out [join $row \t]
+    }
+    close $out
+
     timed "timing model" {
         write_timing_model -library_name pupil_tracker_${mode}_$corner -cell_name pupil_tracker \
             $work_dir/pupil_tracker_${mode}_$corner.raw.lib

@@ -24,7 +24,7 @@ SIGNOFF_OUT ?= build/signoff/full
 HANDOFF_ENV := HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(FINAL_DB) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS)
 HANDOFF_CHECK_ENV := HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(FINAL_DB) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_MARGIN_PS=$(HANDOFF_MARGIN_PS)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/pupil_tracker.$(mode).sdc)
-HANDOFF_LIBS := $(foreach view,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lib/pupil_tracker_$(view).lib)
+HANDOFF_LIBS := $(foreach view,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lib/pupil_tracker_$(view).lib $(HANDOFF_DIR)/lib/pupil_tracker_$(view)_early.lib)
 HANDOFF_SPEFS := $(foreach corner,SS TT FF,$(HANDOFF_DIR)/spef/pupil_tracker.$(corner).spef)
 HANDOFF_MODEL_CHECKS := $(addprefix handoff-check-model-,$(HANDOFF_MODELS))
 HANDOFF_CHECKS := handoff-check-lef handoff-check-netlist $(HANDOFF_MODEL_CHECKS)
@@ -72,7 +72,8 @@ handoff-models: handoff-sdc
 	    for view in $(HANDOFF_MODELS); do \
 	        step env $(HANDOFF_ENV) HANDOFF_VIEW=model HANDOFF_MODE=$${view%_*} HANDOFF_CORNER=$${view#*_} $(OPENROAD) flow/handoff_views.tcl; \
 	        step python3 scripts/handoff_model_derate.py --raw $(HANDOFF_DIR)/work/pupil_tracker_$$view.raw.lib \
-	            --deltas $(HANDOFF_DIR)/work/$$view.derate.tsv --output $(HANDOFF_DIR)/lib/pupil_tracker_$$view.lib; \
+	            --deltas $(HANDOFF_DIR)/work/$$view.derate.tsv --output $(HANDOFF_DIR)/lib/pupil_tracker_$$view.lib \
+	            --outputs $(HANDOFF_DIR)/work/$$view.outputs.tsv --early $(HANDOFF_DIR)/lib/pupil_tracker_$${view}_early.lib; \
 	    done)
 
 # Scan chains and TAP instructions, the latter checked against the netlist's TAP register

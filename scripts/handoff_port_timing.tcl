@@ -100,10 +100,14 @@ if {$side eq "flat"} {
     if {[regexp -line {^.*(not found|ERROR|Error).*$} $log line]} { check_fail "reading $::env(PORT_TIMING_SPEF): $line" }
     read_lines $lines $work/${mode}_$corner.flat.sdc
 } elseif {$side eq "model"} {
-    set library $::env(PORT_TIMING_LIB)
-    if {![file readable $library]} { check_fail "$library is missing" }
-    set log [captured { read_liberty $library }]
-    if {[regexp -line {^.*(ERROR|Error|error).*$} $log line]} { check_fail "reading $library: $line" }
+    # The model for max analysis and its early view for min analysis, as the top reads them
+    foreach {name side} {PORT_TIMING_LIB -max PORT_TIMING_EARLY_LIB -min} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} { check_fail "$name is not set" }
+        set library $::env($name)
+        if {![file readable $library]} { check_fail "$library is missing" }
+        set log [captured { read_liberty $side $library }]
+        if {[regexp -line {^.*(ERROR|Error|error).*$} $log line]} { check_fail "reading $library: $line" }
+    }
     set count [model_top $::env(PORT_TIMING_NETLIST) $work/model_top.v]
     read_verilog $work/model_top.v
     link_design model_top

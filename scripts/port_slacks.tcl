@@ -18,6 +18,19 @@ proc output_ends {delay} {
     return $worst
 }
 
+# Data arrival of each output's latest (max) or earliest (min) path ending in a rise or a fall, in ps
+proc output_arrivals {delay edge} {
+    set arrivals {}
+    foreach path_end [find_timing_paths -${edge}_to [all_outputs] -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$path_end is_unconstrained]} continue
+        set name [get_full_name [get_property $path_end endpoint]]
+        set time [expr {[$path_end data_arrival_time] * 1e12}]
+        if {[dict exists $arrivals $name]} { set time [tcl::mathfunc::$delay $time [dict get $arrivals $name]] }
+        dict set arrivals $name $time
+    }
+    return $arrivals
+}
+
 # Inputs by their paths' startpoints; an input that is never among the worst paths at any
 # endpoint is searched on its own
 proc input_ends {delay inputs} {
