@@ -12,12 +12,21 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer M5
 set_dont_use_cells
+
+# Repair hold with one delay cell, HB3xp67 in RVT: 26 ps at FF, 1.8 times a
+# BUFx2, so that a path needs fewer cells. The repair takes BUFx2 whenever a
+# buffer is allowed, and with it about 2,000 hold buffers stood beside the
+# west camera pins, where global routing then failed (layout-4's first
+# attempts). The cells are barred before the parasitics are estimated, as in
+# the trial that showed the repair taking the one cell left.
+set hold_buffer HB3xp67_ASAP7_75t_R
+set_dont_use [get_lib_cells {BUF* HB*}]
+unset_dont_use [get_lib_cells $hold_buffer]
 estimate_parasitics -placement
 reread_constraints
 
 # Repeat hold repair while it gains. One call stops after some thousand
 # buffers with hold still short, and the next call carries on from there.
-unset_dont_use [get_lib_cells $hold_cells]
 set previous [sta::worst_slack_cmd min]
 for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
     repair_timing -hold -hold_margin $cts_hold_margin -max_passes 1000
@@ -26,6 +35,7 @@ for {set round 1} {$round <= $hold_repair_rounds} {incr round} {
     if {$slack >= $cts_hold_margin * 1e-12 || $slack <= $previous + 1e-12} break
     set previous $slack
 }
+unset_dont_use [get_lib_cells {BUF* HB*}]
 set_dont_use_cells
 detailed_placement
 check_placement -verbose
