@@ -20,28 +20,32 @@ Views
 ``manifest.sha256`` there lists a checksum of each file with that of the
 database.
 
-============================================  ===============================================================
-file                                          contents
-============================================  ===============================================================
-``gds/pupil_tracker.gds``                     the filled layout, with the macros as empty cells
-``lef/pupil_tracker.lef``                     abstract with signal pins, VDD and VSS on M9, obstructions
-``netlist/pupil_tracker.v``                   netlist without taps, fill and decaps, as simulated at sign-off
-``netlist/pupil_tracker.physical.v``          netlist with every cell and the supply connections
-``netlist/physical_cells.txt``                masters that have no signal pin, with their instance counts
-``spef/pupil_tracker.{SS,TT,FF}.spef``        extracted parasitics of the routed layout
-``sdc/pupil_tracker.{mode}.sdc``              constraints of each mode in one file
-``lib/pupil_tracker_{mode}_{corner}.lib``     timing models of func and shift at SS and FF
-``scan/scan_chains.txt``                      chains with their ports, length, lockups and inversion
-``scan/scan_elements.tsv``                    every chain element in shift order
-``scan/tap_instructions.txt``                 TAP instructions and the MBIST_STATUS fields
-============================================  ===============================================================
+==================================================  ===============================================================
+file                                                contents
+==================================================  ===============================================================
+``gds/pupil_tracker.gds``                           the filled layout, with the macros as empty cells
+``lef/pupil_tracker.lef``                           abstract with signal pins, VDD and VSS on M9, obstructions
+``netlist/pupil_tracker.v``                         netlist without taps, fill and decaps, as simulated at sign-off
+``netlist/pupil_tracker.physical.v``                netlist with every cell and the supply connections
+``netlist/physical_cells.txt``                      masters that have no signal pin, with their instance counts
+``spef/pupil_tracker.{SS,TT,FF}.spef``              extracted parasitics of the routed layout
+``sdc/pupil_tracker.{mode}.sdc``                    constraints of each mode in one file
+``lib/pupil_tracker_{mode}_{corner}.lib``           timing models of func and shift at SS and FF, for max analysis
+``lib/pupil_tracker_{mode}_{corner}_early.lib``     their early views, for min analysis
+``scan/scan_chains.txt``                            chains with their ports, length, lockups and inversion
+``scan/scan_elements.tsv``                          every chain element in shift order
+``scan/tap_instructions.txt``                       TAP instructions and the MBIST_STATUS fields
+==================================================  ===============================================================
 
 The kit has one set of RC extraction rules, so the three SPEF files are one
 extraction. Each timing model is written in an OpenROAD session with only its
 corner's libraries and that corner's parasitics loaded, from its mode's
 constraints without ``set_driving_cell`` and ``set_load``, because the model
 generator counts a port driver into every arc and sweeps the output load
-itself.
+itself, and with every port delay counted from the clock's ideal edge, as the
+top counts it. Read a model and its early view together, for example
+``read_liberty -max pupil_tracker_func_SS.lib`` and ``read_liberty -min
+pupil_tracker_func_SS_early.lib`` (the section Timing models below).
 
 Each SDC file is the mode's constraint file with its includes in place. Port
 budgets count from a register clock pin (``-reference_pin``), and the pin is
@@ -146,17 +150,34 @@ drives it as a ``clk`` input at 40% of the period.
 Timing models
 -------------
 
-``make handoff-check`` loads each model alone in OpenSTA under its mode's
-constraints, with the global derates that the top applies to any cell, and
-compares the worst setup and hold slack at every data port with the flat
-layout's at the same corner. The margin is 10 ps. Ports whose worst path ends
-in a ``set_max_delay`` bound (the resets, and in func the ``scan_out`` ports
-of the chains that end on ``ring_clk`` flops) are not compared.
+OpenSTA's write_timing_model writes each model, and
+scripts/handoff_model_derate.py corrects it for two things that the generator
+leaves out:
 
-No model of run layout-1 meets the margin. The table gives the model's slack
-less the flat layout's, so a positive figure means that the model is
-optimistic. The shift models stay within the same ranges, except that the
-setup of the inputs on ``clk`` reaches +46 ps at SS and +29 ps at FF.
+- It ignores ``set_timing_derate``, so the setup and hold arcs at the inputs
+  lack the 5% early and late derate of the block's own clock tree and data
+  paths. The model session times each data input's worst setup and hold path
+  with the mode's derates and without them, and the script adds the
+  difference to that input's setup and hold tables. Outputs need no such
+  change: the top derates the model's clock-to-output arcs as it derates any
+  cell's.
+- A Liberty arc has one delay, taken from each output's slowest path, which
+  is late for the top's hold check. The session measures each output's latest
+  and earliest arrival without derates, rise and fall each, and the script
+  writes the early view: the same model with each output's clock-to-output
+  delay tables lowered by that output's spread. The top reads the model for
+  max analysis and the early view for min analysis.
+
+``make handoff-check`` loads each model with its early view in OpenSTA under
+its mode's constraints, with the global derates that the top applies to any
+cell, and compares the worst setup and hold slack at every data port with the
+flat layout's at the same corner. The margin is 10 ps either way. Ports whose
+worst path ends in a ``set_max_delay`` bound (the resets, and in func the
+``scan_out`` ports of the chains that end on ``ring_clk`` flops) are not
+compared.
+
+Results on run layout-1's views, before these corrections (model's slack less
+the flat layout's, so a positive figure means that the model is optimistic):
 
 ============================================  ===========  ===========  ===========  ===========
 ports                                         setup, SS    hold, SS     setup, FF    hold, FF
@@ -172,18 +193,16 @@ data outputs (camera, results, ring,          0 to +6      +3 to +28    0 to +5 
 ``_update``, ``_extest``
 ============================================  ===========  ===========  ===========  ===========
 
-Two causes were found. write_timing_model ignores ``set_timing_derate``, so
-a model written with the mode's derates equals one written without them, and
-its setup and hold arcs at the inputs lack the 5% early and late derate of the
-block's own clock tree and data paths. The top's derate on the model's arcs
-corrects the output delays for setup, but not the check arcs. A Liberty arc
-also has one delay for early and late paths, taken from the slowest path, so
-outputs whose fastest path is much shorter (the boundary-register controls,
-decoded from the TAP state) are optimistic for hold.
-
-Until the models meet the margin, time the block's ports at the top from the
-netlist and its SPEF, or allow the figures above as margin. The flat layout at
-140,000 cells loads in OpenSTA in about a minute a corner.
+With both corrections, the func SS model written from run layout-3's final
+database (a trial outside ``make handoff``, since that run's hand-off stopped
+before its models) met the margin at 1,569 of 1,580 port checks: every input
+within 0.1 ps, and every output but 11 ``cam_out_data`` outputs, whose
+layout-3 paths crossed the die twice (setup up to +18.8 ps, hold down to
+-16.3 ps). The other three models were not tried on that database. A run
+whose models pass ``make handoff-check`` says so in its record; until then,
+time the block's ports at the top from the netlist and its SPEF where the
+margin matters. The flat layout at 140,000 cells loads in OpenSTA in about a
+minute a corner.
 
 Power
 -----
