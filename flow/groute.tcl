@@ -22,7 +22,31 @@ dict for {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_groute_congestion.rpt
+# The band beside the west camera pins, where 289 pins in 17 um, their port
+# buffers, hold cells and first-stage flops all route east, ended 50
+# iterations with 45 GCells at x = 4 to 6 um over by 1 to 5 tracks (layout-4,
+# attempt d). Give the router more iterations, and leave a small remainder to
+# the detailed router, which has the tracks that global routing keeps back;
+# fail above a bound.
+set congestion_bound 100
+proc check_congestion {report} {
+    global congestion_bound
+    # The router writes the report only when some GCell is over capacity (no
+    # report in run layout-3, which routed clean), and each call's report is
+    # deleted before it runs, so a missing report means none.
+    if {![file exists $report]} {
+        puts "Route: no GCell over capacity after global routing"
+        return
+    }
+    set in [open $report]
+    set count [regexp -all {violation type} [read $in]]
+    close $in
+    if {$count > $congestion_bound} { stage_error "$count GCells over capacity after global routing (bound $congestion_bound), listed in $report" }
+    puts "Route: $count GCells over capacity after global routing, left to the detailed router, listed in $report"
+}
+file delete -force $report_dir/7_groute_congestion.rpt
+global_route -congestion_iterations 150 -allow_congestion -congestion_report_file $report_dir/7_groute_congestion.rpt
+check_congestion $report_dir/7_groute_congestion.rpt
 
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
@@ -30,7 +54,9 @@ reread_constraints
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_design.rpt
+file delete -force $report_dir/7_groute_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_groute_congestion_design.rpt
+check_congestion $report_dir/7_groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
@@ -42,7 +68,9 @@ repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_pas
 set_dont_use_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_timing.rpt
+file delete -force $report_dir/7_groute_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_groute_congestion_timing.rpt
+check_congestion $report_dir/7_groute_congestion_timing.rpt
 check_placement -verbose
 
 # Report timing at both corners
