@@ -27,26 +27,34 @@ pin_access
 # iterations with 45 GCells at x = 4 to 6 um over by 1 to 5 tracks (layout-4,
 # attempt d). Give the router more iterations, and leave a small remainder to
 # the detailed router, which has the tracks that global routing keeps back;
-# fail above a bound.
+# sign-off's routing check fails on any marker that it leaves. Each call's log
+# is read: a full route that ends congested writes its report, whose GCells
+# are counted and bounded; an incremental one warns (GRT-0115) but writes
+# none (layout-4), so its extent is not known here and the stage says so.
 set congestion_bound 100
-proc check_congestion {report} {
+proc route_globally {report args} {
     global congestion_bound
-    # The router writes the report only when some GCell is over capacity (no
-    # report in run layout-3, which routed clean), and each call's report is
-    # deleted before it runs, so a missing report means none.
-    if {![file exists $report]} {
+    file delete -force $report
+    utl::teeStringBegin
+    set status [catch { global_route {*}$args -allow_congestion -congestion_report_file $report } message]
+    set log [utl::teeStringEnd]
+    if {$status} { stage_error "global routing: $message" }
+    if {![regexp {finished with congestion} $log]} {
         puts "Route: no GCell over capacity after global routing"
+        return
+    }
+    if {![file exists $report]} {
+        puts "Route: global routing ended with congestion (GRT-0115) and wrote no report, so the GCells over capacity are not counted; sign-off's routing check judges the detailed router's markers"
         return
     }
     set in [open $report]
     set count [regexp -all {violation type} [read $in]]
     close $in
+    if {$count == 0} { stage_error "global routing ended with congestion, and $report lists none" }
     if {$count > $congestion_bound} { stage_error "$count GCells over capacity after global routing (bound $congestion_bound), listed in $report" }
     puts "Route: $count GCells over capacity after global routing, left to the detailed router, listed in $report"
 }
-file delete -force $report_dir/7_groute_congestion.rpt
-global_route -congestion_iterations 150 -allow_congestion -congestion_report_file $report_dir/7_groute_congestion.rpt
-check_congestion $report_dir/7_groute_congestion.rpt
+route_globally $report_dir/7_groute_congestion.rpt -congestion_iterations 150
 
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
@@ -54,9 +62,7 @@ reread_constraints
 repair_design
 global_route -start_incremental
 detailed_placement
-file delete -force $report_dir/7_groute_congestion_design.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_groute_congestion_design.rpt
-check_congestion $report_dir/7_groute_congestion_design.rpt
+route_globally $report_dir/7_groute_congestion_design.rpt -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
@@ -68,9 +74,7 @@ repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_pas
 set_dont_use_cells
 global_route -start_incremental
 detailed_placement
-file delete -force $report_dir/7_groute_congestion_timing.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_groute_congestion_timing.rpt
-check_congestion $report_dir/7_groute_congestion_timing.rpt
+route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental
 check_placement -verbose
 
 # Report timing at both corners
