@@ -56,13 +56,20 @@ proc route_globally {report args} {
 }
 route_globally $report_dir/7_groute_congestion.rpt -congestion_iterations 150
 
+# Every global_route call sets the iterations (50 unless given) and whether
+# congestion may stay, and repair reroutes its changed nets with the last
+# call's settings. With a few GCells over capacity, each of those reroutes ran
+# its iterations, and hold repair here had not ended after 30 minutes
+# (layout-4, attempt e). The incremental calls take 10.
+set incremental_iterations 10
+
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
 reread_constraints
 repair_design
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
-route_globally $report_dir/7_groute_congestion_design.rpt -end_incremental
+route_globally $report_dir/7_groute_congestion_design.rpt -end_incremental -congestion_iterations $incremental_iterations
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
@@ -72,9 +79,9 @@ unset_dont_use [get_lib_cells $hold_cells]
 set hold_repair_passes 10
 repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
 set_dont_use_cells
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
-route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental
+route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental -congestion_iterations $incremental_iterations
 check_placement -verbose
 
 # Report timing at both corners
