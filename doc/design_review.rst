@@ -64,8 +64,11 @@ R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low
 A status names the run in runs/ that showed the fix. R2 is partly open: run
 layout-3 timed the shift mode on the built tree at sign-off, every gated flop
 included, and met setup; shift hold misses only at the ``ring_rst_n`` port
-(-40.9 ps at SS), which stays open in signoff/pending. R2 closes when shift
-hold passes. R11 passed on run layout-3's final netlist with the chains
+(-40.9 ps at SS), which stays open in signoff/pending. Its cause was read
+after that run: the flow SDC left the reset ports' hold into their
+synchronizers unchecked, as the func mode does, while capture and shift check
+it, so no stage repaired it; the flow now times it (runs/layout-4.rst). R2
+closes when shift hold passes at sign-off. R11 passed on run layout-3's final netlist with the chains
 stitched (make four-state-final, as on the synthesized netlist in run
 four-state-1). R13 passed on run
 layout-3: signoff's drop at workload power is 1.15% (limit 2.4%), and the

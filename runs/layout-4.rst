@@ -82,8 +82,27 @@ c        camera flops in 24 columns, not 12                           hold stage
                                                                       global routing failed (GRT-0116), horizontal
                                                                       overflow at x = 5 um by the west camera pins
                                                                       (up to 13 over a capacity of 19)
-d        hold repair with HB3xp67 delay cells (RVT), not BUFx2        see below
+d        hold repair with HB3xp67 delay cells (RVT), not BUFx2        hold stage: 6,042 hold cells (2.79% of cell
+                                                                      area), setup -33.9 ps, hold +4.4 ps; global
+                                                                      routing failed (GRT-0116) with 45 GCells at
+                                                                      x = 4 to 6 um over by 1 to 5 tracks
+e        global routing with 150 iterations and the remainder, at     global routing left 12 GCells over by one
+         most 100 GCells, left to the detailed router                 track each, all within 6 um of the west
+                                                                      edge (28 minutes); setup repair then took
+                                                                      WNS from -264.6 to +0.4 ps (camera inputs
+                                                                      behind hold cells); hold repair had not
+                                                                      ended after 30 minutes; stopped
+f        10 congestion iterations for the incremental routes         see below
 =======  ===========================================================  ==============================================
+
+In attempt e the incremental routes after repair warned that global routing
+had ended congested (GRT-0115) but wrote no report, and the stage's check,
+which then read only the report, printed that no GCell was over capacity.
+The stage now reads each call's log (commit 53d38df). Each global_route call
+also sets the congestion iterations, 50 unless given, and repair reroutes its
+changed nets with the last call's settings, so with a few GCells over
+capacity every reroute during hold repair ran its iterations; attempt f gives
+the incremental calls 10.
 
 The hold repair takes BUFx2 in RVT whenever a buffer is allowed: a trial that
 freed the HB cells still got 6,510 BUFx2. With every other buffer barred

@@ -23,12 +23,15 @@ The figures come from run layout-3: the RTL frozen at commit 98b88a4, routed
 by `make droute` at commit ad8fa56 and taken on by `make signoff` at commit
 114ddca (the flow files that the stages read are the same at both), unless
 the run column names another. The block is not signed off: `signoff run`
-ends with SIGNOFF FAIL, and every miss stands in signoff/pending with its
-figure and cause (runs/layout-3.rst). The largest, the router's patches that
-the ECO stage's extraction dropped (routing, DRC and the GDS), is fixed in the
-flow after that run: run layout-3c, the same routed database through the
-corrected stage, passes signoff's routing, drc and lvs checks (`--only`), but
-no whole run has judged it yet.
+ended with SIGNOFF FAIL, and every miss stands in signoff/pending with its
+figure and cause (runs/layout-3.rst). The causes were read and fixed in the
+flow afterwards (runs/layout-4.rst): the ECO stage's dropped router patches
+(run layout-3c passes routing, drc and lvs with the corrected stage), the
+flow's port budgets counted from a reference register chosen before the
+wires had parasitics, the reset ports' hold left unchecked in the flow SDC,
+the camera flops' output inverters left across the die, and two macros'
+clock pins hung on one leaf. Run layout-4 takes the flow with these fixes to
+detailed routing; sign-off has not judged it yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -85,7 +88,7 @@ Other targets:
 | `make bench` | signoff's lock, design and bench checks |
 | `make four-state` | Icarus four-state reset check on the synthesized netlist |
 | `make signoff` | `make layout`, then a whole signoff run, the own checks, the IR figure, the merge fault campaign, the bench probes and the hand-off views with their checks |
-| `make handoff` | GDS, netlists, LEF, Liberty, SPEF, per-mode SDC, chain and TAP tables into build/pupil_tracker/handoff/; `make handoff-check` checks them |
+| `make handoff` | GDS, netlists, LEF, Liberty models with their early views, SPEF, per-mode SDC, chain and TAP tables into build/pupil_tracker/handoff/; `make handoff-check` checks them |
 | `make clock-report` | insertion delay and skew of every clock in every mode at SS and FF, on the final database |
 | `make merge-faults` | plants stuck bits and slow merges in the merge paths and runs the BIST on each |
 | `make bench-probes` | binds the solver address-range assertion and the cross_ack watch into a bench of its own |
@@ -104,8 +107,11 @@ on the routed database, fill and streaming.
 whole, the project's own checks with their self-tests, the power-source check,
 the IR figure at 1.25 times the larger of the saccade-burst and BIST power,
 the clock report, the hand-off views with their checks and the final-netlist
-simulations; the merge fault campaign and the bench probes run beside
-signoff's run. Run layout-3 took about 45 minutes to global routing, 2 h 22
+simulations. The merge fault campaign, the bench probes, the own checks, the
+clock report, the IR figure and the hand-off views run beside signoff's run,
+since none of them reads its results; the hand-off checks and the
+final-netlist simulations follow it. `make signoff SIGNOFF_ARGS=--record`
+renews runs/signoff.csv from the run. Run layout-3 took about 45 minutes to global routing, 2 h 22
 min of detailed routing (43.5 GB on 8 threads) and 1 h 13 min for signoff's
 run; it runs outside CI.
 
@@ -125,10 +131,13 @@ Open items, each in signoff/pending with its figure and cause from run
 layout-3: the routing and DRC markers from the router's dropped patches (the
 ECO stage now makes its swaps on the routed database as read from disk,
 flow/eco_apply.tcl), 19 M2 shapes missing from the GDS, hold at the input
-ports at TT and SS (the flow repairs hold at SS and FF only, and its swaps
-took no register until commit 97bf3a7), output setup at `cam_out_data`, one
-clock leaf's slew and skew, 54 slew misses, the record of layout-1's figures
-and the Liberty models' optimism. The ECO stage mends timing by threshold-voltage swaps only,
-since the detailed router, given a few changed nets on a routed database,
-takes up the whole design again (runs/layout-3.rst). The Design review table
-lists the design's own open findings.
+ports (the flow chose its port budgets' reference register before the wires
+had parasitics, and left the reset ports' hold unchecked), output setup at
+`cam_out_data` and 54 slew misses (the camera flops' output inverters stayed
+across the die), one clock leaf's slew and skew (two macros' clock pins on
+it), the record of layout-1's figures and the timing models' optimism. Each
+cause is fixed in the flow (runs/layout-4.rst), and none of the fixes has
+been judged by sign-off yet. The ECO stage mends timing by threshold-voltage
+swaps only, since the detailed router, given a few changed nets on a routed
+database, takes up the whole design again (runs/layout-3.rst). The Design
+review table lists the design's own open findings.
