@@ -190,7 +190,10 @@ include scripts/bench_selftests.mk
 
 # Whole sign-off run and the project's own checks, from a clean checkout to GDS,
 # then the hand-off views and their checks. The merge fault campaign and the
-# bench probes do not read the layout, so they run beside signoff's run.
+# bench probes do not read the layout, and the own checks, the clock report,
+# the IR figure and the hand-off views read it but not signoff's results, so
+# both run beside signoff's run, each in its own log; the hand-off checks and
+# the final-netlist simulations read signoff's results and follow its run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, after a change that moves the
 # run's main figures, from this run
 SIGNOFF_ARGS ?=
@@ -200,13 +203,17 @@ signoff: layout
 	  $(MAKE) --no-print-directory merge-faults merge-faults-selftest MERGE_JOBS=3 || part=1; \
 	  $(MAKE) --no-print-directory bench-probes bench-selftests BENCH_PROBE_THREADS=3 || part=1; \
 	  exit $$part; } > build/signoff/beside.log 2>&1 & beside=$$!; \
+	{ part=0; \
+	  $(MAKE) --no-print-directory own-checks || part=1; \
+	  $(MAKE) --no-print-directory own-checks-selftest || part=1; \
+	  $(MAKE) --no-print-directory clock-report clock-report-selftest || part=1; \
+	  $(MAKE) --no-print-directory power-sources-check power-sources-selftest || part=1; \
+	  $(MAKE) --no-print-directory ir-figure ir-figure-selftest POWER_JOBS=3 || part=1; \
+	  $(MAKE) --no-print-directory handoff || part=1; \
+	  exit $$part; } > build/signoff/layout_checks.log 2>&1 & layout_checks=$$!; \
 	signoff run signoff/pupil_tracker.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-selftest || status=1; \
-	$(MAKE) --no-print-directory clock-report clock-report-selftest || status=1; \
-	$(MAKE) --no-print-directory power-sources-check power-sources-selftest || status=1; \
-	$(MAKE) --no-print-directory ir-figure ir-figure-selftest || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	wait $$layout_checks || { echo "signoff: an own check on the layout or the hand-off views failed"; status=1; }; \
+	cat build/signoff/layout_checks.log; \
 	$(MAKE) --no-print-directory handoff-check handoff-check-selftest || status=1; \
 	$(MAKE) --no-print-directory final-netlist-sims final-netlist-sims-selftest || status=1; \
 	wait $$beside || { echo "signoff: the merge fault campaign or the bench probes failed"; status=1; }; \

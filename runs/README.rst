@@ -22,7 +22,7 @@ layout-2         global route    -7.57      -0.016     -1.65   0                
 layout-3         sign-off        -40.4      -0.78      -43.3   0         fail   137,026 cells, 56.8%
 layout-3b        ECO, timing     -39.4      -0.73      -43.3                    registers swapped, 1,480 swaps
 layout-3c        ECO, checks                                             pass   routing and LVS pass
-layout-4         global route    -33.9      -0.37      +4.4    12                6,042 hold cells, 2.79%
+layout-4         hold repair     -33.9      -0.37      +4.4    12                6,042 hold cells, 2.79%
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -35,7 +35,8 @@ worst of every mode and corner (TT), DRC the deck's verdict. layout-3b and
 layout-3c are judged by ``signoff run --only`` on the checks named in their
 records. The figures of layout-4 are the flow's own at the hold stage, from
 the flow SDC at SS and FF with estimated wires, and its overflow the GCells
-that global routing left over capacity (runs/layout-4.rst).
+that global routing left over capacity; the global-route stage's hold repair
+did not end in the session (runs/layout-4.rst).
 
 runs/signoff.csv holds the main figures of run layout-1, written by ``signoff
 run --record``; later runs are compared with it. Run layout-3 differs in six

@@ -92,7 +92,11 @@ e        global routing with 150 iterations and the remainder, at     global rou
                                                                       WNS from -264.6 to +0.4 ps (camera inputs
                                                                       behind hold cells); hold repair had not
                                                                       ended after 30 minutes; stopped
-f        10 congestion iterations for the incremental routes         see below
+f        10 congestion iterations for the incremental routes         global routing as in e (12 GCells, 28
+                                                                      minutes); setup repair to +0.4 ps; hold
+                                                                      repair (292 endpoints, -30.9 ps) had not
+                                                                      ended after HOLD_MIN minutes when the
+                                                                      session's time ran out; stopped
 =======  ===========================================================  ==============================================
 
 In attempt e the incremental routes after repair warned that global routing
@@ -109,3 +113,45 @@ freed the HB cells still got 6,510 BUFx2. With every other buffer barred
 during the repair, it took the HB cell that was left. HB3xp67 in RVT gives 26
 ps at FF against 13 ps for a BUFx2, at 1.98 times that at SS for both, so a
 port needs fewer cells for the same delay.
+
+Placement of attempts c to f (runs/layout-4-place.png, from the placement
+stage's picture, scaled down): the camera's two stages sit in 24 columns in
+the north-west and north-east corners beside their pins, the logic spreads
+over the free area.
+
+.. image:: layout-4-place.png
+
+Global routing's congestion report of attempts e and f (reports/7_groute_congestion.rpt),
+all twelve GCells, all in the band beside the west camera pins::
+
+    capacity:22 usage:23 overflow:1  bbox = (4.5600, 264.4800) - (5.1300, 265.0500)
+    capacity:23 usage:24 overflow:1  bbox = (4.5600, 272.4600) - (5.1300, 273.0300)
+    capacity:22 usage:23 overflow:1  bbox = (4.5600, 267.9000) - (5.1300, 268.4700)
+    capacity:21 usage:22 overflow:1  bbox = (4.5600, 262.7700) - (5.1300, 263.3400)
+    capacity:22 usage:23 overflow:1  bbox = (4.5600, 259.9200) - (5.1300, 260.4900)
+    capacity:16 usage:17 overflow:1  bbox = (4.5600, 256.5000) - (5.1300, 257.0700)
+    capacity:22 usage:23 overflow:1  bbox = (4.5600, 263.9100) - (5.1300, 264.4800)
+    capacity:23 usage:24 overflow:1  bbox = (4.5600, 253.0800) - (5.1300, 253.6500)
+    capacity:22 usage:23 overflow:1  bbox = (4.5600, 270.7500) - (5.1300, 271.3200)
+    capacity:20 usage:21 overflow:1  bbox = (5.1300, 258.2100) - (5.7000, 258.7800)
+    capacity:22 usage:23 overflow:1  bbox = (4.5600, 254.2200) - (5.1300, 254.7900)
+    capacity:15 usage:16 overflow:1  bbox = (3.9900, 256.5000) - (4.5600, 257.0700)
+
+Where it stands
+---------------
+
+Layout-4 has not reached detailed routing. Its hold stage is the best of any
+layout so far (6,042 hold cells, 2.79% of cell area, against 4.41% in
+layout-3 and 6.71% in layout-1; setup -33.9 ps and hold +4.4 ps on estimated
+wires), and global routing leaves 12 GCells over by one track each. The
+global-route stage's own hold repair is now the slow step: with those GCells
+over capacity it ran over 30 minutes in attempts e and f, where layout-3's,
+with none, took minutes. The next run starts there; whether the repair ends,
+and what the detailed router makes of the west band, is not known.
+
+The camera inputs need the hold delay because each input budget counts from
+the early arrival of the register nearest the mean clock latency, while the
+first-stage flop is captured at its late arrival, and OpenSTA gives a port
+path no reconvergence credit: 10% of about 600 ps of clock latency, before
+the flop's hold time and the uncertainty. Clocking the camera's first stage
+early would remove most of it, and was not tried.

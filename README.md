@@ -30,8 +30,10 @@ flow afterwards (runs/layout-4.rst): the ECO stage's dropped router patches
 flow's port budgets counted from a reference register chosen before the
 wires had parasitics, the reset ports' hold left unchecked in the flow SDC,
 the camera flops' output inverters left across the die, and two macros'
-clock pins hung on one leaf. Run layout-4 takes the flow with these fixes to
-detailed routing; sign-off has not judged it yet.
+clock pins hung on one leaf. Run layout-4 took the flow with these fixes
+through hold repair (6,042 hold cells, 2.79% of cell area) and global
+routing, whose own hold repair did not end in the session; sign-off has not
+judged it.
 
 | target | limit | measured | run |
 |---|---|---|---|
