@@ -95,7 +95,7 @@ e        global routing with 150 iterations and the remainder, at     global rou
 f        10 congestion iterations for the incremental routes         global routing as in e (12 GCells, 28
                                                                       minutes); setup repair to +0.4 ps; hold
                                                                       repair (292 endpoints, -30.9 ps) had not
-                                                                      ended after HOLD_MIN minutes when the
+                                                                      ended after 40 minutes when the
                                                                       session's time ran out; stopped
 =======  ===========================================================  ==============================================
 
