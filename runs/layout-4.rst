@@ -94,9 +94,15 @@ e        global routing with 150 iterations and the remainder, at     global rou
                                                                       ended after 30 minutes; stopped
 f        10 congestion iterations for the incremental routes         global routing as in e (12 GCells, 28
                                                                       minutes); setup repair to +0.4 ps; hold
-                                                                      repair (292 endpoints, -30.9 ps) had not
-                                                                      ended after 40 minutes when the
-                                                                      session's time ran out; stopped
+                                                                      repair, 10 passes, 292 endpoints from
+                                                                      -30.9 to +3.4 ps with 232 buffers; the
+                                                                      stage ended after 6,158 s (4.6 GB) with
+                                                                      setup -4.6 ps and hold -16.3 ps on
+                                                                      estimated wires, one camera input flop
+                                                                      each; detailed routing had begun when
+                                                                      the session's time ran out, and the
+                                                                      next session routed from the saved
+                                                                      global-route database
 =======  ===========================================================  ==============================================
 
 In attempt e the incremental routes after repair warned that global routing
