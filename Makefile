@@ -99,9 +99,10 @@ droute: groute
 	$(call run_stage,droute,flow/droute.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_groute.odb,$(BUILD_DIR)/7_route.odb,\
 	    step $(OPENROAD) flow/droute.tcl)
 
-# Fix the last timing misses on the routed wires
+# Fix the last timing and slew misses on the routed wires; the stage also
+# times rst_n at the capture mode's budget
 eco: droute
-	$(call run_stage,eco,flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
+	$(call run_stage,eco,flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl $(SETTINGS) $(SDC_DEPS) $(dir $(SDC_FILE))resets_scan.sdc $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
 	    step $(OPENROAD) flow/eco.tcl; step $(OPENROAD) flow/eco_apply.tcl)
 
 # The final stage fills, streams and draws the layout

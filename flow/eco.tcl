@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 #
-# The stage mends the last setup and hold misses by threshold-voltage swaps
-# alone (flow/vt_swap.tcl): the three flavours share outline and pins, so no
+# The stage mends the last setup, hold and slew misses by threshold-voltage
+# swaps alone (flow/vt_swap.tcl): the three flavours share outline and pins, so no
 # wire changes and the routed database stays as the router left it. Buffers or
 # resizing would need routing again, and the detailed router in a new session
 # takes up every net of the design: on run layout-1's routed database, 40 nets
@@ -19,6 +19,12 @@ set_thread_count $thread_count
 # passes of each kind of swap
 set eco_setup_floor 10
 set eco_passes 6
+
+# Setup slack in ps that the setup swaps aim for. Run layout-4's stage left
+# cam_in_data[272] at +0.1 ps by its own figures, and sign-off read -0.9 ps on
+# the same database; after many swaps in one session the stage's setup figures
+# drift (see the report below), so the swaps aim a little above zero.
+set eco_setup_target 5
 
 read_libraries $timing_corners
 read_db $build_dir/7_route.odb
@@ -49,6 +55,22 @@ foreach {corner process} $timing_corners {
 }
 reread_constraints
 
+# Time rst_n at the tester budget of scan capture as well. The flow SDC gives
+# rst_n the func mode's asynchronous bound, with no delay outside the pin, but
+# in capture test_mode passes it around the synchronizer to the banks' reset
+# flops, and the capture SDC gives it 40% of the period outside (Pupil tracker
+# interface, Reset). Run layout-4 missed capture setup there by 10.7 ps at SS
+# (rst_n to u_ts_bank[1].u_reset.u_flop), which the stage did not see. The
+# hold budget is the same. The func bound into the synchronizer's first stage,
+# a max delay that ignores clock latency, would count the tester budget from
+# the ideal edge and miss by about 185 ps, which no mode checks: capture times
+# that path as the other reset paths. OpenSTA has no reset_path, so this
+# session leaves that one setup check out; sign-off times it in every mode.
+set clk_period 1000
+set at_clk [at_mean_arrival clk]
+source [file join [file dirname $sdc_file] resets_scan.sdc]
+set_false_path -setup -from [get_ports rst_n] -to [get_pins *u_stage1/D]
+
 proc report_state {when} {
     lassign [timing_state] setup_ws setup_tns hold_ws hold_tns
     puts [format "ECO: %s, setup worst %.1f ps total %.1f ps, hold worst %.1f ps total %.1f ps, SLVT %.1f%%" \
@@ -63,7 +85,7 @@ report_checks -path_delay min -group_path_count 20 -format end >> $report
 # Hold first, since it fails the chip at any clock; then setup, with the hold
 # target as its floor; then hold once more for what the setup swaps took.
 set hold_target [expr {$eco_hold_margin * 1e-12}]
-set setup_target 0.0
+set setup_target [expr {$eco_setup_target * 1e-12}]
 set hold_floor $hold_target
 set setup_floor [expr {$eco_setup_floor * 1e-12}]
 set swaps [vt_repair min $hold_target $setup_floor $max_slvt_share $eco_passes]
@@ -72,6 +94,14 @@ set swaps [vt_repair max $setup_target $hold_floor $max_slvt_share $eco_passes]
 report_state "after $swaps setup swaps"
 set swaps [vt_repair min $hold_target $setup_floor $max_slvt_share $eco_passes]
 report_state "after $swaps more hold swaps"
+
+# Slew last: a pin over its limit gets its net's driver one flavour faster,
+# kept only where the pin's slew falls and setup and hold stay above their
+# floors. Run layout-4 left one net over the limit at SS: chain 15's last flop
+# drives its camera output inverter and the scan_out[15] port buffer 98 um
+# away, a wire that repair on estimated wires had not seen.
+set swaps [vt_slew_repair $setup_floor $hold_floor $max_slvt_share]
+report_state "after $swaps slew swaps"
 
 # Report from the wires as routed. After many swaps in one session the setup
 # figures can be far off: run layout-3's stage printed -905.6 ps, and the saved

@@ -190,3 +190,73 @@ proc vt_repair {kind target floor max_share max_passes} {
     }
     return $total
 }
+
+# Pins over their slew limit at any loaded corner, as a dict of pin name to
+# slack in ps, read from OpenSTA's violator report
+proc slew_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+            if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} { dict set pins $pin $slack }
+        } elseif {[regexp {VIOLATED} $line]} {
+            stage_error "unparsed slew report line: $line"
+        }
+    }
+    return $pins
+}
+
+# Mend slew misses by swapping each violating net's driver one flavour faster.
+# A swap is kept only if the pin's slack rose and setup and hold stayed above
+# their floors (or did not fall where already below). Returns the kept swaps.
+proc vt_slew_repair {setup_floor hold_floor max_share} {
+    global vt_faster
+    set clock_cells [clock_instances]
+    set kept 0
+    set tried {}
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set violations [slew_violations]
+        if {[dict size $violations] == 0} break
+        set pass_kept 0
+        dict for {pin slack} $violations {
+            set sta_pin [get_pins -quiet $pin]
+            if {[llength $sta_pin] != 1} continue
+            set iterm [sta::sta_to_db_pin $sta_pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set inst [$other getInst]
+                set name [string map {\\[ [ \\] ]} [$inst getName]]
+                if {[dict exists $tried $name] || [dict exists $clock_cells $name]} continue
+                dict set tried $name 1
+                set old [[$inst getMaster] getName]
+                set vt [vt_flavour $old]
+                if {$vt eq ""} continue
+                set step [dict get $vt_faster $vt]
+                if {$step eq "" || ($step eq "SL" && [slvt_share] >= $max_share)} continue
+                set new [vt_master $old $step]
+                if {$new eq ""} continue
+                lassign [timing_state] setup_ws setup_tns hold_ws hold_tns
+                replace_cell $name $new
+                lassign [timing_state] setup_ws2 setup_tns2 hold_ws2 hold_tns2
+                set after [slew_violations]
+                set slack2 [expr {[dict exists $after $pin] ? [dict get $after $pin] : 1e9}]
+                set keep [expr {$slack2 > $slack && [dict size $after] <= [dict size $violations]
+                                && $setup_ws2 >= min($setup_ws, $setup_floor) && $hold_ws2 >= min($hold_ws, $hold_floor)
+                                && $hold_tns2 >= $hold_tns}]
+                if {$keep} {
+                    puts [format "ECO: slew %s %s -> %s, %s slack %.1f -> %s ps" $name $old $new $pin $slack \
+                        [expr {$slack2 > 1e8 ? "met" : [format %.1f $slack2]}]]
+                    incr pass_kept
+                } else {
+                    replace_cell $name $old
+                }
+            }
+        }
+        incr kept $pass_kept
+        puts "ECO: slew pass $pass, [dict size $violations] pins over their limit, $pass_kept swaps kept, [dict size [slew_violations]] now"
+        if {$pass_kept == 0} break
+    }
+    return $kept
+}

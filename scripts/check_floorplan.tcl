@@ -230,7 +230,10 @@ proc driving_port {iterm} {
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} { set driver $other }
         }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+        # Buffers and the HB delay cells that hold repair puts on inputs
+        if {$driver eq ""} { return "" }
+        set driver_master [[[$driver getInst] getMaster] getName]
+        if {!([string match BUF* $driver_master] || [string match HB* $driver_master])} { return "" }
         set iterm [[$driver getInst] findITerm A]
     }
     return ""

@@ -191,7 +191,12 @@ dict for {chain items} $elements {
             if {$inst eq "NULL"} { lappend bad_cells "$instance is not in the database"; continue }
             dict set instances $instance $inst
             set master [[$inst getMaster] getName]
-            if {$master ne $cell} { lappend bad_cells "$instance is $master, the file says $cell" }
+            # The ECO stage swaps threshold voltage, which keeps the cell's
+            # function, outline and pins: compare the cell without its flavour
+            set flavourless {_ASAP7_75t_(SL|L|R)$}
+            if {[regsub $flavourless $master ""] ne [regsub $flavourless $cell ""]} {
+                lappend bad_cells "$instance is $master, the file says $cell"
+            }
             set pattern [expr {$kind eq "flop" ? "SDFH*" : "${lockup_cell}_*"}]
             if {![string match $pattern $master]} { lappend bad_cells "$instance ($master) cannot be a $kind" }
             if {($kind eq "flop") != ($in_pin eq "SI") || [$inst findITerm $in_pin] eq "NULL" || [$inst findITerm $out_pin] eq "NULL"} {
