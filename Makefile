@@ -100,10 +100,12 @@ droute: groute
 	    step $(OPENROAD) flow/droute.tcl)
 
 # Fix the last timing and slew misses on the routed wires; the stage also
-# times rst_n at the capture mode's budget
+# times rst_n at the capture mode's budget, and takes out router patches that
+# touch nothing of their net
 eco: droute
-	$(call run_stage,eco,flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl $(SETTINGS) $(SDC_DEPS) $(dir $(SDC_FILE))resets_scan.sdc $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
-	    step $(OPENROAD) flow/eco.tcl; step $(OPENROAD) flow/eco_apply.tcl)
+	$(call run_stage,eco,flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl flow/floating_patches.py $(SETTINGS) $(SDC_DEPS) $(dir $(SDC_FILE))resets_scan.sdc $(BUILD_DIR)/7_route.odb,$(BUILD_DIR)/7_eco.odb,\
+	    step $(OPENROAD) flow/eco.tcl; step $(OPENROAD) flow/eco_apply.tcl; \
+	    step env FLOATING_DB=$(BUILD_DIR)/7_eco.odb FLOATING_DIR=$(BUILD_DIR)/floating $(OPENROAD) -python flow/floating_patches.py)
 
 # The final stage fills, streams and draws the layout
 final: eco
