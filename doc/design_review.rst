@@ -13,7 +13,7 @@ id     failing case                                                          sev
 R1     The reset conic sits 60 px from the pupil, no event is fitted, and a  high      A batch is 256 accepted events whatever their weights. A    bench run reacquire             passes, bench-1
        batch of 256 fitted events never closes, so tracking freezes.                   failed batch keeps the conic and puts the gate into
                                                                                        acquisition (wide band, circle around the batch mean).
-R2     The shift SDC held scan_en at 1, so no edge passed the ICGs in        high      In shift only test_mode is held and scan_en is timed.       constraints/shift.sdc, shift    partly open
+R2     The shift SDC held scan_en at 1, so no edge passed the ICGs in        high      In shift only test_mode is held and scan_en is timed.       constraints/shift.sdc, shift    passes, layout-4
        OpenSTA and every gated flop's shift hold went unchecked.                                                                                   timing in the flow and signoff
 R3     A TAP-started BIST leaves the start toggle at 1; rst_n alone resets   high      Crossings carry levels that reset to 0, receivers act on    bench run resets                passes, bench-1
        the clk-side edge register, and March C- restarts over live data.               a synchronized rising edge, and an edge register follows
@@ -61,14 +61,13 @@ R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low
        clusters that then take edge events out of the fit.
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
 
-A status names the run in runs/ that showed the fix. R2 is partly open: run
-layout-3 timed the shift mode on the built tree at sign-off, every gated flop
-included, and met setup; shift hold misses only at the ``ring_rst_n`` port
-(-40.9 ps at SS), which stays open in signoff/pending. Its cause was read
-after that run: the flow SDC left the reset ports' hold into their
-synchronizers unchecked, as the func mode does, while capture and shift check
-it, so no stage repaired it; the flow now times it (runs/layout-4.rst). R2
-closes when shift hold passes at sign-off. R11 passed on run layout-3's final netlist with the chains
+A status names the run in runs/ that showed the fix. R2 passes on run
+layout-4: sign-off timed the shift mode on the built tree, every gated flop
+included, and met setup and hold at every corner (hold +3.0 ps at FF). Run
+layout-3 had missed shift hold at the ``ring_rst_n`` port by 40.9 ps, because
+the flow SDC left the reset ports' hold into their synchronizers unchecked, as
+the func mode does, while capture and shift check it; the flow now times it
+(runs/layout-4.rst). R11 passed on run layout-3's final netlist with the chains
 stitched (make four-state-final, as on the synthesized netlist in run
 four-state-1). R13 passed on run
 layout-3: signoff's drop at workload power is 1.15% (limit 2.4%), and the

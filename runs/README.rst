@@ -22,7 +22,9 @@ layout-2         global route    -7.57      -0.016     -1.65   0                
 layout-3         sign-off        -40.4      -0.78      -43.3   0         fail   137,026 cells, 56.8%
 layout-3b        ECO, timing     -39.4      -0.73      -43.3                    registers swapped, 1,480 swaps
 layout-3c        ECO, checks                                             pass   routing and LVS pass
-layout-4         hold repair     -33.9      -0.37      +4.4    12                6,042 hold cells, 2.79%
+layout-4         sign-off        -10.7      -0.048     +3.0    12        pass   131,081 cells, 56.3%
+layout-4b        sign-off        +4.2       0          +3.0    12        pass   ECO redone; OPEN: routing, clocks
+layout-4c        patch, checks                                           pass   floating patch removed
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -33,20 +35,23 @@ stopped in its second iteration. Those of layout-3 are sign-off's: WNS and TNS
 are the worst mode's output setup at SS (every register path met), hold the
 worst of every mode and corner (TT), DRC the deck's verdict. layout-3b and
 layout-3c are judged by ``signoff run --only`` on the checks named in their
-records. The figures of layout-4 are the flow's own at the hold stage, from
-the flow SDC at SS and FF with estimated wires, and its overflow the GCells
-that global routing left over capacity; the global-route stage's hold repair
-did not end in the session (runs/layout-4.rst).
+records. The figures of layout-4 and layout-4b are sign-off's: WNS and TNS
+the worst mode's setup at SS (capture in layout-4), hold the worst of every
+mode and corner (FF), overflow the GCells that global routing left over
+capacity. layout-4b is ``make signoff`` at commit 6d580dd on layout-4's
+routed database with the ECO and final stages redone; layout-4c is that
+database with one floating router patch removed, judged by ``signoff run
+--only routing,drc,lvs`` (runs/layout-4.rst).
 
-runs/signoff.csv holds the main figures of run layout-1, written by ``signoff
-run --record``; later runs are compared with it. Run layout-3 differs in six
-of them because of its fixes, and the file is written again by the first
-whole run that passes.
+runs/signoff.csv holds the main figures of run layout-4b, written by
+``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs
+are compared with it.
 
 Release
 -------
 
-Release 1.0 has not been made: no run has passed sign-off, and ``signoff run
+Release 1.0 has not been made: no run has passed sign-off (layout-4b ended
+SIGNOFF OPEN with two open items), and ``signoff run
 signoff/pupil_tracker.toml --release``, which fails on any open item, has not
 been run. Its row is added here by the run that makes it.
 

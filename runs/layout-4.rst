@@ -143,21 +143,159 @@ all twelve GCells, all in the band beside the west camera pins::
     capacity:22 usage:23 overflow:1  bbox = (4.5600, 254.2200) - (5.1300, 254.7900)
     capacity:15 usage:16 overflow:1  bbox = (3.9900, 256.5000) - (4.5600, 257.0700)
 
+Stages of attempt f
+-------------------
+
+Each stage's own figures (flow SDC, SS and FF; estimated wires up to global
+routing, extracted wires in the ECO stage), from build/pupil_tracker/logs of
+``make layout NUM_THREADS=8``. Detailed routing restarted in the next session
+from the saved global-route database, whose stamp was valid.
+
+===================  ===============================================================
+stage                result
+===================  ===============================================================
+placement            118,962 cells, 17,352 um2, 54.1%; camera flops and their
+                     output cells by their pins; WNS -49.1 ps (335 s)
+clock tree           372 gates moved to their flops; 12 macros on buffers of their
+                     own; clk mean latency 598.7 ps (277 s)
+stitch               16 chains of 1,166 flops, 10 lockup latches (57 s)
+hold                 HB3xp67 cells only: 6,042 hold cells, setup -33.9 ps, hold
+                     +4.4 ps (192 s)
+global route         12 GCells over by one track; setup +0.4 ps after repair,
+                     hold repair 232 cells in 10 passes; at the end setup -4.6 ps
+                     and hold -16.3 ps, one camera input flop each (6,158 s)
+detailed route       28,417 violations after the first iteration, 3,481, 1,908,
+                     48, 5, 5, then 0; 8,750 s (2 h 26 min), 42.6 GB on 8 threads
+ECO                  extracted: setup -11.2 ps, hold -10.3 ps; 495 hold swaps to
+                     +3.0 ps, 5 setup swaps; 500 swaps in all (316 s)
+final                fill, DEF, GDS and picture (62 s)
+===================  ===============================================================
+
+Routed layout (runs/layout-4.png, the final stage's picture, scaled down):
+
+.. image:: layout-4.png
+
+Sign-off of run layout-4
+------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at commit aa9b186 took the
+stamped stages and ran ``signoff run`` whole (3,072 s). It ended SIGNOFF FAIL:
+24 checks passed, routing, slack and clocks failed, and electrical stood open
+on its pending row. Every miss of layout-3 that its fixes aimed at passed:
+hold in every mode and corner (worst +3.0 ps at FF, in shift +3.0 ps, against
+-43.3 ps), output setup (+152 ps at SS, against -40.4 ps), port skew (32 ps at
+SS, limit 50, against 83), and DRC and LVS (the router's patches kept). The
+record check wrote the run's figures to runs/signoff.csv and compared none.
+New misses, each read to its cause:
+
+- Capture setup, -10.7 ps at SS, ``rst_n`` to the eight timestamp banks'
+  reset flops (seven endpoints). The flow SDC gives ``rst_n`` the func mode's
+  asynchronous bound with no delay outside the pin; capture passes it around
+  the synchronizer with 40% of the period outside, and no stage timed that
+  budget. The path carries the hold cell that the reset's hold check asked
+  for (99 ps at SS).
+- Setup -0.9 ps at SS on ``cam_in_data[272]`` (func, bist, tap). The ECO
+  stage's own figure for it was +0.1 ps after its setup swaps.
+- Slew: one net over 320 ps at SS (351 ps at ``port_buffer_scan_out_15_/A``):
+  chain 15 ends on the camera output flop ``cam_out_data[277]``, whose QN
+  drives its output inverter and, 98 um away, the ``scan_out[15]`` port
+  buffer. Row kept in signoff/pending from the ECO stage's own report.
+- Clock slew at TT: 14 pins over 60 ps, worst 75.8 ps at
+  ``u_acc.moment[7].sum_low[10]``. The leaf buffers of clock gate
+  ``_110315_``'s tree stand 40 to 60 um from their flops, one leaf of
+  ``clk_port_regs`` drives a 96 um wire, and two macros' clock buffers see 61
+  and 62 ps at the macro pin. A probe with sign-off's TT parasitics gave the
+  same 75.76 ps; an SLVT driver gave 74.6 ps and a BUFx24 72.7 ps, so the
+  wire, not the driver, sets it, and the fix lies in the clock-tree stage.
+- Routing: one Min Area marker on M4, net ``_015474_``. The net's wire holds
+  a router patch of 82 x 24 nm (DEF ``RECT ( 125 -252 207 -228 )`` from
+  ``( 97929 72060 )``) that touches none of the net's other shapes; the
+  detailed router had ended with 0 violations, and it is already in the
+  routed database, before the ECO stage.
+
+The project's own checks on the same database (make signoff's log): chain
+balance, SLVT share (1.7%), hold buffers (2.86% of cell area), scan shift and
+the four-state check passed. The chain check and the final floorplan check
+failed on the ECO stage's work, not on the layout: the chain check compared
+each cell with its threshold flavour, which the swaps change, and the
+floorplan check traced ``scan_en`` only through BUF cells, while hold repair
+had put an HB delay cell at the port. Both were corrected (commit 6d580dd)
+and pass on this database. The clock report and the IR figure were stopped
+with the run's tail to start the next run.
+
+The ECO stage was then extended (commit 6d580dd): it times ``rst_n`` at the
+capture budget as well, aims setup swaps at +5 ps, and swaps a slew-violating
+net's driver one flavour faster where that helps. Its trial on the routed
+database saw the capture paths at -9.7 ps, mended them and the camera input
+to +5.3 ps, and cleared the slew net by an SLVT swap of ``cam_out_data[277]``.
+
+Sign-off of run layout-4b
+-------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at commit 6d580dd redid
+the ECO stage (316 s: the same 495 hold swaps, 16 setup swaps to +5.3 ps by
+its own figures, one slew swap; 512 swaps in all) and the final stage, and
+ran ``signoff run`` whole (3,187 s). It ended SIGNOFF OPEN: 26 checks passed,
+and routing and clocks failed exactly on their pending rows.
+
+==========================  ==============================  ==============================
+figure (sign-off)           layout-4                        layout-4b
+==========================  ==============================  ==============================
+setup, worst mode at SS     -10.7 ps (capture, ``rst_n``)   +4.2 ps (``cam_in_data[36]``)
+hold, worst mode and        +3.0 ps (FF)                    +3.0 ps (FF); +9.8 TT, +16.5 SS
+corner
+output setup at SS          +152 ps                         +166 ps
+slew at SS                  3 pins over (351 ps)            none over
+clock slew at TT            75.8 ps, 14 pins over           the same
+port skew (clk, SS)         32 ps                           32 ps
+routing                     1 Min Area marker               the same
+DRC, LVS                    pass                            pass
+power at TT (workload)      82.5 mW                         82.5 mW
+IR drop (workload)          1.14% (VSS)                     1.14% (VSS)
+wire                        912.5 mm, 1,279,425 vias        the same
+==========================  ==============================  ==============================
+
+The project's own checks passed on layout-4b's database with the corrected
+chain and floorplan checks: 16 chains of 1,166 flops, SLVT 1.7% of cells,
+hold buffers 2.86% of cell area (6,236 cells), utilization 55.9%, aspect
+1.201, pins on their sides, scan shift through all 16 chains (2,356 cycles)
+and the four-state reset check on the final netlist; every self-test failed
+its bad input as expected. The clock report (own extraction) gives ``clk``
+registers at 511.9 to 612.0 ps at SS (mean 548.5, skew 100.1 ps) and 322.1
+to 387.3 ps at FF (skew 75.4 ps), in every mode.
+
+Run layout-4c
+-------------
+
+Layout-4b's ECO database with flow/floating_patches.py applied (commit
+87e3da9), filled and streamed by the final stage in a scratch build folder,
+and judged by ``signoff run signoff/pupil_tracker.toml -D
+layout=build/pt5/7_final --only routing,drc,lvs``. The script found the one
+patch of net ``_015474_`` and no other; the database's DEF afterwards differs
+from the one before by that line only. Routing passed every rule (its only
+failed item was the pending row, then stale, which was removed), and LVS
+and DRC passed. Since the ECO and final stages repeat exactly, this is the
+database that the flow at commit 87e3da9 builds from layout-4's routed
+database; a whole run of it has not been made.
+
 Where it stands
 ---------------
 
-Layout-4 has not reached detailed routing. Its hold stage is the best of any
-layout so far (6,042 hold cells, 2.79% of cell area, against 4.41% in
-layout-3 and 6.71% in layout-1; setup -33.9 ps and hold +4.4 ps on estimated
-wires), and global routing leaves 12 GCells over by one track each. The
-global-route stage's own hold repair is now the slow step: with those GCells
-over capacity it ran over 30 minutes in attempts e and f, where layout-3's,
-with none, took minutes. The next run starts there; whether the repair ends,
-and what the detailed router makes of the west band, is not known.
+Run layout-4b is the closest to sign-off so far: every timing, electrical,
+DRC, LVS, power and IR check passes, and two checks stay open. The floating
+router patch is removed by the ECO stage from commit 87e3da9 on
+(flow/floating_patches.py), and run layout-4c's routing, DRC and LVS checks
+pass with it; no whole run has judged it yet. The clock slew at TT needs the clock-tree stage to keep leaf buffers
+beside their flops (the gated tree of ``_110315_``, the ``clk_port_regs``
+leaf that feeds three macro buffers, and the macro buffers of
+``u_ts_bank[0]`` and ``[7]``), which means routing again: about four hours
+from the clock tree to sign-off.
 
-The camera inputs need the hold delay because each input budget counts from
-the early arrival of the register nearest the mean clock latency, while the
-first-stage flop is captured at its late arrival, and OpenSTA gives a port
-path no reconvergence credit: 10% of about 600 ps of clock latency, before
-the flop's hold time and the uncertainty. Clocking the camera's first stage
-early would remove most of it, and was not tried.
+The global-route stage took 1 h 43 min, most of it in hold repair, which
+reroutes each change with the 12 GCells over capacity; the camera inputs need
+the hold delay because each input budget counts from the early arrival of the
+register nearest the mean clock latency, while the first-stage flop is
+captured at its late arrival, and OpenSTA gives a port path no reconvergence
+credit: 10% of about 550 ps of clock latency, before the flop's hold time and
+the uncertainty. Clocking the camera's first stage early would remove most of
+it, and was not tried.

@@ -11,8 +11,8 @@ pupil_tracker,exceptions,27
 pupil_tracker,hold_slack_ns,0.002978
 pupil_tracker,max_delays_ns,6
 pupil_tracker,period_ns,1
-pupil_tracker,power_mw,82.5392
-pupil_tracker,setup_slack_ns,-0.010663
+pupil_tracker,power_mw,82.5396
+pupil_tracker,setup_slack_ns,0.004238
 pupil_tracker,synth_cells,119095
 pupil_tracker,timed_endpoints,213959
 pupil_tracker,wire_length_um,912531

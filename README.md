@@ -10,7 +10,7 @@ batch of 256 events. Ellipse and glints leave on a 64-bit stream, and a 288-bit
 camera bus crosses the block through two register stages. Test access is full
 scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
-![Routed layout, run layout-3](runs/layout-3.png)
+![Routed layout, run layout-4](runs/layout-4.png)
 
 The specification is in doc/: the Pupil tracker plan (function, numerics,
 floorplan, clocking, power), the Pupil tracker interface (ports, registers,
@@ -19,44 +19,49 @@ that decided something.
 
 ## Targets and measured results
 
-The figures come from run layout-3: the RTL frozen at commit 98b88a4, routed
-by `make droute` at commit ad8fa56 and taken on by `make signoff` at commit
-114ddca (the flow files that the stages read are the same at both), unless
-the run column names another. The block is not signed off: `signoff run`
-ended with SIGNOFF FAIL, and every miss stands in signoff/pending with its
-figure and cause (runs/layout-3.rst). The causes were read and fixed in the
-flow afterwards (runs/layout-4.rst): the ECO stage's dropped router patches
-(run layout-3c passes routing, drc and lvs with the corrected stage), the
-flow's port budgets counted from a reference register chosen before the
-wires had parasitics, the reset ports' hold left unchecked in the flow SDC,
-the camera flops' output inverters left across the die, and two macros'
-clock pins hung on one leaf. Run layout-4 took the flow with these fixes
-through hold repair (6,042 hold cells, 2.79% of cell area) and global
-routing, whose own hold repair did not end in the session; sign-off has not
-judged it.
+The figures come from run layout-4b: the RTL frozen at commit 98b88a4, the
+flow through detailed routing of run layout-4 (runs/layout-4.rst), and `make
+signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit 6d580dd, which redid
+the ECO and final stages and ran `signoff run` whole, unless the run column
+names another. The block is not signed off: `signoff run` ended with
+SIGNOFF OPEN, 26 checks passed and two open on their pending rows:
+
+- routing: one Min Area marker on M4, a floating 82 x 24 nm router patch in
+  net `_015474_`. The ECO stage now takes such patches out
+  (flow/floating_patches.py, commit 87e3da9); run layout-4c applied it
+  to layout-4b's database, and `signoff run --only routing,drc,lvs` passed
+  routing and LVS with it (runs/layout-4.rst), so its pending row was
+  removed. No whole run has judged it.
+- clocks: 14 clock pins over 60 ps at TT, worst 75.8 ps, on three leaf nets
+  whose wires are too long; threshold swaps do not reach it, and the fix lies
+  in the clock-tree stage, which has not been run again.
+
+Every miss of run layout-3 passed at sign-off: hold, output setup, port
+skew, slew, DRC and LVS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained intake | 2.0 cycles per event | 2.000 | layout-3 (signoff bench) |
-| batch close to ellipse | 512 cycles | 406 | layout-3 |
-| fitted events dropped | 0 at full rate | 0 | layout-3 |
-| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-3 |
-| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-3 |
-| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-3 |
-| cells | planned 100,000 (limit 150,000) | 112,492 logic cells | layout-3 |
-| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 56.8% placed | layout-3 |
-| setup, every mode, SS | 0 | every register path met; -40.4 ps at 44 cam_out_data outputs | layout-3 |
-| hold, every mode and corner | 0 | -43.3 ps at TT, -40.9 at SS, -37.5 at FF, input ports only | layout-3 |
-| slew and capacitance | Liberty's | 54 pins over slew at SS (worst 424 ps), none over capacitance | layout-3 |
-| routing, DRC, LVS | clean | fail: router patches dropped by the ECO's extraction; pass with the corrected stage | layout-3; layout-3c (signoff --only) |
-| clock-pin slew at TT, port skew | 60 ps, 50 ps | 129.4 ps and 83.0 ps, both on one leaf | layout-3 |
-| RTL against netlist | equivalent | passes | layout-3 |
-| IR drop at workload power | 2.4% | 1.15% at 84.4 mW (8.1 mV) | layout-3 |
-| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.44% (VSS) at 105.5 mW, 1.25 x the saccade burst | layout-3 (own script) |
-| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-3 (own script) |
-| SLVT share | at most 32% of cells | 1.7% | layout-3 (own script) |
-| hold buffers | under 8% of cell area | 4.41% | layout-3 (own script) |
-| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-3 (own scripts) |
+| sustained intake | 2.0 cycles per event | 2.000 | layout-4b (signoff bench) |
+| batch close to ellipse | 512 cycles | 406 | layout-4b |
+| fitted events dropped | 0 at full rate | 0 | layout-4b |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-4b |
+| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-4b |
+| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-4b |
+| cells | planned 100,000 (limit 150,000) | 112,492 logic cells, 131,081 placed | layout-4b |
+| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 56.3% placed | layout-4b |
+| setup, every mode, SS | 0 | +4.2 ps (cam_in_data[36], func, capture, bist, tap) | layout-4b |
+| hold, every mode and corner | 0 | +3.0 ps at FF, +9.8 at TT, +16.5 at SS | layout-4b |
+| slew and capacitance | Liberty's | none over | layout-4b |
+| routing, DRC, LVS | clean | DRC and LVS pass; routing: one floating M4 patch | layout-4b |
+| routing with the patch removed | clean | passes | layout-4c (signoff --only) |
+| clock-pin slew at TT, port skew | 60 ps, 50 ps | 75.8 ps, 14 pins over (open); port skew 32 ps | layout-4b |
+| RTL against netlist | equivalent | passes | layout-4b |
+| IR drop at workload power | 2.4% | 1.14% at 82.5 mW (8.0 mV) | layout-4b |
+| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.43% (VSS) at 103.2 mW, 1.25 x the saccade burst (BIST 72.0 mW) | layout-4b (own script) |
+| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-4b (own script) |
+| SLVT share | at most 32% of cells | 1.7% | layout-4b (own script) |
+| hold buffers | under 8% of cell area | 2.86% (6,236 cells) | layout-4b (own script) |
+| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-4b (own scripts) |
 
 ## Using the repository
 
@@ -113,9 +118,11 @@ simulations. The merge fault campaign, the bench probes, the own checks, the
 clock report, the IR figure and the hand-off views run beside signoff's run,
 since none of them reads its results; the hand-off checks and the
 final-netlist simulations follow it. `make signoff SIGNOFF_ARGS=--record`
-renews runs/signoff.csv from the run. Run layout-3 took about 45 minutes to global routing, 2 h 22
-min of detailed routing (43.5 GB on 8 threads) and 1 h 13 min for signoff's
-run; it runs outside CI.
+renews runs/signoff.csv from the run. Run layout-4 took 21 minutes from
+synthesis to hold repair, 1 h 43 min of global routing (most of it in the
+hold repair that reroutes each change), 2 h 26 min of detailed routing (42.6
+GB on 8 threads), 6 minutes for the ECO and final stages, and 53 minutes for
+signoff's run (layout-4b); it runs outside CI.
 
 The project's own checks (scripts/, run by `make own-checks`) cover what
 `signoff` does not measure: chain structure and balance against the chain
@@ -130,16 +137,9 @@ The flow writes the scan chain description beside the database:
 (chain, scan_in and scan_out port, flops, lockups).
 
 Open items, each in signoff/pending with its figure and cause from run
-layout-3: the routing and DRC markers from the router's dropped patches (the
-ECO stage now makes its swaps on the routed database as read from disk,
-flow/eco_apply.tcl), 19 M2 shapes missing from the GDS, hold at the input
-ports (the flow chose its port budgets' reference register before the wires
-had parasitics, and left the reset ports' hold unchecked), output setup at
-`cam_out_data` and 54 slew misses (the camera flops' output inverters stayed
-across the die), one clock leaf's slew and skew (two macros' clock pins on
-it), the record of layout-1's figures and the timing models' optimism. Each
-cause is fixed in the flow (runs/layout-4.rst), and none of the fixes has
-been judged by sign-off yet. The ECO stage mends timing by threshold-voltage
-swaps only, since the detailed router, given a few changed nets on a routed
-database, takes up the whole design again (runs/layout-3.rst). The Design
-review table lists the design's own open findings.
+layout-4b: 14 clock pins over the 60 ps clock slew bar at TT (long leaf wires of the
+clock tree), and the own row for the Liberty timing models. The ECO stage
+mends timing and slew by threshold-voltage swaps only, since the detailed
+router, given a few changed nets on a routed database, takes up the whole
+design again (runs/layout-3.rst). The Design review table lists the design's
+own open findings.
