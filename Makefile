@@ -217,8 +217,10 @@ signoff: layout
 	signoff run signoff/pupil_tracker.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	wait $$layout_checks || { echo "signoff: an own check on the layout or the hand-off views failed"; status=1; }; \
 	cat build/signoff/layout_checks.log; \
-	$(MAKE) --no-print-directory handoff-check handoff-check-selftest || status=1; \
-	$(MAKE) --no-print-directory final-netlist-sims final-netlist-sims-selftest || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff-check-selftest || status=1; \
+	$(MAKE) --no-print-directory final-netlist-sims || status=1; \
+	$(MAKE) --no-print-directory final-netlist-sims-selftest || status=1; \
 	wait $$beside || { echo "signoff: the merge fault campaign or the bench probes failed"; status=1; }; \
 	cat build/signoff/beside.log; \
 	exit $$status

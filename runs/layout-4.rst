@@ -264,6 +264,24 @@ its bad input as expected. The clock report (own extraction) gives ``clk``
 registers at 511.9 to 612.0 ps at SS (mean 548.5, skew 100.1 ps) and 322.1
 to 387.3 ps at FF (skew 75.4 ps), in every mode.
 
+Hand-off views and final-netlist simulations of run layout-4b, from the same
+``make signoff``: the views were written (25 files in the manifest); the LEF
+reads back with the die size, 802 signal pins and their sides; the netlist
+without fill equals the one signoff's gate-level runs read, and the flow's
+final netlist without physical cells. The four timing models met the 10 ps
+margin at every port but the outputs ``cam_out_data[174]`` to ``[199]`` and
+``cam_out_valid``, whose model arrivals are 10.3 to 15.1 ps early at SS (16
+port checks) and up to 18.8 ps at FF (35), in func and shift alike; the own
+row ``handoff_models`` keeps it open. The shift models' check first stopped
+on the shift SDC's ``ring_data_pins`` variable, which the check's port-only
+copy of the SDC kept while dropping the command that set it; the check now
+drops the commands that use such variables too, and ran. TAP (IDCODE,
+BYPASS, BIST with a stuck bit found in macro 5) and BIST runs passed on the
+final netlist in signoff's gate-level simulation, and the shift through all
+16 chains passed; their self-tests failed their bad inputs as expected. The
+merge fault campaign (951 of 951 faults detected) and the bench probes
+passed beside the run.
+
 Run layout-4c
 -------------
 

@@ -40,12 +40,22 @@ proc constraint_lines {} {
     return $kept
 }
 
-# A model knows only its ports, so commands on internal pins and cells are left out. The global
-# derates stay, because the top applies them to the model's arcs as to any cell's.
+# A model knows only its ports, so commands on internal pins and cells are left out, and so
+# are the commands that use a variable which such a command set (the shift mode's
+# ring_data_pins, for one). The global derates stay, because the top applies them to the
+# model's arcs as to any cell's.
 proc model_lines {lines} {
     set kept {}
+    set internal {}
     foreach line $lines {
-        if {[regexp {get_pins|get_cells|get_lib_cells} $line]} continue
+        set uses_internal 0
+        foreach name $internal {
+            if {[string first "\$$name" $line] >= 0 || [string first "\${$name}" $line] >= 0} { set uses_internal 1 }
+        }
+        if {$uses_internal || [regexp {get_pins|get_cells|get_lib_cells|all_registers} $line]} {
+            if {[regexp {^\s*set\s+([A-Za-z_][A-Za-z0-9_]*)\s} $line -> name]} { lappend internal $name }
+            continue
+        }
         lappend kept $line
     }
     return $kept

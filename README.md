@@ -62,6 +62,8 @@ skew, slew, DRC and LVS.
 | SLVT share | at most 32% of cells | 1.7% | layout-4b (own script) |
 | hold buffers | under 8% of cell area | 2.86% (6,236 cells) | layout-4b (own script) |
 | scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-4b (own scripts) |
+| TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-4b (own scripts on signoff's gatesim) |
+| hand-off views | each view's check passes | LEF and netlists pass; timing models within 10 ps but at a group of camera outputs, cam_out_data[174] to [199] and cam_out_valid (up to 18.8 ps, open) | layout-4b (make handoff-check) |
 
 ## Using the repository
 
@@ -108,8 +110,9 @@ link to a folder outside the checkout.
 `make layout` takes the design from synthesis to a filled, streamed GDS:
 synthesis, floorplan, scan flop swap, power grid, placement, clock tree, scan
 stitching on the built tree, hold repair, global and detailed routing, a
-timing ECO of threshold-voltage swaps chosen on the extracted wires and made
-on the routed database, fill and streaming.
+timing and slew ECO of threshold-voltage swaps chosen on the extracted wires
+and made on the routed database, the removal of router patches that touch
+nothing of their net, fill and streaming.
 `make signoff` does that from a clean checkout and then runs `signoff run`
 whole, the project's own checks with their self-tests, the power-source check,
 the IR figure at 1.25 times the larger of the saccade-burst and BIST power,
@@ -138,7 +141,8 @@ The flow writes the scan chain description beside the database:
 
 Open items, each in signoff/pending with its figure and cause from run
 layout-4b: 14 clock pins over the 60 ps clock slew bar at TT (long leaf wires of the
-clock tree), and the own row for the Liberty timing models. The ECO stage
+clock tree), and the own row for the Liberty timing models (a group of
+camera outputs whose model arrivals are up to 18.8 ps early). The ECO stage
 mends timing and slew by threshold-voltage swaps only, since the detailed
 router, given a few changed nets on a routed database, takes up the whole
 design again (runs/layout-3.rst). The Design review table lists the design's
