@@ -92,7 +92,7 @@ e        global routing with 150 iterations and the remainder, at     global rou
                                                                       WNS from -264.6 to +0.4 ps (camera inputs
                                                                       behind hold cells); hold repair had not
                                                                       ended after 30 minutes; stopped
-f        10 congestion iterations for the incremental routes         global routing as in e (12 GCells, 28
+f        10 congestion iterations for the incremental routes          global routing as in e (12 GCells, 28
                                                                       minutes); setup repair to +0.4 ps; hold
                                                                       repair, 10 passes, 292 endpoints from
                                                                       -30.9 to +3.4 ps with 232 buffers; the
@@ -242,8 +242,7 @@ and routing and clocks failed exactly on their pending rows.
 figure (sign-off)           layout-4                        layout-4b
 ==========================  ==============================  ==============================
 setup, worst mode at SS     -10.7 ps (capture, ``rst_n``)   +4.2 ps (``cam_in_data[36]``)
-hold, worst mode and        +3.0 ps (FF)                    +3.0 ps (FF); +9.8 TT, +16.5 SS
-corner
+hold, every mode, corner    +3.0 ps (FF)                    +3.0 ps (FF); +9.8 TT, +16.5 SS
 output setup at SS          +152 ps                         +166 ps
 slew at SS                  3 pins over (351 ps)            none over
 clock slew at TT            75.8 ps, 14 pins over           the same
