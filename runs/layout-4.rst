@@ -279,7 +279,8 @@ BYPASS, BIST with a stuck bit found in macro 5) and BIST runs passed on the
 final netlist in signoff's gate-level simulation, and the shift through all
 16 chains passed; their self-tests failed their bad inputs as expected. The
 merge fault campaign (951 of 951 faults detected) and the bench probes
-passed beside the run.
+passed beside the run. ``make signoff`` ended with exit status 1, from the
+model checks.
 
 Run layout-4c
 -------------

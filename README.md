@@ -30,14 +30,17 @@ SIGNOFF OPEN, 26 checks passed and two open on their pending rows:
   net `_015474_`. The ECO stage now takes such patches out
   (flow/floating_patches.py, commit 87e3da9); run layout-4c applied it
   to layout-4b's database, and `signoff run --only routing,drc,lvs` passed
-  routing and LVS with it (runs/layout-4.rst), so its pending row was
+  routing, DRC and LVS with it (runs/layout-4.rst), so its pending row was
   removed. No whole run has judged it.
 - clocks: 14 clock pins over 60 ps at TT, worst 75.8 ps, on three leaf nets
   whose wires are too long; threshold swaps do not reach it, and the fix lies
   in the clock-tree stage, which has not been run again.
 
 Every miss of run layout-3 passed at sign-off: hold, output setup, port
-skew, slew, DRC and LVS.
+skew, slew, DRC and LVS. `make signoff` itself ended with exit status 1, from
+the hand-off model check (a group of camera outputs, below); the project's
+other own checks, the final-netlist simulations, the merge fault campaign
+and the bench probes passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
