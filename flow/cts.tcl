@@ -25,6 +25,7 @@ set clock_port_buffer BUFx12f_ASAP7_75t_L
 set clock_balance_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_segment 70.0
+set macro_clock_near 10.0
 set clock_balance_step 18.0
 set clock_balance_tolerance 10.0
 foreach port {clk ring_clk tck} {
@@ -85,6 +86,126 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
+# Bring each tree buffer back to the pins it drives. The tree builder moves a
+# branch point that falls on a macro out of it, and in run layout-4 that left
+# the leaf buffers of u_acc.moment[7]'s gated trees 40 to 60 um east of their
+# flops (behind u_ts_bank[2]) and clkbuf_7_127__f_clk_port_regs 96 um from
+# its leaves, so that their wires, not their drivers, set 65 to 76 ps of clock
+# slew at TT after routing. A buffer whose loads' centroid lies more than
+# clock_relocate_distance from it moves onto the load nearest that centroid,
+# a placed cell outside the macros; leaves go first, so that each parent is
+# judged from its children's new places. Only buffers that drive flops, gates
+# or dummy loads move: moving the upper levels too (a trial of this stage)
+# raised the mean clk latency by 55 ps and the balance buffers from 171 to
+# 481, and moving leaves alone by 20 ps and to 162. A moved buffer's own input
+# wire grows by at most the distance moved, and carries one pin where the
+# leaf's wire carried all of them.
+set clock_relocate_distance 12.0
+proc clock_buffer_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkbuf_* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+            set depth [expr {max($depth, 1 + [clock_buffer_depth $load])}]
+        }
+    }
+    return $depth
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend tree_buffers [list [clock_buffer_depth $inst] $inst]
+}
+set relocated 0
+set relocated_distance 0.0
+foreach entry [lsort -integer -index 0 $tree_buffers] {
+    set inst [lindex $entry 1]
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 0} continue
+    set direct 0
+    foreach iterm $loads {
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} { set direct 1 }
+    }
+    if {!$direct} continue
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    lassign [$inst getLocation] bx by
+    set offset [expr {(abs($bx - $cx) + abs($by - $cy)) / double($dbu)}]
+    if {$offset <= $clock_relocate_distance} continue
+    set target ""
+    set target_distance 1e30
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} continue
+        lassign [$load getLocation] lx ly
+        set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+        if {$distance < $target_distance} {
+            set target [list $lx $ly]
+            set target_distance $distance
+        }
+    }
+    if {$target eq ""} continue
+    lassign $target lx ly
+    set relocated_distance [expr {$relocated_distance + (abs($bx - $lx) + abs($by - $ly)) / double($dbu)}]
+    $inst setLocation $lx $ly
+    # The tree builder's dummy loads stand where the buffer stood; they go with it
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} { $load setLocation $lx $ly }
+    }
+    incr relocated
+}
+puts [format "Clock: %d of %d tree buffers with loads of their own moved to those loads, %.0f um in all" $relocated [llength $tree_buffers] $relocated_distance]
+
+# A flop far from the rest of its leaf (u_acc.stage_last[4], 100 um from its
+# six neighbours in a trial of this stage) gets a buffer of its own beside it,
+# fed from the leaf buffer's input net, so that it keeps the leaf's depth and
+# the leaf's wire stays short.
+set clock_outlier_distance 35.0
+set outliers 0
+foreach entry $tree_buffers {
+    set inst [lindex $entry 1]
+    set net [[$inst findITerm Y] getNet]
+    set feed [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $feed eq "NULL"} continue
+    lassign [$inst getLocation] bx by
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![string match *DF* [[$load getMaster] getName]]} continue
+        lassign [$load getLocation] lx ly
+        if {(abs($lx - $bx) + abs($ly - $by)) / double($dbu) <= $clock_outlier_distance} continue
+        set label [regsub -all {[^A-Za-z0-9_]} [$load getName] _]
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_balance_buffer] clkbuf_outlier_$label]
+        $buffer setLocation $lx $ly
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set out [odb::dbNet_create $block clknet_outlier_$label]
+        $out setSigType CLOCK
+        [$buffer findITerm Y] connect $out
+        $iterm disconnect
+        $iterm connect $out
+        incr outliers
+    }
+}
+puts "Clock: $outliers flops more than $clock_outlier_distance um from their leaf buffer on buffers of their own"
+detailed_placement
+
 # Hang each macro's clock pin on the nearest net of its old net's tree that clocks flops
 proc leaf_nets {root} {
     set leaves {}
@@ -130,8 +251,8 @@ foreach entry $macro_clocks {
     }
     if {$best eq ""} { stage_error "no leaf of $net_name for macro [$inst getName]" }
 
-    # Drive the macro's clock pin through buffers of its own, the first beside
-    # the leaf's driver and fed from the same net, each wire at most 70 um. Hung on the leaf itself, two macros 140 um from its
+    # Drive the macro's clock pin through buffers of its own, fed from the
+    # leaf driver's input net, each wire at most 70 um. Hung on the leaf itself, two macros 140 um from its
     # driver gave that leaf 129 ps of clock slew at its flops (run layout-3).
     set leaf_driver ""
     foreach iterm [$best getITerms] {
@@ -143,11 +264,16 @@ foreach entry $macro_clocks {
     set bbox [$inst getBBox]
     set ex [expr {$x < ([$bbox xMin] + [$bbox xMax]) / 2 ? [$bbox xMin] - round(3.0 * $dbu) : [$bbox xMax] + round(2.0 * $dbu)}]
     set ey $y
-    set count [expr {max(1, int(ceil((abs($ex - $sx) + abs($ey - $sy)) / ($macro_clock_segment * $dbu))))}]
+    # The last buffer stands beside the macro's pin, whose load with 35 um of
+    # wire from a buffer by the leaf driver gave 58 to 62 ps at TT (run
+    # layout-4, u_ts_bank[0], [6] and [7]). The first stands by the leaf
+    # driver, so the feed net gains no wire.
+    set span [expr {(abs($ex - $sx) + abs($ey - $sy)) / double($dbu)}]
+    set count [expr {$span <= $macro_clock_near ? 1 : 1 + int(ceil($span / $macro_clock_segment))}]
     set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     set net $feed
     for {set index 0} {$index < $count} {incr index} {
-        set fraction [expr {double($index) / $count}]
+        set fraction [expr {$count == 1 ? 1.0 : double($index) / ($count - 1)}]
         set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_${label}_$index]
         $buffer setLocation [expr {round($sx + ($ex - $sx) * $fraction)}] [expr {round($sy + ($ey - $sy) * $fraction)}]
         $buffer setPlacementStatus PLACED

@@ -12,6 +12,12 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use_cells
 
+# Each step's wall-clock time goes to the log, since this stage takes well
+# over an hour and its log shows no other times
+proc step_time {step} {
+    puts "Route: [clock format [clock seconds] -format %H:%M:%S] $step"
+}
+
 # Buffer again any port whose buffer repair has taken out
 set port_buffers [buffer_port_pins [signal_ports] $port_input_buffer $port_output_buffer]
 puts "Pins: [llength $port_buffers] port buffers put back"
@@ -21,6 +27,7 @@ if {[llength $port_buffers] > 0} { detailed_placement }
 dict for {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+step_time "pin access"
 pin_access
 # The band beside the west camera pins, where 289 pins in 17 um, their port
 # buffers, hold cells and first-stage flops all route east, ended 50
@@ -54,7 +61,9 @@ proc route_globally {report args} {
     if {$count > $congestion_bound} { stage_error "$count GCells over capacity after global routing (bound $congestion_bound), listed in $report" }
     puts "Route: $count GCells over capacity after global routing, left to the detailed router, listed in $report"
 }
+step_time "first global route"
 route_globally $report_dir/7_groute_congestion.rpt -congestion_iterations 150
+step_time "design repair"
 
 # Every global_route call sets the iterations (50 unless given) and whether
 # congestion may stay, and repair reroutes its changed nets with the last
@@ -71,18 +80,22 @@ global_route -start_incremental -allow_congestion -congestion_iterations $increm
 detailed_placement
 route_globally $report_dir/7_groute_congestion_design.rpt -end_incremental -congestion_iterations $incremental_iterations
 
+step_time "setup repair"
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
 unset_dont_use [get_lib_cells $hold_cells]
 # Mend only what routing moved. Each hold pass here reroutes its nets, which
 # made a full repair take over 15 minutes without an end in sight.
 set hold_repair_passes 10
+step_time "hold repair"
 repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
 set_dont_use_cells
+step_time "incremental route after timing repair"
 global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
 route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental -congestion_iterations $incremental_iterations
 check_placement -verbose
+step_time "report"
 
 # Report timing at both corners
 estimate_parasitics -global_routing
