@@ -1,0 +1,99 @@
+Run layout-5: clock slew at the register pins
+=============================================
+
+Run layout-4b (runs/layout-4.rst) ended SIGNOFF OPEN with one item on the
+pending list that the layout sets: 14 register clock pins over sign-off's
+60 ps slew bar at TT, the worst 75.8 ps. Layout-5 takes layout-4's placement
+(the same RTL, frozen at commit 98b88a4, and the same constraints) through a
+changed clock-tree stage and every stage after it, by ``make layout`` with 8
+threads at commit 20e013d. The stages up to placement were unchanged, so
+their stamps held.
+
+Cause
+-----
+
+Read from layout-4b's final database with sign-off's TT parasitics
+(build/signoff/full/parasitics/TT.spef) in an OpenROAD session of the flow's
+libraries at TT:
+
+=====================================  =========  =============================================
+clock pin                              slew (ps)  driver and geometry
+=====================================  =========  =============================================
+u_acc.moment[7].sum_low[10] (and 8     75.8       clkbuf_3_1__f__110315_ at (83.2, 116.4); its
+others)                                           nine flops at x 34 to 58, y 80 to 85
+u_acc.moment[7].term_high[3..6]        61.4       clkbuf_3_2__f__110315_ at (71.2, 73.2); its
+                                                  six flops at x 26 to 36, y 109 to 129
+cam_out_valid                          65.8       clkbuf_7_127__f_clk_port_regs at (199.6, 240.4),
+                                                  whose net reaches leaf buffers at x 241 and 295
+u_ts_bank[0] clock pin                 62.0       its buffer at (34.6, 226.4), pin at (22.5, 251.1)
+u_ts_bank[7] clock pin                 61.2       its buffer at (296.0, 224.0), pin at (305.7, 251.1)
+=====================================  =========  =============================================
+
+The clock-tree builder places each branch point of a gated tree on an H-tree
+over its flops and moves a point that falls on a macro out of it. The flops
+of ``u_acc.moment[7]`` lie below and beside u_ts_bank[1] and [2], so their
+leaf buffers were pushed 40 to 60 um east, behind u_ts_bank[2], and the
+leaf wires ran back across. The macro clock buffers were placed beside the
+chosen leaf driver, one buffer for up to 70 um, which left 35 um of wire
+between the buffer and the macro's clock pin at the top corner of the
+2048x39 macros. Threshold swaps of those drivers lowered the worst pin by 1.2
+ps (SLVT) and 3.0 ps (BUFx24), so the wires, not the drivers, set the slew.
+
+Fix (flow/cts.tcl, commit 20e013d)
+----------------------------------
+
+- After the tree is built, each tree buffer that drives flops, clock gates
+  or dummy loads, and whose loads' centroid lies more than 12 um from it,
+  moves onto the load nearest that centroid; the builder's dummy loads on its
+  net move with it. Leaves go first. The upper levels stay where the builder
+  put them.
+- A flop more than 35 um from its leaf buffer gets a buffer of its own
+  beside it, fed from the leaf buffer's input net, so that it keeps the
+  leaf's depth.
+- Each macro's clock buffers run from the leaf driver to the pin, the last
+  one beside the pin (a single buffer at the pin where the leaf driver is
+  within 10 um).
+
+Trials of the stage on layout-4's placement (scratch build folders, the same
+placement database, OpenROAD's placement estimate with the clock wire RC of
+M5 at TT; that estimate read 130.6 ps at ``cam_out_valid`` where the routed
+layout read 65.8 ps, so it ranks pins and does not predict the routed
+figure):
+
+==========================  ==========  ============  ===========  ========  =========
+stage as run                worst flop  flop pins     clk mean     balance   stage
+                            clock slew  over 60 ps    latency      buffers   hold WNS
+==========================  ==========  ============  ===========  ========  =========
+layout-4 (before)           130.6 ps    131           598.7 ps     171       -110.4 ps
+every tree buffer moved     79.0 ps     2             654.3 ps     481       -149.9 ps
+leaf buffers moved          79.1 ps     2             618.5 ps     162       -96.4 ps
+leaves, outliers, macros    44.6 ps     0             618.6 ps     165       -95.4 ps
+==========================  ==========  ============  ===========  ========  =========
+
+Moving every level lengthened the upper wires and raised the latency by 55 ps,
+so only leaves move. The two pins left at 79 and 62 ps were single flops 106
+and 80 um from the rest of their leaf (``u_acc.stage_last[4]``,
+``u_solver.fitted[7]``), which the outlier buffers took; 18 flops got one.
+
+Stages
+------
+
+Filled in from build/pupil_tracker/logs as the stages end.
+
+Not changed, and seen in the probes
+-----------------------------------
+
+- The wire from ``clk_port_buffer`` at the clk pin to the root buffer
+  ``clkbuf_0_clk_port`` carries 185 ps of slew at TT in layout-4b (104 ps of
+  stage delay at SS, about a sixth of the latency). It is not a register
+  clock pin, so sign-off's bar does not judge it; buffering that wire would
+  lower the insertion delay. Not tried in this run.
+- The camera outputs' 289 pins share a 17 um band at the north-east corner
+  (x = 327.8 um, y 254 to 271 um), beside u_ts_bank[7]. Placement put the
+  port buffers of ``cam_out_data[170]`` to ``[199]`` 60 to 90 um west of their
+  pins, so each drives about 48 ps (SS) of wire to its pin, where
+  ``cam_out_data[0]``'s buffer drives 1.6 ps. That wire is the part of the
+  clock-to-output path that the hand-off timing models carry least well
+  (handoff_models row in signoff/pending): at SS the func model's arc for
+  ``cam_out_data[174]`` is 747.2 ps against 759.0 ps of flat timing, both
+  without derates.
