@@ -71,6 +71,11 @@ step_time "design repair"
 # its iterations, and hold repair here had not ended after 30 minutes
 # (layout-4, attempt e). The incremental calls take 10.
 set incremental_iterations 10
+# The stage's last route, after the last repair, takes more: with 10
+# iterations the route after hold repair ended congested (layout-5, first
+# run). Repair reroutes with the last call's settings, so the earlier calls
+# keep 10.
+set final_route_iterations 30
 
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
@@ -94,6 +99,21 @@ step_time "incremental route after timing repair"
 global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
 route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental -congestion_iterations $incremental_iterations
+
+# Setup again on the rerouted nets. In a first run of this stage (layout-5,
+# commit 20e013d) the route after hold repair ended congested in the
+# north-west camera band, and its detours put 14.7 fF on the cam_in_data[226]
+# pin net and 19.4 fF on its port buffer's net: the camera's first stage then
+# missed setup by up to 155.7 ps at SS, where the setup repair before had
+# ended at +0.04 ps. Only sizes and threshold flavours change here, so that
+# no hold cell is taken out and no cell is added to the band.
+step_time "setup repair after rerouting"
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -repair_tns $place_repair_tns -max_passes $place_repair_passes
+global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
+detailed_placement
+route_globally $report_dir/7_groute_congestion_setup.rpt -end_incremental -congestion_iterations $final_route_iterations
 check_placement -verbose
 step_time "report"
 
