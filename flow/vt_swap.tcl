@@ -17,7 +17,9 @@ proc vt_master {master_name vt} {
     return $new
 }
 
-# Instances that drive a clock net, which the swaps leave alone
+# Instances that drive a clock net, which the swaps of data cells leave alone;
+# for hold, vt_repair also tries the two registers' leaf buffers and their
+# parents
 proc clock_instances {} {
     set names {}
     foreach net [[ord::get_db_block] getNets] {
@@ -68,6 +70,35 @@ proc data_drivers {path_end clock_cells} {
     return $drivers
 }
 
+# The instance that drives the clock net of a register pin's instance, or ""
+proc clock_leaf {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} { return "" }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || $clock eq ""} { return "" }
+    set net [$clock getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [string map {\\[ [ \\] ]} [[$iterm getInst] getName]] }
+    }
+    return ""
+}
+
+# The instance that drives a clock buffer's input net, or ""
+proc clock_parent {name} {
+    set inst [odb_inst $name]
+    if {$inst eq "NULL"} { return "" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || $input eq ""} { return "" }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [string map {\\[ [ \\] ]} [[$iterm getInst] getName]] }
+    }
+    return ""
+}
+
 # Slack through a pin in seconds; get_property gives user units (ps)
 proc pin_slack {pin_name min_max} {
     set object [get_pins -quiet $pin_name]
@@ -87,9 +118,10 @@ proc timing_state {} {
 # at FF is a later characterization than the LVT one: in a trial on run
 # layout-2's global-route database, a NOR2 swapped to RVT took 3.3 ps less, and
 # the flop driving it 11.6 ps less, so that a hold miss grew from 1.6 to 16.6
-# ps. Every swap is therefore timed and kept only if it helps.
+# ps. Every swap is therefore timed and kept only if it helps, and for hold an
+# RVT cell tries LVT, which at FF can be the slower of the two.
 set vt_faster {R L L SL SL ""}
-set vt_slower {SL L L R R ""}
+set vt_slower {SL L L R R L}
 
 # Swap one cell and keep the swap only if the endpoint's slack rose, the worst
 # and total slack of the other kind stayed above their floors, and the kind's
@@ -146,13 +178,13 @@ proc vt_repair {kind target floor max_share max_passes} {
         set records {}
         foreach path_end $ends {
             lappend records [list [get_full_name [get_property $path_end endpoint]] [$path_end slack] \
-                [data_drivers $path_end $clock_cells]]
+                [data_drivers $path_end $clock_cells] [get_full_name [get_property $path_end startpoint]]]
         }
         set kept 0
         set tried {}
         set share [slvt_share]
         foreach record $records {
-            lassign $record endpoint slack drivers
+            lassign $record endpoint slack drivers startpoint
             if {[pin_slack $endpoint $kind] >= $target} continue
             # The capturing register too: its flavour moves its setup and hold times
             set endpoint_pin [get_pins -quiet $endpoint]
@@ -160,6 +192,29 @@ proc vt_repair {kind target floor max_share max_passes} {
                 lappend drivers [list [get_full_name [$endpoint_pin instance]] $endpoint]
             }
             set candidates {}
+            # For hold, the clock buffers of the two registers too, the leaf and
+            # its parent: the launch side one flavour slower, the capture side
+            # one faster. A scan path from one flop's output straight into the
+            # next flop's scan input has no other cell to slow, and its miss is
+            # the skew between the two leaves (run layout-5: -5.5 ps at FF,
+            # 36.4 ps of skew). Each swap is timed over the whole design like
+            # any other, so a leaf's other registers keep their floors.
+            if {$kind eq "min"} {
+                foreach {pin_name leaf_steps} [list $startpoint $vt_slower $endpoint $vt_faster] {
+                    set leaf [clock_leaf $pin_name]
+                    if {$leaf eq ""} continue
+                    foreach buffer [list $leaf [clock_parent $leaf]] {
+                        if {$buffer eq "" || [dict exists $tried $buffer]} continue
+                        set inst [odb_inst $buffer]
+                        if {$inst eq "NULL"} continue
+                        set vt [vt_flavour [[$inst getMaster] getName]]
+                        if {$vt eq ""} continue
+                        set step [dict get $leaf_steps $vt]
+                        if {$step eq "" || ($step eq "SL" && $share >= $max_share)} continue
+                        lappend candidates [list $buffer $step 1.0]
+                    }
+                }
+            }
             foreach driver $drivers {
                 lassign $driver inst_name pin
                 if {[dict exists $tried $inst_name]} continue

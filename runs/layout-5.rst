@@ -78,7 +78,61 @@ and 80 um from the rest of their leaf (``u_acc.stage_last[4]``,
 Stages
 ------
 
-Filled in from build/pupil_tracker/logs as the stages end.
+Each stage's own figures (flow SDC, SS and FF; estimated wires up to global
+routing, extracted wires in the ECO stage), from build/pupil_tracker/logs of
+``make layout NUM_THREADS=8``.
+
+===================  ===============================================================
+stage                result
+===================  ===============================================================
+clock tree           372 gates moved to their flops; 108 of 3,172 tree buffers moved
+                     to their loads (3,530 um in all); 18 outlier flops on buffers of
+                     their own; 165 balance buffers; clk mean latency 618.6 ps,
+                     ring_clk delayed to 579.8 ps; setup -37.5 ps (372 s)
+stitch               16 chains of 1,166 flops, 10 lockup latches (61 s)
+hold                 two rounds, hold -103.1 to +5.0 ps; setup -45.0 ps (243 s)
+global route, first  first route with no GCell over capacity (26 min, against 12
+run (20e013d)        GCells over in layout-4); setup repair to +0.04 ps; hold repair
+                     -26.1 to +2.3 ps with 334 cells; the route after it ended
+                     congested, and setup fell to -155.7 ps at the camera's first
+                     stage (2,478 s). Detailed routing was stopped in its first
+                     iteration (17 minutes)
+global route         the same to hold repair; setup repair after the rerouting (4
+(db3440e)            cells sized up, 27 swapped to a faster flavour) from -155.7 to
+                     +0.04 ps; hold +2.4 ps; the last route still reported
+                     congestion (2,406 s)
+detailed route       28,666 violations after the first iteration, 3,342, 1,763, 22,
+                     then 0 in the fifth; 8,535 s (2 h 22 min), 42.4 GB on 8 threads
+ECO                  extracted: setup -14.8 ps, hold -22.7 ps; 1,029 hold swaps to
+                     -5.5 ps, where 67 scan-input endpoints stayed under the 5 ps
+                     aim; 31 setup swaps to +5.0 ps; 2 slew swaps; 1,066 swaps in
+                     all (416 s)
+final                fill, DEF, GDS and picture (61 s)
+===================  ===============================================================
+
+Routed layout (runs/layout-5.png, the final stage's picture, scaled down):
+
+.. image:: layout-5.png
+
+The ECO stage's hold figure, -5.5 ps at FF in the flow SDC, is a scan path
+from ``u_solver.file[12][14]``'s output straight into
+``u_acc.product3[18]``'s scan input: no cell lies between the two flops, both
+are RVT already, and the capture clock arrives 36.4 ps after the launch
+clock. The stage swaps only data cells, so such an endpoint keeps its miss.
+
+The first global-route run's timing report (build/pupil_tracker/reports/
+7_groute_timing.rpt of that run) and a session on its database with the
+global-route parasitics read the cause of the -155.7 ps: on
+``cam_in_data[226]`` the pin net carried 14.7 fF and the port buffer's net
+19.4 fF to a hold cell 5 um away, so the BUFx2 port buffer drove a 100.6 ps
+slew and the hold cell after it took 159.1 ps. Those are detours of the route
+after hold repair, which ended congested in the north-west camera band. The
+stage now repairs setup once more after that route by sizes and threshold
+flavours only (no buffer taken out, none added to the band), and its last
+route takes 30 iterations.
+
+Global routing took 40 minutes against 1 h 43 min in layout-4: the first
+route ended with no GCell over capacity, so the repairs' reroutes found room.
 
 Not changed, and seen in the probes
 -----------------------------------
@@ -97,3 +151,35 @@ Not changed, and seen in the probes
   (handoff_models row in signoff/pending): at SS the func model's arc for
   ``cam_out_data[174]`` is 747.2 ps against 759.0 ps of flat timing, both
   without derates.
+
+Sign-off (run layout-5)
+-----------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at commit db3440e, with
+every layout stage's stamp valid, ran ``signoff run`` whole (2,522 s). It
+ended SIGNOFF FAIL: 26 checks passed; failed slack and clocks.
+
+=============================  ==================================  ===========================
+check                          layout-5                            layout-4b
+=============================  ==================================  ===========================
+clock slew at TT (60 ps)       43.6 ps, no pin over                75.8 ps, 14 pins over
+setup, every mode, SS          +5.0 ps (func, capture, bist, tap)  +4.2 ps
+hold, every mode, FF           -5.5 ps, 24 endpoints, -46.8 ps in  +3.0 ps
+                               all, in each mode
+hold at TT and SS              +2.0 ps, +10.7 ps                   +9.8 ps, +16.5 ps
+port skew, func SS (50 ps)     33.9 ps                             32 ps
+routing, DRC, LVS              pass (no floating patch found)      one floating M4 patch
+IR at workload power (2.4%)    1.15% at 82.5 mW                    1.14% at 82.5 mW
+clock latency, clk SS          517.5 ps mean arrival               (not recorded)
+=============================  ==================================  ===========================
+
+- clocks: every slew and port-skew item passed; the check failed only on
+  its pending row, which no longer matched a miss ("remove the row"). The
+  row is removed.
+- slack: hold at FF, the worst ``u_solver.file[12][14]`` to
+  ``u_acc.product3[18]``'s scan input, the path the ECO stage could not mend
+  (above). The ECO stage's own list of its 20 worst hold endpoints held 18
+  scan inputs and two ``D`` pins of ``u_ts_bank[7]``; the same worst path
+  misses in every mode, since each mode times the scan path's hold.
+
+runs/signoff.csv holds run layout-5's figures (written by ``--record``).
