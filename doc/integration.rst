@@ -9,8 +9,9 @@ twelve macros, 16 scan chains and an IEEE 1149.1 TAP. The function at its
 ports is specified in the Pupil tracker interface, and this page covers what
 the engineer who places and times the block needs in addition. Sizes and
 figures here are those of run layout-1 unless a table names a later run:
-layout-3 (runs/layout-3.rst) or layout-4b, the latest layout (SIGNOFF OPEN
-on two items, runs/layout-4.rst); the views of a later run carry their own.
+layout-3 (runs/layout-3.rst), layout-4b (runs/layout-4.rst) or layout-5, the
+latest layout (SIGNOFF FAIL on hold at FF, runs/layout-5.rst); the views of a
+later run carry their own.
 
 Views
 -----
@@ -108,13 +109,13 @@ shift. The mean clock arrival at the registers (sign-off's figures) was:
 =========  ==========================  ==========================  ==========================
 clock      SS                          TT                          FF
 =========  ==========================  ==========================  ==========================
-clk        510 ps (520 ps, 549 ps)     392 ps (400 ps, 419 ps)     326 ps (332 ps, 346 ps)
-ring_clk   529 ps (545 ps, 155 ps)     392 ps (404 ps, 112 ps)     316 ps (325 ps, 88 ps)
-tck        186 ps (187 ps, 197 ps)     138 ps (138 ps, 143 ps)     111 ps (111 ps, 114 ps)
+clk        518 ps (510 ps, 520 ps)     398 ps (392 ps, 400 ps)     330 ps (326 ps, 332 ps)
+ring_clk   543 ps (529 ps, 545 ps)     403 ps (392 ps, 404 ps)     325 ps (316 ps, 325 ps)
+tck        187 ps (186 ps, 187 ps)     138 ps (138 ps, 138 ps)     112 ps (111 ps, 111 ps)
 =========  ==========================  ==========================  ==========================
 
-The first figure is run layout-4b's, the ones in brackets layout-3's and
-layout-1's. In
+The first figure is run layout-5's, the ones in brackets layout-4b's and
+layout-3's (layout-1 had 549 ps, 155 ps and 197 ps at SS). In
 layout-1 the ``clk`` tree was about 400 ps later than the ``ring_clk`` tree;
 layout-3 delays the ``ring_clk`` tree at its port buffer to the ``clk``
 tree's mean, since the tester drives both from one source in shift, and
@@ -221,8 +222,10 @@ mode and activity                 total     macros    run
 func, saccade burst (workload)    81.7 mW   36.7 mW   layout-1
 func, saccade burst (workload)    84.4 mW   not read  layout-3
 func, saccade burst (workload)    82.5 mW   36.7 mW   layout-4b
+func, saccade burst (workload)    82.5 mW   36.7 mW   layout-5
 bist, March C- on all macros      75.7 mW   36.4 mW   layout-1
 bist, March C- on all macros      72.0 mW   not read  layout-4b
+bist, March C- on all macros      71.9 mW   36.4 mW   layout-5
 shift, capture, tap               no run
 ================================  ========  ========  ==========
 
@@ -237,6 +240,8 @@ workload, 84.4 mW                   0.82%        1.15%        layout-3
 1.25 times the larger, 105.5 mW     1.16%        1.44%        layout-3
 workload, 82.5 mW                   0.69%        1.14%        layout-4b
 1.25 times the larger, 103.2 mW     0.86%        1.43%        layout-4b
+workload, 82.5 mW                   0.69%        1.15%        layout-5
+1.25 times the larger, 103.1 mW     0.86%        1.43%        layout-5
 1.25 times the larger power         4.51%        4.49%        layout-1
 same, 7.2 um top mesh (trial)       2.54%        2.49%        layout-1
 ==================================  ===========  ===========  ==========

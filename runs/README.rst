@@ -25,6 +25,8 @@ layout-3c        ECO, checks                                             pass   
 layout-4         sign-off        -10.7      -0.048     +3.0    12        pass   131,081 cells, 56.3%
 layout-4b        sign-off        +4.2       0          +3.0    12        pass   ECO redone; OPEN: routing, clocks
 layout-4c        patch, checks                                           pass   floating patch removed
+layout-5         sign-off        +5.0       0          -5.5    0         pass   130,924 cells, 56.3%; clock slew 43.6 ps
+layout-5b        ECO, timing     +1.5       0          +2.5                     ECO with clock-buffer swaps
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -43,15 +45,22 @@ routed database with the ECO and final stages redone; layout-4c is that
 database with one floating router patch removed, judged by ``signoff run
 --only routing,drc,lvs`` (runs/layout-4.rst).
 
-runs/signoff.csv holds the main figures of run layout-4b, written by
+The figures of layout-5 are sign-off's, as for layout-4b; its overflow is
+that of the first global route (the later incremental routes report
+congestion without counting it). layout-5b is layout-5's routed database with
+the ECO stage redone (commit 1a51d8e), judged by ``signoff run --only
+parasitics,slack,clocks,electrical`` (runs/layout-5.rst).
+
+runs/signoff.csv holds the main figures of run layout-5, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs
 are compared with it.
 
 Release
 -------
 
-Release 1.0 has not been made: no run has passed sign-off (layout-4b ended
-SIGNOFF OPEN with two open items), and ``signoff run
+Release 1.0 has not been made: no run has passed sign-off (layout-5 ended
+SIGNOFF FAIL on hold at FF; layout-5b, which passed the timing checks, has
+not been judged by a whole run), and ``signoff run
 signoff/pupil_tracker.toml --release``, which fails on any open item, has not
 been run. Its row is added here by the run that makes it.
 

@@ -183,3 +183,66 @@ clock latency, clk SS          517.5 ps mean arrival               (not recorded
   misses in every mode, since each mode times the scan path's hold.
 
 runs/signoff.csv holds run layout-5's figures (written by ``--record``).
+
+Run layout-5b: clock buffers in the ECO's hold swaps
+----------------------------------------------------
+
+The ECO stage's hold swaps tried only a path's data cells and its capturing
+register. On a scan path from one flop's output straight into the next
+flop's scan input there is no data cell, both flops were RVT, and the miss
+is the skew between the two leaves. The stage now also tries, for each hold
+endpoint under its aim, the launch register's leaf buffer and that leaf's
+parent one flavour slower and the capture register's leaf and parent one
+faster, and an RVT cell tries LVT (the platform's RVT library at FF is the
+faster of the two on some cells). Every swap is still timed over the whole
+design and kept only under the same rules (flow/vt_swap.tcl, commit 1a51d8e).
+
+Run layout-5b redid the ECO stage with that code on layout-5's routed
+database (build/pupil_tracker/7_route.odb, copied to a scratch build folder)
+by a session script on 4 threads, then the ECO apply step, the patch removal
+(none found) and the final stage's fill and streaming, not by make:
+
+- an ECO trial with the leaf buffers alone ended hold at -0.9 ps (two scan
+  endpoints); with the parents as well, the stage ended hold at +2.5 ps and
+  setup at +5.1 ps by its own figures, with 1,090 swaps of which 670 are
+  clock buffers (446 BUFx12f and 50 BUFx8 to RVT, 63 BUFx12f and 111 BUFx8
+  to SLVT); SLVT share 1.6%.
+- a probe session with sign-off's libraries (its SEQ copies included), its
+  SPEF of run layout-5 (the swaps change no wire), its helper and each mode
+  SDC, on layout-5b's final database, read hold +2.5 ps at FF, +5.5 ps at TT
+  and +6.3 ps at SS, and setup +1.5 ps at SS (func, capture, bist, tap;
+  shift +219.3 ps), in every mode. The same session on layout-5's database
+  read hold -5.46 ps at FF, as sign-off did.
+- ``signoff run signoff/pupil_tracker.toml --only
+  parasitics,slack,clocks,electrical -D layout=build/eco5b/7_final -j 4
+  --out build/signoff/layout-5b``: parasitics, electrical (31 of 31) and
+  slack (90 of 90) pass, and so does clocks (55 of 55: clock-pin slew
+  43.6 ps at TT, port skew 36.5 ps in func at SS). Sign-off's figures: setup
+  +1.5 ps at SS, hold +2.5 ps at FF (SIGNOFF PARTIAL, 4 checks passed, 2,432 s).
+
+No whole run has judged layout-5b: the hand-off views, own checks and
+final-netlist simulations of this file are layout-5's.
+
+Own checks, hand-off and simulations (run layout-5)
+---------------------------------------------------
+
+Run by the same ``make signoff`` on layout-5's final database (logs in
+build/signoff/layout_checks.log and beside.log of that run):
+
+- own checks pass: 16 chains of 1,166 flops with 10 lockups, SLVT 1.7%,
+  hold buffers 2.77% of cell area (6,068 cells), utilization 55.9%, aspect
+  1.201:1, pin sides, taps, scan enables; scan shift through all 16 chains
+  (2,356 cycles) and the four-state reset check on the final netlist; every
+  self-test failed on its bad input as it should.
+- clock report (SS, func): clk registers 519.7 to 607.3 ps (mean 556.4),
+  macros 559.4 to 608.2 ps, skew 88.5 ps; ring_clk 576.8 to 583.0 ps; tck
+  200.7 to 211.9 ps.
+- IR figure: 1.43% (VSS) at 103.1 mW, 1.25 times the saccade burst's 82.5
+  mW (BIST 71.9 mW), limit 3%.
+- hand-off views (25 files): LEF and both netlist checks pass; the timing
+  models miss the 10 ps margin at a group of camera outputs (func and shift:
+  12 checks at SS up to 14.0 ps, 32 at FF up to 17.5 ps), the handoff_models
+  row; the hand-off self-tests pass.
+- final-netlist simulations: TAP (IDCODE, BYPASS, BIST with a TAP reset and
+  a planted stuck bit), BIST with results read back, and the 16-chain shift
+  pass; merge fault campaign 951 of 951; bench probes pass.

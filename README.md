@@ -10,7 +10,7 @@ batch of 256 events. Ellipse and glints leave on a 64-bit stream, and a 288-bit
 camera bus crosses the block through two register stages. Test access is full
 scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
-![Routed layout, run layout-4](runs/layout-4.png)
+![Routed layout, run layout-5](runs/layout-5.png)
 
 The specification is in doc/: the Pupil tracker plan (function, numerics,
 floorplan, clocking, power), the Pupil tracker interface (ports, registers,
@@ -19,54 +19,61 @@ that decided something.
 
 ## Targets and measured results
 
-The figures come from run layout-4b: the RTL frozen at commit 98b88a4, the
-flow through detailed routing of run layout-4 (runs/layout-4.rst), and `make
-signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit 6d580dd, which redid
-the ECO and final stages and ran `signoff run` whole, unless the run column
+The figures come from run layout-5 (runs/layout-5.rst): the RTL frozen at
+commit 98b88a4, layout-4's placement, and the clock-tree stage and every
+stage after it run again by `make layout NUM_THREADS=8`, then `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit db3440e, unless the run column
 names another. The block is not signed off: `signoff run` ended with
-SIGNOFF OPEN, 26 checks passed and two open on their pending rows:
+SIGNOFF FAIL, 26 checks passed and two failed:
 
-- routing: one Min Area marker on M4, a floating 82 x 24 nm router patch in
-  net `_015474_`. The ECO stage now takes such patches out
-  (flow/floating_patches.py, commit 87e3da9); run layout-4c applied it
-  to layout-4b's database, and `signoff run --only routing,drc,lvs` passed
-  routing, DRC and LVS with it (runs/layout-4.rst), so its pending row was
-  removed. No whole run has judged it.
-- clocks: 14 clock pins over 60 ps at TT, worst 75.8 ps, on three leaf nets
-  whose wires are too long; threshold swaps do not reach it, and the fix lies
-  in the clock-tree stage, which has not been run again.
+- slack: hold at FF misses by 5.5 ps in every mode (24 endpoints, 46.8 ps in
+  all), on scan paths whose two flops sit on clock leaves 36 ps apart with no
+  cell between them, which the ECO stage's swaps of data cells could not
+  reach. The ECO stage now also swaps the two registers' clock buffers
+  (run layout-5b below); no whole run has judged that yet.
+- clocks: every slew and port-skew item passed (clock-pin slew 43.6 ps at TT
+  against 75.8 ps in layout-4b); the check failed only on its pending row,
+  which matched no miss any more and has been removed.
 
-Every miss of run layout-3 passed at sign-off: hold, output setup, port
-skew, slew, DRC and LVS. `make signoff` itself ended with exit status 1, from
-the hand-off model check (a group of camera outputs, below); the project's
-other own checks, the final-netlist simulations, the merge fault campaign
-and the bench probes passed.
+`make signoff` ended with exit status 1, from signoff's verdict and from the
+hand-off model checks (a group of camera outputs, below); the project's other
+own checks, the IR figure, the final-netlist simulations, the merge fault
+campaign and the bench probes passed.
+
+Run layout-5b redid the ECO stage with those swaps on layout-5's routed
+database (a session script, then the final stage's fill and streaming), and
+`signoff run --only parasitics,slack,clocks,electrical` on it passed slack
+(90 of 90 items: hold +2.5 ps at FF, +5.5 at TT, +6.3 at SS), electrical and
+parasitics, and its clocks check (55 of 55 items: clock-pin slew 43.6 ps at TT,
+port skew 36.5 ps in func at SS); setup at SS read +1.5 ps. No whole run has judged it, so it is not signed
+off either.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained intake | 2.0 cycles per event | 2.000 | layout-4b (signoff bench) |
-| batch close to ellipse | 512 cycles | 406 | layout-4b |
-| fitted events dropped | 0 at full rate | 0 | layout-4b |
-| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-4b |
-| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-4b |
-| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-4b |
-| cells | planned 100,000 (limit 150,000) | 112,492 logic cells, 131,081 placed | layout-4b |
-| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 56.3% placed | layout-4b |
-| setup, every mode, SS | 0 | +4.2 ps (cam_in_data[36], func, capture, bist, tap) | layout-4b |
-| hold, every mode and corner | 0 | +3.0 ps at FF, +9.8 at TT, +16.5 at SS | layout-4b |
-| slew and capacitance | Liberty's | none over | layout-4b |
-| routing, DRC, LVS | clean | DRC and LVS pass; routing: one floating M4 patch | layout-4b |
-| routing with the patch removed | clean | passes | layout-4c (signoff --only) |
-| clock-pin slew at TT, port skew | 60 ps, 50 ps | 75.8 ps, 14 pins over (open); port skew 32 ps | layout-4b |
-| RTL against netlist | equivalent | passes | layout-4b |
-| IR drop at workload power | 2.4% | 1.14% at 82.5 mW (8.0 mV) | layout-4b |
-| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.43% (VSS) at 103.2 mW, 1.25 x the saccade burst (BIST 72.0 mW) | layout-4b (own script) |
-| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-4b (own script) |
-| SLVT share | at most 32% of cells | 1.7% | layout-4b (own script) |
-| hold buffers | under 8% of cell area | 2.86% (6,236 cells) | layout-4b (own script) |
-| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-4b (own scripts) |
-| TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-4b (own scripts on signoff's gatesim) |
-| hand-off views | each view's check passes | LEF and netlists pass; timing models within 10 ps but at a group of camera outputs, cam_out_data[174] to [199] and cam_out_valid (up to 18.8 ps, open) | layout-4b (make handoff-check) |
+| sustained intake | 2.0 cycles per event | 2.000 | layout-5 (signoff bench) |
+| batch close to ellipse | 512 cycles | 406 | layout-5 |
+| fitted events dropped | 0 at full rate | 0 | layout-5 |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-5 |
+| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-5 |
+| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-5 |
+| cells | planned 100,000 (limit 150,000) | 112,492 logic cells, 130,924 placed | layout-5 |
+| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 56.3% placed | layout-5 |
+| setup, every mode, SS | 0 | +5.0 ps (func, capture, bist, tap) | layout-5 |
+| hold, every mode and corner | 0 | -5.5 ps at FF (24 endpoints, open), +2.0 at TT, +10.7 at SS | layout-5 |
+| hold with the ECO's clock-buffer swaps | 0 | +2.5 ps at FF, +5.5 at TT, +6.3 at SS; setup +1.5 ps at SS; clocks pass | layout-5b (signoff --only) |
+| slew and capacitance | Liberty's | none over | layout-5 |
+| routing, DRC, LVS | clean | pass | layout-5 |
+| clock-pin slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, no pin over; port skew 33.9 ps | layout-5 |
+| RTL against netlist | equivalent | passes | layout-5 |
+| IR drop at workload power | 2.4% | 1.15% at 82.5 mW (8.0 mV) | layout-5 |
+| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.43% (VSS) at 103.1 mW, 1.25 x the saccade burst (BIST 71.9 mW) | layout-5 (own script) |
+| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-5 (own script) |
+| SLVT share | at most 32% of cells | 1.7% | layout-5 (own script) |
+| hold buffers | under 8% of cell area | 2.77% (6,068 cells) | layout-5 (own script) |
+| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-5 (own scripts) |
+| TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-5 (own scripts on signoff's gatesim) |
+| merge paths under test (design review R15) | every planted fault caught | 951 of 951 | layout-5 (make merge-faults) |
+| hand-off views | each view's check passes | LEF and netlists pass; timing models within 10 ps but at a group of camera outputs, cam_out_data[176] to [194] and cam_out_valid (up to 17.5 ps at FF, open) | layout-5 (make handoff, handoff-check) |
 
 ## Using the repository
 
@@ -124,11 +131,11 @@ simulations. The merge fault campaign, the bench probes, the own checks, the
 clock report, the IR figure and the hand-off views run beside signoff's run,
 since none of them reads its results; the hand-off checks and the
 final-netlist simulations follow it. `make signoff SIGNOFF_ARGS=--record`
-renews runs/signoff.csv from the run. Run layout-4 took 21 minutes from
-synthesis to hold repair, 1 h 43 min of global routing (most of it in the
-hold repair that reroutes each change), 2 h 26 min of detailed routing (42.6
-GB on 8 threads), 6 minutes for the ECO and final stages, and 53 minutes for
-signoff's run (layout-4b); it runs outside CI.
+renews runs/signoff.csv from the run. Run layout-5 took 10 minutes from the
+clock tree to hold repair (its placement was layout-4's, 21 minutes from
+synthesis), 40 minutes of global routing, 2 h 22 min of detailed routing
+(42.4 GB on 8 threads), 8 minutes for the ECO and final stages, and 42
+minutes for signoff's run; it runs outside CI.
 
 The project's own checks (scripts/, run by `make own-checks`) cover what
 `signoff` does not measure: chain structure and balance against the chain
@@ -142,11 +149,11 @@ The flow writes the scan chain description beside the database:
 `scan_chains.tsv` (every element in shift order) and `scan_chains.rpt`
 (chain, scan_in and scan_out port, flops, lockups).
 
-Open items, each in signoff/pending with its figure and cause from run
-layout-4b: 14 clock pins over the 60 ps clock slew bar at TT (long leaf wires of the
-clock tree), and the own row for the Liberty timing models (a group of
-camera outputs whose model arrivals are up to 18.8 ps early). The ECO stage
-mends timing and slew by threshold-voltage swaps only, since the detailed
-router, given a few changed nets on a routed database, takes up the whole
-design again (runs/layout-3.rst). The Design review table lists the design's
+Open items: the hold miss at FF above (run layout-5; layout-5b's ECO is the
+attempt at it), and the own row in signoff/pending for the Liberty timing
+models (a group of camera outputs whose model arrivals are up to 18.8 ps
+early, from output buffers that stand 60 to 90 um from their pins). The ECO
+stage mends timing and slew by threshold-voltage swaps only, since the
+detailed router, given a few changed nets on a routed database, takes up the
+whole design again (runs/layout-3.rst). The Design review table lists the design's
 own open findings.
