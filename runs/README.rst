@@ -27,6 +27,7 @@ layout-4b        sign-off        +4.2       0          +3.0    12        pass   
 layout-4c        patch, checks                                           pass   floating patch removed
 layout-5         sign-off        +5.0       0          -5.5    0         pass   130,924 cells, 56.3%; clock slew 43.6 ps
 layout-5b        ECO, timing     +1.5       0          +2.5                     ECO with clock-buffer swaps
+layout-5c        sign-off        +1.5       0          +2.5    0         pass   SIGNOFF PASS; release bars pass
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -49,20 +50,33 @@ The figures of layout-5 are sign-off's, as for layout-4b; its overflow is
 that of the first global route (the later incremental routes report
 congestion without counting it). layout-5b is layout-5's routed database with
 the ECO stage redone (commit 1a51d8e), judged by ``signoff run --only
-parasitics,slack,clocks,electrical`` (runs/layout-5.rst).
+parasitics,slack,clocks,electrical`` (runs/layout-5.rst). layout-5c is the
+whole ``make signoff`` of that ECO at commit f3f9076 on layout-5's routed
+database (its stamps held), with sign-off's figures as for layout-5.
 
-runs/signoff.csv holds the main figures of run layout-5, written by
+runs/signoff.csv holds the main figures of run layout-5c, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs
 are compared with it.
 
 Release
 -------
 
-Release 1.0 has not been made: no run has passed sign-off (layout-5 ended
-SIGNOFF FAIL on hold at FF; layout-5b, which passed the timing checks, has
-not been judged by a whole run), and ``signoff run
-signoff/pupil_tracker.toml --release``, which fails on any open item, has not
-been run. Its row is added here by the run that makes it.
+==========  ========  ===========================================================
+release     commit    outcome
+==========  ========  ===========================================================
+1.0         f3f9076   ``signoff run signoff/pupil_tracker.toml --release -j 8 --out
+                      build/signoff/release`` on run layout-5c's build: SIGNOFF PASS,
+                      29 checks passed, none open; record: 19 of 19 items, each
+                      figure equal to layout-5c's in runs/signoff.csv within its
+                      tolerance; 2,548 s
+==========  ========  ===========================================================
+
+The release bars are sign-off's. The project's own hand-off model check
+still misses its 10 ps margin at a group of camera output ports (the
+handoff_models row of signoff/pending); the Liberty models of release 1.0
+carry that error, stated in the Pupil tracker integration notes. The
+placement change that addresses it (port buffers back at their pins) is
+recorded in runs/layout-6.rst and has not yet been through a whole run.
 
 RTL freeze
 ----------

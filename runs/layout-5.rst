@@ -246,3 +246,64 @@ build/signoff/layout_checks.log and beside.log of that run):
 - final-netlist simulations: TAP (IDCODE, BYPASS, BIST with a TAP reset and
   a planted stuck bit), BIST with results read back, and the 16-chain shift
   pass; merge fault campaign 951 of 951; bench probes pass.
+
+Run layout-5c: the whole run of the ECO's clock-buffer swaps
+------------------------------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at commit f3f9076 with
+the build folder of run layout-5: every stage up to detailed routing kept its
+stamp, and the ECO stage (commit 1a51d8e's code) and the final stage ran
+again by make. The ECO ended as in layout-5b: 1,090 swaps, hold +2.5 ps and
+setup +5.1 ps by its own figures, after six hold passes that kept 18 swaps
+each without moving the worst endpoint (548 s, 3.5 GB; final 58 s).
+
+Sign-off's run (build/signoff/full, 2,662 s on 8 cores beside the own
+checks): **SIGNOFF PASS**, 28 checks passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record.
+
+===========================  ========================================================
+item                         figure
+===========================  ========================================================
+setup, SS                    +1.5 ps in func, capture, bist and tap
+                             (cam_in_data[149] to u_cam.stage1_data[149]); shift
+                             +219.3 ps
+hold                         +2.5 ps at FF in every mode
+                             (u_gate.u_slots.row_stamp[3][6] to
+                             u_ts_bank[4].u_bank.sweep_addr[10]/SI), +5.5 ps at TT,
+                             +6.3 ps at SS
+output setup and hold        +178.3 ps at SS, +29.1 ps at FF, every mode
+clock-pin slew, TT           43.6 ps, 0 of 18,859 pins over 60 ps
+port skew, func, SS          clk 36.5 ps, ring_clk 5.8 ps, tck 22.5 ps
+electrical                   31 of 31: worst slew 313.7 ps at SS (limit 320), worst
+                             load 15.5 fF (limit 23.0)
+power, workload, TT          82.68 mW
+IR drop, workload            VDD 0.69%, VSS 1.15% (8.0 mV), limit 2.4%
+routing, DRC, LVS            0 opens, 0 shorts, 0 rule violations; deck 258 rules
+                             clean; LVS clean
+equivalence, RTL             every output, register and macro input proved; 64
+                             random runs of 20,000 cycles equal
+mutants                      28 of 30, control 18 of 20
+===========================  ========================================================
+
+runs/signoff.csv was written by this run (hold 2.5 ps, setup 1.5 ps, power
+82.68 mW).
+
+``make signoff`` ended with exit status 1, only from the four hand-off model
+checks, which missed the 10 ps margin at the same camera output group as
+layout-5 (12 port checks at SS up to 14.0 ps, 32 at FF up to 17.5 ps), the
+handoff_models row. Everything else passed:
+
+- own checks: 16 chains of 1,166 flops, 10 lockups; SLVT 1.8% (2,376 of
+  130,924 cells); hold buffers 2.77% (6,068); utilization 55.9%, aspect
+  1.201:1, pin sides, taps, scan enables; scan shift of 16 chains (2,356
+  cycles) and the four-state reset on the final netlist; every self-test
+  failed on its bad input.
+- clock report (SS, every mode): clk registers 520.4 to 625.3 ps (mean
+  559.3), macros 556.2 to 602.1 ps, skew 104.9 ps (layout-5: 88.5 ps, the
+  clock-buffer swaps); ring_clk 576.8 to 583.0 ps; tck 200.7 to 211.9 ps.
+- IR figure: 1.43% (VSS) at 103.4 mW, 1.25 times the saccade burst's
+  82.68 mW (BIST 72.12 mW), limit 3%.
+- hand-off views: LEF and both netlist checks pass; models as above.
+- final-netlist simulations (TAP, BIST with results read back, 16-chain
+  shift), merge fault campaign (951 of 951 planted faults caught) and bench
+  probes pass.

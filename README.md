@@ -10,7 +10,7 @@ batch of 256 events. Ellipse and glints leave on a 64-bit stream, and a 288-bit
 camera bus crosses the block through two register stages. Test access is full
 scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
-![Routed layout, run layout-5](runs/layout-5.png)
+![Routed layout, run layout-5c](runs/layout-5.png)
 
 The specification is in doc/: the Pupil tracker plan (function, numerics,
 floorplan, clocking, power), the Pupil tracker interface (ports, registers,
@@ -19,61 +19,45 @@ that decided something.
 
 ## Targets and measured results
 
-The figures come from run layout-5 (runs/layout-5.rst): the RTL frozen at
-commit 98b88a4, layout-4's placement, and the clock-tree stage and every
-stage after it run again by `make layout NUM_THREADS=8`, then `make signoff
-NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit db3440e, unless the run column
-names another. The block is not signed off: `signoff run` ended with
-SIGNOFF FAIL, 26 checks passed and two failed:
+The figures come from run layout-5c (runs/layout-5.rst): `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit f3f9076, on the RTL frozen at
+commit 98b88a4, with layout-5's stages up to detailed routing (their stamps
+held) and the ECO and final stages run again, unless the run column names
+another. The picture is layout-5's routed layout; layout-5c changed only
+threshold flavours. **`signoff run` ended with SIGNOFF PASS**: 28 checks
+passed, none failed, none pending.
 
-- slack: hold at FF misses by 5.5 ps in every mode (24 endpoints, 46.8 ps in
-  all), on scan paths whose two flops sit on clock leaves 36 ps apart with no
-  cell between them, which the ECO stage's swaps of data cells could not
-  reach. The ECO stage now also swaps the two registers' clock buffers
-  (run layout-5b below); no whole run has judged that yet.
-- clocks: every slew and port-skew item passed (clock-pin slew 43.6 ps at TT
-  against 75.8 ps in layout-4b); the check failed only on its pending row,
-  which matched no miss any more and has been removed.
-
-`make signoff` ended with exit status 1, from signoff's verdict and from the
-hand-off model checks (a group of camera outputs, below); the project's other
-own checks, the IR figure, the final-netlist simulations, the merge fault
-campaign and the bench probes passed.
-
-Run layout-5b redid the ECO stage with those swaps on layout-5's routed
-database (a session script, then the final stage's fill and streaming), and
-`signoff run --only parasitics,slack,clocks,electrical` on it passed slack
-(90 of 90 items: hold +2.5 ps at FF, +5.5 at TT, +6.3 at SS), electrical and
-parasitics, and its clocks check (55 of 55 items: clock-pin slew 43.6 ps at TT,
-port skew 36.5 ps in func at SS); setup at SS read +1.5 ps. No whole run has judged it, so it is not signed
-off either.
+`make signoff` ended with exit status 1, from the project's hand-off model
+checks alone: the Liberty timing models miss their 10 ps margin at a group of
+camera outputs (the handoff_models row of signoff/pending, below). The
+project's other own checks, the IR figure, the clock report, the final-netlist
+simulations, the merge fault campaign and the bench probes passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained intake | 2.0 cycles per event | 2.000 | layout-5 (signoff bench) |
-| batch close to ellipse | 512 cycles | 406 | layout-5 |
-| fitted events dropped | 0 at full rate | 0 | layout-5 |
-| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-5 |
-| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-5 |
-| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-5 |
-| cells | planned 100,000 (limit 150,000) | 112,492 logic cells, 130,924 placed | layout-5 |
-| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 56.3% placed | layout-5 |
-| setup, every mode, SS | 0 | +5.0 ps (func, capture, bist, tap) | layout-5 |
-| hold, every mode and corner | 0 | -5.5 ps at FF (24 endpoints, open), +2.0 at TT, +10.7 at SS | layout-5 |
-| hold with the ECO's clock-buffer swaps | 0 | +2.5 ps at FF, +5.5 at TT, +6.3 at SS; setup +1.5 ps at SS; clocks pass | layout-5b (signoff --only) |
-| slew and capacitance | Liberty's | none over | layout-5 |
-| routing, DRC, LVS | clean | pass | layout-5 |
-| clock-pin slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, no pin over; port skew 33.9 ps | layout-5 |
-| RTL against netlist | equivalent | passes | layout-5 |
-| IR drop at workload power | 2.4% | 1.15% at 82.5 mW (8.0 mV) | layout-5 |
-| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.43% (VSS) at 103.1 mW, 1.25 x the saccade burst (BIST 71.9 mW) | layout-5 (own script) |
-| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-5 (own script) |
-| SLVT share | at most 32% of cells | 1.7% | layout-5 (own script) |
-| hold buffers | under 8% of cell area | 2.77% (6,068 cells) | layout-5 (own script) |
-| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-5 (own scripts) |
-| TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-5 (own scripts on signoff's gatesim) |
-| merge paths under test (design review R15) | every planted fault caught | 951 of 951 | layout-5 (make merge-faults) |
-| hand-off views | each view's check passes | LEF and netlists pass; timing models within 10 ps but at a group of camera outputs, cam_out_data[176] to [194] and cam_out_valid (up to 17.5 ps at FF, open) | layout-5 (make handoff, handoff-check) |
+| sustained intake | 2.0 cycles per event | 2.000 | layout-5c (signoff bench) |
+| batch close to ellipse | 512 cycles | 406 | layout-5c |
+| fitted events dropped | 0 at full rate | 0 | layout-5c |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-5c |
+| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-5c |
+| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-5c |
+| cells | planned 100,000 (limit 150,000) | 112,492 logic cells, 130,924 placed | layout-5c |
+| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 55.9% of the core without taps and fill | layout-5c |
+| setup, every mode, SS | 0 | +1.5 ps (func, capture, bist, tap; shift +219.3 ps) | layout-5c |
+| hold, every mode and corner | 0 | +2.5 ps at FF, +5.5 at TT, +6.3 at SS | layout-5c |
+| slew and capacitance | Liberty's | none over | layout-5c |
+| routing, DRC, LVS | clean | pass | layout-5c |
+| clock-pin slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, no pin over; port skew 36.5 ps (clk, func, SS) | layout-5c |
+| RTL against netlist | equivalent | passes | layout-5c |
+| IR drop at workload power | 2.4% | 1.15% at 82.7 mW (8.0 mV) | layout-5c |
+| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.43% (VSS) at 103.4 mW, 1.25 x the saccade burst (BIST 72.1 mW) | layout-5c (own script) |
+| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-5c (own script) |
+| SLVT share | at most 32% of cells | 1.8% | layout-5c (own script) |
+| hold buffers | under 8% of cell area | 2.77% (6,068 cells) | layout-5c (own script) |
+| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-5c (own scripts) |
+| TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-5c (own scripts on signoff's gatesim) |
+| merge paths under test (design review R15) | every planted fault caught | 951 of 951 | layout-5c (make merge-faults) |
+| hand-off views | each view's check passes | LEF and netlists pass; timing models within 10 ps but at a group of camera outputs, cam_out_data[170] to [199] and cam_out_valid (up to 14.0 ps at SS and 17.5 ps at FF, open) | layout-5c (make handoff, handoff-check) |
 
 ## Using the repository
 
@@ -135,7 +119,8 @@ renews runs/signoff.csv from the run. Run layout-5 took 10 minutes from the
 clock tree to hold repair (its placement was layout-4's, 21 minutes from
 synthesis), 40 minutes of global routing, 2 h 22 min of detailed routing
 (42.4 GB on 8 threads), 8 minutes for the ECO and final stages, and 42
-minutes for signoff's run; it runs outside CI.
+minutes for signoff's run; layout-5c's ECO and final stages took 10
+minutes and signoff's run 44. None of it runs in CI.
 
 The project's own checks (scripts/, run by `make own-checks`) cover what
 `signoff` does not measure: chain structure and balance against the chain
@@ -149,11 +134,44 @@ The flow writes the scan chain description beside the database:
 `scan_chains.tsv` (every element in shift order) and `scan_chains.rpt`
 (chain, scan_in and scan_out port, flops, lockups).
 
-Open items: the hold miss at FF above (run layout-5; layout-5b's ECO is the
-attempt at it), and the own row in signoff/pending for the Liberty timing
-models (a group of camera outputs whose model arrivals are up to 18.8 ps
-early, from output buffers that stand 60 to 90 um from their pins). The ECO
-stage mends timing and slew by threshold-voltage swaps only, since the
-detailed router, given a few changed nets on a routed database, takes up the
-whole design again (runs/layout-3.rst). The Design review table lists the design's
-own open findings.
+## Release
+
+Release 1.0 is commit f3f9076 as built by run layout-5c: `signoff run
+signoff/pupil_tracker.toml --release` on that build ended with SIGNOFF PASS
+(29 checks passed, none open; runs/README.rst). Signed off: every check of
+sign-off's, at every mode and corner it judges. Open:
+
+- the own row in signoff/pending for the Liberty timing models: at a group
+  of camera outputs (cam_out_data[170] to [199] and cam_out_valid) the
+  models' arrivals are up to 14.0 ps early at SS and 17.5 ps at FF against
+  the 10 ps margin, because those outputs' buffers stand 60 to 94 um from
+  their pins. The placement stage now puts such buffers back at their pins
+  (runs/layout-6.rst); no whole run has yet been made with it.
+- the Design review table's open rows: R16's remaining starvation case
+  (partly open), R20 and R21 (doc/design_review.rst).
+
+Known weaknesses, found by runs and probes and not mended:
+
+- the ECO stage's hold passes thrash (layout-5c: six passes kept 18 swaps
+  each without moving the worst endpoint), and its in-session setup figures
+  drift after many swaps (it printed -2,722 ps where its setup pass read
+  +5.1 ps); sign-off's figures are the ones reported.
+- layout-5c's hold closure rests on 670 clock-buffer flavour swaps, a wide
+  useful-skew change: clk register skew at SS grew from 88.5 to 104.9 ps, and
+  setup at SS is +1.5 ps, a thin margin.
+- global routing's incremental routes after repair end congested (GRT-0115)
+  without a count; the west camera pin band stays the routing hotspot.
+- the wire from clk's port buffer to the root buffer carries about 185 ps of
+  slew at TT (not a register pin, so no bar judges it); it adds insertion
+  delay.
+- detailed routing takes 2 h 22 min and 42.4 GB on 8 threads, against an aim
+  of one hour and 30 GB.
+- the solver's address-range assertion runs only in the bench probes; four
+  control mutants are argued unreachable rather than caught; the merge fault
+  campaign plants faults on RTL signals of one bank of each kind; power is
+  taken over fixed windows; the scan shift simulation is zero-delay; there
+  are no Liberty models for the capture, bist and tap modes.
+
+The ECO stage mends timing and slew by threshold-voltage swaps only, since
+the detailed router, given a few changed nets on a routed database, takes up
+the whole design again (runs/layout-3.rst).
