@@ -183,6 +183,32 @@ foreach bterm [$block getBTerms] {
 }
 result pins [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "west, east, north, south: [dict values $counts]"}]
 
+# Port buffers at their pins: a buffer away from its pin leaves the wire
+# between them outside the hand-off models' arcs, which carry it short. The
+# reach is the distance from the pin's centre to the buffer's, x plus y.
+set port_buffer_reach 20.0
+set bad {}
+set buffered 0
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    set pin [$bterm getBBox]
+    set px [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set py [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match port_buffer_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $px) + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $py)}]
+        incr buffered
+        if {$distance > $farthest} { set farthest $distance }
+        if {$distance > $port_buffer_reach} { lappend bad [format "%s's buffer %.1f um from its pin" [$bterm getName] $distance] }
+    }
+}
+result port_buffers [expr {$buffered > 0 && [llength $bad] == 0}] [expr {[llength $bad] ? "[llength $bad] beyond $port_buffer_reach um: [join [lrange $bad 0 9] ", "]" : \
+    [format "%d port buffers, farthest %.1f um from its pin, reach %.0f um" $buffered $farthest $port_buffer_reach]}]
+
 # Routing layers: the flow routes signals up to M7, which sign-off's routing check holds the wires to
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 set top [lindex $signal_layers end]
