@@ -76,29 +76,42 @@ foreach {pattern port west} {u_cam.stage1_data* cam_in_data 1 cam_out_data* cam_
     puts "Pins: $count flops of $pattern moved to the $port pins, $followers output cells with them"
 }
 
-# Put each port buffer back at its pin. The placer draws a buffer to its
-# logic, and the camera move above then takes that logic away: in layout-5,
-# the buffers of cam_out_data[170..199] and cam_out_valid stood 60 to 94 um
-# west of their pins and cam_in_valid's 87 um, so that wire lay between the
-# buffer and the pin, where the hand-off models, indexed by the port's load,
-# carry it short by up to 17.5 ps. At the pin, the wire lies on the
-# register's side of the buffer, inside the models' arcs. Legalization below
-# moves each by the few microns that its neighbours need.
-set moved 0
+# Put each port buffer that stands beyond its reach back at its pin. The
+# placer draws a buffer to its logic, and the camera move above then takes
+# that logic away: in layout-5, the buffers of cam_out_data[170..199] and
+# cam_out_valid stood 60 to 94 um west of their pins and cam_in_valid's 87 um,
+# so that wire lay between the buffer and the pin, where the hand-off models,
+# indexed by the port's load, carry it short by up to 17.5 ps. At the pin,
+# the wire lies on the register's side of the buffer, inside the models'
+# arcs. Moving every buffer, the near ones too, stacked the 289 camera input
+# buffers on the west pin column: global routing then left 29 GCells beside
+# it over capacity, and hold repair, which reroutes after each buffer, took
+# over 40 minutes where it had taken 4 (the first trial of this change).
+# Legalization below moves each by the few microns that its neighbours need.
+set moved {}
+set found 0
+set farthest 0.0
 foreach port $ports {
     set bterm [$block findBTerm $port]
     set buffer [$block findInst port_buffer_[regsub -all {[][]} $port _]]
     if {$buffer eq "NULL"} continue
+    incr found
     set pin [$bterm getBBox]
+    set box [$buffer getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) \
+        + abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax]))) / 2.0 / $dbu}]
+    if {$distance <= $port_buffer_reach} continue
+    if {$distance > $farthest} { set farthest $distance }
     set width [[$buffer getMaster] getWidth]
     set height [[$buffer getMaster] getHeight]
     set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax] - $width) / 2))}]
     set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax] - $height) / 2))}]
     $buffer setLocation $x $y
-    incr moved
+    lappend moved $port
 }
-if {$moved != [llength $port_buffers]} { stage_error "$moved port buffers found at their pins, [llength $port_buffers] placed before" }
-puts "Pins: $moved port buffers moved back to their pins"
+if {$found != [llength $port_buffers]} { stage_error "$found port buffers found, [llength $port_buffers] placed before" }
+puts [format "Pins: %d port buffers beyond %.0f um of their pins (farthest %.1f um) moved back to them: %s" \
+    [llength $moved] $port_buffer_reach $farthest [join [lrange $moved 0 9] ", "]]
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -138,6 +138,10 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density 0.45
 set port_input_buffer BUFx2_ASAP7_75t_L
 set port_output_buffer BUFx4_ASAP7_75t_L
+# Each port buffer stands within this distance of its pin, centre to centre,
+# x plus y: placement puts one that the placer has drawn further back at its
+# pin, and the floorplan check holds every stage's database to it
+set port_buffer_reach 20.0
 # The camera flops stand in 24 columns 2 um apart beside their pins. In 6
 # columns 1.6 um apart the stage's gated clock nets overflowed in global routing,
 # and in 12 columns global routing stalled on them once the input ports' hold

@@ -185,8 +185,8 @@ result pins [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $
 
 # Port buffers at their pins: a buffer away from its pin leaves the wire
 # between them outside the hand-off models' arcs, which carry it short. The
-# reach is the distance from the pin's centre to the buffer's, x plus y.
-set port_buffer_reach 20.0
+# reach (flow/settings.tcl) is the distance from the pin's centre to the
+# buffer's, x plus y.
 set bad {}
 set buffered 0
 set farthest 0.0
