@@ -126,7 +126,8 @@ times:
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Move one camera pin to the south edge in a copy of the database: the check must fail on it
+# Move one camera pin to the south edge in a copy of the database: the check
+# must fail on the pin's side and on its buffer's distance
 SELFTEST_DIR := $(BUILD_DIR)/selftest
 check-floorplan-selftest: place
 	@mkdir -p $(SELFTEST_DIR)
@@ -138,10 +139,11 @@ check-floorplan-selftest: place
 	@FLOORPLAN_DB=$(SELFTEST_DIR)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL)' $(SELFTEST_DIR)/check.log; \
-	if [ $$status -ne 0 ] && grep -q 'FAIL pins: cam_in_data\[0\] on the south edge' $(SELFTEST_DIR)/check.log; then \
-	    echo "check-floorplan-selftest: passed, the check failed on the moved pin"; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL pins: cam_in_data\[0\] on the south edge' $(SELFTEST_DIR)/check.log \
+	    && grep -q "FAIL port_buffers: .*cam_in_data\[0\]'s buffer" $(SELFTEST_DIR)/check.log; then \
+	    echo "check-floorplan-selftest: passed, the check failed on the moved pin and on its buffer, now far from it"; \
 	else \
-	    echo "check-floorplan-selftest: FAILED, the moved pin was not reported"; exit 1; \
+	    echo "check-floorplan-selftest: FAILED, the moved pin or its distant buffer was not reported"; exit 1; \
 	fi
 
 clean-flow:

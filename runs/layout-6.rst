@@ -1,0 +1,67 @@
+Run layout-6: port buffers at their pins
+========================================
+
+Run layout-5c passed sign-off, and ``make signoff`` failed only on the
+project's hand-off model checks: at ``cam_out_data[170]`` to ``[199]`` and
+``cam_out_valid`` each Liberty model's arrival is up to 14.0 ps early at SS
+and 17.5 ps at FF against the 10 ps margin (the handoff_models row of
+signoff/pending). Layout-6 is the first attempt at that row, made at its
+cause in the placement stage.
+
+Cause
+-----
+
+Read from layout-5's routed database (build/pupil_tracker/7_route.odb) in an
+OpenROAD session, for every signal port the distance from the pin's centre
+to the farthest cell on its net, x plus y:
+
+- 54 port buffers stand more than 20 um from their pins: the buffers of
+  ``cam_out_data[170]`` to ``[197]`` 60 to 94 um west of the north-east pin
+  band, ``cam_out_valid``'s 78 um, ``cam_in_valid``'s 87 um,
+  ``res_valid``'s 64 um, and a few camera and result outputs at 20 to 35 um.
+- each of these buffers drives the whole wire to its pin. The model's
+  clock-to-output arc is indexed by the port's load, and that wire, which lies
+  after the buffer's output, is carried short in it (layout-4b, func SS,
+  ``cam_out_data[174]``: 747.2 ps in the model against 759.0 ps flat).
+- the placement stage puts each port buffer at its pin before global
+  placement, but the placer moves it towards its logic; the stage then moves
+  the camera flops to their pins and takes their output inverters along, but
+  not the port buffers behind those inverters, which stay where the flops
+  had been.
+
+Change
+------
+
+The placement stage (flow/place.tcl) now puts each port buffer that stands
+beyond ``port_buffer_reach`` (20 um, flow/settings.tcl) of its pin back at the
+pin, after the camera move and before legalization. The floorplan check
+(scripts/check_floorplan.tcl, run on the placed database in CI and on the
+final database by the own checks) fails on any port buffer beyond that reach;
+on layout-5's final database it failed with 54 buffers, up to 94.4 um away,
+and its self-test, the moved ``cam_in_data[0]`` pin, now also fails on that
+pin's buffer (399.9 um).
+
+Trials
+------
+
+Both trials ran the flow from placement in a scratch build folder with 8
+threads, beside run layout-5c's sign-off and release runs.
+
+===========================  ===========================================================
+trial                        outcome
+===========================  ===========================================================
+a: every port buffer to its  placement as layout-5's (WNS -49.1 ps, 118,963 cells); all
+pin (commit 13b3943)         762 buffers within 4.3 um of their pins. Global routing left
+                             29 GCells over capacity by one track each, all at x = 3.4
+                             to 5.1 um beside the west camera pins, where the 289 input
+                             buffers now stood in one column. Hold repair, which reroutes
+                             after each buffer it inserts, was still in its first pass
+                             after 40 minutes (4 minutes in layout-5); stopped.
+b: only buffers beyond the   60 buffers moved (cam_in_valid, cam_out_data[118],
+reach (commit 9feb2a4)       [170] and on; farthest 94.3 um); placement WNS -49.1 ps,
+                             118,964 cells; every port buffer within 19.8 um of its pin
+                             after placement and after hold repair.
+===========================  ===========================================================
+
+Trial b's global routing and the stages after it are recorded below as they
+end.
