@@ -63,5 +63,19 @@ reach (commit 9feb2a4)       [170] and on; farthest 94.3 um); placement WNS -49.
                              after placement and after hold repair.
 ===========================  ===========================================================
 
-Trial b's global routing and the stages after it are recorded below as they
-end.
+Trial b's stages (flow's own figures, flow SDC):
+
+===========  =========  ==============================================================
+stage        time       figures
+===========  =========  ==============================================================
+place        340 s      WNS -49.1 ps, 118,964 cells, utilization 54.1% (layout-5's
+                        placement: -49.1 ps, 118,962 cells)
+cts          295 s      WNS -37.5 ps, as layout-5
+stitch       62 s
+hold         205 s
+groute       1,749 s    first route: no GCell over capacity; 379 port buffers put back
+                        after repair; 246 hold buffers; setup +0.03 ps; hold -7.4 ps at
+                        cam_in_data[169] against the flow SDC's 20 ps input hold margin
+                        (+12.6 ps at the budget), register paths +2.4 ps (layout-5:
+                        +0.04 and +2.4 ps); every port buffer within 19.8 um of its pin
+===========  =========  ==============================================================
