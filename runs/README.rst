@@ -28,6 +28,7 @@ layout-4c        patch, checks                                           pass   
 layout-5         sign-off        +5.0       0          -5.5    0         pass   130,924 cells, 56.3%; clock slew 43.6 ps
 layout-5b        ECO, timing     +1.5       0          +2.5                     ECO with clock-buffer swaps
 layout-5c        sign-off        +1.5       0          +2.5    0         pass   SIGNOFF PASS; release bars pass
+layout-6         ECO, timing     -2.7       -0.0096    pass    0                port buffers at pins; models pass
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -53,6 +54,10 @@ the ECO stage redone (commit 1a51d8e), judged by ``signoff run --only
 parasitics,slack,clocks,electrical`` (runs/layout-5.rst). layout-5c is the
 whole ``make signoff`` of that ECO at commit f3f9076 on layout-5's routed
 database (its stamps held), with sign-off's figures as for layout-5.
+layout-6 (placement change of commit 9feb2a4) was taken from placement to a
+filled GDS by make; its figures are sign-off's by ``signoff run --only
+parasitics,slack,clocks`` (clocks not finished), and its hand-off models
+pass their checks (runs/layout-6.rst).
 
 runs/signoff.csv holds the main figures of run layout-5c, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs

@@ -79,3 +79,34 @@ groute       1,749 s    first route: no GCell over capacity; 379 port buffers pu
                         (+12.6 ps at the budget), register paths +2.4 ps (layout-5:
                         +0.04 and +2.4 ps); every port buffer within 19.8 um of its pin
 ===========  =========  ==============================================================
+
+Detailed routing (``make droute NUM_THREADS=8``, started at 02:30 UTC):
+29,050 violations after the first iteration (layout-5: 28,666), 3,339 after
+the second, 1,849, 64, 6, 6, and 0 after the seventh; 10,026 s (2 h 47 min)
+and 43.2 GB peak on 8 threads (layout-5: 8,535 s, 42.4 GB).
+
+ECO stage (make, 600 s with final): before it, setup -14.2 ps and hold
+-24.8 ps by its own figures on the extracted wires; after 1,115 swaps, hold
++0.3 ps and setup +5.4 ps by its own figures, SLVT 1.6%; its later hold
+passes again kept about 22 swaps each without moving the worst endpoint.
+Final stage: filled and streamed. The floorplan check on the final database
+passes (792 port buffers, farthest 19.8 um; utilization 55.9%).
+
+Hand-off views (``make handoff``, then the four model checks, on layout-6's
+final database): all four Liberty models pass the 10 ps margin at every port
+check (func and shift, 1,580 and 1,586 checks), the largest difference +3.1
+ps at SS and +2.6 ps at FF, at ``cam_out_data[247]`` setup; layout-5c's
+views missed at 12 checks at SS (up to 14.0 ps) and 32 at FF (up to 17.5 ps).
+
+Sign-off, by ``signoff run --only parasitics,slack,clocks -D
+layout=<layout-6's 7_final> -j 6`` (not a whole run): parasitics pass;
+slack fails at 86 of 90 items, setup at SS in func, capture, bist and tap by
+-2.7 ps at ``cam_in_data[96]`` to ``u_cam.stage1_data[96]`` (7 endpoints,
+9.6 ps in all), every hold item passes; the clocks check was still running
+when the session had to land, and was stopped. The ECO stage's own setup
+figure, +5.4 ps, did not show that camera input path: its session reads the
+input budget differently from sign-off's mode SDCs, the drift already listed
+for layout-5c. Layout-6 is therefore not signed off: its own checks other
+than the floorplan check, the final-netlist simulations and a whole signoff
+run were not made.
+

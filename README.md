@@ -146,7 +146,10 @@ sign-off's, at every mode and corner it judges. Open:
   models' arrivals are up to 14.0 ps early at SS and 17.5 ps at FF against
   the 10 ps margin, because those outputs' buffers stand 60 to 94 um from
   their pins. The placement stage now puts such buffers back at their pins
-  (runs/layout-6.rst); no whole run has yet been made with it.
+  (run layout-6, runs/layout-6.rst): its four models pass every port check
+  within 3.1 ps, but layout-6 missed setup at SS by 2.7 ps at
+  `cam_in_data[96]` by `signoff run --only`, and no whole run has been made
+  of it. The flow at the current commit builds layout-6, not layout-5c.
 - the Design review table's open rows: R16's remaining starvation case
   (partly open), R20 and R21 (doc/design_review.rst).
 
