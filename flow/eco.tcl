@@ -71,6 +71,99 @@ set at_clk [at_mean_arrival clk]
 source [file join [file dirname $sdc_file] resets_scan.sdc]
 set_false_path -setup -from [get_ports rst_n] -to [get_pins *u_stage1/D]
 
+# Port budgets at each corner as sign-off counts them. The SDC counts every
+# port budget from one register's clock pin, the one nearest the mean clock
+# arrival, chosen when the SDC is read. Sign-off reads the SDC on the final
+# layout, one corner per session; this session chose its register before the
+# swaps, and hold swaps of clock buffers move both that register's latency and
+# the mean. On run layout-6 the stage's register (u_ts_bank[1].u_bank.
+# s1_addr[9]) ended 4.2 ps earlier and the mean 2.7 ps later at SS; sign-off's
+# register arrived 8.1 ps after the stage's, so the stage saw every input
+# setup check 8.1 ps better than sign-off: it left cam_in_data[96] at
+# +5.4 ps and sign-off read -2.7 ps (func, capture, bist and tap at SS).
+#
+# So before every pass of swaps each referenced budget is moved by its
+# register's offset from the mean arrival, taking at each check the corner
+# that makes it hardest: input max by the smallest offset, input min by the
+# largest, output max by the largest and output min by the smallest. The clock
+# leaf buffers ahead of the reference registers, and their parents, are kept
+# out of the swaps, since a swap there would move every port budget at once
+# inside a pass. The budgets as the SDC set them are kept, so each move starts
+# from them.
+set port_budgets {}
+proc align_port_budgets {} {
+    global build_dir port_budgets
+    if {[llength $port_budgets] == 0} {
+        set sdc $build_dir/7_eco_ports.sdc
+        write_sdc -no_timestamp $sdc
+        set in [open $sdc]
+        set lines [split [read $in] \n]
+        close $in
+        file delete $sdc
+        foreach line $lines {
+            if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*)$} $line -> command value rest]} continue
+            if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $rest -> reference]} continue
+            if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock]} {
+                stage_error "a referenced port budget without a clock: $line"
+            }
+            if {![regexp {\s-(min|max)\s} $rest -> side]} { stage_error "a port budget without -min or -max: $line" }
+            lappend port_budgets [list $command $value $rest $clock $reference $side]
+        }
+        if {[llength $port_budgets] == 0} { stage_error "no referenced port budget in the SDC as written" }
+        set kept {}
+        foreach budget $port_budgets {
+            set reference [lindex $budget 4]
+            set leaf [clock_leaf $reference]
+            if {$leaf eq ""} { stage_error "no clock buffer drives $reference" }
+            foreach buffer [list $leaf [clock_parent $leaf]] { if {$buffer ne ""} { dict set kept $buffer 1 } }
+        }
+        set ::vt_kept_cells $kept
+        puts "ECO: [llength $port_budgets] referenced port budgets; clock buffers kept out of the swaps: [dict keys $kept]"
+    }
+    # Latencies of every register at each corner, and their mean per clock
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set offsets {}
+    foreach budget $port_budgets {
+        lassign $budget command value rest clock reference side
+        if {![dict exists $offsets $clock,$reference]} {
+            if {![dict exists $latencies $clock]} { stage_error "$clock reaches no register" }
+            set pins [dict get $latencies $clock]
+            set sums {}
+            dict for {pin corners} $pins {
+                dict for {corner time} $corners {
+                    dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+                }
+            }
+            set pin [sta::find_pin $reference]
+            if {$pin eq "NULL" || ![dict exists $pins $pin]} {
+                stage_error "$reference, the reference of $clock's port budgets, is no register clock pin of $clock"
+            }
+            set off {}
+            dict for {corner time} [dict get $pins $pin] {
+                lappend off [sta::time_sta_ui [expr {$time - [dict get $sums $corner] / [dict size $pins]}]]
+            }
+            if {[llength $off] != [dict size $sums]} { stage_error "$reference has no arrival at every corner" }
+            set low [tcl::mathfunc::min {*}$off]
+            set high [tcl::mathfunc::max {*}$off]
+            dict set offsets $clock,$reference [list $low $high]
+            puts [format "ECO: %s's port budgets count from %s, %+.1f to %+.1f ps from the mean arrival" \
+                $clock $reference $low $high]
+        }
+        lassign [dict get $offsets $clock,$reference] low high
+        # Input: the data leaves at the register's arrival plus the budget.
+        # Output: the data is due at the register's arrival less the budget.
+        switch $command,$side {
+            set_input_delay,max  { set shift [expr {-$low}] }
+            set_input_delay,min  { set shift [expr {-$high}] }
+            set_output_delay,max { set shift $high }
+            set_output_delay,min { set shift $low }
+        }
+        eval [list $command [expr {$value + $shift}]] $rest
+    }
+}
+proc vt_pass_start {} { align_port_budgets }
+align_port_budgets
+
 proc report_state {when} {
     lassign [timing_state] setup_ws setup_tns hold_ws hold_tns
     puts [format "ECO: %s, setup worst %.1f ps total %.1f ps, hold worst %.1f ps total %.1f ps, SLVT %.1f%%" \
@@ -102,6 +195,8 @@ report_state "after $swaps more hold swaps"
 # away, a wire that repair on estimated wires had not seen.
 set swaps [vt_slew_repair $setup_floor $hold_floor $max_slvt_share]
 report_state "after $swaps slew swaps"
+align_port_budgets
+report_state "with the port budgets at the last clock latencies"
 
 # Report from the wires as routed. After many swaps in one session the setup
 # figures can be far off: run layout-3's stage printed -905.6 ps, and the saved

@@ -172,6 +172,9 @@ proc vt_repair {kind target floor max_share max_passes} {
     set clock_cells [clock_instances]
     set total 0
     for {set pass 0} {$pass < $max_passes} {incr pass} {
+        # The caller's work between passes (flow/eco.tcl moves the port
+        # budgets to the clock latencies that the last pass left)
+        if {[info procs ::vt_pass_start] ne ""} { ::vt_pass_start }
         set ends [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1 \
             -slack_max [expr {$target * 1e12}]]
         if {[llength $ends] == 0} break
@@ -205,6 +208,9 @@ proc vt_repair {kind target floor max_share max_passes} {
                     if {$leaf eq ""} continue
                     foreach buffer [list $leaf [clock_parent $leaf]] {
                         if {$buffer eq "" || [dict exists $tried $buffer]} continue
+                        # Clock buffers that the caller keeps (flow/eco.tcl: those
+                        # ahead of the port budgets' reference registers)
+                        if {[info exists ::vt_kept_cells] && [dict exists $::vt_kept_cells $buffer]} continue
                         set inst [odb_inst $buffer]
                         if {$inst eq "NULL"} continue
                         set vt [vt_flavour [[$inst getMaster] getName]]
