@@ -10,8 +10,10 @@ ports is specified in the Pupil tracker interface, and this page covers what
 the engineer who places and times the block needs in addition. Sizes and
 figures here are those of run layout-1 unless a table names a later run:
 layout-3 (runs/layout-3.rst), layout-4b (runs/layout-4.rst), layout-5 or
-layout-5c (runs/layout-5.rst). Layout-5c is the build of release 1.0 (SIGNOFF
-PASS, and the release bars pass); the views of a later run carry their own.
+layout-5c (runs/layout-5.rst), or layout-6b (runs/layout-6.rst). Layout-6b is
+the build of release 1.1 and layout-5c that of release 1.0; both passed
+sign-off and its release bars, and only release 1.1's timing models pass the
+project's model check. The views of a later run carry their own.
 
 Views
 -----
@@ -109,13 +111,14 @@ shift. The mean clock arrival at the registers (sign-off's figures) was:
 =========  ==========================  ==========================  ==========================
 clock      SS                          TT                          FF
 =========  ==========================  ==========================  ==========================
-clk        520 ps (518 ps, 510 ps)     399 ps (398 ps, 392 ps)     331 ps (330 ps, 326 ps)
-ring_clk   543 ps (543 ps, 529 ps)     403 ps (403 ps, 392 ps)     325 ps (325 ps, 316 ps)
-tck        187 ps (187 ps, 186 ps)     138 ps (138 ps, 138 ps)     112 ps (112 ps, 111 ps)
+clk        520 ps (520 ps, 518 ps)     399 ps (399 ps, 398 ps)     330 ps (331 ps, 330 ps)
+ring_clk   544 ps (543 ps, 543 ps)     404 ps (403 ps, 403 ps)     325 ps (325 ps, 325 ps)
+tck        187 ps (187 ps, 187 ps)     139 ps (138 ps, 138 ps)     112 ps (112 ps, 112 ps)
 =========  ==========================  ==========================  ==========================
 
-The first figure is run layout-5c's (sign-off's mean arrival at the port
-registers), the ones in brackets layout-5's and layout-4b's (layout-1 had 549 ps, 155 ps and 197 ps at SS). In
+The first figure is run layout-6b's (sign-off's mean arrival at the port
+registers), the ones in brackets layout-5c's and layout-5's (layout-4b had
+510 ps, 529 ps and 186 ps at SS, layout-1 549 ps, 155 ps and 197 ps). In
 layout-1 the ``clk`` tree was about 400 ps later than the ``ring_clk`` tree;
 layout-3 delays the ``ring_clk`` tree at its port buffer to the ``clk``
 tree's mean, since the tester drives both from one source in shift, and
@@ -205,10 +208,12 @@ layout-5c's views (release 1.0) all four models meet the margin but at
 ``cam_out_data[170]`` to ``[199]`` and ``cam_out_valid``: 12 port checks at
 SS (up to 14.0 ps) and 32 at FF (up to 17.5 ps) in func and in shift, where
 the model's setup reads better and its hold worse than flat timing, because
-those outputs' buffers stand 60 to 94 um from their pins. A run
-whose models pass ``make handoff-check`` says so in its record; until then,
-time the block's ports at the top from the netlist and its SPEF where the
-margin matters. The flat layout at 140,000 cells loads in OpenSTA in about a
+those outputs' buffers stand 60 to 94 um from their pins. With release 1.0,
+time those ports at the top from the netlist and its SPEF. On run
+layout-6b's views (release 1.1), whose placement puts such buffers back at
+their pins, all four models meet the margin at every port check (1,580 in
+func, 1,586 in shift): the largest difference is +3.1 ps at SS and +2.6 ps at
+FF, at ``cam_out_data[247]`` setup. The flat layout at 140,000 cells loads in OpenSTA in about a
 minute a corner.
 
 Power
@@ -229,10 +234,12 @@ func, saccade burst (workload)    84.4 mW   not read  layout-3
 func, saccade burst (workload)    82.5 mW   36.7 mW   layout-4b
 func, saccade burst (workload)    82.5 mW   36.7 mW   layout-5
 func, saccade burst (workload)    82.7 mW   36.7 mW   layout-5c
+func, saccade burst (workload)    82.6 mW   36.7 mW   layout-6b
 bist, March C- on all macros      75.7 mW   36.4 mW   layout-1
 bist, March C- on all macros      72.0 mW   not read  layout-4b
 bist, March C- on all macros      71.9 mW   36.4 mW   layout-5
 bist, March C- on all macros      72.1 mW   36.4 mW   layout-5c
+bist, March C- on all macros      72.1 mW   36.4 mW   layout-6b
 shift, capture, tap               no run
 ================================  ========  ========  ==========
 
@@ -251,6 +258,8 @@ workload, 82.5 mW                   0.69%        1.15%        layout-5
 1.25 times the larger, 103.1 mW     0.86%        1.43%        layout-5
 workload, 82.7 mW                   0.69%        1.15%        layout-5c
 1.25 times the larger, 103.4 mW     0.86%        1.43%        layout-5c
+workload, 82.6 mW                   0.69%        1.14%        layout-6b
+1.25 times the larger, 103.3 mW     0.86%        1.42%        layout-6b
 1.25 times the larger power         4.51%        4.49%        layout-1
 same, 7.2 um top mesh (trial)       2.54%        2.49%        layout-1
 ==================================  ===========  ===========  ==========

@@ -28,7 +28,8 @@ layout-4c        patch, checks                                           pass   
 layout-5         sign-off        +5.0       0          -5.5    0         pass   130,924 cells, 56.3%; clock slew 43.6 ps
 layout-5b        ECO, timing     +1.5       0          +2.5                     ECO with clock-buffer swaps
 layout-5c        sign-off        +1.5       0          +2.5    0         pass   SIGNOFF PASS; release bars pass
-layout-6         ECO, timing     -2.7       -0.0096    pass    0                port buffers at pins; models pass
+layout-6         sign-off        -2.7       -0.0096    +0.3    0         pass   port buffers at pins; models pass
+layout-6b        sign-off        +3.5       0          +0.3    0         pass   SIGNOFF PASS; release 1.1
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -55,11 +56,13 @@ parasitics,slack,clocks,electrical`` (runs/layout-5.rst). layout-5c is the
 whole ``make signoff`` of that ECO at commit f3f9076 on layout-5's routed
 database (its stamps held), with sign-off's figures as for layout-5.
 layout-6 (placement change of commit 9feb2a4) was taken from placement to a
-filled GDS by make; its figures are sign-off's by ``signoff run --only
-parasitics,slack,clocks`` (clocks not finished), and its hand-off models
-pass their checks (runs/layout-6.rst).
+filled GDS by make; its figures are sign-off's, from a whole ``signoff run``
+at commit 97710a3 that failed slack alone, and its hand-off models pass their
+checks. layout-6b is the whole ``make signoff`` at commit b9fff6b (ECO stage
+at sign-off's port budgets) on layout-6's routed database, with sign-off's
+figures as for layout-5 (runs/layout-6.rst).
 
-runs/signoff.csv holds the main figures of run layout-5c, written by
+runs/signoff.csv holds the main figures of run layout-6b, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs
 are compared with it.
 
@@ -74,14 +77,18 @@ release     commit    outcome
                       29 checks passed, none open; record: 19 of 19 items, each
                       figure equal to layout-5c's in runs/signoff.csv within its
                       tolerance; 2,548 s
+1.1         6f60847   ``signoff run signoff/pupil_tracker.toml --release -j 8 --out
+                      build/signoff/release`` on run layout-6b's build: SIGNOFF PASS,
+                      29 checks passed, none open; record: 19 of 19 items, each
+                      figure equal to layout-6b's in runs/signoff.csv within its
+                      tolerance; 2,834 s (beside the end of layout-6b's make
+                      signoff)
 ==========  ========  ===========================================================
 
-The release bars are sign-off's. The project's own hand-off model check
-still misses its 10 ps margin at a group of camera output ports (the
-handoff_models row of signoff/pending); the Liberty models of release 1.0
-carry that error, stated in the Pupil tracker integration notes. The
-placement change that addresses it (port buffers back at their pins) is
-recorded in runs/layout-6.rst and has not yet been through a whole run.
+The release bars are sign-off's. Release 1.0's Liberty models miss the
+project's own 10 ps margin at a group of camera output ports (stated in the
+Pupil tracker integration notes); release 1.1's pass it at every port check
+(runs/layout-6.rst) and replace them.
 
 RTL freeze
 ----------

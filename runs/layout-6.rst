@@ -110,3 +110,115 @@ for layout-5c. Layout-6 is therefore not signed off: its own checks other
 than the floorplan check, the final-netlist simulations and a whole signoff
 run were not made.
 
+
+Whole run of layout-6
+---------------------
+
+``signoff run signoff/pupil_tracker.toml -j 8 --out build/signoff/full`` on
+layout-6's build at commit 97710a3, started by the sign-off line of the
+Makefile's signoff recipe, not as a record (48 minutes): SIGNOFF FAIL, 27
+checks passed and one failed, slack, with the miss that ``--only`` had read
+(setup at SS -2.7 ps at ``cam_in_data[96]``, 7 endpoints). Every other check
+passed, among them clocks (clock-pin slew 46.7 ps at TT, port skew 37.5 ps),
+IR (1.14% at 82.62 mW), DRC, LVS, routing, gatesim, equivalence and mutants.
+
+Run layout-6b: the ECO stage at sign-off's port budgets
+-------------------------------------------------------
+
+Cause
+~~~~~
+
+Read from sign-off's path report (func, SS) and from OpenROAD sessions on
+layout-6's routed database. Sign-off launched ``cam_in_data[96]`` at 1,059.2
+ps (its reference register ``u_result.packet_conic[152]`` at 559.2 ps plus
+the 500 ps budget); the ECO stage launched it at 1,051.1 ps, from its own
+reference register ``u_ts_bank[1].u_bank.s1_addr[9]``. The clock path to the
+capturing flop and the data path were the same to 0.1 ps in both.
+
+Every port budget counts from the register whose clock arrival is nearest the
+mean, chosen when the SDC is read. The ECO session read the SDC before its
+swaps; 664 of its 1,115 swaps are clock-buffer flavour swaps, which
+moved its reference register 4.2 ps earlier (517.3 to 513.1 ps, midway
+latency at SS) and the mean 2.7 ps later (517.1 to 519.7 ps). Sign-off, reading
+the SDC on the final layout, took the register nearest the new mean. Both
+shifts made the session's input setup look better than sign-off's, together
+8.1 ps at the launch. The extraction was not the cause: the ECO session's
+SPEF with the platform's via resistances set on the cut layers is byte for
+byte the one without them (only its date line differs).
+
+Change (commit b9fff6b)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/eco.tcl keeps the budgets as the SDC set them and, before every pass of
+swaps and once more before its report, sets each referenced budget again,
+moved by its register's offset from the mean clock arrival: input max by the
+smallest offset over the corners, input min by the largest, output max by the
+largest and output min by the smallest, so that at each check the session is
+at sign-off's figure or worse. The clock leaf buffers of the three reference
+registers, and their parents, are kept out of the swaps (six buffers), since a
+swap there would move every port budget at once inside a pass. flow/vt_swap.tcl
+calls the stage's hook at the start of each pass and skips the kept buffers.
+
+Results
+~~~~~~~
+
+ECO stage (``make signoff`` from the ECO on layout-6's routed database; 631
+s, 3.6 GB): before it, setup -14.2 ps and hold -24.8 ps; 1,214 hold swaps in
+six passes; the setup pass then found 33 endpoints under its 5 ps target
+(layout-6's stage found 17), kept 32 swaps and ended at +5.1 ps; 137 more hold
+swaps and one slew swap; 1,132 cells swapped in all (663 clock buffers),
+SLVT 1.6%. The stage's
+own reference register moved by -1.7 to -0.6 ps from the mean after the first
+pass and its budgets followed. Final stage 63 s.
+
+Sign-off, ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at commit
+b9fff6b (layout-6's stamps held to detailed routing): SIGNOFF PASS, 28
+checks passed, none failed or pending.
+
+=================================  ===========================================================
+figure                             layout-6b (layout-5c)
+=================================  ===========================================================
+setup, SS                          +3.5 ps at ``cam_in_data[108]`` in func, capture, bist and
+                                   tap; shift +215.7 ps (+1.5 ps)
+hold                               +0.3 ps at FF (``u_ts_bank[4].u_bank.sweep_addr[10]``
+                                   scan input), +4.8 at TT, +7.1 at SS (+2.5, +5.5, +6.3)
+clock-pin slew, TT                 46.7 ps (43.6)
+port skew, clk                     37.5 ps at SS (36.5)
+power, IR                          82.62 mW, 1.14% VSS (82.68 mW, 1.15%)
+wire length                        902,953 um (907,252)
+cells                              130,934 placed (130,924)
+=================================  ===========================================================
+
+Own checks on the final database, all passed: chains 16 x 1,166 flops with
+10 lockups; SLVT 1.8%; hold buffers 2.78% of cell area (6,080 cells);
+utilization 55.9%, aspect 1.201:1; every port buffer within 19.8 um of its
+pin; scan shift through the 16 chains on the final netlist (2,356 cycles);
+four-state reset. IR figure at 1.25 times the saccade-burst power (103.3
+mW): 1.42% on VSS (BIST 72.08 mW). Clock report: clk skew 108.4 ps at SS
+(layout-5c: 104.9) and 62.0 ps at FF.
+
+Hand-off views (``make handoff`` and ``make handoff-check`` within ``make
+signoff``): LEF (die 328.212 x 274.050 um, 802 signal pins on their sides,
+supplies on M9), both netlist comparisons, the chain and TAP tables, and the
+four Liberty models pass; every model meets the 10 ps margin at every port
+check, the largest difference +3.1 ps at SS and +2.6 ps at FF, at
+``cam_out_data[247]`` setup. Final-netlist simulations (signoff's gatesim of
+the final netlist and the own scan shift): TAP (IDCODE, BYPASS, pad ring,
+MBIST_CTRL), BIST with its results read back and the shift through all 16
+chains pass. The merge fault campaign (951 of 951 planted faults caught) and
+the bench probes pass. ``make signoff`` ended with exit status 0 after 87
+minutes; the handoff_models row of signoff/pending is removed.
+
+Seen and left alone: after its hold passes the ECO session's worst setup
+slack reads -2,613 ps (total -18,486 ns), while its path search finds no
+setup endpoint under +5 ps and the saved database passes sign-off at +3.5 ps.
+With that figure the hold swaps' 10 ps setup floor does not bind; only a
+swap that adds negative setup slack is refused (the total must not fall).
+The figure was not reached by one hold pass alone: a scratch session with
+the stage's first hold pass (4 threads, 905 swaps) read -14.1 ps from
+OpenSTA's worst slack, its path search and its total alike.
+
+Release 1.1 was made from this build at commit 6f60847 (the flow of b9fff6b
+with the recorded figures): ``signoff run signoff/pupil_tracker.toml
+--release -j 8 --out build/signoff/release`` ended with SIGNOFF PASS, 29
+checks passed, record 19 of 19, in 2,834 s.

@@ -10,7 +10,7 @@ batch of 256 events. Ellipse and glints leave on a 64-bit stream, and a 288-bit
 camera bus crosses the block through two register stages. Test access is full
 scan, March C- BIST on all twelve macros and an IEEE 1149.1 TAP.
 
-![Routed layout, run layout-5c](runs/layout-5.png)
+![Routed layout, run layout-6b](runs/layout-6.png)
 
 The specification is in doc/: the Pupil tracker plan (function, numerics,
 floorplan, clocking, power), the Pupil tracker interface (ports, registers,
@@ -19,45 +19,42 @@ that decided something.
 
 ## Targets and measured results
 
-The figures come from run layout-5c (runs/layout-5.rst): `make signoff
-NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit f3f9076, on the RTL frozen at
-commit 98b88a4, with layout-5's stages up to detailed routing (their stamps
+The figures come from run layout-6b (runs/layout-6.rst): `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit b9fff6b, on the RTL frozen at
+commit 98b88a4, with layout-6's stages up to detailed routing (their stamps
 held) and the ECO and final stages run again, unless the run column names
-another. The picture is layout-5's routed layout; layout-5c changed only
-threshold flavours. **`signoff run` ended with SIGNOFF PASS**: 28 checks
-passed, none failed, none pending.
-
-`make signoff` ended with exit status 1, from the project's hand-off model
-checks alone: the Liberty timing models miss their 10 ps margin at a group of
-camera outputs (the handoff_models row of signoff/pending, below). The
-project's other own checks, the IR figure, the clock report, the final-netlist
-simulations, the merge fault campaign and the bench probes passed.
+another. The picture is layout-6b's final layout. **`signoff run` ended with
+SIGNOFF PASS**: 28 checks passed, none failed, none pending. `make signoff`
+ended with exit status 0: the project's own checks with their self-tests,
+the IR figure, the clock report, the hand-off views with their checks, the
+final-netlist simulations, the merge fault campaign and the bench probes
+passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained intake | 2.0 cycles per event | 2.000 | layout-5c (signoff bench) |
-| batch close to ellipse | 512 cycles | 406 | layout-5c |
-| fitted events dropped | 0 at full rate | 0 | layout-5c |
-| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-5c |
-| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-5c |
-| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-5c |
-| cells | planned 100,000 (limit 150,000) | 112,492 logic cells, 130,924 placed | layout-5c |
-| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 55.9% of the core without taps and fill | layout-5c |
-| setup, every mode, SS | 0 | +1.5 ps (func, capture, bist, tap; shift +219.3 ps) | layout-5c |
-| hold, every mode and corner | 0 | +2.5 ps at FF, +5.5 at TT, +6.3 at SS | layout-5c |
-| slew and capacitance | Liberty's | none over | layout-5c |
-| routing, DRC, LVS | clean | pass | layout-5c |
-| clock-pin slew at TT, port skew | 60 ps, 50 ps | 43.6 ps, no pin over; port skew 36.5 ps (clk, func, SS) | layout-5c |
-| RTL against netlist | equivalent | passes | layout-5c |
-| IR drop at workload power | 2.4% | 1.15% at 82.7 mW (8.0 mV) | layout-5c |
-| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.43% (VSS) at 103.4 mW, 1.25 x the saccade burst (BIST 72.1 mW) | layout-5c (own script) |
-| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-5c (own script) |
-| SLVT share | at most 32% of cells | 1.8% | layout-5c (own script) |
-| hold buffers | under 8% of cell area | 2.77% (6,068 cells) | layout-5c (own script) |
-| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-5c (own scripts) |
-| TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-5c (own scripts on signoff's gatesim) |
-| merge paths under test (design review R15) | every planted fault caught | 951 of 951 | layout-5c (make merge-faults) |
-| hand-off views | each view's check passes | LEF and netlists pass; timing models within 10 ps but at a group of camera outputs, cam_out_data[170] to [199] and cam_out_valid (up to 14.0 ps at SS and 17.5 ps at FF, open) | layout-5c (make handoff, handoff-check) |
+| sustained intake | 2.0 cycles per event | 2.000 | layout-6b (signoff bench) |
+| batch close to ellipse | 512 cycles | 406 | layout-6b |
+| fitted events dropped | 0 at full rate | 0 | layout-6b |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12, gatesim 24 of 24 | layout-6b |
+| coverage | 90% of lines and branches | 99.3% and 98.6% | layout-6b |
+| mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 90% | layout-6b |
+| cells | planned 100,000 (limit 150,000) | 112,492 logic cells, 130,934 placed | layout-6b |
+| outline | 53%, 1.2:1, die under 90,000 um2 | core 323.892 x 269.730 um (1.201:1), die 89,946 um2, 55.9% of the core without taps and fill | layout-6b |
+| setup, every mode, SS | 0 | +3.5 ps (func, capture, bist, tap; shift +215.7 ps) | layout-6b |
+| hold, every mode and corner | 0 | +0.3 ps at FF, +4.8 at TT, +7.1 at SS | layout-6b |
+| slew and capacitance | Liberty's | none over | layout-6b |
+| routing, DRC, LVS | clean | pass | layout-6b |
+| clock-pin slew at TT, port skew | 60 ps, 50 ps | 46.7 ps, no pin over; port skew 37.5 ps (clk, func, SS) | layout-6b |
+| RTL against netlist | equivalent | passes | layout-6b |
+| IR drop at workload power | 2.4% | 1.14% at 82.6 mW (8.0 mV) | layout-6b |
+| IR drop at 1.25 x larger of saccade and BIST power | 3% | 1.42% (VSS) at 103.3 mW, 1.25 x the saccade burst (BIST 72.1 mW) | layout-6b (own script) |
+| chains | 16, within 10 flops | 1,166 each, 10 lockups | layout-6b (own script) |
+| SLVT share | at most 32% of cells | 1.8% | layout-6b (own script) |
+| hold buffers | under 8% of cell area | 2.78% (6,080 cells) | layout-6b (own script) |
+| scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-6b (own scripts) |
+| TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-6b (own scripts on signoff's gatesim) |
+| merge paths under test (design review R15) | every planted fault caught | 951 of 951 | layout-6b (make merge-faults) |
+| hand-off views | each view's check passes | LEF and netlists pass; the four timing models within 10 ps at every port check (largest +3.1 ps at SS, +2.6 ps at FF) | layout-6b (make handoff, handoff-check) |
 
 ## Using the repository
 
@@ -120,7 +117,11 @@ clock tree to hold repair (its placement was layout-4's, 21 minutes from
 synthesis), 40 minutes of global routing, 2 h 22 min of detailed routing
 (42.4 GB on 8 threads), 8 minutes for the ECO and final stages, and 42
 minutes for signoff's run; layout-5c's ECO and final stages took 10
-minutes and signoff's run 44. None of it runs in CI.
+minutes and signoff's run 44. Run layout-6 took 6 minutes of placement, 9
+minutes from the clock tree to hold repair, 29 minutes of global routing and
+2 h 47 min of detailed routing (43.2 GB on 8 threads); layout-6b's ECO and
+final stages took 12 minutes, signoff's run 45 and the whole `make signoff`
+87 minutes. None of it runs in CI.
 
 The project's own checks (scripts/, run by `make own-checks`) cover what
 `signoff` does not measure: chain structure and balance against the chain
@@ -136,39 +137,41 @@ The flow writes the scan chain description beside the database:
 
 ## Release
 
-Release 1.0 is commit f3f9076 as built by run layout-5c: `signoff run
+Release 1.1 is commit 6f60847 as built by run layout-6b (the flow of commit
+b9fff6b; 6f60847 adds only the recorded figures): `signoff run
 signoff/pupil_tracker.toml --release` on that build ended with SIGNOFF PASS
-(29 checks passed, none open; runs/README.rst). Signed off: every check of
-sign-off's, at every mode and corner it judges. Open:
+(29 checks passed, none open; record 19 of 19; runs/README.rst). Signed off: every check of sign-off's, at every mode and
+corner it judges, and the project's own checks listed above. Release 1.0
+(commit f3f9076, run layout-5c) also passed sign-off and its release bars,
+but its Liberty timing models missed the project's 10 ps margin at
+cam_out_data[170] to [199] and cam_out_valid (up to 14.0 ps at SS and 17.5 ps
+at FF), because those outputs' buffers stood 60 to 94 um from their pins;
+release 1.1 replaces it. Open:
 
-- the own row in signoff/pending for the Liberty timing models: at a group
-  of camera outputs (cam_out_data[170] to [199] and cam_out_valid) the
-  models' arrivals are up to 14.0 ps early at SS and 17.5 ps at FF against
-  the 10 ps margin, because those outputs' buffers stand 60 to 94 um from
-  their pins. The placement stage now puts such buffers back at their pins
-  (run layout-6, runs/layout-6.rst): its four models pass every port check
-  within 3.1 ps, but layout-6 missed setup at SS by 2.7 ps at
-  `cam_in_data[96]` by `signoff run --only`, and no whole run has been made
-  of it. The flow at the current commit builds layout-6, not layout-5c.
 - the Design review table's open rows: R16's remaining starvation case
   (partly open), R20 and R21 (doc/design_review.rst).
 
 Known weaknesses, found by runs and probes and not mended:
 
-- the ECO stage's hold passes thrash (layout-5c: six passes kept 18 swaps
-  each without moving the worst endpoint), and its in-session setup figures
-  drift after many swaps (it printed -2,722 ps where its setup pass read
-  +5.1 ps); sign-off's figures are the ones reported.
-- layout-5c's hold closure rests on 670 clock-buffer flavour swaps, a wide
-  useful-skew change: clk register skew at SS grew from 88.5 to 104.9 ps, and
-  setup at SS is +1.5 ps, a thin margin.
+- hold at FF is +0.3 ps and setup at SS +3.5 ps: thin margins. Hold
+  closure rests on 663 clock-buffer flavour swaps (useful skew); clk register
+  skew at SS is 108.4 ps (layout-5: 88.5 ps).
+- the ECO stage's hold passes thrash (layout-6b: the last six passes kept 22
+  to 26 swaps each without moving the worst endpoint). After its hold passes
+  the session's worst setup slack reads about -2,600 ps while its path search
+  finds no setup endpoint under +5 ps; with that figure a hold swap's 10 ps
+  setup floor does not bind, and only a swap that adds negative setup slack
+  is refused. Sign-off's figures are the ones reported.
 - global routing's incremental routes after repair end congested (GRT-0115)
   without a count; the west camera pin band stays the routing hotspot.
 - the wire from clk's port buffer to the root buffer carries about 185 ps of
-  slew at TT (not a register pin, so no bar judges it); it adds insertion
-  delay.
-- detailed routing takes 2 h 22 min and 42.4 GB on 8 threads, against an aim
+  slew at TT (layout-5; not a register pin, so no bar judges it); it adds
+  insertion delay.
+- detailed routing takes 2 h 47 min and 43.2 GB on 8 threads, against an aim
   of one hour and 30 GB.
+- port buffers are held within 20 um of their pins by placement and by the
+  floorplan check alike; the farthest stands at 19.8 um, so a later
+  legalization that moves one by 0.2 um fails the check.
 - the solver's address-range assertion runs only in the bench probes; four
   control mutants are argued unreachable rather than caught; the merge fault
   campaign plants faults on RTL signals of one bank of each kind; power is
