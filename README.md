@@ -58,10 +58,17 @@ passed.
 
 ## Using the repository
 
-The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator,
-Icarus Verilog, Python 3 with pytest, and the `signoff` command, which is the
-project's sign-off and is needed for the tests. The ASAP7 platform files are
-read in place from `$FLOW_HOME/platforms/asap7`.
+The tools are the machine's Yosys (with read_slang), OpenROAD with OpenSTA
+(`openroad`, `sta`), Verilator, Icarus Verilog, KLayout, Python 3, and the
+`signoff` command, which is the project's sign-off and is needed for the
+tests. Two Debian packages that a new machine lacks are installed by .ci/run
+when missing: python3-pytest (the model's tests) and xvfb with xauth
+(`xvfb-run`, under which the flow renders its layout pictures from placement
+on). On another machine install them first:
+
+    apt-get install python3-pytest xvfb xauth
+
+The ASAP7 platform files are read in place from `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs through .ci/run, is:
 
