@@ -215,6 +215,7 @@ signoff: layout
 	  $(MAKE) --no-print-directory power-sources-check power-sources-selftest || part=1; \
 	  $(MAKE) --no-print-directory ir-figure ir-figure-selftest POWER_JOBS=3 || part=1; \
 	  $(MAKE) --no-print-directory handoff || part=1; \
+	  $(MAKE) --no-print-directory handoff-sdc-report || part=1; \
 	  exit $$part; } > build/signoff/layout_checks.log 2>&1 & layout_checks=$$!; \
 	signoff run signoff/pupil_tracker.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	wait $$layout_checks || { echo "signoff: an own check on the layout or the hand-off views failed"; status=1; }; \

@@ -7,13 +7,10 @@ its power mesh, whose M9 straps are the supply pins. The block has three
 clocks (``clk`` at 1.0 GHz, ``ring_clk`` at 100 MHz and ``tck`` at 50 MHz),
 twelve macros, 16 scan chains and an IEEE 1149.1 TAP. The function at its
 ports is specified in the Pupil tracker interface, and this page covers what
-the engineer who places and times the block needs in addition. Sizes and
-figures here are those of run layout-1 unless a table names a later run:
-layout-3 (runs/layout-3.rst), layout-4b (runs/layout-4.rst), layout-5 or
-layout-5c (runs/layout-5.rst), or layout-6b (runs/layout-6.rst). Layout-6b is
-the build of release 1.1 and layout-5c that of release 1.0; both passed
-sign-off and its release bars, and only release 1.1's timing models pass the
-project's model check. The views of a later run carry their own.
+the engineer who places and times the block needs in addition. Every size,
+figure and table here is from release 1.2's build: the layout of run
+layout-6b with the views that ``make handoff`` wrote from it (runs/layout-6.rst,
+section "Views of release 1.2").
 
 Views
 -----
@@ -33,7 +30,7 @@ file                                                contents
 ``netlist/physical_cells.txt``                      masters that have no signal pin, with their instance counts
 ``spef/pupil_tracker.{SS,TT,FF}.spef``              extracted parasitics of the routed layout
 ``sdc/pupil_tracker.{mode}.sdc``                    constraints of each mode in one file
-``lib/pupil_tracker_{mode}_{corner}.lib``           timing models of func and shift at SS and FF, for max analysis
+``lib/pupil_tracker_{mode}_{corner}.lib``           timing models of every mode at SS and FF, for max analysis
 ``lib/pupil_tracker_{mode}_{corner}_early.lib``     their early views, for min analysis
 ``scan/scan_chains.txt``                            chains with their ports, length, lockups and inversion
 ``scan/scan_elements.tsv``                          every chain element in shift order
@@ -54,9 +51,20 @@ Each SDC file is the mode's constraint file with its includes in place. Port
 budgets count from a register clock pin (``-reference_pin``), and the pin is
 the one nearest the mean clock arrival of this layout at SS, TT and FF
 together. Sign-off picks the pin at each corner alone, so slack read with these
-files can differ slightly from sign-off's. On run layout-1 the worst func
-setup and hold slack read with them at SS and FF was within 1.1 ps of
-sign-off's.
+files can differ slightly from sign-off's. ``make handoff-sdc-report`` reads
+each file on the final database with the SPEF of one corner:
+
+=========  ================  ================  ================  ================
+mode       setup, SS         hold, SS          setup, FF         hold, FF
+=========  ================  ================  ================  ================
+func       3.7 ps (3.5)      7.1 ps (7.1)      216.9 ps (216.5)  0.3 ps (0.3)
+shift      215.7 ps (215.7)  7.1 ps (7.1)      569.9 ps (569.9)  0.3 ps (0.3)
+capture    3.7 ps (3.5)      7.1 ps (7.1)      216.9 ps (216.5)  0.3 ps (0.3)
+bist       3.7 ps (3.5)      7.1 ps (7.1)      216.9 ps (216.5)  0.3 ps (0.3)
+tap        3.7 ps (3.5)      7.1 ps (7.1)      216.9 ps (216.5)  0.3 ps (0.3)
+=========  ================  ================  ================  ================
+
+Sign-off's worst slack of the same mode and corner is in brackets.
 
 Pins
 ----
@@ -106,23 +114,19 @@ tap        1.0 ns    10 ns       20 ns      asynchronous
 Every crossing between the clocks is a level through a two-stage synchronizer
 with its data held, as the Pupil tracker plan, section "Crossings", describes,
 so the top may drive the three clocks from unrelated sources in every mode but
-shift. The mean clock arrival at the registers (sign-off's figures) was:
+shift. The mean clock arrival at the registers, sign-off's figure at the port
+registers, is:
 
-=========  ==========================  ==========================  ==========================
-clock      SS                          TT                          FF
-=========  ==========================  ==========================  ==========================
-clk        520 ps (520 ps, 518 ps)     399 ps (399 ps, 398 ps)     330 ps (331 ps, 330 ps)
-ring_clk   544 ps (543 ps, 543 ps)     404 ps (403 ps, 403 ps)     325 ps (325 ps, 325 ps)
-tck        187 ps (187 ps, 187 ps)     139 ps (138 ps, 138 ps)     112 ps (112 ps, 112 ps)
-=========  ==========================  ==========================  ==========================
+=========  ========  ========  ========
+clock      SS        TT        FF
+=========  ========  ========  ========
+clk        520 ps    399 ps    330 ps
+ring_clk   544 ps    404 ps    325 ps
+tck        187 ps    139 ps    112 ps
+=========  ========  ========  ========
 
-The first figure is run layout-6b's (sign-off's mean arrival at the port
-registers), the ones in brackets layout-5c's and layout-5's (layout-4b had
-510 ps, 529 ps and 186 ps at SS, layout-1 549 ps, 155 ps and 197 ps). In
-layout-1 the ``clk`` tree was about 400 ps later than the ``ring_clk`` tree;
-layout-3 delays the ``ring_clk`` tree at its port buffer to the ``clk``
-tree's mean, since the tester drives both from one source in shift, and
-every chain ends on a ``clk`` flop.
+The ``ring_clk`` tree is delayed at its port buffer to the ``clk`` tree's
+mean, since the tester drives both from one source in shift.
 
 Port budgets
 ------------
@@ -176,45 +180,29 @@ leaves out:
 ``make handoff-check`` loads each model with its early view in OpenSTA under
 its mode's constraints, with the global derates that the top applies to any
 cell, and compares the worst setup and hold slack at every data port with the
-flat layout's at the same corner. The margin is 10 ps either way. Ports whose
-worst path ends in a ``set_max_delay`` bound (the resets, and in func the
-``scan_out`` ports of the chains that end on ``ring_clk`` flops) are not
-compared.
+flat layout's at the same corner. The margin is 10 ps either way. The reset
+ports' paths end in a ``set_max_delay`` bound to their synchronizers and are
+not compared, except ``rst_n`` in capture, where ``test_mode`` makes it a
+``clk`` input. Results (model's slack less the flat layout's, so a positive
+figure means that the model is optimistic):
 
-Results on run layout-1's views, before these corrections (model's slack less
-the flat layout's, so a positive figure means that the model is optimistic):
+=========  ==============  ==============  ===============  ===============
+mode       port checks     setup, SS       hold, SS         setup and hold,
+                                                            FF
+=========  ==============  ==============  ===============  ===============
+func       1,580           0 to +3.1 ps    -2.6 to 0 ps     -2.4 to +2.6 ps
+shift      1,586           0 to +3.1 ps    -2.6 to 0 ps     -2.4 to +2.6 ps
+capture    1,584           0 to +3.1 ps    -2.6 to 0 ps     -2.4 to +2.6 ps
+bist       1,580           0 to +3.1 ps    -2.6 to 0 ps     -2.4 to +2.6 ps
+tap        1,580           0 to +3.1 ps    -2.6 to 0 ps     -2.4 to +2.6 ps
+=========  ==============  ==============  ===============  ===============
 
-============================================  ===========  ===========  ===========  ===========
-ports                                         setup, SS    hold, SS     setup, FF    hold, FF
-============================================  ===========  ===========  ===========  ===========
-inputs on ``clk`` (camera, events,            +26 to +44   +27 to +40   +17 to +26   +17 to +26
-``res_ready``, ``scan_in``)
-inputs on ``ring_clk`` and ``tck``            +11 to +27   +11 to +17   +6 to +15    +6 to +9
-data outputs (camera, results, ring,          0 to +6      +3 to +28    0 to +5      +1 to +14
-``tap_tdo``)
-``evt_ready``                                 +21          +10          +27          -9
-``scan_out``                                  +5 to +15    +14 to +26   +5 to +17    0 to +10
-``tap_bsr_capture``, ``_shift``,              +3 to +6     +66 to +110  +3 to +5     +37 to +62
-``_update``, ``_extest``
-============================================  ===========  ===========  ===========  ===========
-
-With both corrections, the func SS model written from run layout-3's final
-database (a trial outside ``make handoff``, since that run's hand-off stopped
-before its models) met the margin at 1,569 of 1,580 port checks: every input
-within 0.1 ps, and every output but 11 ``cam_out_data`` outputs, whose
-layout-3 paths crossed the die twice (setup up to +18.8 ps, hold down to
--16.3 ps). The other three models were not tried on that database. On run
-layout-5c's views (release 1.0) all four models meet the margin but at
-``cam_out_data[170]`` to ``[199]`` and ``cam_out_valid``: 12 port checks at
-SS (up to 14.0 ps) and 32 at FF (up to 17.5 ps) in func and in shift, where
-the model's setup reads better and its hold worse than flat timing, because
-those outputs' buffers stand 60 to 94 um from their pins. With release 1.0,
-time those ports at the top from the netlist and its SPEF. On run
-layout-6b's views (release 1.1), whose placement puts such buffers back at
-their pins, all four models meet the margin at every port check (1,580 in
-func, 1,586 in shift): the largest difference is +3.1 ps at SS and +2.6 ps at
-FF, at ``cam_out_data[247]`` setup. The flat layout at 140,000 cells loads in OpenSTA in about a
-minute a corner.
+The largest difference in every model is at ``cam_out_data[247]`` setup.
+The bist and tap models equal the func model in every arc at SS and within
+0.01 ps at FF (a few ``ring_*`` setup values), because those modes free only
+paths inside the block. Each was still written and checked in a session of
+its own. The flat layout at 140,000 cells
+loads in OpenSTA in about a minute a corner.
 
 Power
 -----
@@ -226,49 +214,24 @@ power data of their own beyond their Liberty models, which draw about 2.8 mW
 each at 1 GHz, and each 2048x39 macro gets 0.3 mW more to reach its specified
 3.0 mW, so every macro figure is an estimate.
 
-================================  ========  ========  ==========
-mode and activity                 total     macros    run
-================================  ========  ========  ==========
-func, saccade burst (workload)    81.7 mW   36.7 mW   layout-1
-func, saccade burst (workload)    84.4 mW   not read  layout-3
-func, saccade burst (workload)    82.5 mW   36.7 mW   layout-4b
-func, saccade burst (workload)    82.5 mW   36.7 mW   layout-5
-func, saccade burst (workload)    82.7 mW   36.7 mW   layout-5c
-func, saccade burst (workload)    82.6 mW   36.7 mW   layout-6b
-bist, March C- on all macros      75.7 mW   36.4 mW   layout-1
-bist, March C- on all macros      72.0 mW   not read  layout-4b
-bist, March C- on all macros      71.9 mW   36.4 mW   layout-5
-bist, March C- on all macros      72.1 mW   36.4 mW   layout-5c
-bist, March C- on all macros      72.1 mW   36.4 mW   layout-6b
-shift, capture, tap               no run
-================================  ========  ========  ==========
+================================  ========  ========
+mode and activity                 total     macros
+================================  ========  ========
+func, saccade burst (workload)    82.6 mW   36.7 mW
+bist, March C- on all macros      72.1 mW   36.4 mW
+================================  ========  ========
 
-The static drop inside the block, from the bumps above taken as ideal sources,
-was:
+No figure exists for shift, capture or tap. The static drop inside the block,
+from the bumps above taken as ideal sources, is:
 
-==================================  ===========  ===========  ==========
-case                                VDD          VSS          run
-==================================  ===========  ===========  ==========
-workload, 81.7 mW                   1.92%        2.04%        layout-1
-workload, 84.4 mW                   0.82%        1.15%        layout-3
-1.25 times the larger, 105.5 mW     1.16%        1.44%        layout-3
-workload, 82.5 mW                   0.69%        1.14%        layout-4b
-1.25 times the larger, 103.2 mW     0.86%        1.43%        layout-4b
-workload, 82.5 mW                   0.69%        1.15%        layout-5
-1.25 times the larger, 103.1 mW     0.86%        1.43%        layout-5
-workload, 82.7 mW                   0.69%        1.15%        layout-5c
-1.25 times the larger, 103.4 mW     0.86%        1.43%        layout-5c
-workload, 82.6 mW                   0.69%        1.14%        layout-6b
-1.25 times the larger, 103.3 mW     0.86%        1.42%        layout-6b
-1.25 times the larger power         4.51%        4.49%        layout-1
-same, 7.2 um top mesh (trial)       2.54%        2.49%        layout-1
-==================================  ===========  ===========  ==========
+==================================  ===========  ===========  ===========
+case                                VDD          VSS          limit
+==================================  ===========  ===========  ===========
+workload, 82.6 mW                   0.69%        1.14%        2.4%
+1.25 times the larger, 103.3 mW     0.86%        1.42%        3%
+==================================  ===========  ===========  ===========
 
-The block's limits are 2.4% at the workload's power and 3% at 1.25 times the
-larger of the two. Layout-1, on the 21.6 um top mesh, meets the first and
-misses the second, where the BIST current beside the surface banks sets the
-worst point. The 7.2 um mesh of the flow was tried on layout-1's placement
-and has not yet been measured in a routed layout. The drop in the package,
+The larger of the two powers is the saccade burst's. The drop in the package,
 the bumps and the top grid comes on top of these figures.
 
 Resets
@@ -288,17 +251,14 @@ Every ``clk`` and ``ring_clk`` flop is in one of 16 chains from
 ``scan_in[k]`` to ``scan_out[k]``. The TAP's ``tck`` flops are in no chain.
 ``scan/scan_chains.txt`` gives each chain's length in shift cycles, its
 lockup latches and whether it inverts, and ``scan/scan_elements.tsv`` gives
-every element in shift order. A DLLx1 lockup latch clocked by ``clk`` stands
-wherever a chain passes from ``clk`` to ``ring_clk`` flops, and adds no shift
-cycle. Every scan flop has only an inverted output, so a chain with an odd
-number of flops gives the complement of what was shifted in.
-
-In run layout-1 the chains held 1,161 to 1,162 flops, chains 3 to 6 ended on
-``ring_clk`` flops after one lockup latch each, and chain 15 (1,161 flops) was
-the only one that inverted. In run layout-3 every chain holds 1,166 flops
-(none inverts), the 79 ``ring_clk`` flops run between two lockup latches after
-a chain's first ``clk`` flop (10 latches in all), and every chain begins and
-ends on ``clk`` flops; build/pupil_tracker/scan_chains.rpt lists them. The test sequence is:
+every element in shift order. Every chain holds 1,166 flops, begins and ends
+on a ``clk`` flop, and does not invert (every scan flop has only an inverted
+output, so a chain with an odd number of flops would give the complement of
+what was shifted in). The 79 ``ring_clk`` flops lie in chains 4 to 8, one
+stretch in each after the chain's first ``clk`` flop. A DLLx1 lockup latch
+clocked by ``clk`` stands before each stretch and one clocked by ``ring_clk``
+after it (10 latches in all), and neither adds a shift cycle. The test
+sequence is:
 
 1. Hold ``test_mode`` at 1 for the whole test. It holds every macro's chip
    enable low, so shift and capture never write a macro, and it lets
@@ -380,9 +340,9 @@ Not checked
 
 The GDS is a copy of the one that sign-off judged, with the macros as empty
 cells, so the macros' layouts must be merged at the top. The abstract has no
-antenna data. Timing models exist for func and shift only, at SS and FF, and
-none for capture, bist or tap. No power figure exists for shift, capture or
-tap, and scan shift power in particular was never estimated. The shift
+antenna data. The timing models are for SS and FF only, and TT has none. No
+power figure exists for shift, capture or tap, and scan shift power in
+particular was never estimated. The shift
 simulation has zero delay, and the gate-level runs use cells without delay,
 so neither shows a timing fault. The bump pattern is the block's own
 assumption, not the chip's.

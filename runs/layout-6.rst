@@ -222,3 +222,64 @@ Release 1.1 was made from this build at commit 6f60847 (the flow of b9fff6b
 with the recorded figures): ``signoff run signoff/pupil_tracker.toml
 --release -j 8 --out build/signoff/release`` ended with SIGNOFF PASS, 29
 checks passed, record 19 of 19, in 2,834 s.
+
+Views of release 1.2
+--------------------
+
+Release 1.1's hand-off had Liberty models for func and shift only, and a new
+machine could not build it. Release 1.2 keeps layout-6b's layout and writes
+the views again from it.
+
+Install on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow renders its layout pictures from placement on under ``xvfb-run``,
+which a new machine of the project's kind lacks, so ``make ci`` stopped in the
+place stage there. .ci/run now installs xvfb and xauth beside python3-pytest
+when they are missing, and checks for the machine's tools (``sta``,
+``klayout`` and ``xvfb-run`` added). The three packages were removed from this
+machine (``apt-get remove xvfb xauth python3-pytest``), and .ci/run then ran
+from a clean clone of commit c4bf8d4 with an empty HOME::
+
+    installing: python3-pytest xvfb xauth
+    Setting up python3-pytest (8.3.5-2) ...
+    Setting up xvfb (2:21.1.16-1.3+deb13u4) ...
+    Setting up xauth (1:1.1.2-1.1) ...
+    === flow_place passed in 656 s
+    13 passed, 0 failed
+    rc=0 after 1371 s
+
+Other tools that ``make ci`` and ``make signoff`` call (Yosys, OpenROAD,
+OpenSTA, Verilator, Icarus Verilog, KLayout, GNU time, Python 3 with only its
+standard library and OpenROAD's odb module) come with the machine.
+
+Timing models of every mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/handoff.mk now writes a model and its early view for each of the five
+modes at SS and FF, each in an OpenROAD session with only its corner loaded,
+and checks each against the flat layout of its own mode. The spoiled-model
+self-test (every res_valid arc 500 ps late) runs on each mode's SS model.
+``make handoff`` and ``make handoff-check`` on layout-6b's final database:
+
+=========  ============  ========================  ========================
+model      port checks   SS, largest difference    FF, largest difference
+=========  ============  ========================  ========================
+func       1,580         +3.1 ps                   +2.6 ps
+shift      1,586         +3.1 ps                   +2.6 ps
+capture    1,584         +3.1 ps                   +2.6 ps
+bist       1,580         +3.1 ps                   +2.6 ps
+tap        1,580         +3.1 ps                   +2.6 ps
+=========  ============  ========================  ========================
+
+Every largest difference is at ``cam_out_data[247]`` setup, and every hold
+difference lies within -2.6 ps. The bist and tap models equal func's in every
+arc at SS and within 0.01 ps at FF. ``make handoff-check-selftest`` passed:
+every check failed on its bad input, and each mode's spoiled model failed at
+``res_valid`` by -524.3 ps. The models took 10 to 75 s each to write and 40 s
+each to check.
+
+``make handoff-sdc-report`` (scripts/handoff_sdc_slack.tcl) reads each
+delivered mode SDC on the final database with one corner's SPEF. Its worst
+setup slack is within 0.4 ps of sign-off's (func at SS 3.7 ps against 3.476,
+at FF 216.9 against 216.46) and its hold equal to 0.1 ps in every mode.

@@ -14,7 +14,7 @@ HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_TAP_RTL ?= rtl/tap.sv
 HANDOFF_INTERFACE ?= doc/interface.rst
 HANDOFF_MODES := func shift capture bist tap
-HANDOFF_MODELS ?= func_SS func_FF shift_SS shift_FF
+HANDOFF_MODELS ?= $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
 HANDOFF_MARGIN_PS ?= 10
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 HANDOFF_SELFTEST_DIR ?= $(HANDOFF_DIR)/selftest
@@ -28,11 +28,12 @@ HANDOFF_LIBS := $(foreach view,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lib/pupil_tracke
 HANDOFF_SPEFS := $(foreach corner,SS TT FF,$(HANDOFF_DIR)/spef/pupil_tracker.$(corner).spef)
 HANDOFF_MODEL_CHECKS := $(addprefix handoff-check-model-,$(HANDOFF_MODELS))
 HANDOFF_CHECKS := handoff-check-lef handoff-check-netlist $(HANDOFF_MODEL_CHECKS)
-HANDOFF_SELFTESTS := handoff-check-lef-selftest handoff-check-netlist-selftest handoff-check-model-selftest \
+HANDOFF_MODEL_SELFTESTS := $(addprefix handoff-check-model-selftest-,$(HANDOFF_MODES))
+HANDOFF_SELFTESTS := handoff-check-lef-selftest handoff-check-netlist-selftest $(HANDOFF_MODEL_SELFTESTS) \
 	handoff-sdc-selftest handoff-tables-selftest final-netlist-sims-selftest
 
-.PHONY: handoff handoff-layout handoff-spef handoff-sdc handoff-models handoff-tables handoff-check handoff-check-selftest \
-	$(HANDOFF_CHECKS) $(HANDOFF_SELFTESTS) final-netlist-sims
+.PHONY: handoff handoff-layout handoff-spef handoff-sdc handoff-models handoff-tables handoff-check handoff-check-selftest handoff-sdc-report \
+	$(HANDOFF_CHECKS) $(HANDOFF_SELFTESTS) handoff-check-model-selftest final-netlist-sims
 
 # All views, then a checksum of each beside the database's
 handoff: handoff-layout handoff-spef handoff-sdc handoff-models handoff-tables
@@ -75,6 +76,16 @@ handoff-models: handoff-sdc
 	            --deltas $(HANDOFF_DIR)/work/$$view.derate.tsv --output $(HANDOFF_DIR)/lib/pupil_tracker_$$view.lib \
 	            --outputs $(HANDOFF_DIR)/work/$$view.outputs.tsv --early $(HANDOFF_DIR)/lib/pupil_tracker_$${view}_early.lib; \
 	    done)
+
+# Worst setup and hold slack of each mode under its delivered SDC, at SS and FF
+handoff-sdc-report:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/sdc_slack.txt
+	@for mode in $(HANDOFF_MODES); do for corner in SS FF; do \
+	    env $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(OPENROAD) scripts/handoff_sdc_slack.tcl \
+	        > $(HANDOFF_CHECK_DIR)/sdc_slack.$$mode.$$corner.log 2>&1 || { tail -3 $(HANDOFF_CHECK_DIR)/sdc_slack.$$mode.$$corner.log; exit 1; }; \
+	    grep '^sdc slack:' $(HANDOFF_CHECK_DIR)/sdc_slack.$$mode.$$corner.log | tee -a $(HANDOFF_CHECK_DIR)/sdc_slack.txt; \
+	done; done
 
 # Scan chains and TAP instructions, the latter checked against the netlist's TAP register
 handoff-tables: handoff-layout
@@ -126,13 +137,15 @@ handoff-check-netlist-selftest:
 $(HANDOFF_MODEL_CHECKS): handoff-check-model-%:
 	$(call own_check,$@,env $(HANDOFF_CHECK_ENV) scripts/handoff_model_check.sh $*)
 
-# Delay every arc of res_valid by 500 ps in a copy of the func SS model
-handoff-check-model-selftest:
-	@mkdir -p $(HANDOFF_SELFTEST_DIR)
-	python3 scripts/handoff_spoil.py lib --pin res_valid --add-ps 500 --input $(HANDOFF_DIR)/lib/pupil_tracker_func_SS.lib \
-	    --output $(HANDOFF_SELFTEST_DIR)/pupil_tracker_func_SS.lib
-	$(call own_selftest,$@,env $(HANDOFF_CHECK_ENV) HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST_DIR) scripts/handoff_model_check.sh func_SS \
-	    $(HANDOFF_SELFTEST_DIR)/pupil_tracker_func_SS.lib,^FAIL model func SS: res_valid setup slack .* \(-[45][0-9][0-9]\.[0-9] ps\))
+# Delay every arc of res_valid by 500 ps in a copy of each mode's SS model
+handoff-check-model-selftest: $(HANDOFF_MODEL_SELFTESTS)
+
+$(HANDOFF_MODEL_SELFTESTS): handoff-check-model-selftest-%:
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)/$*
+	python3 scripts/handoff_spoil.py lib --pin res_valid --add-ps 500 --input $(HANDOFF_DIR)/lib/pupil_tracker_$*_SS.lib \
+	    --output $(HANDOFF_SELFTEST_DIR)/$*/pupil_tracker_$*_SS.lib
+	$(call own_selftest,$@,env $(HANDOFF_CHECK_ENV) HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST_DIR)/$* scripts/handoff_model_check.sh $*_SS \
+	    $(HANDOFF_SELFTEST_DIR)/$*/pupil_tracker_$*_SS.lib,^FAIL model $* SS: res_valid setup slack .* \(-[45][0-9][0-9]\.[0-9] ps\))
 
 # A constraints copy that sources a file from outside, and one whose arrival cannot be resolved
 handoff-sdc-selftest:

@@ -54,7 +54,7 @@ passed.
 | scan shift, four-state reset | pass | pass on the final netlist: 16 chains, 2,356 shift cycles; four-state reset pass | layout-6b (own scripts) |
 | TAP, BIST and shift on the final netlist | pass | IDCODE, BYPASS, BIST with results read back, 16 chains: pass | layout-6b (own scripts on signoff's gatesim) |
 | merge paths under test (design review R15) | every planted fault caught | 951 of 951 | layout-6b (make merge-faults) |
-| hand-off views | each view's check passes | LEF and netlists pass; the four timing models within 10 ps at every port check (largest +3.1 ps at SS, +2.6 ps at FF) | layout-6b (make handoff, handoff-check) |
+| hand-off views | each view's check passes | LEF and netlists pass; the ten timing models (func, shift, capture, bist and tap at SS and FF) within 10 ps at every port check (largest +3.1 ps at SS, +2.6 ps at FF) | layout-6b, views of release 1.2 (make handoff, handoff-check; runs/layout-6.rst) |
 
 ## Using the repository
 
@@ -95,7 +95,7 @@ Other targets:
 | `make bench` | signoff's lock, design and bench checks |
 | `make four-state` | Icarus four-state reset check on the synthesized netlist |
 | `make signoff` | `make layout`, then a whole signoff run, the own checks, the IR figure, the merge fault campaign, the bench probes and the hand-off views with their checks |
-| `make handoff` | GDS, netlists, LEF, Liberty models with their early views, SPEF, per-mode SDC, chain and TAP tables into build/pupil_tracker/handoff/; `make handoff-check` checks them |
+| `make handoff` | GDS, netlists, LEF, Liberty models of every mode at SS and FF with their early views, SPEF, per-mode SDC, chain and TAP tables into build/pupil_tracker/handoff/; `make handoff-check` checks them, `make handoff-sdc-report` gives each mode's worst slack under its delivered SDC |
 | `make clock-report` | insertion delay and skew of every clock in every mode at SS and FF, on the final database |
 | `make merge-faults` | plants stuck bits and slow merges in the merge paths and runs the BIST on each |
 | `make bench-probes` | binds the solver address-range assertion and the cross_ack watch into a bench of its own |
@@ -182,8 +182,8 @@ Known weaknesses, found by runs and probes and not mended:
 - the solver's address-range assertion runs only in the bench probes; four
   control mutants are argued unreachable rather than caught; the merge fault
   campaign plants faults on RTL signals of one bank of each kind; power is
-  taken over fixed windows; the scan shift simulation is zero-delay; there
-  are no Liberty models for the capture, bist and tap modes.
+  taken over fixed windows; the scan shift simulation is zero-delay; the
+  timing models cover SS and FF only.
 
 The ECO stage mends timing and slew by threshold-voltage swaps only, since
 the detailed router, given a few changed nets on a routed database, takes up
