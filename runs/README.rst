@@ -83,12 +83,18 @@ release     commit    outcome
                       figure equal to layout-6b's in runs/signoff.csv within its
                       tolerance; 2,834 s (beside the end of layout-6b's make
                       signoff)
+1.2         3bafd06   the same on layout-6b's build with the views of commit
+                      3bafd06 (models for all five modes), ``--out
+                      build/signoff/release12``: SIGNOFF PASS, 29 checks passed,
+                      none open; record: 19 of 19 items; 2,262 s
 ==========  ========  ===========================================================
 
 The release bars are sign-off's. Release 1.0's Liberty models miss the
 project's own 10 ps margin at a group of camera output ports (stated in the
 Pupil tracker integration notes); release 1.1's pass it at every port check
-(runs/layout-6.rst) and replace them.
+(runs/layout-6.rst) and replace them. Release 1.2 has release 1.1's layout
+and adds models for the capture, bist and tap modes, which pass the same
+margin (runs/layout-6.rst, section "Views of release 1.2").
 
 RTL freeze
 ----------

@@ -276,10 +276,18 @@ Every largest difference is at ``cam_out_data[247]`` setup, and every hold
 difference lies within -2.6 ps. The bist and tap models equal func's in every
 arc at SS and within 0.01 ps at FF. ``make handoff-check-selftest`` passed:
 every check failed on its bad input, and each mode's spoiled model failed at
-``res_valid`` by -524.3 ps. The models took 10 to 75 s each to write and 40 s
+``res_valid`` by -524.3 ps. The models took 51 to 75 s each to write and about 40 s
 each to check.
 
 ``make handoff-sdc-report`` (scripts/handoff_sdc_slack.tcl) reads each
 delivered mode SDC on the final database with one corner's SPEF. Its worst
 setup slack is within 0.4 ps of sign-off's (func at SS 3.7 ps against 3.476,
 at FF 216.9 against 216.46) and its hold equal to 0.1 ps in every mode.
+
+Release 1.2
+~~~~~~~~~~~
+
+At commit 3bafd06, on this build, ``signoff run signoff/pupil_tracker.toml
+--release -j 8 --out build/signoff/release12`` ended with SIGNOFF PASS: 29
+checks passed, none open, record 19 of 19, in 2,262 s with nothing else
+running beside it.

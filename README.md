@@ -144,16 +144,17 @@ The flow writes the scan chain description beside the database:
 
 ## Release
 
-Release 1.1 is commit 6f60847 as built by run layout-6b (the flow of commit
-b9fff6b; 6f60847 adds only the recorded figures): `signoff run
-signoff/pupil_tracker.toml --release` on that build ended with SIGNOFF PASS
-(29 checks passed, none open; record 19 of 19; runs/README.rst). Signed off: every check of sign-off's, at every mode and
-corner it judges, and the project's own checks listed above. Release 1.0
-(commit f3f9076, run layout-5c) also passed sign-off and its release bars,
-but its Liberty timing models missed the project's 10 ps margin at
-cam_out_data[170] to [199] and cam_out_valid (up to 14.0 ps at SS and 17.5 ps
-at FF), because those outputs' buffers stood 60 to 94 um from their pins;
-release 1.1 replaces it. Open:
+Release 1.2 is commit 3bafd06 on run layout-6b's layout (the flow of commit
+b9fff6b), with the hand-off views written again by `make handoff` at that
+commit: Liberty models for all five modes, and integration notes
+(doc/integration.rst) whose figures are all from that build. `signoff run
+signoff/pupil_tracker.toml --release` on it ended with SIGNOFF PASS (29
+checks passed, none open; record 19 of 19; runs/README.rst). Signed off:
+every check of sign-off's, at every mode and corner it judges, and the
+project's own checks listed above. Release 1.1 (commit 6f60847) has the same
+layout with models for func and shift only; release 1.0 (commit f3f9076, run
+layout-5c) has models that miss the project's 10 ps margin at
+cam_out_data[170] to [199] and cam_out_valid. Both are superseded. Open:
 
 - the Design review table's open rows: R16's remaining starvation case
   (partly open), R20 and R21 (doc/design_review.rst).
