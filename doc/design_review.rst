@@ -28,7 +28,8 @@ R7     After a recentre a pixel inherits the surface byte of a pixel 128     med
 R8     A reset in beat 1 of a packet misframes every later packet.           medium    Beat 0 carries a start marker, and beats carry an index.    bench run resets                passes, bench-1
 R9     A fixed band on abs(Q) is 3 px at r = 10 and 0.75 px at r = 40.       medium    First-order distance, Q^2 against delta^2 times the         bench run radius, model test    passes, bench-1
                                                                                        squared gradient. The run holds each pupil on a circle of
-                                                                                       its own radius, since R20 keeps r = 10 from a fit.
+                                                                                       its own radius and counts the in-window events that the
+                                                                                       band judges.
 R10    ceil(21/M) leaves multipliers idle, 6 of 21 sums are duplicates,      medium    15 moments, holding register, MULTIPLIERS = 7 (P = 14).     synthesis record in runs/,      passes, bench-1
        and a 3-cycle accumulator drops every other event.                                                                                          workload figures
 R11    In four-state simulation the TAP state stays X under TMS, and the     medium    Five-bit TMS history forces Test-Logic-Reset; plain-write   four-state check on the final   passes, layout-3
@@ -53,12 +54,17 @@ R18    Slot times alias: equal codes keep a foreign byte, and a slot older   med
        than half the wrap discards a valid one.                                        valid bit once it is half a wrap old.
 R19    With the whole sensor silent for a wrap, the latest timestamp as      medium    A microsecond time base on clk, reloaded by every accepted  bench run idle_wrap             passes, bench-1
        current time lets entries alias.                                                event, drives the sweep.
-R20    A pupil under about 15 px of radius has fourth-order pivots below     low       None in this design: the reciprocals must fit 48 bits. The  model test, bench run radius    open
-       the 2^14 limit after normalization by 128 px, so it is never fitted              gate still weights it correctly on the acquisition circle
-       and the gate stays in acquisition.                                               (bench run radius).
-R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low       None yet. The allocation rule could exclude events inside   bench run workload (GLINTED)    open
-       so pupil-edge pixels saturate the surface and allocate glint                     the band of the predicted conic.
-       clusters that then take edge events out of the fit.
+R20    A pupil under about 15 px of radius has fourth-order pivots below     low       Moments normalized 2^8 higher (m_00 in [2^37, 2^38)),       model tests, bench run radius   open
+       the 2^14 limit after normalization by 128 px, so it is never fitted             which lifts every pivot without changing the fit, and 16    (radius-10 pupil fitted within
+       and the gate stays in acquisition.                                              fraction bits on T_00, T_10 and T_01, since the forgetting  1 px)
+                                                                                       step's truncation otherwise spoils a small pupil far from
+                                                                                       the array centre. Pupils of 4 px and more fit.
+R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low       The tracker decides after the distance weight. While        model tests, bench run          open
+       so pupil-edge pixels saturate the surface and allocate glint                    tracking only a strong event with weight 0 allocates, and   reacquire (glint phases)
+       clusters that then take edge events out of the fit.                             only when the candidate left by the previous such event
+                                                                                       lies within the match radius. In acquisition a strong
+                                                                                       event with no match is held out of the fit. Matching is
+                                                                                       unchanged.
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
 
 A status names the run in runs/ that showed the fix. R2 passes on run

@@ -91,9 +91,11 @@ port   the event's port signals are registered as they are taken, before any log
        own copy of the merge controls
 5      surface merge and write
 6      surface value registered
-7-12   glint match (cycle 7), conic value and gradient, distance weight, combined weight
-13+    fitted event to the accumulator, moment products (MULTIPLIERS multipliers) from
-       cycle 14, moment sums, batch close over three cycles
+7-12   conic value and gradient, distance weight (cycle 12)
+12-14  glint match with the event's distance weight (cycle 12), glint decision (cycle
+       13), combined weight (cycle 14)
+15+    fitted event to the accumulator, moment products (MULTIPLIERS multipliers) from
+       cycle 16, moment sums, batch close over three cycles
 =====  ============================================================================
 
 Timestamp store
@@ -181,29 +183,64 @@ coordinates x / 128 and y / 128. The gate evaluates exactly, in integers:
 Q divided by the gradient magnitude is the first-order distance from the conic, so L <= R means a
 distance of at most delta pixels, whatever the pupil's size. The event's
 weight is w = wd (1 + (s >> 4)), from 0 to 64. It is 0 for an event outside
-the window and for an event taken by the glint tracker. An event with w > 0 is
-a fitted event.
+the window and for an event that the glint tracker takes or holds. An event
+with w > 0 is a fitted event.
 
 Glints
 ~~~~~~
 
 The tracker holds eight clusters, each with a valid bit, a centroid (x and y in
-unsigned 8.4), a saturating 4-bit hit count and a 4-bit age. Only events in
-the window are looked at, in order, each seeing every update of the events
-before it.
+unsigned 8.4), a saturating 4-bit hit count and a 4-bit age, and one candidate
+position (a valid bit, x and y), which a core reset clears. Only events in the
+window are looked at, in order, each seeing every update of the events before
+it. The tracker sees each event with its distance weight wd and the tracking
+flag of its batch. An event is strong when its polarity is 1 and s is at least
+the allocation threshold.
 
 1. Match: the lowest valid cluster with abs(x - gx[11:4]) and abs(y - gy[11:4]) both
-   at most the match radius. The centroid moves by gx = gx + (((x << 4) - gx)
-   >>> 3), the same for y, hits = min(15, hits + 1) and age = 0.
-2. Allocation: with no match, polarity 1 and s at least the allocation
-   threshold, the lowest invalid cluster takes gx = x << 4, gy = y << 4,
-   hits = 1 and age = 0.
+   at most the match radius, whatever wd. The centroid moves by gx = gx +
+   (((x << 4) - gx) >>> 3), the same for y, hits = min(15, hits + 1) and
+   age = 0.
+2. Hold: in acquisition, a strong event with no match is held. Nothing else
+   changes.
+3. Allocation: while tracking, a strong event with no match and wd = 0 is an
+   allocation candidate. If the candidate position is valid, abs(x - its x)
+   and abs(y - its y) are both at most the match radius, and a cluster is
+   invalid, the lowest invalid cluster takes gx = x << 4, gy = y << 4,
+   hits = 1 and age = 0, and the candidate position becomes invalid. If not,
+   the candidate position takes the event's x and y and becomes valid.
 
-An event that matches or allocates is taken by the tracker. After the last
-event of a batch, the age of every valid cluster rises by one (saturating at
-15), and a cluster whose age is then above the age limit becomes invalid. The
-clusters are then copied into the snapshot of that batch, kept for two batches
-so that result packet b can read it.
+An event that matches or allocates is taken by the tracker and counted in
+``GLINTED``. A taken or held event has weight 0. After the last event of a
+batch, the age of every valid cluster rises by one (saturating at 15), and a
+cluster whose age is then above the age limit becomes invalid. The clusters
+are then copied into the snapshot of that batch, kept for two batches so that
+result packet b can read it.
+
+At the full event rate one 8 us timestamp code spans about 4,000 events, so
+the pupil's own edge pixels reach the allocation threshold as a glint's do.
+Inside the band the two cannot be told apart, so nothing is allocated there.
+In acquisition the band is wide and the conic is a guess, so a strong event is
+neither allocated nor fitted, which keeps the heavy glint events out of the
+fits that start tracking. Outside the band a single strong event is only a
+candidate, because after a saccade a noise event can land on an edge pixel
+that is still saturated. A glint fires its pixels again and again and
+allocates with its next strong event.
+
+A glint on the pupil's edge lies in the band. One that was tracked before the
+edge reached it stays tracked, since a match ignores wd, and its cluster keeps
+the glint's events, and the edge events within the match radius, out of the
+fit. One that first appears on the edge is never allocated, and its events
+are fitted with the edge. Placed on the edge of the workload's pupil, such a
+glint adds 46% to ``FITTED`` in the model and moves the fitted ellipse by less
+than 0.5 px.
+
+The distance weight is ready in cycle 12, so the gate offers the event to the
+tracker in cycle 12, with a flag for wd = 0 and the tracking flag of the
+event's batch. The tracker returns taken and held two cycles later, in cycle
+14, where the combined weight is formed, and the distance flags and the
+recency term are carried two more cycles to meet them. Events are at least two
+cycles apart, so each match still sees the update of the event before it.
 
 Accumulator
 ~~~~~~~~~~~
@@ -213,10 +250,23 @@ products w xc^a yc^b with 2 <= a + b <= 4 to the batch sums B_ab. These 15
 moments give all 21 terms of the 6 x 6 normal matrix of v = (x^2, xy, y^2, x,
 y, 1), because x^2 y^2 = (xy)^2 and so on.
 
-Each moment of degree d = a + b is held in 23 + 7d bits, which no sum can
-overflow. At the batch's last event the running sums become
-T = T - (T >>> k) + B, B is cleared, and T is the batch's snapshot. T starts
-at 0 after a core reset.
+Each batch sum of degree d = a + b is held in 23 + 7d bits, which no sum can
+overflow. At the batch's last event the totals become
+T = T - (T >>> k) + (B << f), B is cleared, and T is the batch's snapshot,
+with f = 16 fraction bits for the totals of degree 0 and 1 (T_00, T_10, T_01,
+in 39, 46 and 46 bits) and f = 0 for the others (23 + 7d bits). T starts at 0
+after a core reset.
+
+The shift T >>> k truncates. The fourth-order shape of a small pupil is a
+difference of totals taken about the array centre, so a truncation error e in
+a total of degree d moves it by about e c^(4 - d) for a pupil at distance c
+from the centre, against a shape of about W r^4 / 8 for total weight W and
+radius r. For d = 0 and c = 150 px that swamps a 10 px pupil. With 16
+fraction bits on T_00, T_10 and T_01, every accepted fit of a 10 to 40 px
+pupil at the centre, at the window's extremes and at the array's corners lies
+within 0.5 px of the drawn circle in the model. Without them the semi-axes of
+a 10 px pupil are 2.5 px off at the window's extremes, and its fit is up to
+73 px off near the corners.
 
 A batch is 256 accepted events (y at most 191), whatever their weights, so at
 the full event rate a batch closes every 512 cycles even when no event is
@@ -259,8 +309,9 @@ sum or difference is saturated in the order written.
 1. If the batch has fewer fitted events than the minimum, the outcome is code
    1 and nothing below runs.
 2. Normalize: e is the bit length of T_00 (at least 1). Each moment becomes
-   m_ab = sat(T_ab shifted left by 30 - 7(a + b) - e), a negative shift being
-   an arithmetic right shift.
+   m_ab = sat(T_ab shifted left by 38 - 7(a + b) - e) for a + b <= 1 and
+   m_ab = sat(T_ab shifted left by 54 - 7(a + b) - e) for a + b >= 2, a
+   negative shift being an arithmetic right shift.
 3. Form the symmetric 5 x 5 matrix S and the right-hand side r:
 
    * S00 = m40 - 2 m22 + m04 (computed as (m40 - (m22 << 1)) + m04),
@@ -290,9 +341,36 @@ sum or difference is saturated in the order written.
    s3.26 as its Q.30 value >>> 4, clamped to +-(2^29 - 1).
 
 The limit of 2^14 on the pivots and on disc keeps every reciprocal below
-2^47, so it fits the 48-bit registers as a positive number. Because the moments are normalized by 128 pixels, the
-fourth-order pivots of a pupil below about 15 pixels of radius fall under it,
-so such a pupil is rejected with code 2 and the gate stays in acquisition.
+2^47, so it fits the 48-bit registers as a positive number. The moments are
+normalized by 128 pixels, and m_00 lies in [2^37, 2^38), 2^8 above the Q.30
+scale of the coefficients. The normal equations are homogeneous, so this scale
+leaves the solution as it is and lifts every pivot by 2^8. The pivot of B
+falls as (r / 128)^4 for a pupil of radius r at the array centre. The pivot of
+F, the last, depends only on r / c for a pupil at distance c from the centre,
+whatever power of two the coordinates are divided by, and at r = 10 near a
+corner it stays at 2^13.0 for units of 16 to 64 px. A smaller coordinate unit
+alone therefore cannot fit a small pupil near the array's corners. Over the
+centre, the window's extremes and the array's corners the model gives:
+
+======  ==============  ==================  =================
+radius  smallest pivot  largest reciprocal  largest magnitude
+======  ==============  ==================  =================
+3 px    2^12.5 (B)      rejected, code 2
+4 px    2^14.6 (E)      46 bits             2^38.3
+10 px   2^19.4 (B)      41 bits             2^37.8
+25 px   2^24.5 (B)      36 bits             2^38.0
+40 px   2^26.9 (E)      34 bits             2^38.0
+======  ==============  ==================  =================
+
+The smallest radius that fits is therefore 4 px, set by the pivot of B at the
+array centre and of E near the corners. Every moment is bounded by the event
+coordinates, so m_ab stays below 2^38 whatever the radius, and no quantity
+comes within 2^8 of the 48-bit clamp. No radius overflows. The window limits
+the radius instead, because a pupil of 72 px or more centred in the window has
+no edge in it, and the s3.26 clamp of an accepted coefficient would only bind
+at about 500 px. Note that totals which still mix a pupil that has just
+changed size with the old one can be fitted as a thin ellipse, which the
+lower pivots of a smaller scale rejected with code 2.
 
 An accepted fit becomes the last accepted conic, with its centre, and sets
 tracking with the window origin wx0 = clamp((cx >> 8) - 64, 0, 128) and
@@ -322,7 +400,9 @@ with the products issued back to back wherever they are independent, takes
 under 400 cycles, which leaves room in the 512-cycle batch period for the
 accumulator's pipeline and the result packet. The testbench measures the
 latency from the transfer of a batch's last event to beat 0 of its packet
-(FIGURE solve_cycles) and the bound is 512.
+(FIGURE solve_cycles) and the bound is 512. The glint stage after the distance
+weight adds two cycles to this latency, which was 406 cycles with the glint
+match in cycle 7.
 
 Units
 -----
@@ -342,7 +422,8 @@ unit               function                                                     
 x4
 ``contour_gate``   age, window and slots, conic value and gradient, distance and      12,000      42,600
                    combined weight, conic and window state
-``glint_tracker``    eight clusters, match and allocation, snapshots                  3,000       3,950
+``glint_tracker``  eight clusters and a candidate, match, hold, allocation,           3,000       3,950
+                   snapshots
 ``normal_acc``     holding register, 7 multipliers, 15 moment sums, forgetting         15,000      27,740
 ``conic_solver``   normalization, elimination, checks, acquisition circle              9,000       27,420
 ``result_tx``      packet buffer and beat sequencer                                    1,200       2,950
@@ -392,12 +473,15 @@ signal                    bits   from                 to                   meani
 ``surf_increment``        8      gate                 tsurf banks          in cycle 4
 ``surf_value_valid``      1      each tsurf_bank      gate (ORed)          surface value in cycle 6
 ``surf_value``            8      each tsurf_bank      gate (ORed)          new byte, 0 when not valid
-``glint_valid``           1      gate                 glint_tracker        in-window event for the tracker
+``glint_valid``           1      gate                 glint_tracker        in-window event for the tracker, in cycle 12
+``glint_outside``         1      gate                 glint_tracker        distance weight 0
+``glint_tracking``        1      gate                 glint_tracker        the event's batch tracks
 ``glint_x``, ``glint_y``   8, 8  gate                 glint_tracker
 ``glint_polarity``        1      gate                 glint_tracker
 ``glint_surface``         8      gate                 glint_tracker
 ``glint_last``            1      gate                 glint_tracker        batch close after this event; valid alone too
 ``glint_taken``           1      glint_tracker        gate                 two cycles after ``glint_valid``
+``glint_held``            1      glint_tracker        gate                 with ``glint_taken``: strong, no match, acquiring
 ``glint_snapshot0``, 1    232    glint_tracker        result_tx            clusters at the close of even and odd batches,
                                                                            cluster i at bits 29i+28 to 29i: {valid, x, y, hits}
 ``fit_valid``             1      gate                 normal_acc           every event, in order
@@ -408,6 +492,7 @@ signal                    bits   from                 to                   meani
 ``snap_valid``            1      normal_acc           conic_solver         snapshot ready (pulse)
 ``snap_moments``          see    normal_acc           conic_solver         T_ab packed in the order 00, 10, 01, 20, 11, 02, 30,
                                                                            21, 12, 03, 40, 31, 22, 13, 04, each 23 + 7d bits
+                                                                           and 16 more for degrees 0 and 1
 ``snap_batch``            16     normal_acc           conic_solver         batch index
 ``snap_fitted``           9      normal_acc           conic_solver         fitted events in the batch
 ``snap_dropped``          9      normal_acc           conic_solver
@@ -695,7 +780,10 @@ bist                 March C- and the merge pass on all twelve macros pass, stat
                      over the TAP
 tap                  alternating bits through BYPASS, IDCODE, BIST started and read back,
                      an injected stuck bit found at its address
-reacquire            a pupil far from the reset conic, and one that jumps out of the window
+reacquire            a pupil far from the reset conic, and one that jumps out of the window,
+                     then, each from a core reset, the workload's sustained burst without
+                     glints (GLINTED 0, no cluster) and the same pupil and noise events with
+                     the workload's two glints (both tracked, FITTED within 5% of the first)
 resets               each reset alone in mid-traffic, right after a ring write and after a
                      TAP-started BIST, and in each beat of a result packet
 bist_traffic         a BIST start in mid-traffic, then traffic matches the model
@@ -703,8 +791,12 @@ backpressure         res_ready low over many batch periods
 idle_wrap            a pixel idle past the 65.536 ms wrap, and a silent sensor
 window               a full-width window recentre and slot aliasing cases
 radius               pupils of radius 10 and 40, each held on an acquisition circle of its
-                     own radius with a 2 px band, give fitted fractions of the events in
-                     the window within 10% of each other
+                     own radius with a 2 px band, give fitted fractions of the in-window
+                     events that the band judges (neither taken nor held) within 10% of
+                     each other. From a core reset the radius-10 pupil is fitted, every
+                     accepted centre and semi-axis within 1 px of the drawn circle, which
+                     the generator checks. An empty batch gives code 1, and an arc
+                     centred above the array code 4.
 camera               camera traffic with gaps, and rst_n alone during continuous traffic
 one_bank             every event in one bank for 70 ms of timestamps
 ===================  =====================================================================

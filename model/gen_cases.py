@@ -2,7 +2,9 @@
 """Bench case generator"""
 
 import argparse
+import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -27,6 +29,12 @@ AGE_MARGIN = 400
 
 # Gap after a batch close that lets its packet leave before a change
 SETTLE = 1100
+
+# Largest centre and semi-axis error of an accepted fit of a drawn circle
+RADIUS_TOLERANCE = 1.0
+
+# Largest change of the fitted count that two glints may cause
+GLINT_FITTED_CHANGE = 0.05
 
 class Case:
     def __init__(self, name, **options):
@@ -135,6 +143,11 @@ class Case:
         outcomes = self.model.outcomes[first[2]:last[2]]
         return events, fitted, outcomes
 
+    def phase_conics(self, start, stop):
+        first = self.phase_marks[start][2]
+        last = self.phase_marks[stop][2]
+        return self.model.conics[first:last]
+
     def summary(self):
         counters = self.model.lifetime
         outcomes = self.model.outcomes
@@ -177,6 +190,10 @@ class Case:
 # Scenes shared by the runs
 
 GLINTS = [(150, 84), (162, 92)]
+
+# Pupil and noise events of each glint phase, the length of the workload's
+# sustained burst
+GLINT_EVENTS = 256 * 24
 
 
 def eye(seed, cx=140, cy=96, a=36, b=26, angle=0.2, glints=GLINTS, **options):
@@ -271,6 +288,64 @@ class InArray:
                 return x, y, polarity
 
 
+class GlintBursts:
+    """Scene wrapper that inserts glint bursts drawn by a generator of its own.
+
+    The events of the wrapped scene stay the same with and without the
+    glints, so two runs compare one pupil with and without them.
+    """
+
+    def __init__(self, scene, glints, seed, rate=0.08):
+        self.scene = scene
+        self.glints = glints
+        self.rate = rate
+        self.random = random.Random(seed)
+        self.burst = []
+        self.scene_events = 0
+
+    def next(self):
+        if not self.burst and self.glints and self.random.random() < self.rate:
+            gx, gy = self.random.choice(self.glints)
+            x = gx + self.random.randint(-1, 1)
+            y = gy + self.random.randint(-1, 1)
+            self.burst = [(x, y, 1)] * self.random.randint(3, 6)
+        if self.burst:
+            return self.burst.pop()
+        self.scene_events += 1
+        return self.scene.next()
+
+
+def ellipse(conic):
+    """Centre and semi-axes in pixels of an s3.26 conic, major axis first."""
+    ca, cb, cc, cd, ce, cf = (value / (1 << 26) for value in conic)
+    cd *= 128
+    ce *= 128
+    cf *= 128 * 128
+    det = 4 * ca * cc - cb * cb
+    x0 = (cb * ce - 2 * cc * cd) / det
+    y0 = (cb * cd - 2 * ca * ce) / det
+    centre_value = (ca * x0 * x0 + cb * x0 * y0 + cc * y0 * y0 + cd * x0
+                    + ce * y0 + cf)
+    mean = (ca + cc) / 2
+    spread = math.hypot((ca - cc) / 2, cb / 2)
+    axes = [math.sqrt(max(0.0, -centre_value / eigen))
+            for eigen in (mean - spread, mean + spread)]
+    return x0 + 128, y0 + 96, axes[0], axes[1]
+
+
+def fit_errors(outcomes, conics, cx, cy, radius):
+    """Largest centre and semi-axis errors of the accepted fits, in pixels."""
+    centre_error = 0.0
+    axis_error = 0.0
+    for outcome, conic in zip(outcomes, conics):
+        if outcome[1] != 0:
+            continue
+        x0, y0, major, minor = ellipse(conic)
+        centre_error = max(centre_error, abs(x0 - cx), abs(y0 - cy))
+        axis_error = max(axis_error, abs(major - radius), abs(minor - radius))
+    return centre_error, axis_error
+
+
 def bist():
     case = Case("bist")
     scene = eye(21)
@@ -335,6 +410,9 @@ def reacquire():
                       "for the next"
                       % (case.model.gate.tracking,
                          case.model.next_gate[case.model.batch].tracking))
+
+    # The allocation rule on the workload's pupil
+    glint_phases(case)
     case.end()
     return case
 
@@ -549,19 +627,31 @@ def radius():
     small_events, small_fitted, _ = case.phase("small", "small_end")
     large_events, large_fitted, _ = case.phase("large", "large_end")
     case.fractions = (small_fitted / small_events, large_fitted / large_events)
-    case.notes.append("fitted fraction of the events in the window %.3f at "
-                      "radius 10 and %.3f at radius 40" % case.fractions)
+    case.notes.append("fitted fraction of the events in the window that the "
+                      "band judges %.3f at radius 10 and %.3f at radius 40"
+                      % case.fractions)
 
-    # Let the solver see the small pupil, whose pivots fall under the limit
+    # Let the solver see the small pupil from a core reset, so that no total
+    # of the large pupil is left to mix with it
     case.settle()
+    case.core_reset()
     set_config(case, acquire=10, acquire_band=2)
     case.mark("solved")
-    case.batches(small, 4)
+    case.batches(small, 6)
     case.mark("solved_end")
     _, _, outcomes = case.phase("solved", "solved_end")
     case.small_codes = [outcome[1] for outcome in outcomes]
+    case.small_errors = fit_errors(outcomes,
+                                   case.phase_conics("solved", "solved_end"),
+                                   128, 96, 10)
     case.notes.append("outcome codes of the radius-10 pupil with the solver "
-                      "running: %s" % case.small_codes)
+                      "running: %s, largest centre and semi-axis errors of "
+                      "the accepted fits %.2f and %.2f px"
+                      % ((case.small_codes,) + case.small_errors))
+    if (case.small_codes.count(0) < 3
+            or max(case.small_errors) > RADIUS_TOLERANCE):
+        raise ValueError("radius: the radius-10 pupil is not fitted within "
+                         "%.0f px: %s" % (RADIUS_TOLERANCE, case.notes[-1]))
 
     # Fit no event in a batch against a minimum of two
     case.settle()
@@ -573,8 +663,10 @@ def radius():
     _, _, outcomes = case.phase("empty", "empty_end")
     case.empty_outcomes = [(outcome[1], outcome[2]) for outcome in outcomes]
 
-    # Arc of a pupil centred above the array, so the fitted centre is outside
+    # Arc of a pupil centred above the array, so the fitted centre is
+    # outside, again from a core reset
     case.settle()
+    case.core_reset()
     set_config(case, acquire=60, acquire_band=31, min_fitted=2)
     above = InArray(Scene(94, Pupil(128, -20, 60), noise=0.0,
                           glint_rate=0.0))
@@ -603,7 +695,10 @@ def camera():
 def one_bank(**options):
     case = Case("one_bank", **options)
     case.wait(64)
-    set_config(case, timebase=1)
+
+    # Shrink the acquisition circle to the window centre, where the bank 5
+    # pixel below lies, so that the pixel is fitted unless it is held
+    set_config(case, timebase=1, acquire=0)
     rng = eye(111).random
     words = [(5, 10), (17, 40)]
     idle = (9, 90)
@@ -661,27 +756,77 @@ def one_bank(**options):
     case.wait(min(moved + [written]) + 32768 - 1000
               - case.model.next_event_time(0))
 
-    # Fire a pixel of each moved row past the slot's half wrap
+    # Fire a pixel of each moved row past the slot's half wrap. The gate
+    # acquires here, so an event whose surface value reaches the allocation
+    # threshold is held out of the fit, which the packets show.
     hold(max(moved) + 32768 + 2000)
-    glinted = case.model.lifetime[GLINTED]
+    strong = strong_events(case)
     for index, slot in enumerate(slots):
         for _ in range(4):
             case.event(200 + 8 * index, 64 * (1 + (slot < 4)) + slot, 1)
-    case.moved_glints = case.model.lifetime[GLINTED] - glinted
+    case.moved_strong = strong_events(case) - strong
 
     # Read the bank 5 pixel one wrap after it fired. Aliased, its surface
-    # would be high enough to allocate a glint.
+    # would reach the allocation threshold.
     hold(written + 65536 + 4)
-    glinted = case.model.lifetime[GLINTED]
+    strong = strong_events(case)
     case.event(*pixel, 1)
-    case.held_glints = case.model.lifetime[GLINTED] - glinted
-    case.notes.append("glints from the pixels of the moved rows: %d, from "
-                      "the bank 5 pixel %d us after it fired: %d"
-                      % (case.moved_glints,
+    case.wrap_strong = strong_events(case) - strong
+    case.notes.append("events taken or held by the glint rule from the "
+                      "pixels of the moved rows: %d, from the bank 5 pixel "
+                      "%d us after it fired: %d"
+                      % (case.moved_strong,
                          case.model.timestamps[pixel][1] - written,
-                         case.held_glints))
+                         case.wrap_strong))
     case.end()
     return case
+
+
+def strong_events(case):
+    return case.model.lifetime[GLINTED] + case.model.held_events
+
+
+def glint_phases(case):
+    """The workload's sustained burst without glints, then with two.
+
+    Each phase starts from a core reset, and the second repeats the pupil
+    and noise events of the first with the workload's two glints added.
+    """
+    counts = {}
+    for name, glint_list in (("clear", []), ("glints", GLINTS)):
+        case.settle()
+        case.core_reset()
+        scene = eye(11, glints=(), glint_rate=0.0)
+        scene.saccade(112, 88, GLINT_EVENTS)
+        source = GlintBursts(scene, glint_list, seed=13)
+        while source.scene_events < GLINT_EVENTS:
+            case.event(*source.next())
+        case.settle()
+        case.check(GLINTED)
+        case.check(FITTED)
+        clusters = [(cluster.gx / 16, cluster.gy / 16)
+                    for cluster in case.model.clusters if cluster.valid]
+        counts[name] = (case.model.counters[FITTED],
+                        case.model.counters[GLINTED], clusters)
+
+    clear_fitted, clear_glinted, clear_clusters = counts["clear"]
+    fitted, glinted, clusters = counts["glints"]
+    tracked = [glint for glint in GLINTS
+               if any(abs(x - glint[0]) <= 1 and abs(y - glint[1]) <= 1
+                      for x, y in clusters)]
+    change = (fitted - clear_fitted) / clear_fitted
+    case.glint_counts = counts
+    case.notes.append("without glints FITTED %d, GLINTED %d, %d clusters; "
+                      "with two glints FITTED %d (%+.1f%%), GLINTED %d, "
+                      "clusters %s"
+                      % (clear_fitted, clear_glinted, len(clear_clusters),
+                         fitted, 100 * change, glinted,
+                         ", ".join("(%.1f, %.1f)" % cluster
+                                   for cluster in clusters)))
+    if (clear_glinted or clear_clusters or len(tracked) != len(GLINTS)
+            or abs(change) > GLINT_FITTED_CHANGE):
+        raise ValueError("%s: the allocation rule misses its outcome: %s"
+                         % (case.name, case.notes[-1]))
 
 
 RUNS = {

@@ -59,6 +59,12 @@ HALF_WRAP_US = 32768
 PIVOT_LIMIT = 1 << 14
 DISC_LIMIT = 1 << 14
 
+# Fraction bits of the totals of degree 0 and 1, and the normalization shifts
+# of the solver for those degrees and for degrees 2 to 4
+FRACTION_BITS = 16
+LOW_DEGREE_SHIFT = 38
+HIGH_DEGREE_SHIFT = 54
+
 # Moment order of the accumulator and the snapshot
 MOMENTS = ((0, 0), (1, 0), (0, 1), (2, 0), (1, 1), (0, 2), (3, 0), (2, 1),
            (1, 2), (0, 3), (4, 0), (3, 1), (2, 2), (1, 3), (0, 4))
@@ -124,7 +130,8 @@ def solve(moments, fitted, min_fitted):
     e = max(1, moments[(0, 0)].bit_length())
     m = {}
     for (a, b), value in moments.items():
-        m[(a, b)] = sat(shift(value, 30 - 7 * (a + b) - e))
+        base = LOW_DEGREE_SHIFT if a + b <= 1 else HIGH_DEGREE_SHIFT
+        m[(a, b)] = sat(shift(value, base - 7 * (a + b) - e))
 
     # Form the normal equations
     s00 = sat(sat(m[4, 0] - sat(m[2, 2] << 1)) + m[0, 4])
@@ -248,10 +255,12 @@ class Model:
         self.res_ready = True
         self.packets = []
         self.outcomes = []
+        self.conics = []
         self.margins = []
         self.registers = dict(RESET_VALUES)
         self.lifetime = {index: 0 for index in COUNTERS}
         self.window_events = 0
+        self.held_events = 0
         self.core_reset()
 
     # Time base
@@ -286,6 +295,7 @@ class Model:
         self.gate = GateState(False, RESET_CONIC, 64, 64)
         self.next_gate = {}
         self.clusters = [Cluster() for _ in range(8)]
+        self.candidate = None
         self.totals = {key: 0 for key in MOMENTS}
         self.sums = {key: 0 for key in MOMENTS}
         self.batch = 0
@@ -449,19 +459,28 @@ class Model:
             surface = min(255, decayed + increment)
             self.surface[lane] = surface
 
+        # Distance weight
+        distance = 0
+        if window:
+            band = self.field(GATE, 0 if gate.tracking else 8, 5)
+            distance = gate_weight(gate.conic, band, x, y)
+
         # Glints
         taken = False
+        held = False
         if window:
-            taken = self.glint_event(x, y, polarity, surface)
+            taken, held = self.glint_event(x, y, polarity, surface, distance,
+                                           gate.tracking)
             if taken:
                 self.count(GLINTED)
+            if held:
+                self.held_events += 1
 
-        # Distance and combined weight
+        # Combined weight
         weight = 0
-        if window and not taken:
+        if window and not taken and not held:
             self.window_events += 1
-            band = self.field(GATE, 0 if gate.tracking else 8, 5)
-            weight = gate_weight(gate.conic, band, x, y) * (1 + (surface >> 4))
+            weight = distance * (1 + (surface >> 4))
 
         # Accumulate
         if weight:
@@ -478,7 +497,8 @@ class Model:
         if self.batch_count == BATCH_EVENTS:
             self.close_batch()
 
-    def glint_event(self, x, y, polarity, surface):
+    def glint_event(self, x, y, polarity, surface, distance, tracking):
+        """Match, hold or allocate, and return (taken, held)."""
         radius = self.field(GLINT, 0, 4)
         for cluster in self.clusters:
             if (cluster.valid and abs(x - (cluster.gx >> 4)) <= radius
@@ -487,17 +507,30 @@ class Model:
                 cluster.gy += ((y << 4) - cluster.gy) >> 3
                 cluster.hits = min(15, cluster.hits + 1)
                 cluster.age = 0
-                return True
-        if polarity and surface >= self.field(GLINT, 8, 8):
-            for cluster in self.clusters:
-                if not cluster.valid:
-                    cluster.valid = True
-                    cluster.gx = x << 4
-                    cluster.gy = y << 4
-                    cluster.hits = 1
-                    cluster.age = 0
-                    return True
-        return False
+                return True, False
+        if not polarity or surface < self.field(GLINT, 8, 8):
+            return False, False
+        if not tracking:
+            return False, True
+        if distance:
+            return False, False
+
+        # Allocate on the second candidate near the first
+        candidate = self.candidate
+        free = [cluster for cluster in self.clusters if not cluster.valid]
+        if (candidate is not None and free
+                and abs(x - candidate[0]) <= radius
+                and abs(y - candidate[1]) <= radius):
+            cluster = free[0]
+            cluster.valid = True
+            cluster.gx = x << 4
+            cluster.gy = y << 4
+            cluster.hits = 1
+            cluster.age = 0
+            self.candidate = None
+            return True, False
+        self.candidate = (x, y)
+        return False, False
 
     # Batch close, solve and result
 
@@ -513,7 +546,9 @@ class Model:
         forget = self.field(GATE, 24, 3) or 1
         for key in MOMENTS:
             total = self.totals[key]
-            self.totals[key] = total - (total >> forget) + self.sums[key]
+            fraction = FRACTION_BITS if sum(key) <= 1 else 0
+            self.totals[key] = (total - (total >> forget)
+                                + (self.sums[key] << fraction))
             self.sums[key] = 0
         self.count(BATCHES)
 
@@ -536,6 +571,7 @@ class Model:
         self.outcomes.append((self.batch, code, self.batch_fitted,
                               self.accepted_centre if code == 0 else None,
                               (wx0, wy0)))
+        self.conics.append(self.accepted_conic)
         self.result(packet)
 
         self.batch = (self.batch + 1) & 0xFFFF

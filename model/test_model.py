@@ -9,8 +9,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases  # noqa: E402
 import pupil_tracker_model as model  # noqa: E402
 from pupil_tracker_model import (  # noqa: E402
-    BIST, CORE_RESET, EVENT, FITTED, GLINTED, MOMENTS, RESET_CONIC, RING_CHECK,
-    TAP_STATUS, Model, decode, event_data, gate_weight, solve)
+    BIST, CORE_RESET, EVENT, FITTED, FRACTION_BITS, GLINTED, MOMENTS,
+    RESET_CONIC, RING_CHECK, TAP_STATUS, GateState, Model, circle_conic,
+    decode, event_data, gate_weight, solve, window_origin)
+from scene import Pupil, Scene  # noqa: E402
 
 CASES = gen_cases.CASES_DIRECTORY
 
@@ -39,15 +41,62 @@ def expected_packets(name):
     return read_words(os.path.join(CASES, name + ".packets.hex"))
 
 
-def circle_moments(cx, cy, radius, weight=4, points=720):
+def circle_moments(cx, cy, radius, weight=4, points=720, clip=False):
+    """Totals of a drawn circle as the accumulator holds them."""
+    wx0, wy0 = window_origin(cx, cy)
     sums = {key: 0 for key in MOMENTS}
     for index in range(points):
         angle = 2 * math.pi * index / points
         x = round(cx + radius * math.cos(angle))
         y = round(cy + radius * math.sin(angle))
+        if clip and not (wx0 <= x <= wx0 + 127 and wy0 <= y <= wy0 + 63):
+            continue
         for a, b in MOMENTS:
             sums[a, b] += weight * (x - 128) ** a * (y - 96) ** b
-    return sums
+    return {key: value << (FRACTION_BITS if sum(key) <= 1 else 0)
+            for key, value in sums.items()}
+
+
+# Centre, window extremes and array corners, for pupils inside the array
+def places(radius):
+    return [(128, 96), (64, max(32, radius + 1)), (192, min(160, 190 - radius)),
+            (radius + 1, radius + 1), (254 - radius, 190 - radius),
+            (radius + 1, 190 - radius), (254 - radius, radius + 1)]
+
+
+def assert_fit(conic, cx, cy, radius):
+    x0, y0, major, minor = gen_cases.ellipse(conic)
+    assert abs(x0 - cx) <= 1 and abs(y0 - cy) <= 1, (x0, y0, cx, cy)
+    assert abs(major - radius) <= 1 and abs(minor - radius) <= 1, (
+        major, minor, radius)
+
+
+def assert_fit_ellipse(conic, pupil):
+    x0, y0, major, minor = gen_cases.ellipse(conic)
+    cx, cy, a, b = pupil
+    assert abs(x0 - cx) <= 1 and abs(y0 - cy) <= 1
+    assert abs(major - a) <= 1 and abs(minor - b) <= 1
+
+
+def tracked_pupil(radius, cx, cy, batches=12, seed=7):
+    """Track a pupil at the full rate with the gate started on its circle."""
+    case = gen_cases.Case("tracked")
+    case.model.gate = GateState(True, circle_conic(cx, cy, radius),
+                                *window_origin(cx, cy))
+    case.batches(Scene(seed, Pupil(cx, cy, radius), glint_rate=0.0), batches)
+    return case
+
+
+def glint_run(glints, saccade=True, events=256 * 24):
+    """The workload's pupil at the full rate, with glints of its own."""
+    case = gen_cases.Case("glints")
+    scene = gen_cases.eye(11, glints=(), glint_rate=0.0)
+    if saccade:
+        scene.saccade(112, 88, events)
+    source = gen_cases.GlintBursts(scene, glints, seed=13)
+    while source.scene_events < events:
+        case.event(*source.next())
+    return case.model
 
 
 def test_reset_circle_weights():
@@ -72,7 +121,40 @@ def test_solver_codes():
     print("solver: too few fitted events and a singular system")
     assert solve(circle_moments(150, 80, 40), 31, 32)[0] == 1
     assert solve({key: 0 for key in MOMENTS}, 0, 0)[0] == 2
-    assert solve(circle_moments(128, 96, 10), 720, 32)[0] == 2
+    assert solve(circle_moments(128, 96, 3), 720, 32)[0] == 2
+
+
+def test_solver_small_and_large_circles():
+    print("solver: circles of radius 10 and 40 at the centre and the corners")
+    for radius in (10, 40):
+        for cx, cy in places(radius):
+            moments = circle_moments(cx, cy, radius, clip=True)
+            code, conic, _ = solve(moments, 720, 32)
+            assert code == 0, (radius, cx, cy)
+            assert_fit(conic, cx, cy, radius)
+
+
+def test_tracking_small_and_large_pupils():
+    print("tracking: pupils of radius 10 and 40 at the full rate, every fit")
+    for radius in (10, 40):
+        for cx, cy in places(radius):
+            case = tracked_pupil(radius, cx, cy)
+            codes = [outcome[1] for outcome in case.model.outcomes]
+            assert codes == [0] * len(codes), (radius, cx, cy, codes)
+            for conic in case.model.conics:
+                assert_fit(conic, cx, cy, radius)
+        print("  radius %d: every batch accepted within 1 px" % radius)
+
+
+def test_forgetting_keeps_fractions():
+    print("accumulator: the forgetting step keeps the low totals' fractions")
+    engine = Model()
+    engine.sums[(0, 0)] = 3
+    engine.sums[(2, 0)] = 3
+    engine.close_batch()
+    engine.close_batch()
+    assert engine.totals[(0, 0)] == 3 << (FRACTION_BITS - 1)
+    assert engine.totals[(2, 0)] == 2
 
 
 def test_packet_layout():
@@ -90,16 +172,115 @@ def test_packet_layout():
 
 
 def test_surface_and_glint():
-    print("surface: increments, decay, glint allocation")
+    print("surface: increments, decay, a strong event held in acquisition")
     engine = Model()
     for count in range(4):
         engine.apply(EVENT, 0, event_data(0, 1, 90, 100))
     assert engine.surface[(90 & 63) * 128 + (100 & 127)] == 255
-    assert engine.counters[GLINTED] == 1
-    assert engine.clusters[0].valid
+    assert engine.counters[GLINTED] == 0
+    assert engine.held_events == 1
+    assert not any(cluster.valid for cluster in engine.clusters)
     engine.apply(EVENT, 300, event_data(300, 0, 91, 110))
     engine.apply(EVENT, 300, event_data(600, 0, 91, 110))
     assert engine.surface[(91 & 63) * 128 + (110 & 127)] == 32
+
+
+def test_allocation_needs_two_candidates():
+    print("glints: allocation outside the band, on the second candidate")
+    engine = Model()
+    engine.gate = GateState(True, RESET_CONIC, 64, 64)
+
+    # A strong event inside the band is fitted and never allocates
+    for _ in range(6):
+        engine.apply(EVENT, 0, event_data(0, 1, 96, 128 + 24))
+    assert engine.counters[GLINTED] == 0
+    assert engine.counters[FITTED] == 6
+
+    # Outside the band a strong event is a candidate, a strong event far
+    # from it takes its place, and the next one within the match radius
+    # allocates
+    for _ in range(4):
+        engine.apply(EVENT, 0, event_data(0, 1, 80, 100))
+    assert engine.candidate == (100, 80)
+    for _ in range(4):
+        engine.apply(EVENT, 0, event_data(0, 1, 120, 100))
+    assert engine.counters[GLINTED] == 0
+    assert engine.candidate == (100, 120)
+    engine.apply(EVENT, 0, event_data(0, 1, 120, 100))
+    assert engine.counters[GLINTED] == 1
+    assert engine.candidate is None
+    assert engine.clusters[0].valid and engine.clusters[0].gy == 120 << 4
+
+    # A match takes an event whatever its distance
+    engine.clusters[0].gx = (128 + 24) << 4
+    engine.clusters[0].gy = 96 << 4
+    engine.apply(EVENT, 0, event_data(0, 0, 96, 128 + 24))
+    assert engine.counters[GLINTED] == 2
+
+
+def test_glint_free_pupil_allocates_nothing():
+    print("glints: the workload's pupil without glints at the full rate")
+    for saccade in (False, True):
+        engine = glint_run([], saccade)
+        print("  saccade %d: FITTED %d, GLINTED %d"
+              % (saccade, engine.lifetime[FITTED], engine.lifetime[GLINTED]))
+        assert engine.lifetime[GLINTED] == 0
+        assert not any(cluster.valid for cluster in engine.clusters)
+
+
+def test_two_glints_tracked():
+    print("glints: two glints tracked, fitted count within 5%")
+    for saccade in (False, True):
+        clear = glint_run([], saccade).lifetime[FITTED]
+        engine = glint_run(gen_cases.GLINTS, saccade)
+        fitted = engine.lifetime[FITTED]
+        print("  saccade %d: FITTED %d against %d (%+.1f%%), GLINTED %d"
+              % (saccade, fitted, clear, 100.0 * (fitted - clear) / clear,
+                 engine.lifetime[GLINTED]))
+        assert abs(fitted - clear) <= gen_cases.GLINT_FITTED_CHANGE * clear
+        for gx, gy in gen_cases.GLINTS:
+            assert any(cluster.valid and abs(cluster.gx / 16 - gx) <= 1
+                       and abs(cluster.gy / 16 - gy) <= 1
+                       for cluster in engine.clusters), (gx, gy)
+
+
+def test_acquisition_allocates_nothing():
+    print("glints: a far pupil in acquisition is held, never allocated")
+    case = gen_cases.Case("far")
+    gen_cases.set_config(case, acquire_band=4, min_fitted=255)
+    case.batches(Scene(5, Pupil(40, 40, 12), noise=0.0, glint_rate=0.0), 10,
+                 gap=6)
+    codes = [outcome[1] for outcome in case.model.outcomes]
+    print("  codes %s, held %d" % (codes, case.model.held_events))
+    assert not case.model.gate.tracking
+    assert case.model.lifetime[GLINTED] == 0
+    assert case.model.held_events > 0
+
+
+def test_reacquire_glint_phases():
+    print("reacquire: the bench's glint phases meet the allocation outcome")
+    counts = gen_cases.reacquire().glint_counts
+    clear_fitted, clear_glinted, clear_clusters = counts["clear"]
+    fitted, glinted, clusters = counts["glints"]
+    print("  FITTED %d and %d, GLINTED %d and %d"
+          % (clear_fitted, fitted, clear_glinted, glinted))
+    assert clear_glinted == 0 and not clear_clusters
+    assert abs(fitted - clear_fitted) <= 0.05 * clear_fitted
+    assert len(clusters) == 2
+
+
+def test_glint_on_the_edge_is_fitted():
+    print("glints: a glint on the pupil's edge is never allocated")
+    edge = (round(140 + 36 * math.cos(0.2)), round(96 + 36 * math.sin(0.2)))
+    clear = glint_run([], saccade=False)
+    engine = glint_run([edge], saccade=False)
+    print("  glint at %s: FITTED %d against %d, GLINTED %d"
+          % (edge, engine.lifetime[FITTED], clear.lifetime[FITTED],
+             engine.lifetime[GLINTED]))
+    assert engine.lifetime[GLINTED] == 0
+    assert engine.lifetime[FITTED] > clear.lifetime[FITTED]
+    for conic in engine.conics[8:]:
+        assert_fit_ellipse(conic, (140, 96, 36, 26))
 
 
 def test_bist_status():
@@ -150,16 +331,17 @@ def test_rules_are_exercised():
 
 
 def test_one_bank_wrap_phases():
-    print("one_bank: glints of the moved rows and of the pixel past the wrap")
+    print("one_bank: strong events of the moved rows and of the pixel past "
+          "the wrap")
     case = gen_cases.one_bank()
     print("  %d from the moved rows, %d from the held pixel"
-          % (case.moved_glints, case.held_glints))
-    assert case.moved_glints == 3
-    assert case.held_glints == 0
+          % (case.moved_strong, case.wrap_strong))
+    assert case.moved_strong == 3
+    assert case.wrap_strong == 0
 
     # Break each rule in turn, which must change the outcome
-    assert gen_cases.one_bank(slot_expiry=False).moved_glints == 0
-    assert gen_cases.one_bank(sweep=False).held_glints == 1
+    assert gen_cases.one_bank(slot_expiry=False).moved_strong == 0
+    assert gen_cases.one_bank(sweep=False).wrap_strong == 1
 
 
 def test_radius_fractions():
@@ -170,10 +352,14 @@ def test_radius_fractions():
 
 
 def test_small_pupil_and_empty_batch():
-    print("radius: a radius-10 pupil is singular, an empty batch is too few")
+    print("radius: a radius-10 pupil is fitted, an empty batch is too few")
     case = gen_cases.radius()
-    assert case.small_codes and all(code in (2, 3) for code in case.small_codes[2:])
+    print("  codes %s, errors %.2f and %.2f px"
+          % ((case.small_codes,) + case.small_errors))
+    assert case.small_codes[2:] == [0] * (len(case.small_codes) - 2)
+    assert max(case.small_errors) <= gen_cases.RADIUS_TOLERANCE
     assert all(code == 1 and fitted == 0 for code, fitted in case.empty_outcomes)
+    assert 4 in case.outside_codes
 
 
 def test_age_margins():
