@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed by reading, against the requirements, before design
-work, and again later for the cases R14 to R19. Each row gives the failing
-case, its severity, the fix in the design or the reason for none, and the test
-or run that covers it. A row stays open until its test or run passes; the
-status column says where it stands.
+work, and again later for the cases R14 to R19. The changed plan for R20 and
+R21 was checked by working cases through it, which gave R22 to R30. Each row
+gives the failing case, its severity, the fix in the design or the reason for
+none, and the test or run that covers it. A row stays open until its test or
+run passes; the status column says where it stands.
 
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
 id     failing case                                                          severity  fix or reason                                               covered by                      status
@@ -55,16 +56,69 @@ R18    Slot times alias: equal codes keep a foreign byte, and a slot older   med
 R19    With the whole sensor silent for a wrap, the latest timestamp as      medium    A microsecond time base on clk, reloaded by every accepted  bench run idle_wrap             passes, bench-1
        current time lets entries alias.                                                event, drives the sweep.
 R20    A pupil under about 15 px of radius has fourth-order pivots below     low       Moments normalized 2^8 higher (m_00 in [2^37, 2^38)),       model tests, bench run radius   open
-       the 2^14 limit after normalization by 128 px, so it is never fitted             which lifts every pivot without changing the fit, and 16    (radius-10 pupil fitted within
-       and the gate stays in acquisition.                                              fraction bits on T_00, T_10 and T_01, since the forgetting  1 px)
+       the 2^14 limit after normalization by 128 px, so it is never fitted             which lifts every pivot without changing the fit, and 16    (radius-10 and radius-40
+       and the gate stays in acquisition.                                              fraction bits on T_00, T_10 and T_01, since the forgetting  pupils from core resets)
                                                                                        step's truncation otherwise spoils a small pupil far from
-                                                                                       the array centre. Pupils of 4 px and more fit.
-R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low       The tracker decides after the distance weight. While        model tests, bench run          open
-       so pupil-edge pixels saturate the surface and allocate glint                    tracking only a strong event with weight 0 allocates, and   reacquire (glint phases)
-       clusters that then take edge events out of the fit.                             only when the candidate left by the previous such event
-                                                                                       lies within the match radius. In acquisition a strong
-                                                                                       event with no match is held out of the fit. Matching is
-                                                                                       unchanged.
+                                                                                       the array centre. Pupils of 5 px and more fit everywhere
+                                                                                       (R26). Fits converging from acquisition can still be
+                                                                                       accepted a few pixels off.
+R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low       The tracker decides after the distance weight. Only a       model tests, bench run          open
+       so pupil-edge pixels saturate the surface and allocate glint                    strong event with weight 0 allocates, while its batch       reacquire (glint phases)
+       clusters that then take edge events out of the fit.                             tracks a settled conic and when one of two candidate
+                                                                                       entries left by earlier such events of the batch lies
+                                                                                       within the match radius. In acquisition a strong event
+                                                                                       with no match is held out of the fit. A match resets the
+                                                                                       age only while tracking with wd at most 1 (R22).
+R22    A glint-free pupil allocates clusters on its own edge after a jump,   high      A match resets a cluster's age only while tracking with wd  model tests, bench run          open
+       a size change or a noisy start, and edge events keep them valid for             at most 1, so a cluster in the band expires after the age   reacquire (size change and
+       good (radius-10 pupil after a 12 px jump: 6 clusters; 40 to 10 px:              limit. Allocation waits for a settled conic: two accepted   jump phases)
+       6).                                                                             fits in a row whose depths agree within a sixteenth. The
+                                                                                       two batches after a jump still allocate, and those
+                                                                                       clusters take edge events for 14 batches.
+R23    A glint within twice the band of the edge (4.3 px inside to 7.7 px    high      Partly fixed. The zone and its effect are stated (one       bench run reacquire (glints 7   open
+       outside a radius-10 pupil) is fitted and bends the fit, and from a              glint 4 px outside a tracked radius-10 pupil 0.8 px, two    and 10 px outside the edge);
+       core reset it can bend the first fit and lock the gate onto a wrong             2.4 px), edge clusters expire (R22), and glints from 7 px   lock from a core reset not
+       ellipse with clusters on the edge.                                              outside are tracked. The lock from a core reset stays       covered
+                                                                                       open: at the full rate the surface saturates at the edge
+                                                                                       and at a glint alike, so telling them apart needs a
+                                                                                       spatial glint detector, a redesign. Holding strong
+                                                                                       polarity-0 events in acquisition was tried and leaves
+                                                                                       acquisition no fit (code 1).
+R24    A radius-40 pupil at (67, 95) from a core reset, whose reset window   high      Solver step 9 rejects a fit whose events' weighted mean     model test, bench run radius    open
+       holds only its right arc, locks onto a wrong ellipse 12 to 17 px off            lies more than 0.61 of the way from its centre to the       (pupil at (67, 95) from a core
+       and allocates 8 clusters on its edge.                                           ellipse, in the conic's own metric (code 6), and code 3     reset)
+                                                                                       now rejects axes further apart than 3.7:1. The batch then
+                                                                                       acquires around its mean position. 9 products, no
+                                                                                       division, about 12 cycles.
+R25    The lifted pivots accept fits of short arcs far from the drawn        medium    Partly fixed by steps 6 and 9: every static arc of 90       model tests (static arcs);      open
+       circle (90 degrees of a radius-10 pupil 8.8 px off, of a radius-25              degrees and the arcs of 135 degrees of radius-10 and        bench run radius (90 degrees
+       pupil 19 px off).                                                               radius-25 pupils are rejected, but 12 of 72 arcs of 135     rejected, 135 degrees a listed
+                                                                                       degrees of a radius-40 pupil are accepted up to 9.5 px      miss)
+                                                                                       off, and at event level arcs of 135 to 180 degrees are
+                                                                                       still accepted several pixels off. A short arc's totals
+                                                                                       cannot tell a good fit from a bent one, so a fix needs a
+                                                                                       constrained fallback fit, a solver redesign.
+R26    The smallest radius was stated as 4 px, but near the corners 4 px     low       Restated: 5 px everywhere, set by the pivots of B and E     model tests (5 px near the      open
+       gives code 2 in some batches and fits up to 4 px off at weight 4,               against the limit and, at low weights, by truncation.       corners, 3 px rejected)
+       and with the reset ACQUIRE a pupil under 6 px at the window centre              Acquisition weighs an edge point within twice the
+       is never acquired.                                                              acquisition band of the ACQUIRE circle, 5.7 to 101.7 px
+                                                                                       from the window centre at the reset values; for a small
+                                                                                       pupil ACQUIRE is set to its radius and the band to 8 px.
+R27    Two glints whose strong events alternate never allocate with one      low       Two candidate entries, the newer one in entry 0, and both   model tests, bench run          open
+       candidate register, and a candidate left before an acquisition                  are cleared at every batch close.                           reacquire (batch close phase)
+       period allocates with a strong event long after it.
+R28    The plan placed neither glint_last nor the ageing, the invalidation   low       glint_last comes with glint_valid in cycle 12. The last     bench run reacquire (one pixel  open
+       and the snapshot copy in the pipeline, so the first event of the                event's update, the ageing, the invalidation and the        across two batch closes, age
+       next batch could see the clusters before or after the close.                    clearing of the candidate entries are registered together   limit 0)
+                                                                                       at the end of cycle 14, the snapshot at the end of cycle
+                                                                                       15.
+R29    Units and Unit connections still gave 625 bits for the totals and no  low       Totals of 673 bits, snap_moments of 673 bits with its       synthesis record of the         open
+       width for snap_moments, and the unit estimates left out the added               packing, and an estimate of about 1,500 cells for the       changed RTL in runs/
+       logic.                                                                          added logic.
+R30    The radius run's criterion cannot be seen at the ports, and no run    low       The plan names the criteria that the generator checks on    bench runs radius and           open
+       covered glints near the edge, a one-sided reset window, arcs, jumps             the model. The radius and reacquire runs cover a one-sided  reacquire
+       or size changes.                                                                reset window, arcs, glints near the edge, a size change, a
+                                                                                       jump and the batch close, within the 12 runs.
 =====  ====================================================================  ========  ==========================================================  ==============================  ==========
 
 A status names the run in runs/ that showed the fix. R2 passes on run

@@ -134,9 +134,10 @@ code   meaning
 0      accepted
 1      fewer fitted events in the batch than ``GATE.min_fitted``
 2      a pivot of the elimination below the limit (singular system)
-3      4AC - B^2 below the limit (not an ellipse)
+3      4AC - B^2 below the limit (not an ellipse, or axes further apart than 3.7:1)
 4      centre outside the array
 5      conic value at the centre not negative (no real ellipse)
+6      the fitted events' mean too far from the centre (one-sided arc)
 =====  =====================================================================
 
 A result that is ready while an earlier packet is still waiting to start

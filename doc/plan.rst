@@ -92,8 +92,9 @@ port   the event's port signals are registered as they are taken, before any log
 5      surface merge and write
 6      surface value registered
 7-12   conic value and gradient, distance weight (cycle 12)
-12-14  glint match with the event's distance weight (cycle 12), glint decision (cycle
-       13), combined weight (cycle 14)
+12-15  event and distance flags to the glint tracker (cycle 12), match and decision
+       (cycle 13), taken, held, combined weight, cluster and candidate update, and at
+       a batch's last event the ageing (cycle 14), glint snapshot (cycle 15)
 15+    fitted event to the accumulator, moment products (MULTIPLIERS multipliers) from
        cycle 16, moment sums, batch close over three cycles
 =====  ============================================================================
@@ -190,57 +191,103 @@ Glints
 ~~~~~~
 
 The tracker holds eight clusters, each with a valid bit, a centroid (x and y in
-unsigned 8.4), a saturating 4-bit hit count and a 4-bit age, and one candidate
-position (a valid bit, x and y), which a core reset clears. Only events in the
-window are looked at, in order, each seeing every update of the events before
-it. The tracker sees each event with its distance weight wd and the tracking
-flag of its batch. An event is strong when its polarity is 1 and s is at least
-the allocation threshold.
+unsigned 8.4), a saturating 4-bit hit count and a 4-bit age, and two candidate
+entries (each a valid bit, x and y), which a core reset clears. Only events in
+the window are looked at, in order, each seeing every update of the events
+before it. The tracker sees each event with its distance weight wd and the
+tracking and settled flags of its batch (see Solver). An event is strong when
+its polarity is 1 and s is at least the allocation threshold.
 
 1. Match: the lowest valid cluster with abs(x - gx[11:4]) and abs(y - gy[11:4]) both
    at most the match radius, whatever wd. The centroid moves by gx = gx +
-   (((x << 4) - gx) >>> 3), the same for y, hits = min(15, hits + 1) and
-   age = 0.
+   (((x << 4) - gx) >>> 3), the same for y, and hits = min(15, hits + 1).
+   The age becomes 0 only when the batch tracks and wd is at most 1; any other
+   match leaves it as it is.
 2. Hold: in acquisition, a strong event with no match is held. Nothing else
    changes.
-3. Allocation: while tracking, a strong event with no match and wd = 0 is an
-   allocation candidate. If the candidate position is valid, abs(x - its x)
-   and abs(y - its y) are both at most the match radius, and a cluster is
-   invalid, the lowest invalid cluster takes gx = x << 4, gy = y << 4,
-   hits = 1 and age = 0, and the candidate position becomes invalid. If not,
-   the candidate position takes the event's x and y and becomes valid.
+3. Allocation: while the batch tracks and is settled, a strong event with no
+   match and wd = 0 is an allocation candidate. If a cluster is invalid and
+   entry 0, or else entry 1, is valid with abs(x - its x) and abs(y - its y)
+   both at most the match radius, the lowest invalid cluster takes
+   gx = x << 4, gy = y << 4, hits = 1 and age = 0, and that entry becomes
+   invalid. If not, a valid entry 0 moves to entry 1, and entry 0 takes the
+   event's x and y and becomes valid.
 
 An event that matches or allocates is taken by the tracker and counted in
 ``GLINTED``. A taken or held event has weight 0. After the last event of a
-batch, the age of every valid cluster rises by one (saturating at 15), and a
-cluster whose age is then above the age limit becomes invalid. The clusters
-are then copied into the snapshot of that batch, kept for two batches so that
-result packet b can read it.
+batch, the age of every valid cluster rises by one (saturating at 15), a
+cluster whose age is then above the age limit becomes invalid, and both
+candidate entries become invalid. The clusters are then copied into the
+snapshot of that batch, kept for two batches so that result packet b can
+read it.
 
 At the full event rate one 8 us timestamp code spans about 4,000 events, so
 the pupil's own edge pixels reach the allocation threshold as a glint's do.
-Inside the band the two cannot be told apart, so nothing is allocated there.
-In acquisition the band is wide and the conic is a guess, so a strong event is
-neither allocated nor fitted, which keeps the heavy glint events out of the
-fits that start tracking. Outside the band a single strong event is only a
-candidate, because after a saccade a noise event can land on an edge pixel
-that is still saturated. A glint fires its pixels again and again and
-allocates with its next strong event.
+Where wd > 0 the two cannot be told apart, so nothing is allocated there. In
+acquisition the band is wide and the conic is a guess, so a strong event is
+neither allocated nor fitted, which keeps the heaviest glint events out of the
+fits that start tracking. Polarity-0 events are not held, because at the full
+rate the edge pixels saturate with either polarity and holding both would
+leave acquisition too few fitted events to close a fit (in the model a
+radius-10 pupil that jumped or shrank then gave code 1 in every later batch).
+A single strong event is only a candidate, because after a saccade a noise
+event can land on an edge pixel that is still saturated, and a glint fires its
+pixels again and again and allocates within its batch. The two entries let two
+glints whose strong events alternate allocate both.
 
-A glint on the pupil's edge lies in the band. One that was tracked before the
-edge reached it stays tracked, since a match ignores wd, and its cluster keeps
-the glint's events, and the edge events within the match radius, out of the
-fit. One that first appears on the edge is never allocated, and its events
-are fitted with the edge. Placed on the edge of the workload's pupil, such a
-glint adds 46% to ``FITTED`` in the model and moves the fitted ellipse by less
-than 0.5 px.
+A conic that has not yet settled can miss the edge by more than the band, and
+its strong edge events would then allocate clusters on the edge, so
+allocation waits for the settled flag. After a jump the two batches that
+still use the old conic can allocate on the new edge all the same. Such a
+cluster lies in the band once the fit has followed the pupil, its matches no
+longer reset its age, and it expires after the age limit. The same holds in
+acquisition, where no match resets the age. In the model the clusters of a
+radius-10 pupil that jumps by 12 px take edge events for 14 batches, and
+those of a pupil that shrinks from 40 to 10 px for 11, after which no event
+is taken and no cluster is left.
 
-The distance weight is ready in cycle 12, so the gate offers the event to the
-tracker in cycle 12, with a flag for wd = 0 and the tracking flag of the
-event's batch. The tracker returns taken and held two cycles later, in cycle
-14, where the combined weight is formed, and the distance flags and the
-recency term are carried two more cycles to meet them. Events are at least two
-cycles apart, so each match still sees the update of the event before it.
+For the tracker the pupil's edge is the zone where wd > 0, a first-order
+distance of at most twice the band. At the reset band of 3 px it runs from 4.3
+px inside to 7.7 px outside a radius-10 pupil and from 5.5 px inside to 6.5 px
+outside a radius-40 pupil. A glint that first appears there is never
+allocated, and its events are fitted with the edge. In the model, with the
+gate tracking the pupil, one such glint moves the fitted circle by 0.2 px on
+the edge and by 0.6 px and 0.8 px at 2 and 4 px outside a radius-10 pupil, and
+two glints on opposite sides move it by 0.3, 1.1 and 2.4 px. For a radius-40
+pupil the figures are 0.4, 1.0 and 1.4 px for one glint and 0.7, 1.9 and 3.1
+px for two. Placed on the edge of the workload's pupil, one glint adds 46% to
+``FITTED``. A glint beyond the zone is allocated and tracked, and the fit
+stays within 0.25 px.
+
+A glint that was tracked before the edge reached it stays tracked while it
+lies more than the band from the conic (wd at most 1), and is released once
+it has stayed within the band (wd of 2 or more) for longer than the age
+limit. The saccade of the workload, at about 1.2 px a batch, carries the edge
+across its glint at (162, 92) in about five batches and keeps it tracked.
+
+A glint near a small pupil when acquisition starts, from a core reset or
+after a rejected fit, lies in the wide acquisition band. Its polarity-0
+events and the first events of each code are fitted, and the first fit can
+take it in. The gate then tracks the bent ellipse with the glint in its band
+and allocates on the part of the edge that the band misses. In the model one
+glint 6 to 14 px outside a radius-10 pupil does this in every run from a core
+reset (fits 6 to 11 px off), and so do two such glints (8 to 16 px) and two
+glints 10 px outside a radius-40 pupil (10.6 px), while one glint 10 px
+outside the radius-40 pupil is tracked. This case is open (Design review,
+R23).
+
+The gate offers the event to the tracker in cycle 12, with glint_outside
+(wd = 0), glint_inband (wd of 2 or more) and the tracking and settled flags
+of the event's batch. The tracker registers them, matches and decides in
+cycle 13, and returns taken and held in cycle 14, where the combined weight
+is formed. The clusters and candidate entries take the event's update at the
+end of cycle 14. For the last event of a batch (``glint_last``, in cycle 12
+with ``glint_valid``) the ageing, the invalidation and the clearing of the
+candidate entries are registered at the same edge, after that event's own
+update, so a cluster that the last event matches closes the batch with age 1.
+The snapshot is copied at the end of cycle 15. Events are at least two cycles
+apart, so the next event, which is matched in its cycle 13, sees every
+update of the event before it and the aged clusters after a batch close.
 
 Accumulator
 ~~~~~~~~~~~
@@ -329,7 +376,7 @@ sum or difference is saturated in the order written.
    4, s = sat(s - mul(a[i][j], phi_j)), and phi_i = mul(s, inv_i). The
    solution is A = phi_0, B = phi_1, D = phi_2, E = phi_3, F = phi_4 and
    C = sat(2^30 - A), in Q.30 of the normalized coordinates.
-6. disc = sat(sat(mul(A, C) << 2) - mul(B, B)). If disc < 2^14 the outcome
+6. disc = sat(sat(mul(A, C) << 2) - mul(B, B)). If disc < 2^28 the outcome
    is code 3. Otherwise inv_d = floor(2^60 / disc),
    x0 = mul(sat(mul(B, E) - sat(mul(C, D) << 1)), inv_d) and
    y0 = mul(sat(mul(B, D) - sat(mul(A, E) << 1)), inv_d).
@@ -337,40 +384,87 @@ sum or difference is saturated in the order written.
    pixels. If cx is not in 0 to 65535 or cy not in 0 to 49151 the outcome is
    code 4.
 8. q = sat(F + (sat(mul(D, x0) + mul(E, y0)) >>> 1)). If q >= 0 the outcome
-   is code 5. Otherwise the fit is accepted, and each coefficient becomes
-   s3.26 as its Q.30 value >>> 4, clamped to +-(2^29 - 1).
+   is code 5. Otherwise the depth is d = sat(-q).
+9. With the normalized moments of step 2, dx = sat(m10 - mul(m00, x0)),
+   dy = sat(m01 - mul(m00, y0)), u = sat(mul(A, dx) + mul(B, dy)),
+   t = sat(mul(dx, u) + mul(dy, mul(C, dy))) and h = mul(mul(m00, m00), d).
+   If t > (h >>> 2) + (h >>> 3) the outcome is code 6. Otherwise the fit is
+   accepted, and each coefficient becomes s3.26 as its Q.30 value >>> 4,
+   clamped to +-(2^29 - 1).
 
-The limit of 2^14 on the pivots and on disc keeps every reciprocal below
-2^47, so it fits the 48-bit registers as a positive number. The moments are
-normalized by 128 pixels, and m_00 lies in [2^37, 2^38), 2^8 above the Q.30
+The limit of 2^14 on the pivots keeps every reciprocal below 2^47, so it fits
+the 48-bit registers as a positive number. The moments are normalized by 128
+pixels, and m_00 lies in [2^37, 2^38), 2^8 above the Q.30
 scale of the coefficients. The normal equations are homogeneous, so this scale
 leaves the solution as it is and lifts every pivot by 2^8. The pivot of B
 falls as (r / 128)^4 for a pupil of radius r at the array centre. The pivot of
 F, the last, depends only on r / c for a pupil at distance c from the centre,
 whatever power of two the coordinates are divided by, and at r = 10 near a
 corner it stays at 2^13.0 for units of 16 to 64 px. A smaller coordinate unit
-alone therefore cannot fit a small pupil near the array's corners. Over the
-centre, the window's extremes and the array's corners the model gives:
+alone therefore cannot fit a small pupil near the array's corners. The
+model's figures below cover circles at the centre, the window's extremes
+and near the four corners, with sub-pixel centres and with random, saturated
+and weight-4 events (972 batches a radius):
 
-======  ==============  ==================  =================
-radius  smallest pivot  largest reciprocal  largest magnitude
-======  ==============  ==================  =================
-3 px    2^12.5 (B)      rejected, code 2
-4 px    2^14.6 (E)      46 bits             2^38.3
-10 px   2^19.4 (B)      41 bits             2^37.8
-25 px   2^24.5 (B)      36 bits             2^38.0
-40 px   2^26.9 (E)      34 bits             2^38.0
-======  ==============  ==================  =================
+======  ==============  ==================  =================  ==============
+radius  smallest pivot  largest reciprocal  largest magnitude  worst accepted
+======  ==============  ==================  =================  ==============
+3 px    below 2^12      47 bits (limit)     2^46.0             2.8 px
+4 px    2^13.7 (E)      47 bits (limit)     2^46.0             4.1 px
+5 px    2^15.1 (E)      45 bits             2^46.0             0.9 px
+10 px   2^19.3          41 bits             2^46.0             0.2 px
+25 px   2^24.6          36 bits             2^46.0             0.1 px
+40 px   2^27.3          33 bits             2^45.8             0.2 px
+======  ==============  ==================  =================  ==============
 
-The smallest radius that fits is therefore 4 px, set by the pivot of B at the
-array centre and of E near the corners. Every moment is bounded by the event
-coordinates, so m_ab stays below 2^38 whatever the radius, and no quantity
-comes within 2^8 of the 48-bit clamp. No radius overflows. The window limits
-the radius instead, because a pupil of 72 px or more centred in the window has
-no edge in it, and the s3.26 clamp of an accepted coefficient would only bind
-at about 500 px. Note that totals which still mix a pupil that has just
-changed size with the old one can be fitted as a thin ellipse, which the
-lower pivots of a smaller scale rejected with code 2.
+The smallest radius that fits everywhere is therefore 5 px, and every batch
+of a 5 px pupil is accepted within 0.9 px. What sets it is the pivot of B at
+the array centre and of E near the corners, which fall as r^4, against the
+2^14 limit, and at low weights the forgetting step's truncation of the
+degree-2 totals. A 4 px pupil gives code 2 in 38 of its 972 batches, near the
+corners, and its accepted fits are up to 4.1 px off with weight 4 on every
+event. A 3 px pupil is rejected with code 2 in 784 of its batches, at the
+centre and near the corners, and can fit at the window's extremes. The largest magnitude is m00^2 in step 9,
+which stays below 2^46 because m00 < 2^38 and so never saturates. No radius
+overflows. The window limits the radius instead, because a pupil of 72 px or
+more centred in the window has no edge in it, and the s3.26 clamp of an
+accepted coefficient would only bind at about 500 px.
+
+Steps 6 and 9 reject fits that the fitted events do not support. The limit
+of 2^28 on disc, a quarter of its value for a circle, rejects an ellipse
+whose axes differ by more than 3.7:1 and keeps inv_d below 2^32. Step 9
+compares the events' weighted mean (m10 / m00, m01 / m00) with the fitted
+centre in the conic's own metric: (mean - centre)' M (mean - centre), with M
+the quadratic part of the conic, must not exceed 3/8 of the depth, so the
+mean must lie within 0.61 of the way from the centre to the ellipse. Events
+spread over a whole circle keep their mean within 0.56 of the way even when
+one half weighs 16 times the other, the most that the recency term allows,
+while the events of a short arc put it near the arc. A fit that the totals
+of an arc, or of a pupil mixed with its old position or size, bend away from
+the drawn circle is therefore rejected with code 6 or, when thin, code 3.
+Note that a radius-40 pupil clipped by the window to its two side arcs puts
+the mean 0.76 of the way out when one arc weighs 16 times the other, and is
+then rejected, which can happen for some batches after a large recentre.
+
+On static arcs of saturated events (256 a batch, k = 1, 72 orientations and
+places each) the model rejects every arc of 90 degrees and the arcs of 135
+degrees of radius-10 and radius-25 pupils, and accepts 12 of 72 arcs of 135
+degrees of a radius-40 pupil, up to 9.5 px off. Arcs of 180 degrees of a
+radius-10 pupil are accepted up to 1.1 px off, and arcs of 225 degrees or
+more within 0.3 px. At event level, where the tracking band selects the
+events near the last conic, arcs fare worse: from a core reset, arcs of 135
+and 180 degrees of a radius-10 pupil are accepted in 95 and 96 of 96 batches
+up to 7 px off, and arcs of 90 degrees of a radius-40 pupil in 49 of 96 up to
+33 px off. A fit of a short arc is not constrained well enough by its own
+totals for any test of them to tell it from a good fit, so this stays open
+(Design review, R25).
+
+Two accepted fits in a row settle the gate: the outcome of batch b is settled
+when it is accepted, the outcome before it was accepted too, and its depth d
+differs from the depth d' of that fit by at most d' >>> 4. A core reset and
+any other outcome leave no previous depth. The settled flag goes to the gate
+with the state of batch b + 2 and is 0 in acquisition and in the reset state.
+Glint allocation waits for it (see Glints).
 
 An accepted fit becomes the last accepted conic, with its centre, and sets
 tracking with the window origin wx0 = clamp((cx >> 8) - 64, 0, 128) and
@@ -388,21 +482,39 @@ circle of radius 24 around (128, 96), which is also the last accepted conic
 until a fit is accepted. The intake holds the first event of batch b + 2 until
 the outcome of batch b exists, so the result never depends on timing.
 
+In acquisition an edge point at a distance p from the window centre is
+weighted only when its first-order distance from the ``ACQUIRE`` circle of
+radius R, (p^2 - R^2) / 2p, is at most twice the acquisition band delta, that
+is for sqrt(4 delta^2 + R^2) - 2 delta <= p <= sqrt(4 delta^2 + R^2) +
+2 delta. With the reset values (R = 24, delta = 24) that is 5.7 to 101.7 px,
+so a pupil under 6 px at the window centre is never acquired. A radius-10
+pupil in 5 to 15% noise is acquired slowly with the reset values: in 25 of
+27 such runs in the model a fit after the twelfth batch is more than 1 px off
+or the tracker takes edge events. Set ``ACQUIRE`` to the expected radius and
+the acquisition band to about 8 px for a small pupil. With 10 and 8 px, 21 of
+the 27 runs are within 1 px from the twelfth batch on, the rest within
+2.1 px, and none takes an event.
+
 Solver schedule
 ~~~~~~~~~~~~~~~
 
 The solver has one pipelined 48 x 48 multiplier and one divider. The
 elimination takes 50 products and 5 divisions, the back substitution 15
-products, and the checks 10 products and one division. The divider retires
-two quotient bits a cycle, so a division of its 48 quotient bits takes 24
-cycles. The whole solve,
-with the products issued back to back wherever they are independent, takes
-under 400 cycles, which leaves room in the 512-cycle batch period for the
-accumulator's pipeline and the result packet. The testbench measures the
-latency from the transfer of a batch's last event to beat 0 of its packet
-(FIGURE solve_cycles) and the bound is 512. The glint stage after the distance
-weight adds two cycles to this latency, which was 406 cycles with the glint
-match in cycle 7.
+products, the checks of steps 6 to 8 10 products and one division, and step 9
+9 products, with 2 more where m10 and m01 are moved into the register file
+through the multiplier. The divider retires two quotient bits a cycle, so a
+division of its 48 quotient bits takes 24 cycles. The whole solve, with the
+products issued back to back wherever they are independent, takes under 400
+cycles, which leaves room in the 512-cycle batch period for the accumulator's
+pipeline and the result packet. The testbench measures the latency from the
+transfer of a batch's last event to beat 0 of its packet (FIGURE
+solve_cycles) and the bound is 512. This latency was 406 cycles with the
+glint match in cycle 7. The glint stage after the distance weight adds two
+cycles. Step 9 starts as x0 and y0 are written and overlaps the conic value
+at the centre, and with a result readable six cycles after its product
+issues it ends about 12 cycles after step 8 would, so an accepted fit's
+latency is about 420 cycles. A rejection with code 6 takes as long. The
+settled flag is a compare of d with the previous depth and needs no product.
 
 Units
 -----
@@ -439,9 +551,16 @@ uses gives 102,900, against the 50,000 that the plan estimated. The planned
 size is corrected to 100,000 cells, and nothing was added or removed to meet
 a size. Three estimates were far off. The gate keeps 192 slot times of 13
 bits with their lookups (14,000 cells) and evaluates the conic exactly in
-about 28,000. The accumulator's 15 moment sums are 625 bits of adders and
-flops, each with its forgetting step. The solver's 48 x 48 multiplier alone is
-8,300 cells.
+about 28,000. The accumulator's 15 batch sums are 625 bits of adders and
+flops and its 15 totals 673 bits, each total with its forgetting step. The
+solver's 48 x 48 multiplier alone is 8,300 cells.
+
+The first-synthesis column predates the small-pupil and glint rules. They add
+48 total bits to ``normal_acc``, the two candidate entries with their
+compares and the held output to ``glint_tracker``, step 9, the previous depth
+(48 bits) and its compare to ``conic_solver``, and a settled bit per batch
+parity and two flag stages to ``contour_gate``. That is estimated at about
+1,500 cells in all, about 1.3% of the block, until the next synthesis record.
 
 Unit connections
 ----------------
@@ -475,11 +594,14 @@ signal                    bits   from                 to                   meani
 ``surf_value``            8      each tsurf_bank      gate (ORed)          new byte, 0 when not valid
 ``glint_valid``           1      gate                 glint_tracker        in-window event for the tracker, in cycle 12
 ``glint_outside``         1      gate                 glint_tracker        distance weight 0
+``glint_inband``          1      gate                 glint_tracker        distance weight 2 or 4
 ``glint_tracking``        1      gate                 glint_tracker        the event's batch tracks
+``glint_settled``         1      gate                 glint_tracker        the event's batch tracks a settled conic
 ``glint_x``, ``glint_y``   8, 8  gate                 glint_tracker
 ``glint_polarity``        1      gate                 glint_tracker
 ``glint_surface``         8      gate                 glint_tracker
-``glint_last``            1      gate                 glint_tracker        batch close after this event; valid alone too
+``glint_last``            1      gate                 glint_tracker        batch close after this event, in cycle 12; valid
+                                                                           alone too
 ``glint_taken``           1      glint_tracker        gate                 two cycles after ``glint_valid``
 ``glint_held``            1      glint_tracker        gate                 with ``glint_taken``: strong, no match, acquiring
 ``glint_snapshot0``, 1    232    glint_tracker        result_tx            clusters at the close of even and odd batches,
@@ -490,9 +612,11 @@ signal                    bits   from                 to                   meani
 ``fit_code``              13     gate                 normal_acc
 ``fit_last``              1      gate                 normal_acc           last event of the batch
 ``snap_valid``            1      normal_acc           conic_solver         snapshot ready (pulse)
-``snap_moments``          see    normal_acc           conic_solver         T_ab packed in the order 00, 10, 01, 20, 11, 02, 30,
-                                                                           21, 12, 03, 40, 31, 22, 13, 04, each 23 + 7d bits
-                                                                           and 16 more for degrees 0 and 1
+``snap_moments``          673    normal_acc           conic_solver         T_ab packed in the order 00, 10, 01, 20, 11, 02, 30,
+                                                                           21, 12, 03, 40, 31, 22, 13, 04 from bit 0, 39 bits
+                                                                           for degree 0, 46 for degree 1 and 23 + 7d for the
+                                                                           others (T_10 at bit 39, T_20 at 131, T_30 at 242,
+                                                                           T_40 at 418)
 ``snap_batch``            16     normal_acc           conic_solver         batch index
 ``snap_fitted``           9      normal_acc           conic_solver         fitted events in the batch
 ``snap_dropped``          9      normal_acc           conic_solver
@@ -501,6 +625,7 @@ signal                    bits   from                 to                   meani
 ``next_valid``            1      conic_solver         gate                 gate state for batch index + 2 (pulse)
 ``next_slot``             1      conic_solver         gate                 batch index bit 0
 ``next_tracking``         1      conic_solver         gate
+``next_settled``          1      conic_solver         gate                 accepted and settled (see Solver)
 ``next_conic``            180    conic_solver         gate                 {A, B, C, D, E, F}, A at the top
 ``next_wx0``, ``_wy0``    8, 8   conic_solver         gate
 ``result_valid``          1      conic_solver         result_tx            outcome ready (pulse)
@@ -768,7 +893,10 @@ The reference model (model/) implements this page at event level and writes
 the testbench's stimulus and expected packets to tests/cases/. The
 self-checking testbench (tb/) is written from the Pupil tracker interface and this page.
 It compares every result packet with the model's and checks the port rules on
-the way. Its runs:
+the way. Criteria that no port or register shows, such as the events that the
+band judges, fit errors against the drawn circle and which glints are
+tracked, are checked by the generator on the model when it writes the cases,
+and the testbench holds the RTL to the same packets and counters. Its runs:
 
 ===================  =====================================================================
 run                  what it shows
@@ -783,7 +911,13 @@ tap                  alternating bits through BYPASS, IDCODE, BIST started and r
 reacquire            a pupil far from the reset conic, and one that jumps out of the window,
                      then, each from a core reset, the workload's sustained burst without
                      glints (GLINTED 0, no cluster) and the same pupil and noise events with
-                     the workload's two glints (both tracked, FITTED within 5% of the first)
+                     the workload's two glints (both tracked, FITTED within 5% of the
+                     first); the workload's still pupil with two glints appearing 7 and
+                     10 px outside its edge (both tracked, FITTED within 5% of the same
+                     pupil without them, fits within 1 px); one pixel's events across two
+                     batch closes with age limit 0; a radius-40 pupil that shrinks to 10 px
+                     and then jumps by 12 px, each phase ending with 3 batches in which no
+                     event is taken and no cluster at its end
 resets               each reset alone in mid-traffic, right after a ring write and after a
                      TAP-started BIST, and in each beat of a result packet
 bist_traffic         a BIST start in mid-traffic, then traffic matches the model
@@ -794,9 +928,14 @@ radius               pupils of radius 10 and 40, each held on an acquisition cir
                      own radius with a 2 px band, give fitted fractions of the in-window
                      events that the band judges (neither taken nor held) within 10% of
                      each other. From a core reset the radius-10 pupil is fitted, every
-                     accepted centre and semi-axis within 1 px of the drawn circle, which
-                     the generator checks. An empty batch gives code 1, and an arc
-                     centred above the array code 4.
+                     accepted centre and semi-axis within 1 px of the drawn circle. An
+                     empty batch gives code 1, and an arc centred above the array code 4.
+                     A radius-40 pupil at (67, 95), whose reset window holds only its
+                     right arc, is fitted from a core reset, every accepted fit from the
+                     fourth batch within 1 px and GLINTED 0. From core resets an arc of
+                     90 degrees of a radius-10 pupil is rejected; an arc of 135 degrees
+                     of a radius-25 pupil is accepted 10 px off in its third batch, an
+                     open miss (Design review, R25)
 camera               camera traffic with gaps, and rst_n alone during continuous traffic
 one_bank             every event in one bank for 70 ms of timestamps
 ===================  =====================================================================

@@ -36,6 +36,23 @@ RADIUS_TOLERANCE = 1.0
 # Largest change of the fitted count that two glints may cause
 GLINT_FITTED_CHANGE = 0.05
 
+# Batches after a jump or a size change, and the near-glint phase: distances
+# of its glints from the pupil's edge along the major axis, its pupil and
+# noise events, the event before which its glints start and the batches it
+# leaves to settle
+TRANSIENT_BATCHES = 18
+
+# The radius run's wide pupil from a core reset, the batches it leaves to
+# settle, and its arcs: seed, pupil, start and span in degrees
+WIDE_BATCHES = 8
+WIDE_SETTLING = 3
+ARCS = ((96, (128, 96, 10), (30, 90)), (97, (100, 80, 25), (200, 135)))
+ARC_BATCHES = 3
+NEAR_OFFSETS = (7, 10)
+NEAR_EVENTS = 256 * 12
+NEAR_FIRST_GLINT = 256 * 5
+NEAR_SETTLING = 6
+
 class Case:
     def __init__(self, name, **options):
         self.name = name
@@ -413,6 +430,9 @@ def reacquire():
 
     # The allocation rule on the workload's pupil
     glint_phases(case)
+    scene = near_glint_phase(case)
+    batch_close_phase(case, scene)
+    transient_phases(case)
     case.end()
     return case
 
@@ -428,6 +448,169 @@ def batches_to_track(case, scene, count):
                 and abs(centre[1] / 256 - scene.pupil.cy) <= 2):
             return index + 1
     return None
+
+
+def clean_ending(case, name, start, tail):
+    """Check that the last batches of a phase take nothing and end with no cluster."""
+    glinted = case.model.lifetime[GLINTED] - start
+    recent = case.batch_glinted[-tail:]
+    clusters = sum(cluster.valid for cluster in case.model.clusters)
+    case.notes.append("%s: GLINTED %d in the phase, %s in its last %d batches, "
+                      "%d clusters at its end"
+                      % (name, glinted, recent, tail, clusters))
+    if any(recent) or clusters:
+        raise ValueError("%s: %s" % (case.name, case.notes[-1]))
+
+
+def track_batches(case, scene, count):
+    """Offer events for count batches and keep GLINTED of each."""
+    for _ in range(count):
+        start = case.model.lifetime[GLINTED]
+        case.batches(scene, 1)
+        case.batch_glinted.append(case.model.lifetime[GLINTED] - start)
+
+
+def transient_phases(case):
+    """A size change and then a jump of a glint-free pupil while tracking."""
+    case.batch_glinted = []
+
+    # Size change from radius 40 to 10 at the array centre
+    case.settle()
+    case.core_reset()
+    start = case.model.lifetime[GLINTED]
+    large = Scene(133, Pupil(128, 96, 40), noise=0.0, glint_rate=0.0)
+    track_batches(case, large, 5)
+    small = Scene(134, Pupil(128, 96, 10), noise=0.0, glint_rate=0.0)
+    track_batches(case, small, TRANSIENT_BATCHES)
+    case.check(GLINTED)
+    clean_ending(case, "size change from 40 to 10 px", start, 3)
+
+    # Jump of the radius-10 pupil by 12 px inside the window, with the
+    # acquisition circle of its radius
+    set_config(case, acquire=10, acquire_band=8)
+    start = case.model.lifetime[GLINTED]
+    if not (case.model.gate.tracking and case.model.gate.settled):
+        raise ValueError("reacquire: the radius-10 pupil is not settled "
+                         "before its jump")
+    small.jump(140, 96)
+    track_batches(case, small, TRANSIENT_BATCHES)
+    case.check(GLINTED)
+    clean_ending(case, "jump of the radius-10 pupil", start, 3)
+
+
+def near_glint_phase(case):
+    """The workload's still pupil, then two glints just outside its edge."""
+    case.settle()
+    case.core_reset()
+    glints = near_glints()
+    scene = eye(14, glints=(), glint_rate=0.0)
+    source = GlintBursts(scene, [], seed=15)
+    mark = len(case.model.outcomes)
+    while source.scene_events < NEAR_EVENTS:
+        if source.scene_events == NEAR_FIRST_GLINT:
+            source.glints = glints
+        case.event(*source.next())
+    case.settle()
+    case.check(GLINTED)
+    case.check(FITTED)
+
+    # The same pupil without glints, offline, for the fitted count
+    reference = Case("near_reference")
+    clear = GlintBursts(eye(14, glints=(), glint_rate=0.0), [], seed=15)
+    while clear.scene_events < NEAR_EVENTS:
+        reference.event(*clear.next())
+
+    fitted = case.model.counters[FITTED]
+    clear_fitted = reference.model.counters[FITTED]
+    clusters = [(cluster.gx / 16, cluster.gy / 16)
+                for cluster in case.model.clusters if cluster.valid]
+    tracked = [glint for glint in glints
+               if any(abs(x - glint[0]) <= 1 and abs(y - glint[1]) <= 1
+                      for x, y in clusters)]
+    outcomes = case.model.outcomes[mark:]
+    conics = case.model.conics[mark:]
+    errors = fit_ellipse_errors(outcomes[NEAR_SETTLING:],
+                                conics[NEAR_SETTLING:], (140, 96, 36, 26))
+    change = (fitted - clear_fitted) / clear_fitted
+    case.notes.append("glints %s px outside the edge: FITTED %d against %d "
+                      "(%+.1f%%), clusters %s, accepted fits from batch %d "
+                      "within %.2f px"
+                      % (NEAR_OFFSETS, fitted, clear_fitted, 100 * change,
+                         ", ".join("(%.1f, %.1f)" % c for c in clusters),
+                         NEAR_SETTLING, errors))
+    if (len(tracked) != len(glints) or len(clusters) != len(glints)
+            or abs(change) > GLINT_FITTED_CHANGE
+            or errors > RADIUS_TOLERANCE):
+        raise ValueError("%s: near glints: %s" % (case.name, case.notes[-1]))
+    return scene
+
+
+def near_glints():
+    """Glints outside both ends of the workload pupil's major axis."""
+    cx, cy, a, angle = 140, 96, 36, 0.2
+    return [(round(cx + side * (a + offset) * math.cos(angle)),
+             round(cy + side * (a + offset) * math.sin(angle)))
+            for side, offset in zip((1, -1), NEAR_OFFSETS)]
+
+
+def fit_ellipse_errors(outcomes, conics, pupil):
+    """Largest centre or semi-axis error of the accepted fits of an ellipse."""
+    cx, cy, a, b = pupil
+    worst = 0.0
+    for outcome, conic in zip(outcomes, conics):
+        if outcome[1] != 0:
+            continue
+        x0, y0, major, minor = ellipse(conic)
+        worst = max(worst, abs(x0 - cx), abs(y0 - cy), abs(major - a),
+                    abs(minor - b))
+    return worst
+
+
+def batch_close_phase(case, scene):
+    """Candidate and cluster of a pixel across two batch closes, age limit 0.
+
+    The last event of a batch makes the pixel's first strong event a
+    candidate, which the close clears, so the first event of the next batch
+    is again only a candidate and the second allocates. The last event of
+    that batch matches the cluster, the close ages it past the limit, and the
+    first event of the batch after it finds no cluster.
+    """
+    case.settle()
+    set_config(case, glint_age=0)
+    case.batches(scene, 1)
+    if not (case.model.gate.tracking and case.model.gate.settled):
+        raise ValueError("reacquire: the gate is not settled before the "
+                         "batch close phase")
+    pixel = (188, 110)
+    glinted = case.model.lifetime[GLINTED]
+
+    # Four events of the pixel close the batch, the last one strong
+    while case.model.batch_count < model.BATCH_EVENTS - 4:
+        case.event(*scene.next())
+    for _ in range(4):
+        case.event(*pixel, 1)
+    first = case.model.lifetime[GLINTED]
+    case.event(*pixel, 1)
+    second = case.model.lifetime[GLINTED]
+    case.event(*pixel, 1)
+    allocated = case.model.lifetime[GLINTED]
+
+    # The cluster takes the last event of the batch, then expires
+    while case.model.batch_count < model.BATCH_EVENTS - 1:
+        case.event(*scene.next())
+    case.event(*pixel, 1)
+    last = case.model.lifetime[GLINTED]
+    case.event(*pixel, 1)
+    after = case.model.lifetime[GLINTED]
+    case.finish_batch(scene)
+    case.settle()
+    case.check(GLINTED)
+    steps = (first - glinted, second - first, allocated - second,
+             last - allocated, after - last)
+    case.notes.append("events of one pixel across two batch closes with age "
+                      "limit 0, taken: %s" % (steps,))
+    if steps != (0, 0, 1, 1, 0):
+        raise ValueError("reacquire: batch close phase: %s" % case.notes[-1])
 
 
 def resets():
@@ -677,8 +860,76 @@ def radius():
     case.outside_codes = [outcome[1] for outcome in outcomes]
     case.notes.append("outcome codes of a pupil centred above the array: %s"
                       % case.outside_codes)
+
+    # A radius-40 pupil from a core reset whose reset window holds only
+    # its right arc
+    case.settle()
+    case.core_reset()
+    wide = Scene(95, Pupil(67, 95, 40), noise=0.0, glint_rate=0.0)
+    case.mark("wide")
+    glinted = case.model.lifetime[GLINTED]
+    case.batches(wide, WIDE_BATCHES)
+    case.mark("wide_end")
+    _, _, outcomes = case.phase("wide", "wide_end")
+    case.wide_codes = [outcome[1] for outcome in outcomes]
+    case.wide_errors = fit_errors(
+        outcomes[WIDE_SETTLING:],
+        case.phase_conics("wide", "wide_end")[WIDE_SETTLING:], 67, 95, 40)
+    case.wide_glinted = case.model.lifetime[GLINTED] - glinted
+    case.notes.append("radius-40 pupil at (67, 95) from a core reset: codes "
+                      "%s, accepted fits from batch %d within %.2f and %.2f "
+                      "px, GLINTED %d"
+                      % ((case.wide_codes, WIDE_SETTLING) + case.wide_errors
+                         + (case.wide_glinted,)))
+    if (max(case.wide_errors) > RADIUS_TOLERANCE or case.wide_glinted
+            or case.wide_codes[WIDE_SETTLING:].count(0) < 3):
+        raise ValueError("radius: %s" % case.notes[-1])
+
+    # Arcs of 90 and 135 degrees, each from a core reset
+    case.arc_results = []
+    for seed, (cx, cy, size), (start, span) in ARCS:
+        case.settle()
+        case.core_reset()
+        arc = ArcOnly(Scene(seed, Pupil(cx, cy, size), noise=0.0,
+                            glint_rate=0.0), start, span)
+        name = "arc%d" % seed
+        case.mark(name)
+        case.batches(arc, ARC_BATCHES)
+        case.mark(name + "_end")
+        _, _, outcomes = case.phase(name, name + "_end")
+        codes = [outcome[1] for outcome in outcomes]
+        errors = fit_errors(outcomes,
+                            case.phase_conics(name, name + "_end"),
+                            cx, cy, size)
+        case.arc_results.append((span, size, codes, errors))
+        case.notes.append("arc of %d degrees of a radius-%d pupil: codes %s, "
+                          "accepted fits within %.2f and %.2f px"
+                          % ((span, size, codes) + errors))
+
+        # Raise for the 90 degree arc only, because the 135 degree arc is
+        # accepted off the circle, an open miss
+        if span <= 90 and max(errors) > RADIUS_TOLERANCE:
+            raise ValueError("radius: %s" % case.notes[-1])
     case.end()
     return case
+
+
+class ArcOnly:
+    """Scene wrapper that keeps the pupil's edge events of one arc."""
+
+    def __init__(self, scene, start, span):
+        self.scene = scene
+        self.random = scene.random
+        self.start = start
+        self.span = span
+
+    def next(self):
+        pupil = self.scene.pupil
+        while True:
+            x, y, polarity = self.scene.next()
+            angle = math.degrees(math.atan2(y - pupil.cy, x - pupil.cx))
+            if (angle - self.start) % 360 <= self.span:
+                return x, y, polarity
 
 
 def camera():

@@ -57,7 +57,11 @@ BATCH_EVENTS = 256
 STALE = 0x1FFF
 HALF_WRAP_US = 32768
 PIVOT_LIMIT = 1 << 14
-DISC_LIMIT = 1 << 14
+DISC_LIMIT = 1 << 28
+
+# Two accepted fits in a row settle the gate when their depths -q differ by
+# at most this shift of the earlier one
+SETTLE_SHIFT = 4
 
 # Fraction bits of the totals of degree 0 and 1, and the normalization shifts
 # of the solver for those degrees and for degrees 2 to 4
@@ -122,9 +126,9 @@ def window_origin(px, py):
 # Conic solver
 
 def solve(moments, fitted, min_fitted):
-    """Return (code, conic, centre) for one snapshot, conic in s3.26."""
+    """Return (code, conic, centre, depth) for one snapshot, conic in s3.26."""
     if fitted < min_fitted:
-        return 1, None, None
+        return 1, None, None, None
 
     # Normalize the moments
     e = max(1, moments[(0, 0)].bit_length())
@@ -156,7 +160,7 @@ def solve(moments, fitted, min_fitted):
     inverse = [0] * 5
     for k in range(5):
         if a[k][k] < PIVOT_LIMIT:
-            return 2, None, None
+            return 2, None, None, None
         inverse[k] = (1 << 60) // a[k][k]
         for i in range(k + 1, 5):
             factor = mul(a[i][k], inverse[k])
@@ -176,22 +180,34 @@ def solve(moments, fitted, min_fitted):
     # Check the ellipse and find its centre
     disc = sat(sat(mul(ca, cc) << 2) - mul(cb, cb))
     if disc < DISC_LIMIT:
-        return 3, None, None
+        return 3, None, None, None
     inverse_disc = (1 << 60) // disc
     x0 = mul(sat(mul(cb, ce) - sat(mul(cc, cd) << 1)), inverse_disc)
     y0 = mul(sat(mul(cb, cd) - sat(mul(ca, ce) << 1)), inverse_disc)
     cx = 32768 + (x0 >> 15)
     cy = 24576 + (y0 >> 15)
     if not 0 <= cx <= 65535 or not 0 <= cy <= 49151:
-        return 4, None, None
+        return 4, None, None, None
     q = sat(cf + (sat(mul(cd, x0) + mul(ce, y0)) >> 1))
     if q >= 0:
-        return 5, None, None
+        return 5, None, None, None
+
+    # Reject the fit when the events' mean lies more than sqrt(3/8) of the
+    # way out, measured in the conic's own metric
+    m00 = m[0, 0]
+    dx = sat(m[1, 0] - mul(m00, x0))
+    dy = sat(m[0, 1] - mul(m00, y0))
+    across = sat(mul(ca, dx) + mul(cb, dy))
+    spread = sat(mul(dx, across) + mul(dy, mul(cc, dy)))
+    depth = sat(-q)
+    scale = mul(mul(m00, m00), depth)
+    if spread > (scale >> 2) + (scale >> 3):
+        return 6, None, None, None
 
     limit = (1 << 29) - 1
     conic = tuple(clamp(value >> 4, -limit, limit)
                   for value in (ca, cb, cc, cd, ce, cf))
-    return 0, conic, (cx, cy)
+    return 0, conic, (cx, cy), depth
 
 
 # Contour gate arithmetic
@@ -219,8 +235,9 @@ def gate_weight(conic, band, x, y):
 
 
 class GateState:
-    def __init__(self, tracking, conic, wx0, wy0):
+    def __init__(self, tracking, conic, wx0, wy0, settled=None):
         self.tracking = tracking
+        self.settled = tracking if settled is None else settled
         self.conic = conic
         self.wx0 = wx0
         self.wy0 = wy0
@@ -295,7 +312,8 @@ class Model:
         self.gate = GateState(False, RESET_CONIC, 64, 64)
         self.next_gate = {}
         self.clusters = [Cluster() for _ in range(8)]
-        self.candidate = None
+        self.candidates = [None, None]
+        self.last_depth = None
         self.totals = {key: 0 for key in MOMENTS}
         self.sums = {key: 0 for key in MOMENTS}
         self.batch = 0
@@ -470,7 +488,7 @@ class Model:
         held = False
         if window:
             taken, held = self.glint_event(x, y, polarity, surface, distance,
-                                           gate.tracking)
+                                           gate.tracking, gate.settled)
             if taken:
                 self.count(GLINTED)
             if held:
@@ -497,7 +515,8 @@ class Model:
         if self.batch_count == BATCH_EVENTS:
             self.close_batch()
 
-    def glint_event(self, x, y, polarity, surface, distance, tracking):
+    def glint_event(self, x, y, polarity, surface, distance, tracking,
+                    settled):
         """Match, hold or allocate, and return (taken, held)."""
         radius = self.field(GLINT, 0, 4)
         for cluster in self.clusters:
@@ -506,30 +525,33 @@ class Model:
                 cluster.gx += ((x << 4) - cluster.gx) >> 3
                 cluster.gy += ((y << 4) - cluster.gy) >> 3
                 cluster.hits = min(15, cluster.hits + 1)
-                cluster.age = 0
+                if tracking and distance <= 1:
+                    cluster.age = 0
                 return True, False
         if not polarity or surface < self.field(GLINT, 8, 8):
             return False, False
         if not tracking:
             return False, True
-        if distance:
+        if distance or not settled:
             return False, False
 
-        # Allocate on the second candidate near the first
-        candidate = self.candidate
+        # Allocate on a second strong event near a candidate
         free = [cluster for cluster in self.clusters if not cluster.valid]
-        if (candidate is not None and free
-                and abs(x - candidate[0]) <= radius
-                and abs(y - candidate[1]) <= radius):
-            cluster = free[0]
-            cluster.valid = True
-            cluster.gx = x << 4
-            cluster.gy = y << 4
-            cluster.hits = 1
-            cluster.age = 0
-            self.candidate = None
-            return True, False
-        self.candidate = (x, y)
+        for index, candidate in enumerate(self.candidates):
+            if (candidate is not None and free
+                    and abs(x - candidate[0]) <= radius
+                    and abs(y - candidate[1]) <= radius):
+                cluster = free[0]
+                cluster.valid = True
+                cluster.gx = x << 4
+                cluster.gy = y << 4
+                cluster.hits = 1
+                cluster.age = 0
+                self.candidates[index] = None
+                return True, False
+        if self.candidates[0] is not None:
+            self.candidates[1] = self.candidates[0]
+        self.candidates[0] = (x, y)
         return False, False
 
     # Batch close, solve and result
@@ -542,6 +564,7 @@ class Model:
                 if cluster.age > limit:
                     cluster.valid = False
         glints = [(cluster.valid, cluster.field()) for cluster in self.clusters]
+        self.candidates = [None, None]
 
         forget = self.field(GATE, 24, 3) or 1
         for key in MOMENTS:
@@ -552,14 +575,19 @@ class Model:
             self.sums[key] = 0
         self.count(BATCHES)
 
-        code, conic, centre = solve(self.totals, self.batch_fitted,
-                                    self.field(GATE, 16, 8))
+        code, conic, centre, depth = solve(self.totals, self.batch_fitted,
+                                           self.field(GATE, 16, 8))
         if code == 0:
+            settled = (self.last_depth is not None
+                       and abs(depth - self.last_depth)
+                       <= self.last_depth >> SETTLE_SHIFT)
+            self.last_depth = depth
             self.accepted_conic = conic
             self.accepted_centre = centre
             wx0, wy0 = window_origin(centre[0] >> 8, centre[1] >> 8)
-            state = GateState(True, conic, wx0, wy0)
+            state = GateState(True, conic, wx0, wy0, settled)
         else:
+            self.last_depth = None
             wx0, wy0 = window_origin(self.batch_sum_x >> 8,
                                      self.batch_sum_y >> 8)
             state = GateState(False, circle_conic(wx0 + 64, wy0 + 32,

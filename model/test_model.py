@@ -4,6 +4,8 @@ import math
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
@@ -55,6 +57,26 @@ def circle_moments(cx, cy, radius, weight=4, points=720, clip=False):
             sums[a, b] += weight * (x - 128) ** a * (y - 96) ** b
     return {key: value << (FRACTION_BITS if sum(key) <= 1 else 0)
             for key, value in sums.items()}
+
+
+def arc_moments(cx, cy, radius, start, span, batches=6, weight=64):
+    """Totals after batches of 256 saturated events on one arc, k = 1."""
+    wx0, wy0 = window_origin(cx, cy)
+    totals = {key: 0 for key in MOMENTS}
+    for batch in range(batches):
+        sums = {key: 0 for key in MOMENTS}
+        for index in range(256):
+            angle = math.radians(start + span * (index + batch / batches) / 256)
+            x = min(255, max(0, round(cx + radius * math.cos(angle))))
+            y = min(191, max(0, round(cy + radius * math.sin(angle))))
+            if not (wx0 <= x <= wx0 + 127 and wy0 <= y <= wy0 + 63):
+                continue
+            for a, b in MOMENTS:
+                sums[a, b] += weight * (x - 128) ** a * (y - 96) ** b
+        for key in MOMENTS:
+            fraction = FRACTION_BITS if sum(key) <= 1 else 0
+            totals[key] += (sums[key] << fraction) - (totals[key] >> 1)
+    return totals
 
 
 # Centre, window extremes and array corners, for pupils inside the array
@@ -109,8 +131,9 @@ def test_reset_circle_weights():
 
 def test_solver_circle():
     print("solver: circle of radius 40 at (150, 80)")
-    code, conic, centre = solve(circle_moments(150, 80, 40), 720, 32)
+    code, conic, centre, depth = solve(circle_moments(150, 80, 40), 720, 32)
     assert code == 0
+    assert depth > 0
     assert abs(centre[0] / 256 - 150) < 0.2
     assert abs(centre[1] / 256 - 80) < 0.2
     assert abs(conic[0] - conic[2]) < 1 << 16
@@ -118,10 +141,12 @@ def test_solver_circle():
 
 
 def test_solver_codes():
-    print("solver: too few fitted events and a singular system")
+    print("solver: too few events, singular, thin and one-sided fits")
     assert solve(circle_moments(150, 80, 40), 31, 32)[0] == 1
     assert solve({key: 0 for key in MOMENTS}, 0, 0)[0] == 2
     assert solve(circle_moments(128, 96, 3), 720, 32)[0] == 2
+    assert solve(arc_moments(128, 96, 10, 30, 90), 256, 32)[0] == 3
+    assert solve(arc_moments(128, 96, 25, 30, 135), 256, 32)[0] == 6
 
 
 def test_solver_small_and_large_circles():
@@ -129,7 +154,7 @@ def test_solver_small_and_large_circles():
     for radius in (10, 40):
         for cx, cy in places(radius):
             moments = circle_moments(cx, cy, radius, clip=True)
-            code, conic, _ = solve(moments, 720, 32)
+            code, conic = solve(moments, 720, 32)[:2]
             assert code == 0, (radius, cx, cy)
             assert_fit(conic, cx, cy, radius)
 
@@ -186,7 +211,7 @@ def test_surface_and_glint():
 
 
 def test_allocation_needs_two_candidates():
-    print("glints: allocation outside the band, on the second candidate")
+    print("glints: allocation outside the band, on a second strong event")
     engine = Model()
     engine.gate = GateState(True, RESET_CONIC, 64, 64)
 
@@ -197,18 +222,17 @@ def test_allocation_needs_two_candidates():
     assert engine.counters[FITTED] == 6
 
     # Outside the band a strong event is a candidate, a strong event far
-    # from it takes its place, and the next one within the match radius
-    # allocates
+    # from it becomes the newer one, and the next near it allocates
     for _ in range(4):
         engine.apply(EVENT, 0, event_data(0, 1, 80, 100))
-    assert engine.candidate == (100, 80)
+    assert engine.candidates == [(100, 80), None]
     for _ in range(4):
         engine.apply(EVENT, 0, event_data(0, 1, 120, 100))
     assert engine.counters[GLINTED] == 0
-    assert engine.candidate == (100, 120)
+    assert engine.candidates == [(100, 120), (100, 80)]
     engine.apply(EVENT, 0, event_data(0, 1, 120, 100))
     assert engine.counters[GLINTED] == 1
-    assert engine.candidate is None
+    assert engine.candidates == [None, (100, 80)]
     assert engine.clusters[0].valid and engine.clusters[0].gy == 120 << 4
 
     # A match takes an event whatever its distance
@@ -216,6 +240,83 @@ def test_allocation_needs_two_candidates():
     engine.clusters[0].gy = 96 << 4
     engine.apply(EVENT, 0, event_data(0, 0, 96, 128 + 24))
     assert engine.counters[GLINTED] == 2
+
+
+def strong(engine, x, y, distance=0, tracking=True, settled=True):
+    """Offer a saturated polarity-1 event straight to the glint rule."""
+    return engine.glint_event(x, y, 1, 255, distance, tracking, settled)
+
+
+def test_alternating_glints_allocate():
+    print("glints: two alternating glints allocate within four events")
+    engine = Model()
+    first, second = (137, 97), (142, 101)
+    taken = [strong(engine, *(first, second)[index % 2])[0]
+             for index in range(4)]
+    assert taken == [False, False, True, True], taken
+    assert sum(cluster.valid for cluster in engine.clusters) == 2
+
+
+def test_candidates_cleared_at_batch_close():
+    print("glints: a candidate does not outlive its batch")
+    engine = Model()
+    strong(engine, 137, 97)
+    engine.close_batch()
+    assert engine.candidates == [None, None]
+    assert strong(engine, 137, 97) == (False, False)
+    assert not any(cluster.valid for cluster in engine.clusters)
+
+
+def test_allocation_waits_for_a_settled_gate():
+    print("glints: no allocation while the tracking conic is not settled")
+    engine = Model()
+    for _ in range(4):
+        assert strong(engine, 137, 97, settled=False) == (False, False)
+    assert not any(cluster.valid for cluster in engine.clusters)
+    assert strong(engine, 137, 97, tracking=False) == (False, True)
+
+
+def test_cluster_in_the_band_expires():
+    print("glints: only matches beyond the band keep a cluster")
+    engine = Model()
+    strong(engine, 137, 97)
+    strong(engine, 137, 97)
+    strong(engine, 200, 60)
+    strong(engine, 200, 60)
+    assert sum(cluster.valid for cluster in engine.clusters) == 2
+    limit = engine.field(model.GLINT, 16, 4)
+    for _ in range(limit + 1):
+        # The first cluster sees only events within the band, the second
+        # one beyond it, and both see events of an acquiring batch
+        assert strong(engine, 137, 97, distance=2)[0]
+        assert strong(engine, 137, 97, distance=1, tracking=False)[0]
+        assert strong(engine, 200, 60, distance=1)[0]
+        engine.close_batch()
+    valid = [(cluster.gx >> 4, cluster.gy >> 4)
+             for cluster in engine.clusters if cluster.valid]
+    assert valid == [(200, 60)], valid
+
+
+def test_settled_after_two_agreeing_fits():
+    print("solver: two accepted fits of one depth settle the gate")
+    case = tracked_pupil(10, 128, 96, batches=4)
+    states = [case.model.next_gate[batch] for batch in sorted(case.model.next_gate)]
+    assert all(state.tracking and state.settled for state in states)
+    engine = Model()
+    engine.totals = circle_moments(128, 96, 10)
+    engine.batch_fitted = 200
+    engine.close_batch()
+    assert engine.next_gate[2].tracking and not engine.next_gate[2].settled
+    engine.sums = {key: 0 for key in MOMENTS}
+    engine.batch_fitted = 200
+    engine.close_batch()
+    assert engine.next_gate[3].settled
+
+    # A fit of another size does not settle
+    engine.totals = circle_moments(128, 96, 14)
+    engine.batch_fitted = 200
+    engine.close_batch()
+    assert engine.next_gate[4].tracking and not engine.next_gate[4].settled
 
 
 def test_glint_free_pupil_allocates_nothing():
@@ -281,6 +382,101 @@ def test_glint_on_the_edge_is_fitted():
     assert engine.lifetime[FITTED] > clear.lifetime[FITTED]
     for conic in engine.conics[8:]:
         assert_fit_ellipse(conic, (140, 96, 36, 26))
+
+
+def run_scene(case, scene, batches):
+    """Offer a scene's events for a number of batches; return GLINTED per batch."""
+    glinted = []
+    for _ in range(batches):
+        start = case.model.lifetime[GLINTED]
+        case.batches(scene, 1)
+        glinted.append(case.model.lifetime[GLINTED] - start)
+    return glinted
+
+
+def test_jump_and_size_change_end_clean():
+    print("glints: a jump and a size change of a glint-free pupil end with "
+          "no cluster")
+    for (before, after) in (((120, 100, 10), (132, 100, 10)),
+                            ((128, 96, 40), (128, 96, 10))):
+        case = gen_cases.Case("transient")
+        gen_cases.set_config(case, acquire=10, acquire_band=8)
+        case.model.gate = GateState(True, circle_conic(*before),
+                                    *window_origin(*before[:2]))
+        run_scene(case, Scene(91, Pupil(*before), noise=0.0, glint_rate=0.0),
+                  6)
+        glinted = run_scene(case, Scene(95, Pupil(*after), noise=0.0,
+                                        glint_rate=0.0), 22)
+        clusters = sum(cluster.valid for cluster in case.model.clusters)
+        print("  %s to %s: GLINTED per batch %s, %d clusters"
+              % (before, after, glinted, clusters))
+        assert not any(glinted[-4:]) and not clusters
+
+
+def test_noisy_small_pupil_allocates_nothing():
+    print("glints: a radius-10 pupil in 10% noise from a core reset")
+    for seed in (4, 5, 6):
+        case = gen_cases.Case("noisy")
+        gen_cases.set_config(case, acquire=10, acquire_band=8)
+        glinted = run_scene(case, Scene(seed, Pupil(114, 106, 10), noise=0.1,
+                                        glint_rate=0.0), 24)
+        mark = len(case.model.outcomes) - 8
+        errors = gen_cases.fit_errors(case.model.outcomes[mark:],
+                                      case.model.conics[mark:], 114, 106, 10)
+        print("  seed %d: GLINTED in the last 8 batches %s, errors %.2f and "
+              "%.2f px" % ((seed, glinted[-8:]) + errors))
+        assert not any(glinted[-8:])
+        assert not any(cluster.valid for cluster in case.model.clusters)
+        assert max(errors) <= 1
+
+
+def test_large_pupil_from_a_one_sided_reset_window():
+    print("acquisition: a radius-40 pupil whose reset window holds one arc")
+    for cx in (67, 189):
+        case = gen_cases.Case("wide")
+        glinted = run_scene(case, Scene(95, Pupil(cx, 95, 40), noise=0.0,
+                                        glint_rate=0.0), 10)
+        codes = [outcome[1] for outcome in case.model.outcomes]
+        errors = gen_cases.fit_errors(case.model.outcomes[3:],
+                                      case.model.conics[3:], cx, 95, 40)
+        print("  (%d, 95): codes %s, errors %.2f and %.2f px"
+              % ((cx, codes) + errors))
+        assert max(errors) <= 1 and not any(glinted)
+        assert codes[3:].count(0) >= 5
+
+
+def test_solver_rejects_short_arcs():
+    print("solver: arcs of 90 and 135 degrees are rejected or within 1 px")
+    for radius, spans in ((10, (90, 135)), (25, (90, 135, 180)), (40, (90,))):
+        for cx, cy in ((128, 96), (radius + 1, radius + 1)):
+            for span in spans:
+                for start in range(0, 360, 30):
+                    code, conic = solve(arc_moments(cx, cy, radius, start,
+                                                    span), 256, 32)[:2]
+                    if code == 0:
+                        assert_fit(conic, cx, cy, radius)
+
+
+@pytest.mark.xfail(strict=True, reason="open: arcs of 135 degrees and more "
+                   "are accepted off the circle at event level")
+def test_event_arcs_rejected_or_within_1px():
+    print("radius: the bench's arc of 135 degrees")
+    for span, size, codes, errors in gen_cases.radius().arc_results:
+        assert max(errors) <= gen_cases.RADIUS_TOLERANCE, (span, size, codes)
+
+
+def test_smallest_radius():
+    print("solver: radius 5 fits near every corner, radius 3 at the centre "
+          "does not")
+    for radius in (5,):
+        for cx, cy in ((radius + 1, radius + 1), (254 - radius, 190 - radius),
+                       (radius + 1, 190 - radius), (254 - radius, radius + 1)):
+            for dx in (0, 0.25, 0.5):
+                moments = circle_moments(cx + dx, cy + dx, radius)
+                code, conic = solve(moments, 720, 32)[:2]
+                assert code == 0, (radius, cx, cy, dx)
+                assert_fit(conic, cx + dx, cy + dx, radius)
+    assert solve(circle_moments(128, 96, 3), 720, 32)[0] == 2
 
 
 def test_bist_status():
