@@ -3,7 +3,7 @@ module conic_solver (
     input  logic         clk,
     input  logic         rst,
     input  logic         snap_valid,
-    input  logic [624:0] snap_moments,
+    input  logic [672:0] snap_moments,
     input  logic [15:0]  snap_batch,
     input  logic [8:0]   snap_fitted,
     input  logic [8:0]   snap_dropped,
@@ -27,7 +27,8 @@ module conic_solver (
 
     localparam int MOMENTS = 15;
     localparam int DEGREE [MOMENTS] = '{0, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 4};
-    localparam int OFFSET [MOMENTS] = '{0, 23, 53, 83, 120, 157, 194, 238, 282, 326, 370, 421, 472, 523, 574};
+    localparam int FRACTION [MOMENTS] = '{16, 16, 16, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    localparam int OFFSET [MOMENTS] = '{0, 39, 85, 131, 168, 205, 242, 286, 330, 374, 418, 469, 520, 571, 622};
     localparam logic signed [47:0] MAXIMUM = {1'b0, {47{1'b1}}};
     localparam logic signed [47:0] MINIMUM = {1'b1, {47{1'b0}}};
     localparam logic signed [47:0] ONE = 48'sd1 << 30;
@@ -194,17 +195,17 @@ module conic_solver (
     logic [7:0]  mean_x;
     logic [7:0]  mean_y;
     logic [12:0] last_code;
-    logic [4:0]  exponent;
+    logic [5:0]  exponent;
     logic [7:0]  min_fitted;
     logic [7:0]  radius;
-    logic [4:0]  total_length;
+    logic [5:0]  total_length;
     state_t      state;
 
     always_comb begin
-        total_length = 5'd1;
-        for (int i = 1; i < 23; i++) begin
+        total_length = 6'd1;
+        for (int i = 1; i < 39; i++) begin
             if (snap_moments[i]) begin
-                total_length = 5'(i + 1);
+                total_length = 6'(i + 1);
             end
         end
     end
@@ -224,6 +225,12 @@ module conic_solver (
     end
 
     // Normalizer, four stages ahead of the operand read
+    // The shifter places a moment NORM_LEFT bits up, its largest left shift,
+    // and shifts it right by NORM_LEFT - (NORM_BASE - 7d - e). It keeps only
+    // the low 80 bits, because every moment at its largest left shift fits in
+    // 76 bits and the dropped bits repeat the sign.
+    localparam int NORM_BASE [MOMENTS] = '{38, 38, 38, 54, 54, 54, 54, 54, 54, 54, 54, 54, 54, 54, 54};
+    localparam int NORM_LEFT = 39;
     logic signed [50:0] moment_value [MOMENTS];
     logic signed [50:0] norm_value;
     logic [5:0]         norm_amount;
@@ -234,17 +241,17 @@ module conic_solver (
     logic [3:0]         select_early;
 
     for (genvar m = 0; m < MOMENTS; m++) begin : moment
-        localparam int W = 23 + 7 * DEGREE[m];
+        localparam int W = 23 + 7 * DEGREE[m] + FRACTION[m];
         assign moment_value[m] = 51'($signed(snap_moments[OFFSET[m] +: W]));
     end
 
-    assign norm_shifted = $signed({norm_value, 29'b0}) >>> norm_amount;
+    assign norm_shifted = 80'($signed({norm_value, {NORM_LEFT{1'b0}}}) >>> norm_amount);
 
     // Register the moment select first
     always_ff @(posedge clk) begin
         select_early <= norm_select;
         norm_value <= moment_value[select_early];
-        norm_amount <= 6'(7 * DEGREE[select_early]) + 6'(exponent) - 6'd1;
+        norm_amount <= 6'(7 * DEGREE[select_early] + NORM_LEFT - NORM_BASE[select_early]) + exponent;
         shifted_value <= norm_shifted;
         if ((shifted_value[79:47] != {33{1'b0}}) && (shifted_value[79:47] != {33{1'b1}})) begin
             norm_out <= shifted_value[79] ? MINIMUM : MAXIMUM;

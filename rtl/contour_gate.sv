@@ -27,8 +27,11 @@ module contour_gate (
   output logic [7:0]   glint_y,
   output logic         glint_polarity,
   output logic [7:0]   glint_surface,
+  output logic         glint_outside,
+  output logic         glint_tracking,
   output logic         glint_last,
   input  logic         glint_taken,
+  input  logic         glint_held,
   output logic         fit_valid,
   output logic [6:0]   fit_weight,
   output logic [7:0]   fit_x,
@@ -90,45 +93,43 @@ module contour_gate (
   end
 
   // Carry the event down the pipeline
-  logic [12:1] valid;
-  logic [7:0]  x [1:12];
-  logic [7:0]  y [1:12];
-  logic [12:0] code [1:12];
-  logic [12:1] last;
+  logic [14:1] valid;
+  logic [7:0]  x [1:14];
+  logic [7:0]  y [1:14];
+  logic [12:0] code [1:14];
+  logic [14:1] last;
   logic [2:1]  first;
-  logic [2:1]  parity;
-  logic [7:1]  polarity;
+  logic [12:1] parity;
+  logic [12:1] polarity;
   logic        in_window;
-  logic [12:4] windowed;
+  logic [14:4] windowed;
   logic [7:0]  surface [7:12];
-  logic [12:10] taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[11:1], ev_valid};
+      valid <= {valid[13:1], ev_valid};
     end
     x[1] <= ev_x;
     y[1] <= ev_y;
     code[1] <= ev_code;
-    last <= {last[11:1], ev_last};
+    last <= {last[13:1], ev_last};
     first <= {first[1], ev_first};
-    parity <= {parity[1], batch_odd};
-    polarity <= {polarity[6:1], ev_polarity};
-    for (int stage = 2; stage <= 12; stage++) begin
+    parity <= {parity[11:1], batch_odd};
+    polarity <= {polarity[11:1], ev_polarity};
+    for (int stage = 2; stage <= 14; stage++) begin
       x[stage] <= x[stage-1];
       y[stage] <= y[stage-1];
       code[stage] <= code[stage-1];
     end
-    windowed <= {windowed[11:4], in_window};
+    windowed <= {windowed[13:4], in_window};
     surface[7] <= surf_value;
     surface[8] <= surface[7];
     surface[9] <= surface[8];
     surface[10] <= surface[9];
     surface[11] <= surface[10];
     surface[12] <= surface[11];
-    taken <= {taken[11:10], glint_taken};
   end
 
   // Decode the window move in cycle 1, apply it and look up the slots in cycle 2
@@ -193,14 +194,6 @@ module contour_gate (
     surf_increment <= polarity[3] ? cfg_increment_on : cfg_increment_off;
   end
 
-  // Offer in-window events to the glint tracker in cycle 7
-  assign glint_valid = valid[7] & windowed[7];
-  assign glint_x = x[7];
-  assign glint_y = y[7];
-  assign glint_polarity = polarity[7];
-  assign glint_surface = surface[7];
-  assign glint_last = valid[7] & last[7];
-
   // Weigh the event by its distance from the conic
   logic within_half;
   logic within_band;
@@ -223,21 +216,42 @@ module contour_gate (
     .within_double    (within_double)
   );
 
-  // Combine distance and recency in cycle 12
-  logic [4:0] recency;
+  // Offer in-window events to the glint tracker in cycle 12
+  assign glint_valid = valid[12] & windowed[12];
+  assign glint_x = x[12];
+  assign glint_y = y[12];
+  assign glint_polarity = polarity[12];
+  assign glint_surface = surface[12];
+  assign glint_outside = ~within_double;
+  assign glint_tracking = slot_tracking[parity[12]];
+  assign glint_last = valid[12] & last[12];
+
+  // Hold the distance and recency until the tracker answers in cycle 14
+  logic [14:13] distance_half;
+  logic [14:13] distance_band;
+  logic [14:13] distance_double;
+  logic [4:0]   recency [13:14];
+
+  always_ff @(posedge clk) begin
+    distance_half <= {distance_half[13], within_half};
+    distance_band <= {distance_band[13], within_band};
+    distance_double <= {distance_double[13], within_double};
+    recency[13] <= 5'd1 + 5'(surface[12][7:4]);
+    recency[14] <= recency[13];
+  end
+
+  // Combine distance and recency in cycle 14
   logic [6:0] weight;
 
-  assign recency = 5'd1 + 5'(surface[12][7:4]);
-
   always_comb begin
-    if (~windowed[12] | taken[12]) begin
+    if (~windowed[14] | glint_taken | glint_held) begin
       weight = '0;
-    end else if (within_half) begin
-      weight = {recency, 2'b00};
-    end else if (within_band) begin
-      weight = {1'b0, recency, 1'b0};
-    end else if (within_double) begin
-      weight = {2'b00, recency};
+    end else if (distance_half[14]) begin
+      weight = {recency[14], 2'b00};
+    end else if (distance_band[14]) begin
+      weight = {1'b0, recency[14], 1'b0};
+    end else if (distance_double[14]) begin
+      weight = {2'b00, recency[14]};
     end else begin
       weight = '0;
     end
@@ -248,14 +262,14 @@ module contour_gate (
       fit_valid <= 1'b0;
       count_fitted <= 1'b0;
     end else begin
-      fit_valid <= valid[12];
-      count_fitted <= valid[12] & (weight != 7'd0);
+      fit_valid <= valid[14];
+      count_fitted <= valid[14] & (weight != 7'd0);
     end
     fit_weight <= weight;
-    fit_x <= x[12];
-    fit_y <= y[12];
-    fit_code <= code[12];
-    fit_last <= last[12];
+    fit_x <= x[14];
+    fit_y <= y[14];
+    fit_code <= code[14];
+    fit_last <= last[14];
   end
 
 endmodule

@@ -8,6 +8,8 @@ module glint_tracker (
   input  logic [7:0]  glint_y,
   input  logic         glint_polarity,
   input  logic [7:0]  glint_surface,
+  input  logic         glint_outside,
+  input  logic         glint_tracking,
   // The gate raises glint_last for the last event of every batch, with
   // glint_valid low when that event lies outside the window, so the batch
   // still closes in the event's own slot.
@@ -16,6 +18,7 @@ module glint_tracker (
   input  logic [7:0]   cfg_glint_threshold,
   input  logic [3:0]   cfg_glint_age,
   output logic         glint_taken,
+  output logic         glint_held,
   output logic [231:0] glint_snapshot0,
   output logic [231:0] glint_snapshot1,
   output logic         count_glinted
@@ -28,11 +31,18 @@ module glint_tracker (
   logic [11:0]         cluster_y [CLUSTERS];
   logic [3:0]          cluster_hits [CLUSTERS];
   logic [3:0]          cluster_age [CLUSTERS];
+  logic                candidate_valid;
+  logic [7:0]          candidate_x;
+  logic [7:0]          candidate_y;
 
-  // Register the event with its match bounds
+  // Register the event with its match bounds. The strong test is combined
+  // with the batch's mode here, which keeps the decision below as deep as a
+  // plain allocation.
+  logic       strong_event;
   logic       match_valid;
   logic       match_last;
-  logic       match_strong;
+  logic       match_hold;
+  logic       match_candidate;
   logic [7:0] match_x;
   logic [7:0] match_y;
   logic [9:0] x_low;
@@ -40,15 +50,20 @@ module glint_tracker (
   logic [9:0] y_low;
   logic [8:0] y_high;
 
+  assign strong_event = glint_polarity & (glint_surface >= cfg_glint_threshold);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       match_valid <= 1'b0;
       match_last <= 1'b0;
+      match_hold <= 1'b0;
+      match_candidate <= 1'b0;
     end else begin
       match_valid <= glint_valid;
       match_last <= glint_last;
+      match_hold <= glint_valid & strong_event & ~glint_tracking;
+      match_candidate <= glint_valid & strong_event & glint_tracking & glint_outside;
     end
-    match_strong <= glint_polarity & (glint_surface >= cfg_glint_threshold);
     match_x <= glint_x;
     match_y <= glint_y;
     x_low <= {2'b00, glint_x} - {6'd0, cfg_glint_radius};
@@ -57,13 +72,15 @@ module glint_tracker (
     y_high <= {1'b0, glint_y} + {5'd0, cfg_glint_radius};
   end
 
-  // Match against every cluster
+  // Match against every cluster and the candidate
   logic [CLUSTERS-1:0] near;
+  logic                candidate_near;
   logic [CLUSTERS-1:0] match_one;
   logic [CLUSTERS-1:0] free_one;
   logic [CLUSTERS-1:0] allocate_one;
   logic                matched;
   logic                allocated;
+  logic                held;
   logic [11:0]         selected_x;
   logic [11:0]         selected_y;
 
@@ -77,10 +94,14 @@ module glint_tracker (
               & ($signed({2'b00, centre_x}) >= $signed(x_low)) & ({1'b0, centre_x} <= x_high)
               & ($signed({2'b00, centre_y}) >= $signed(y_low)) & ({1'b0, centre_y} <= y_high);
     end
+    candidate_near = candidate_valid
+                   & ($signed({2'b00, candidate_x}) >= $signed(x_low)) & ({1'b0, candidate_x} <= x_high)
+                   & ($signed({2'b00, candidate_y}) >= $signed(y_low)) & ({1'b0, candidate_y} <= y_high);
     match_one = near & ~(near - 1'b1);
     free_one = ~cluster_valid & (cluster_valid + 1'b1);
     matched = match_valid & (|near);
-    allocated = match_valid & ~(|near) & match_strong & ~(&cluster_valid);
+    allocated = match_candidate & ~(|near) & candidate_near & ~(&cluster_valid);
+    held = match_hold & ~(|near);
     allocate_one = free_one & {CLUSTERS{allocated}};
     selected_x = '0;
     selected_y = '0;
@@ -94,6 +115,7 @@ module glint_tracker (
   logic                update_last;
   logic [CLUSTERS-1:0] update_match;
   logic [CLUSTERS-1:0] update_allocate;
+  logic                update_candidate;
   logic [7:0]          update_x;
   logic [7:0]          update_y;
   logic [11:0]         update_old_x;
@@ -102,14 +124,18 @@ module glint_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       glint_taken <= 1'b0;
+      glint_held <= 1'b0;
       update_last <= 1'b0;
       update_match <= '0;
       update_allocate <= '0;
+      update_candidate <= 1'b0;
     end else begin
       glint_taken <= matched | allocated;
+      glint_held <= held;
       update_last <= match_last;
       update_match <= match_one & {CLUSTERS{matched}};
       update_allocate <= allocate_one;
+      update_candidate <= match_candidate;
     end
     update_x <= match_x;
     update_y <= match_y;
@@ -154,6 +180,29 @@ module glint_tracker (
         cluster_y[i] <= {update_y, 4'd0};
         cluster_hits[i] <= 4'd1;
       end
+    end
+  end
+
+  // Clear the candidate on an allocation and load it from any other unmatched
+  // candidate event. Both come from the registered decision, which keeps them
+  // off the match stage's paths.
+  logic candidate_load;
+  logic candidate_clear;
+
+  assign candidate_clear = |update_allocate;
+  assign candidate_load = update_candidate & ~(|update_match) & ~candidate_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+    end else if (candidate_load) begin
+      candidate_valid <= 1'b1;
+    end else if (candidate_clear) begin
+      candidate_valid <= 1'b0;
+    end
+    if (candidate_load) begin
+      candidate_x <= update_x;
+      candidate_y <= update_y;
     end
   end
 

@@ -12,7 +12,7 @@ module normal_acc #(
     input  logic         fit_last,
     input  logic [2:0]   cfg_forget,
     output logic         snap_valid,
-    output logic [624:0] snap_moments,
+    output logic [672:0] snap_moments,
     output logic [15:0]  snap_batch,
     output logic [8:0]   snap_fitted,
     output logic [8:0]   snap_dropped,
@@ -33,7 +33,8 @@ module normal_acc #(
     // Moment order 00 10 01 20 11 02 30 21 12 03 40 31 22 13 04
     localparam int MOMENTS = 15;
     localparam int DEGREE [MOMENTS] = '{0, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 4};
-    localparam int OFFSET [MOMENTS] = '{0, 23, 53, 83, 120, 157, 194, 238, 282, 326, 370, 421, 472, 523, 574};
+    localparam int FRACTION [MOMENTS] = '{16, 16, 16, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    localparam int OFFSET [MOMENTS] = '{0, 39, 85, 131, 168, 205, 242, 286, 330, 374, 418, 469, 520, 571, 622};
 
     // Input registers
     logic        in_valid;
@@ -324,6 +325,9 @@ module normal_acc #(
     // the sum into the total over three cycles: the low half of T + B and the
     // decay, the high half of T + B and the low half of the difference, then
     // the high half of the difference.
+    // A total of degree 0 or 1 carries F fraction bits below its sum. Its sum
+    // is split F bits lower than the total, so each half of B << f still
+    // comes from one sum half in its own fold cycle.
     logic [MOMENTS-1:0] close;
     logic [MOMENTS-1:0] fold;
     logic [MOMENTS-1:0] fold_high;
@@ -360,13 +364,17 @@ module normal_acc #(
 
     for (genvar m = 0; m < MOMENTS; m++) begin : moment
         localparam int W = 23 + 7 * DEGREE[m];
-        localparam int L = W / 2;
-        localparam int H = W - L;
-        logic [L-1:0] sum_low;
+        localparam int F = FRACTION[m];
+        localparam int TW = W + F;
+        localparam int L = TW / 2;
+        localparam int H = TW - L;
+        localparam int SL = L - F;
+        logic [SL-1:0] sum_low;
         logic [H-1:0] sum_high;
         logic [H-1:0] term_high;
         logic         sum_carry;
-        logic [L:0]   low_next;
+        logic [SL:0]  low_next;
+        logic [L-1:0] aligned_low;
         logic [L-1:0] total_low;
         logic [H-1:0] total_high;
         logic [L-1:0] mid_low;
@@ -375,10 +383,10 @@ module normal_acc #(
         logic [L:0]   mid_next;
         logic [L:0]   difference_low;
         logic         borrow;
-        logic signed [W-1:0] total;
-        logic signed [W-1:0] kept;
-        logic signed [W-1:0] decay;
-        logic [L-1:0] batch_low;
+        logic signed [TW-1:0] total;
+        logic signed [TW-1:0] kept;
+        logic signed [TW-1:0] decay;
+        logic [SL-1:0] batch_low;
         logic [H-1:0] batch_high;
         logic [2:0]   moment_shift;
 
@@ -396,21 +404,22 @@ module normal_acc #(
         assign batch_high = high_empty[m] ? '0 : sum_high;
 
         // Batch sum, low half then high half
-        assign low_next = {1'b0, batch_low} + {1'b0, term[m][L-1:0]};
+        assign low_next = {1'b0, batch_low} + {1'b0, term[m][SL-1:0]};
 
         always_ff @(posedge clk) begin
             if (term_add[m]) begin
-                sum_low <= low_next[L-1:0];
-                sum_carry <= low_next[L];
-                term_high <= term[m][W-1:L];
+                sum_low <= low_next[SL-1:0];
+                sum_carry <= low_next[SL];
+                term_high <= term[m][W-1:SL];
             end
             if (add_high[m]) begin
                 sum_high <= batch_high + term_high + H'(sum_carry);
             end
         end
 
-        // Forgetting update T - (T >>> k) + B
-        assign mid_next = {1'b0, kept[L-1:0]} + {1'b0, sum_low};
+        // Forgetting update T - (T >>> k) + (B << f)
+        assign aligned_low = L'(sum_low) << F;
+        assign mid_next = {1'b0, kept[L-1:0]} + {1'b0, aligned_low};
         assign difference_low = {1'b0, mid_low} - {1'b0, decay[L-1:0]};
 
         always_ff @(posedge clk) begin
@@ -420,16 +429,16 @@ module normal_acc #(
                 decay <= kept >>> moment_shift;
             end
             if (fold_high[m]) begin
-                mid_high <= kept[W-1:L] + sum_high + H'(mid_carry);
+                mid_high <= kept[TW-1:L] + sum_high + H'(mid_carry);
                 total_low <= difference_low[L-1:0];
                 borrow <= difference_low[L];
             end
             if (fold_end[m]) begin
-                total_high <= mid_high - decay[W-1:L] - H'(borrow);
+                total_high <= mid_high - decay[TW-1:L] - H'(borrow);
             end
         end
 
-        assign snap_moments[OFFSET[m] +: W] = total;
+        assign snap_moments[OFFSET[m] +: TW] = total;
     end
 
     // Snapshot pulse and batch index

@@ -42,7 +42,7 @@ module pupil_tracker #(
   localparam int TS_BANKS = 8;
   localparam int SURF_BANKS = 4;
   localparam int MACROS = TS_BANKS + SURF_BANKS;
-  localparam int MOMENT_BITS = 625;
+  localparam int MOMENT_BITS = 673;
 
   // Resets
   logic rst;
@@ -155,8 +155,11 @@ module pupil_tracker #(
   logic [7:0]   glint_y;
   logic         glint_polarity;
   logic [7:0]   glint_surface;
+  logic         glint_outside;
+  logic         glint_tracking;
   logic         glint_last;
   logic         glint_taken;
+  logic         glint_held;
   logic [231:0] glint_snapshot0;
   logic [231:0] glint_snapshot1;
 
@@ -407,8 +410,11 @@ module pupil_tracker #(
     .glint_y           (glint_y),
     .glint_polarity    (glint_polarity),
     .glint_surface     (glint_surface),
+    .glint_outside     (glint_outside),
+    .glint_tracking    (glint_tracking),
     .glint_last        (glint_last),
     .glint_taken       (glint_taken),
+    .glint_held        (glint_held),
     .fit_valid         (fit_valid),
     .fit_weight        (fit_weight),
     .fit_x             (fit_x),
@@ -438,8 +444,11 @@ module pupil_tracker #(
     .glint_y             (glint_y),
     .glint_polarity      (glint_polarity),
     .glint_surface       (glint_surface),
+    .glint_outside       (glint_outside),
+    .glint_tracking      (glint_tracking),
     .glint_last          (glint_last),
     .glint_taken         (glint_taken),
+    .glint_held          (glint_held),
     .glint_snapshot0     (glint_snapshot0),
     .glint_snapshot1     (glint_snapshot1),
     .cfg_glint_radius    (cfg_glint_radius),
