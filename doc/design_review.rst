@@ -89,7 +89,7 @@ R24    A radius-40 pupil at (67, 95) from a core reset, whose reset window   hig
        and allocates 8 clusters on its edge.                                           ellipse, in the conic's own metric (code 6), and code 3     reset)
                                                                                        now rejects axes further apart than 3.7:1. The batch then
                                                                                        acquires around its mean position. 9 products, no
-                                                                                       division, about 12 cycles.
+                                                                                       division, 10 cycles.
 R25    The lifted pivots accept fits of short arcs far from the drawn        medium    Partly fixed by steps 6 and 9: every static arc of 90       model tests (static arcs);      open
        circle (90 degrees of a radius-10 pupil 8.8 px off, of a radius-25              degrees and the arcs of 135 degrees of radius-10 and        bench run radius (90 degrees
        pupil 19 px off).                                                               radius-25 pupils are rejected, but 12 of 72 arcs of 135     rejected, 135 degrees a listed

@@ -501,8 +501,8 @@ Solver schedule
 The solver has one pipelined 48 x 48 multiplier and one divider. The
 elimination takes 50 products and 5 divisions, the back substitution 15
 products, the checks of steps 6 to 8 10 products and one division, and step 9
-9 products, with 2 more where m10 and m01 are moved into the register file
-through the multiplier. The divider retires two quotient bits a cycle, so a
+9 products and 3 moves through the multiplier, which bring m00, m10 and m01
+into the register file, since the normalizer feeds only the first operand. The divider retires two quotient bits a cycle, so a
 division of its 48 quotient bits takes 24 cycles. The whole solve, with the
 products issued back to back wherever they are independent, takes under 400
 cycles, which leaves room in the 512-cycle batch period for the accumulator's
@@ -512,8 +512,10 @@ solve_cycles) and the bound is 512. This latency was 406 cycles with the
 glint match in cycle 7. The glint stage after the distance weight adds two
 cycles. Step 9 starts as x0 and y0 are written and overlaps the conic value
 at the centre, and with a result readable six cycles after its product
-issues it ends about 12 cycles after step 8 would, so an accepted fit's
-latency is about 420 cycles. A rejection with code 6 takes as long. The
+issues it ends 10 cycles after step 8 would, so an accepted fit's latency is
+418 cycles. A rejection with code 6 takes as long. Step 9 reads the totals
+again about 380 cycles after the snapshot, which is safe because the next
+batch close comes at least 512 cycles after it. The
 settled flag is a compare of d with the previous depth and needs no product.
 
 Units
@@ -922,7 +924,8 @@ resets               each reset alone in mid-traffic, right after a ring write a
                      TAP-started BIST, and in each beat of a result packet
 bist_traffic         a BIST start in mid-traffic, then traffic matches the model
 backpressure         res_ready low over many batch periods
-idle_wrap            a pixel idle past the 65.536 ms wrap, and a silent sensor
+idle_wrap            a pixel idle past the 65.536 ms wrap (fired twice after it, so that
+                     an aliased entry allocates a cluster), and a silent sensor
 window               a full-width window recentre and slot aliasing cases
 radius               pupils of radius 10 and 40, each held on an acquisition circle of its
                      own radius with a 2 px band, give fitted fractions of the in-window
@@ -935,7 +938,10 @@ radius               pupils of radius 10 and 40, each held on an acquisition cir
                      fourth batch within 1 px and GLINTED 0. From core resets an arc of
                      90 degrees of a radius-10 pupil is rejected; an arc of 135 degrees
                      of a radius-25 pupil is accepted 10 px off in its third batch, an
-                     open miss (Design review, R25)
-camera               camera traffic with gaps, and rst_n alone during continuous traffic
+                     open miss (Design review, R25). A radius-3 pupil at the array
+                     centre gives code 2
+camera               camera traffic with gaps, and rst_n alone during continuous traffic,
+                     then eight glints inside a tracked pupil fill every cluster, a
+                     ninth finds none free, and a candidate is left across a core reset
 one_bank             every event in one bank for 70 ms of timestamps
 ===================  =====================================================================

@@ -43,15 +43,27 @@ GLINT_FITTED_CHANGE = 0.05
 TRANSIENT_BATCHES = 18
 
 # The radius run's wide pupil from a core reset, the batches it leaves to
-# settle, and its arcs: seed, pupil, start and span in degrees
+# settle, its arcs (seed, pupil, start and span in degrees) and the batches
+# of its 3 px pupil
 WIDE_BATCHES = 8
 WIDE_SETTLING = 3
 ARCS = ((96, (128, 96, 10), (30, 90)), (97, (100, 80, 25), (200, 135)))
 ARC_BATCHES = 3
+TINY_BATCHES = 4
 NEAR_OFFSETS = (7, 10)
 NEAR_EVENTS = 256 * 12
 NEAR_FIRST_GLINT = 256 * 5
 NEAR_SETTLING = 6
+
+# The camera run's cluster phase: spots inside the pupil, well away from its
+# edge and from the scene's glints, and the events of each spot, whose fourth
+# is the first strong one at the reset increment and threshold
+ROW_SPOTS = ((120, 92), (124, 92), (122, 92), (117, 92))
+ROW_EVENTS = 4
+CLUSTER_SPOTS = ((124, 96), (132, 100), (124, 104), (132, 108), (140, 104),
+                 (148, 108), (116, 100), (140, 96))
+NINTH_SPOT = (148, 100)
+SPOT_EVENTS = 5
 
 class Case:
     def __init__(self, name, **options):
@@ -735,8 +747,9 @@ def idle_wrap():
 
     # Whole sensor silent for longer than the wrap, with edge pixels in
     # several banks written before it and read first after it
-    # A bank 2 pixel is read 4 us past the wrap: aliased, its byte would be
-    # high enough to allocate a glint
+    # A bank 2 pixel is read 4 us past the wrap and fires twice: aliased,
+    # its byte would make both events strong, and the second would allocate
+    # a glint
     edge = [scene.edge()[:2] for _ in range(12)]
     for x, y in edge:
         for _ in range(3):
@@ -751,7 +764,8 @@ def idle_wrap():
         for column in range(64, 80):
             case.event(column, row, 0)
     case.wait(start + 65536 + 4 - case.model.next_event_time(0))
-    case.event(80, 100, 1)
+    for _ in range(2):
+        case.event(80, 100, 1)
     for x, y in edge:
         case.event(x, y, 1)
     case.batches(scene, 3)
@@ -910,6 +924,22 @@ def radius():
         # accepted off the circle, an open miss
         if span <= 90 and max(errors) > RADIUS_TOLERANCE:
             raise ValueError("radius: %s" % case.notes[-1])
+
+    # A 3 px pupil at the array centre from a core reset, on an acquisition
+    # circle of its own radius, whose pivots fall below the limit
+    case.settle()
+    case.core_reset()
+    set_config(case, acquire=3, acquire_band=2)
+    tiny = Scene(98, Pupil(128, 96, 3), noise=0.0, glint_rate=0.0)
+    case.mark("tiny")
+    case.batches(tiny, TINY_BATCHES)
+    case.mark("tiny_end")
+    _, _, outcomes = case.phase("tiny", "tiny_end")
+    case.tiny_codes = [outcome[1] for outcome in outcomes]
+    case.notes.append("outcome codes of a radius-3 pupil at the array "
+                      "centre: %s" % case.tiny_codes)
+    if 2 not in case.tiny_codes or 0 in case.tiny_codes:
+        raise ValueError("radius: %s" % case.notes[-1])
     case.end()
     return case
 
@@ -936,11 +966,51 @@ def camera():
     case = Case("camera")
     scene = eye(101)
     case.batches(scene, 3)
+    cluster_phase(case, scene)
     case.events(scene, 80, gap=13)
+
+    # Leave a candidate across the core reset
+    for _ in range(SPOT_EVENTS):
+        case.event(*NINTH_SPOT, 1, gap=13)
+    if case.model.candidates[0] != NINTH_SPOT:
+        raise ValueError("camera: no candidate is left before the core reset")
     case.core_reset()
     case.batches(scene, 3)
     case.end()
     return case
+
+
+def cluster_phase(case, scene):
+    """Fill all eight clusters inside the pupil, then offer a ninth spot.
+
+    The first four spots lie in a row. The third is near both candidate
+    entries and allocates from entry 0, so entry 1 is left for the fourth,
+    which allocates without a candidate of its own.
+    """
+    steps = []
+    for spot in ROW_SPOTS:
+        glinted = case.model.lifetime[GLINTED]
+        for _ in range(ROW_EVENTS):
+            case.event(*spot, 1)
+        steps.append(case.model.lifetime[GLINTED] - glinted)
+    for spot in CLUSTER_SPOTS:
+        for _ in range(SPOT_EVENTS):
+            case.event(*spot, 1)
+        case.events(scene, 4)
+    clusters = sum(cluster.valid for cluster in case.model.clusters)
+    case.finish_batch(scene)
+    case.settle()
+    glinted = case.model.lifetime[GLINTED]
+    for _ in range(SPOT_EVENTS):
+        case.event(*NINTH_SPOT, 1)
+    ninth = case.model.lifetime[GLINTED] - glinted
+    case.settle()
+    case.check(GLINTED)
+    case.notes.append("events of a row of spots taken %s, clusters after "
+                      "the spots %d, events of a ninth spot taken %d"
+                      % (steps, clusters, ninth))
+    if steps != [0, 0, 1, 1] or clusters != 8 or ninth:
+        raise ValueError("camera: %s" % case.notes[-1])
 
 
 def one_bank(**options):

@@ -16,6 +16,7 @@ module conic_solver (
     output logic         next_valid,
     output logic         next_slot,
     output logic         next_tracking,
+    output logic         next_settled,
     output logic [179:0] next_conic,
     output logic [7:0]   next_wx0,
     output logic [7:0]   next_wy0,
@@ -36,7 +37,8 @@ module conic_solver (
 
     // Register file entries
     // Entry 6i + j holds a[i][j]. After the elimination the diagonal holds
-    // phi_i and the dead lower triangle holds the check temporaries.
+    // phi_i, and the dead lower triangle and column 5 hold the check
+    // temporaries.
     localparam logic [4:0] ENTRY_C = 5'd6;
     localparam logic [4:0] ENTRY_T1 = 5'd12;
     localparam logic [4:0] ENTRY_T2 = 5'd13;
@@ -48,6 +50,18 @@ module conic_solver (
     localparam logic [4:0] ENTRY_D = 5'd14;
     localparam logic [4:0] ENTRY_E = 5'd21;
     localparam logic [4:0] ENTRY_F = 5'd28;
+    localparam logic [4:0] ENTRY_ACROSS = 5'd23;
+    localparam logic [4:0] ENTRY_M00 = 5'd24;
+    localparam logic [4:0] ENTRY_M00_SQUARED = 5'd25;
+    localparam logic [4:0] ENTRY_DX = 5'd26;
+    localparam logic [4:0] ENTRY_DY = 5'd27;
+    localparam logic [4:0] ENTRY_CDY = 5'd29;
+
+    // Moments read again in CENTRE, and the inverse slot that takes the depth
+    localparam logic [3:0] MOMENT_00 = 4'd0;
+    localparam logic [3:0] MOMENT_10 = 4'd1;
+    localparam logic [3:0] MOMENT_01 = 4'd2;
+    localparam logic [2:0] DEPTH_SLOT = 3'd0;
 
     // Reset conic, radius 24 around (128, 96)
     localparam logic [179:0] RESET_CONIC = {30'sd33554432, 30'sd0, 30'sd33554432, 30'sd0, 30'sd0, -30'sd1179648};
@@ -78,6 +92,8 @@ module conic_solver (
         logic       take_x0;
         logic       take_y0;
         logic       take_q;
+        logic       take_scale;
+        logic       take_spread;
     } op_t;
 
     typedef struct packed {
@@ -95,6 +111,8 @@ module conic_solver (
         logic       take_x0;
         logic       take_y0;
         logic       take_q;
+        logic       take_scale;
+        logic       take_spread;
     } stage_t;
 
     typedef struct packed {
@@ -268,6 +286,8 @@ module conic_solver (
     logic [2:0] outcome;
     logic       inverse_pending;
     logic       pivot_low;
+    logic       disc_low;
+    logic       mean_far;
     logic       centre_outside;
     logic       q_nonnegative;
     op_t        op;
@@ -276,7 +296,16 @@ module conic_solver (
 
     assign form_issue = form_step(step - 5'd2);
     // The normalizer selects one step ahead, the first moment in START
-    assign norm_select = (state == FORM) ? form_step(step + 5'd1).moment : form_step(5'd0).moment;
+    // In CENTRE it selects three steps ahead of the read of m00, m10 or m01.
+    // The totals still hold this batch then, because the next batch close
+    // comes at least 512 cycles after this one.
+    always_comb begin
+        case (state)
+            FORM: norm_select = form_step(step + 5'd1).moment;
+            CENTRE: norm_select = (step == 5'd5) ? MOMENT_01 : (step == 5'd7) ? MOMENT_10 : MOMENT_00;
+            default: norm_select = form_step(5'd0).moment;
+        endcase
+    end
     assign back_last = 3'd4 - row;
 
     // Build the operation of this cycle
@@ -430,6 +459,17 @@ module conic_solver (
                         op.write_address = ENTRY_Y0;
                         op.take_y0 = 1'b1;
                     end
+
+                    // Move m00 into the file for its square
+                    5'd4: begin
+                        op.valid = 1'b1;
+                        op.a_source = A_NORM;
+                        op.b_source = B_ONE;
+                        op.write_file = 1'b1;
+                        op.write_address = ENTRY_M00;
+                    end
+
+                    // Sum of D x0 and E y0
                     5'd6: begin
                         op.valid = 1'b1;
                         op.read_a = ENTRY_D;
@@ -443,6 +483,33 @@ module conic_solver (
                         op.write_file = 1'b1;
                         op.write_address = ENTRY_TQ;
                     end
+
+                    // Offsets of the mean, dy first
+                    5'd8, 5'd10: begin
+                        op.valid = 1'b1;
+                        op.a_source = A_NORM;
+                        op.b_source = B_ONE;
+                    end
+                    5'd9: begin
+                        op.valid = 1'b1;
+                        op.read_b = ENTRY_Y0;
+                        op.a_source = A_NORM;
+                        op.base = BASE_ACC;
+                        op.subtract = 1'b1;
+                        op.write_file = 1'b1;
+                        op.write_address = ENTRY_DY;
+                    end
+                    5'd11: begin
+                        op.valid = 1'b1;
+                        op.read_b = ENTRY_X0;
+                        op.a_source = A_NORM;
+                        op.base = BASE_ACC;
+                        op.subtract = 1'b1;
+                        op.write_file = 1'b1;
+                        op.write_address = ENTRY_DX;
+                    end
+
+                    // Conic value at the centre, kept as the depth
                     5'd12: begin
                         op.valid = 1'b1;
                         op.read_a = ENTRY_F;
@@ -454,6 +521,54 @@ module conic_solver (
                         op.b_source = B_HALF;
                         op.base = BASE_ACC;
                         op.take_q = 1'b1;
+                    end
+
+                    // Mean offset in the conic's metric against the depth
+                    5'd14: begin
+                        op.valid = 1'b1;
+                        op.read_a = ENTRY_M00;
+                        op.read_b = ENTRY_M00;
+                        op.write_file = 1'b1;
+                        op.write_address = ENTRY_M00_SQUARED;
+                    end
+                    5'd15: begin
+                        op.valid = 1'b1;
+                        op.read_a = ENTRY_C;
+                        op.read_b = ENTRY_DY;
+                        op.write_file = 1'b1;
+                        op.write_address = ENTRY_CDY;
+                    end
+                    5'd16: begin
+                        op.valid = 1'b1;
+                        op.read_a = ENTRY_B;
+                        op.read_b = ENTRY_DY;
+                    end
+                    5'd17: begin
+                        op.valid = 1'b1;
+                        op.read_a = ENTRY_A;
+                        op.read_b = ENTRY_DX;
+                        op.base = BASE_ACC;
+                        op.write_file = 1'b1;
+                        op.write_address = ENTRY_ACROSS;
+                    end
+                    5'd21: begin
+                        op.valid = 1'b1;
+                        op.read_a = ENTRY_M00_SQUARED;
+                        op.b_source = B_INVERSE;
+                        op.inverse_index = DEPTH_SLOT;
+                        op.take_scale = 1'b1;
+                    end
+                    5'd22: begin
+                        op.valid = 1'b1;
+                        op.read_a = ENTRY_DY;
+                        op.read_b = ENTRY_CDY;
+                    end
+                    5'd23: begin
+                        op.valid = 1'b1;
+                        op.read_a = ENTRY_DX;
+                        op.read_b = ENTRY_ACROSS;
+                        op.base = BASE_ACC;
+                        op.take_spread = 1'b1;
                     end
                     default: op = '0;
                 endcase
@@ -557,7 +672,9 @@ module conic_solver (
         pivot_slot: read_op.pivot_slot,
         take_x0: read_op.take_x0,
         take_y0: read_op.take_y0,
-        take_q: read_op.take_q
+        take_q: read_op.take_q,
+        take_scale: read_op.take_scale,
+        take_spread: read_op.take_spread
     };
 
     // Keep the valid bits in a pipeline of their own, so that only they take the reset
@@ -644,6 +761,8 @@ module conic_solver (
     logic               written_x0;
     logic               written_y0;
     logic               written_q;
+    logic               written_scale;
+    logic               written_spread;
 
     always_ff @(posedge clk) begin
         written <= result;
@@ -652,6 +771,8 @@ module conic_solver (
         written_x0 <= done_op.valid & done_op.take_x0;
         written_y0 <= done_op.valid & done_op.take_y0;
         written_q <= done_op.valid & done_op.take_q;
+        written_scale <= done_op.valid & done_op.take_scale;
+        written_spread <= done_op.valid & done_op.take_spread;
     end
 
     always_ff @(posedge clk) begin
@@ -674,6 +795,8 @@ module conic_solver (
     logic [2:0]  divide_slot;
     logic        divide_late;
     logic [47:0] pivot_value;
+    logic [46:0] depth;
+    logic        depth_late;
 
     assign divide_start = done_op.valid & done_op.pivot;
 
@@ -695,8 +818,9 @@ module conic_solver (
         .quotient(quotient)
     );
 
-    // Check the pivot from the registered divisor
+    // Check the pivot or the discriminant from the registered divisor
     assign pivot_low = pivot_value[47] | (pivot_value[46:14] == '0);
+    assign disc_low = pivot_value[47] | (pivot_value[46:28] == '0);
 
     always_ff @(posedge clk) begin
         if (divide_start) begin
@@ -707,6 +831,9 @@ module conic_solver (
         end
         if (divide_done) begin
             inverse[divide_slot] <= quotient;
+        end
+        if (depth_late) begin
+            inverse[DEPTH_SLOT] <= {1'b0, depth};
         end
     end
 
@@ -739,6 +866,24 @@ module conic_solver (
     end
 
     assign centre_outside = (centre_x[33:16] != '0) || (centre_y[33:16] != '0) || (centre_y[15:0] > 16'd49151);
+
+    // Depth and the one-sided arc check
+    // The depth goes to the spare inverse slot, so that the product with
+    // mul(m00, m00) takes it as its second operand.
+    logic signed [47:0] scale_limit;
+
+    always_ff @(posedge clk) begin
+        if (written_q) begin
+            depth <= (written == MINIMUM) ? MAXIMUM[46:0] : 47'(-written);
+        end
+        depth_late <= written_q;
+        if (written_scale) begin
+            scale_limit <= (written >>> 2) + (written >>> 3);
+        end
+        if (written_spread) begin
+            mean_far <= written > scale_limit;
+        end
+    end
 
     // Sequencer
     logic accepted;
@@ -830,7 +975,7 @@ module conic_solver (
                 DISC: begin
                     step <= '0;
                     if (!inverse_pending) begin
-                        if (pivot_low) begin
+                        if (disc_low) begin
                             outcome <= 3'd3;
                             state <= OUTPUT;
                         end else begin
@@ -839,7 +984,7 @@ module conic_solver (
                     end
                 end
                 CENTRE: begin
-                    if (step == 5'd20) begin
+                    if (step == 5'd30) begin
                         state <= FINISH;
                     end
                 end
@@ -850,6 +995,9 @@ module conic_solver (
                         state <= OUTPUT;
                     end else if (q_nonnegative) begin
                         outcome <= 3'd5;
+                        state <= OUTPUT;
+                    end else if (mean_far) begin
+                        outcome <= 3'd6;
                         state <= OUTPUT;
                     end else begin
                         outcome <= 3'd0;
@@ -941,11 +1089,31 @@ module conic_solver (
     assign wide_x = 13'(offset_x);
     assign wide_y = 13'(offset_y);
 
+    // Settled fit
+    // Two accepted fits in a row settle when their depths differ by at most
+    // a sixteenth of the earlier one.
+    logic [46:0]        depth_previous;
+    logic               previous_valid;
+    logic signed [47:0] depth_change;
+    logic               depth_close;
+
+    always_ff @(posedge clk) begin
+        depth_change <= $signed({1'b0, depth}) - $signed({1'b0, depth_previous});
+        depth_close <= (depth_change <= $signed(48'(depth_previous >> 4))) && (depth_change + $signed(48'(depth_previous >> 4)) >= 0);
+        if (state == OUTPUT && step == 5'd0 && accepted) begin
+            depth_previous <= depth;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             next_tracking <= 1'b0;
+            next_settled <= 1'b0;
+            previous_valid <= 1'b0;
         end else if (state == OUTPUT && step == 5'd0) begin
             next_tracking <= accepted;
+            next_settled <= accepted & previous_valid & depth_close;
+            previous_valid <= accepted;
         end
     end
 

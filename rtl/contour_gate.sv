@@ -28,7 +28,9 @@ module contour_gate (
   output logic         glint_polarity,
   output logic [7:0]   glint_surface,
   output logic         glint_outside,
+  output logic         glint_inband,
   output logic         glint_tracking,
+  output logic         glint_settled,
   output logic         glint_last,
   input  logic         glint_taken,
   input  logic         glint_held,
@@ -41,6 +43,7 @@ module contour_gate (
   input  logic         next_valid,
   input  logic         next_slot,
   input  logic         next_tracking,
+  input  logic         next_settled,
   input  logic [179:0] next_conic,
   input  logic [7:0]   next_wx0,
   input  logic [7:0]   next_wy0,
@@ -59,6 +62,7 @@ module contour_gate (
   logic [179:0] slot_conic [2];
   logic [1:0]   slot_reset;
   logic [1:0]   slot_tracking;
+  logic [1:0]   slot_settled;
   logic [7:0]   slot_wx0 [2];
   logic [7:0]   slot_wy0 [2];
 
@@ -67,11 +71,13 @@ module contour_gate (
       if (rst) begin
         slot_reset[slot] <= 1'b1;
         slot_tracking[slot] <= 1'b0;
+        slot_settled[slot] <= 1'b0;
         slot_wx0[slot] <= 8'd64;
         slot_wy0[slot] <= 8'd64;
       end else if (next_valid & (next_slot == 1'(slot))) begin
         slot_reset[slot] <= 1'b0;
         slot_tracking[slot] <= next_tracking;
+        slot_settled[slot] <= next_settled;
         slot_wx0[slot] <= next_wx0;
         slot_wy0[slot] <= next_wy0;
       end
@@ -223,7 +229,9 @@ module contour_gate (
   assign glint_polarity = polarity[12];
   assign glint_surface = surface[12];
   assign glint_outside = ~within_double;
+  assign glint_inband = within_band;
   assign glint_tracking = slot_tracking[parity[12]];
+  assign glint_settled = slot_settled[parity[12]];
   assign glint_last = valid[12] & last[12];
 
   // Hold the distance and recency until the tracker answers in cycle 14

@@ -9,7 +9,9 @@ module glint_tracker (
   input  logic         glint_polarity,
   input  logic [7:0]  glint_surface,
   input  logic         glint_outside,
+  input  logic         glint_inband,
   input  logic         glint_tracking,
+  input  logic         glint_settled,
   // The gate raises glint_last for the last event of every batch, with
   // glint_valid low when that event lies outside the window, so the batch
   // still closes in the event's own slot.
@@ -31,9 +33,9 @@ module glint_tracker (
   logic [11:0]         cluster_y [CLUSTERS];
   logic [3:0]          cluster_hits [CLUSTERS];
   logic [3:0]          cluster_age [CLUSTERS];
-  logic                candidate_valid;
-  logic [7:0]          candidate_x;
-  logic [7:0]          candidate_y;
+  logic [1:0]          candidate_valid;
+  logic [7:0]          candidate_x [2];
+  logic [7:0]          candidate_y [2];
 
   // Register the event with its match bounds. The strong test is combined
   // with the batch's mode here, which keeps the decision below as deep as a
@@ -43,6 +45,7 @@ module glint_tracker (
   logic       match_last;
   logic       match_hold;
   logic       match_candidate;
+  logic       match_refresh;
   logic [7:0] match_x;
   logic [7:0] match_y;
   logic [9:0] x_low;
@@ -58,11 +61,13 @@ module glint_tracker (
       match_last <= 1'b0;
       match_hold <= 1'b0;
       match_candidate <= 1'b0;
+      match_refresh <= 1'b0;
     end else begin
       match_valid <= glint_valid;
       match_last <= glint_last;
       match_hold <= glint_valid & strong_event & ~glint_tracking;
-      match_candidate <= glint_valid & strong_event & glint_tracking & glint_outside;
+      match_candidate <= glint_valid & strong_event & glint_tracking & glint_settled & glint_outside;
+      match_refresh <= glint_tracking & ~glint_inband;
     end
     match_x <= glint_x;
     match_y <= glint_y;
@@ -72,9 +77,10 @@ module glint_tracker (
     y_high <= {1'b0, glint_y} + {5'd0, cfg_glint_radius};
   end
 
-  // Match against every cluster and the candidate
+  // Match against every cluster and both candidate entries
   logic [CLUSTERS-1:0] near;
-  logic                candidate_near;
+  logic [1:0]          candidate_near;
+  logic [1:0]          candidate_taken;
   logic [CLUSTERS-1:0] match_one;
   logic [CLUSTERS-1:0] free_one;
   logic [CLUSTERS-1:0] allocate_one;
@@ -94,13 +100,16 @@ module glint_tracker (
               & ($signed({2'b00, centre_x}) >= $signed(x_low)) & ({1'b0, centre_x} <= x_high)
               & ($signed({2'b00, centre_y}) >= $signed(y_low)) & ({1'b0, centre_y} <= y_high);
     end
-    candidate_near = candidate_valid
-                   & ($signed({2'b00, candidate_x}) >= $signed(x_low)) & ({1'b0, candidate_x} <= x_high)
-                   & ($signed({2'b00, candidate_y}) >= $signed(y_low)) & ({1'b0, candidate_y} <= y_high);
+    for (int i = 0; i < 2; i++) begin
+      candidate_near[i] = candidate_valid[i]
+                        & ($signed({2'b00, candidate_x[i]}) >= $signed(x_low)) & ({1'b0, candidate_x[i]} <= x_high)
+                        & ($signed({2'b00, candidate_y[i]}) >= $signed(y_low)) & ({1'b0, candidate_y[i]} <= y_high);
+    end
     match_one = near & ~(near - 1'b1);
     free_one = ~cluster_valid & (cluster_valid + 1'b1);
     matched = match_valid & (|near);
-    allocated = match_candidate & ~(|near) & candidate_near & ~(&cluster_valid);
+    allocated = match_candidate & ~(|near) & (|candidate_near) & ~(&cluster_valid);
+    candidate_taken = {candidate_near[1] & ~candidate_near[0], candidate_near[0]} & {2{allocated}};
     held = match_hold & ~(|near);
     allocate_one = free_one & {CLUSTERS{allocated}};
     selected_x = '0;
@@ -116,6 +125,8 @@ module glint_tracker (
   logic [CLUSTERS-1:0] update_match;
   logic [CLUSTERS-1:0] update_allocate;
   logic                update_candidate;
+  logic                update_refresh;
+  logic [1:0]          update_taken;
   logic [7:0]          update_x;
   logic [7:0]          update_y;
   logic [11:0]         update_old_x;
@@ -129,6 +140,8 @@ module glint_tracker (
       update_match <= '0;
       update_allocate <= '0;
       update_candidate <= 1'b0;
+      update_refresh <= 1'b0;
+      update_taken <= '0;
     end else begin
       glint_taken <= matched | allocated;
       glint_held <= held;
@@ -136,6 +149,8 @@ module glint_tracker (
       update_match <= match_one & {CLUSTERS{matched}};
       update_allocate <= allocate_one;
       update_candidate <= match_candidate;
+      update_refresh <= match_refresh;
+      update_taken <= candidate_taken;
     end
     update_x <= match_x;
     update_y <= match_y;
@@ -161,7 +176,7 @@ module glint_tracker (
       logic [3:0] age;
       logic [3:0] aged;
       alive = cluster_valid[i] | update_allocate[i];
-      age = (update_match[i] | update_allocate[i]) ? 4'd0 : cluster_age[i];
+      age = ((update_match[i] & update_refresh) | update_allocate[i]) ? 4'd0 : cluster_age[i];
       aged = (age == 4'd15) ? age : age + 4'd1;
       if (rst) begin
         cluster_valid[i] <= 1'b0;
@@ -183,26 +198,29 @@ module glint_tracker (
     end
   end
 
-  // Clear the candidate on an allocation and load it from any other unmatched
-  // candidate event. Both come from the registered decision, which keeps them
-  // off the match stage's paths.
+  // Clear the entry that allocated, or push the unmatched candidate event
+  // into entry 0. Every entry is cleared at the batch close, after the last
+  // event's own update. Both steps use the registered decision, which keeps
+  // them off the match stage's paths.
   logic candidate_load;
-  logic candidate_clear;
 
-  assign candidate_clear = |update_allocate;
-  assign candidate_load = update_candidate & ~(|update_match) & ~candidate_clear;
+  assign candidate_load = update_candidate & ~(|update_match) & ~(|update_taken);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      candidate_valid <= 1'b0;
+    if (rst | update_last) begin
+      candidate_valid <= '0;
     end else if (candidate_load) begin
-      candidate_valid <= 1'b1;
-    end else if (candidate_clear) begin
-      candidate_valid <= 1'b0;
+      candidate_valid <= {candidate_valid[0] | candidate_valid[1], 1'b1};
+    end else begin
+      candidate_valid <= candidate_valid & ~update_taken;
     end
     if (candidate_load) begin
-      candidate_x <= update_x;
-      candidate_y <= update_y;
+      candidate_x[0] <= update_x;
+      candidate_y[0] <= update_y;
+    end
+    if (candidate_load & candidate_valid[0]) begin
+      candidate_x[1] <= candidate_x[0];
+      candidate_y[1] <= candidate_y[0];
     end
   end
 

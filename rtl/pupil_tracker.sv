@@ -156,7 +156,9 @@ module pupil_tracker #(
   logic         glint_polarity;
   logic [7:0]   glint_surface;
   logic         glint_outside;
+  logic         glint_inband;
   logic         glint_tracking;
+  logic         glint_settled;
   logic         glint_last;
   logic         glint_taken;
   logic         glint_held;
@@ -181,6 +183,7 @@ module pupil_tracker #(
   logic                   next_valid;
   logic                   next_slot;
   logic                   next_tracking;
+  logic                   next_settled;
   logic [179:0]           next_conic;
   logic [7:0]             next_wx0;
   logic [7:0]             next_wy0;
@@ -411,7 +414,9 @@ module pupil_tracker #(
     .glint_polarity    (glint_polarity),
     .glint_surface     (glint_surface),
     .glint_outside     (glint_outside),
+    .glint_inband      (glint_inband),
     .glint_tracking    (glint_tracking),
+    .glint_settled     (glint_settled),
     .glint_last        (glint_last),
     .glint_taken       (glint_taken),
     .glint_held        (glint_held),
@@ -424,6 +429,7 @@ module pupil_tracker #(
     .next_valid        (next_valid),
     .next_slot         (next_slot),
     .next_tracking     (next_tracking),
+    .next_settled      (next_settled),
     .next_conic        (next_conic),
     .next_wx0          (next_wx0),
     .next_wy0          (next_wy0),
@@ -445,7 +451,9 @@ module pupil_tracker #(
     .glint_polarity      (glint_polarity),
     .glint_surface       (glint_surface),
     .glint_outside       (glint_outside),
+    .glint_inband        (glint_inband),
     .glint_tracking      (glint_tracking),
+    .glint_settled       (glint_settled),
     .glint_last          (glint_last),
     .glint_taken         (glint_taken),
     .glint_held          (glint_held),
@@ -496,6 +504,7 @@ module pupil_tracker #(
     .next_valid         (next_valid),
     .next_slot          (next_slot),
     .next_tracking      (next_tracking),
+    .next_settled       (next_settled),
     .next_conic         (next_conic),
     .next_wx0           (next_wx0),
     .next_wy0           (next_wy0),

@@ -10,7 +10,7 @@ reason = "state_t names 13 of the 16 codes of its four bits, the reset loads IDL
 [[coverage.exclude]]
 module = "conic_solver"
 text = ["if ((shifted_value[79:47] != {33{1'b0}}) && (shifted_value[79:47] != {33{1'b1}})) begin", "norm_out <= shifted_value[79] ? MINIMUM : MAXIMUM;"]
-reason = "a moment of degree d is a weighted sum of xc^a yc^b with |xc| and |yc| at most 128, so it is below m00 times 2^(7d), and the normalizer multiplies it by 2^29 / 2^(7d + e - 1), where e is the bit length of m00. The result stays below 2^31 in magnitude, or below 2^44 in the cycles where the totals already hold the next batch and e is still the previous one, so bits 79 to 47 always agree. Only the unreset totals before the first batch close after power-up can differ, and the solver is idle then and ignores the normalizer"
+reason = "while the solver reads the normalizer, in FORM and again in CENTRE, the shifted value is m_ab, that is T_ab shifted left by 38 - 7d - e for degree 0 and 1, whose totals carry 16 fraction bits, or by 54 - 7d - e for degree 2 to 4, where e is the bit length of T_00. A total of degree d is a weighted sum of xc^a yc^b with |xc| and |yc| at most 128, so it is at most 2^(7d) times the weight total, and m_ab stays below 2^38 in magnitude with m_00 in [2^37, 2^38). Bits 79 to 47 therefore agree in every cycle whose result the solver uses, because the totals hold the batch until the next batch close, at least 512 cycles after this one. They can differ only while the solver is idle and ignores the normalizer, in the cycles where the totals already hold the next batch and e is still the previous one, and before the first batch close after a reset"
 
 # Accumulator holding register
 [[coverage.exclude]]
