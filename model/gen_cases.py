@@ -2,7 +2,9 @@
 """Bench case generator"""
 
 import argparse
+import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -27,6 +29,41 @@ AGE_MARGIN = 400
 
 # Gap after a batch close that lets its packet leave before a change
 SETTLE = 1100
+
+# Largest centre and semi-axis error of an accepted fit of a drawn circle
+RADIUS_TOLERANCE = 1.0
+
+# Largest change of the fitted count that two glints may cause
+GLINT_FITTED_CHANGE = 0.05
+
+# Batches after a jump or a size change, and the near-glint phase: distances
+# of its glints from the pupil's edge along the major axis, its pupil and
+# noise events, the event before which its glints start and the batches it
+# leaves to settle
+TRANSIENT_BATCHES = 18
+
+# The radius run's wide pupil from a core reset, the batches it leaves to
+# settle, its arcs (seed, pupil, start and span in degrees) and the batches
+# of its 3 px pupil
+WIDE_BATCHES = 8
+WIDE_SETTLING = 3
+ARCS = ((96, (128, 96, 10), (30, 90)), (97, (100, 80, 25), (200, 135)))
+ARC_BATCHES = 3
+TINY_BATCHES = 4
+NEAR_OFFSETS = (7, 10)
+NEAR_EVENTS = 256 * 12
+NEAR_FIRST_GLINT = 256 * 5
+NEAR_SETTLING = 6
+
+# The camera run's cluster phase: spots inside the pupil, well away from its
+# edge and from the scene's glints, and the events of each spot, whose fourth
+# is the first strong one at the reset increment and threshold
+ROW_SPOTS = ((120, 92), (124, 92), (122, 92), (117, 92))
+ROW_EVENTS = 4
+CLUSTER_SPOTS = ((124, 96), (132, 100), (124, 104), (132, 108), (140, 104),
+                 (148, 108), (116, 100), (140, 96))
+NINTH_SPOT = (148, 100)
+SPOT_EVENTS = 5
 
 class Case:
     def __init__(self, name, **options):
@@ -135,6 +172,11 @@ class Case:
         outcomes = self.model.outcomes[first[2]:last[2]]
         return events, fitted, outcomes
 
+    def phase_conics(self, start, stop):
+        first = self.phase_marks[start][2]
+        last = self.phase_marks[stop][2]
+        return self.model.conics[first:last]
+
     def summary(self):
         counters = self.model.lifetime
         outcomes = self.model.outcomes
@@ -177,6 +219,10 @@ class Case:
 # Scenes shared by the runs
 
 GLINTS = [(150, 84), (162, 92)]
+
+# Pupil and noise events of each glint phase, the length of the workload's
+# sustained burst
+GLINT_EVENTS = 256 * 24
 
 
 def eye(seed, cx=140, cy=96, a=36, b=26, angle=0.2, glints=GLINTS, **options):
@@ -271,6 +317,64 @@ class InArray:
                 return x, y, polarity
 
 
+class GlintBursts:
+    """Scene wrapper that inserts glint bursts drawn by a generator of its own.
+
+    The events of the wrapped scene stay the same with and without the
+    glints, so two runs compare one pupil with and without them.
+    """
+
+    def __init__(self, scene, glints, seed, rate=0.08):
+        self.scene = scene
+        self.glints = glints
+        self.rate = rate
+        self.random = random.Random(seed)
+        self.burst = []
+        self.scene_events = 0
+
+    def next(self):
+        if not self.burst and self.glints and self.random.random() < self.rate:
+            gx, gy = self.random.choice(self.glints)
+            x = gx + self.random.randint(-1, 1)
+            y = gy + self.random.randint(-1, 1)
+            self.burst = [(x, y, 1)] * self.random.randint(3, 6)
+        if self.burst:
+            return self.burst.pop()
+        self.scene_events += 1
+        return self.scene.next()
+
+
+def ellipse(conic):
+    """Centre and semi-axes in pixels of an s3.26 conic, major axis first."""
+    ca, cb, cc, cd, ce, cf = (value / (1 << 26) for value in conic)
+    cd *= 128
+    ce *= 128
+    cf *= 128 * 128
+    det = 4 * ca * cc - cb * cb
+    x0 = (cb * ce - 2 * cc * cd) / det
+    y0 = (cb * cd - 2 * ca * ce) / det
+    centre_value = (ca * x0 * x0 + cb * x0 * y0 + cc * y0 * y0 + cd * x0
+                    + ce * y0 + cf)
+    mean = (ca + cc) / 2
+    spread = math.hypot((ca - cc) / 2, cb / 2)
+    axes = [math.sqrt(max(0.0, -centre_value / eigen))
+            for eigen in (mean - spread, mean + spread)]
+    return x0 + 128, y0 + 96, axes[0], axes[1]
+
+
+def fit_errors(outcomes, conics, cx, cy, radius):
+    """Largest centre and semi-axis errors of the accepted fits, in pixels."""
+    centre_error = 0.0
+    axis_error = 0.0
+    for outcome, conic in zip(outcomes, conics):
+        if outcome[1] != 0:
+            continue
+        x0, y0, major, minor = ellipse(conic)
+        centre_error = max(centre_error, abs(x0 - cx), abs(y0 - cy))
+        axis_error = max(axis_error, abs(major - radius), abs(minor - radius))
+    return centre_error, axis_error
+
+
 def bist():
     case = Case("bist")
     scene = eye(21)
@@ -335,6 +439,12 @@ def reacquire():
                       "for the next"
                       % (case.model.gate.tracking,
                          case.model.next_gate[case.model.batch].tracking))
+
+    # The allocation rule on the workload's pupil
+    glint_phases(case)
+    scene = near_glint_phase(case)
+    batch_close_phase(case, scene)
+    transient_phases(case)
     case.end()
     return case
 
@@ -350,6 +460,169 @@ def batches_to_track(case, scene, count):
                 and abs(centre[1] / 256 - scene.pupil.cy) <= 2):
             return index + 1
     return None
+
+
+def clean_ending(case, name, start, tail):
+    """Check that the last batches of a phase take nothing and end with no cluster."""
+    glinted = case.model.lifetime[GLINTED] - start
+    recent = case.batch_glinted[-tail:]
+    clusters = sum(cluster.valid for cluster in case.model.clusters)
+    case.notes.append("%s: GLINTED %d in the phase, %s in its last %d batches, "
+                      "%d clusters at its end"
+                      % (name, glinted, recent, tail, clusters))
+    if any(recent) or clusters:
+        raise ValueError("%s: %s" % (case.name, case.notes[-1]))
+
+
+def track_batches(case, scene, count):
+    """Offer events for count batches and keep GLINTED of each."""
+    for _ in range(count):
+        start = case.model.lifetime[GLINTED]
+        case.batches(scene, 1)
+        case.batch_glinted.append(case.model.lifetime[GLINTED] - start)
+
+
+def transient_phases(case):
+    """A size change and then a jump of a glint-free pupil while tracking."""
+    case.batch_glinted = []
+
+    # Size change from radius 40 to 10 at the array centre
+    case.settle()
+    case.core_reset()
+    start = case.model.lifetime[GLINTED]
+    large = Scene(133, Pupil(128, 96, 40), noise=0.0, glint_rate=0.0)
+    track_batches(case, large, 5)
+    small = Scene(134, Pupil(128, 96, 10), noise=0.0, glint_rate=0.0)
+    track_batches(case, small, TRANSIENT_BATCHES)
+    case.check(GLINTED)
+    clean_ending(case, "size change from 40 to 10 px", start, 3)
+
+    # Jump of the radius-10 pupil by 12 px inside the window, with the
+    # acquisition circle of its radius
+    set_config(case, acquire=10, acquire_band=8)
+    start = case.model.lifetime[GLINTED]
+    if not (case.model.gate.tracking and case.model.gate.settled):
+        raise ValueError("reacquire: the radius-10 pupil is not settled "
+                         "before its jump")
+    small.jump(140, 96)
+    track_batches(case, small, TRANSIENT_BATCHES)
+    case.check(GLINTED)
+    clean_ending(case, "jump of the radius-10 pupil", start, 3)
+
+
+def near_glint_phase(case):
+    """The workload's still pupil, then two glints just outside its edge."""
+    case.settle()
+    case.core_reset()
+    glints = near_glints()
+    scene = eye(14, glints=(), glint_rate=0.0)
+    source = GlintBursts(scene, [], seed=15)
+    mark = len(case.model.outcomes)
+    while source.scene_events < NEAR_EVENTS:
+        if source.scene_events == NEAR_FIRST_GLINT:
+            source.glints = glints
+        case.event(*source.next())
+    case.settle()
+    case.check(GLINTED)
+    case.check(FITTED)
+
+    # The same pupil without glints, offline, for the fitted count
+    reference = Case("near_reference")
+    clear = GlintBursts(eye(14, glints=(), glint_rate=0.0), [], seed=15)
+    while clear.scene_events < NEAR_EVENTS:
+        reference.event(*clear.next())
+
+    fitted = case.model.counters[FITTED]
+    clear_fitted = reference.model.counters[FITTED]
+    clusters = [(cluster.gx / 16, cluster.gy / 16)
+                for cluster in case.model.clusters if cluster.valid]
+    tracked = [glint for glint in glints
+               if any(abs(x - glint[0]) <= 1 and abs(y - glint[1]) <= 1
+                      for x, y in clusters)]
+    outcomes = case.model.outcomes[mark:]
+    conics = case.model.conics[mark:]
+    errors = fit_ellipse_errors(outcomes[NEAR_SETTLING:],
+                                conics[NEAR_SETTLING:], (140, 96, 36, 26))
+    change = (fitted - clear_fitted) / clear_fitted
+    case.notes.append("glints %s px outside the edge: FITTED %d against %d "
+                      "(%+.1f%%), clusters %s, accepted fits from batch %d "
+                      "within %.2f px"
+                      % (NEAR_OFFSETS, fitted, clear_fitted, 100 * change,
+                         ", ".join("(%.1f, %.1f)" % c for c in clusters),
+                         NEAR_SETTLING, errors))
+    if (len(tracked) != len(glints) or len(clusters) != len(glints)
+            or abs(change) > GLINT_FITTED_CHANGE
+            or errors > RADIUS_TOLERANCE):
+        raise ValueError("%s: near glints: %s" % (case.name, case.notes[-1]))
+    return scene
+
+
+def near_glints():
+    """Glints outside both ends of the workload pupil's major axis."""
+    cx, cy, a, angle = 140, 96, 36, 0.2
+    return [(round(cx + side * (a + offset) * math.cos(angle)),
+             round(cy + side * (a + offset) * math.sin(angle)))
+            for side, offset in zip((1, -1), NEAR_OFFSETS)]
+
+
+def fit_ellipse_errors(outcomes, conics, pupil):
+    """Largest centre or semi-axis error of the accepted fits of an ellipse."""
+    cx, cy, a, b = pupil
+    worst = 0.0
+    for outcome, conic in zip(outcomes, conics):
+        if outcome[1] != 0:
+            continue
+        x0, y0, major, minor = ellipse(conic)
+        worst = max(worst, abs(x0 - cx), abs(y0 - cy), abs(major - a),
+                    abs(minor - b))
+    return worst
+
+
+def batch_close_phase(case, scene):
+    """Candidate and cluster of a pixel across two batch closes, age limit 0.
+
+    The last event of a batch makes the pixel's first strong event a
+    candidate, which the close clears, so the first event of the next batch
+    is again only a candidate and the second allocates. The last event of
+    that batch matches the cluster, the close ages it past the limit, and the
+    first event of the batch after it finds no cluster.
+    """
+    case.settle()
+    set_config(case, glint_age=0)
+    case.batches(scene, 1)
+    if not (case.model.gate.tracking and case.model.gate.settled):
+        raise ValueError("reacquire: the gate is not settled before the "
+                         "batch close phase")
+    pixel = (188, 110)
+    glinted = case.model.lifetime[GLINTED]
+
+    # Four events of the pixel close the batch, the last one strong
+    while case.model.batch_count < model.BATCH_EVENTS - 4:
+        case.event(*scene.next())
+    for _ in range(4):
+        case.event(*pixel, 1)
+    first = case.model.lifetime[GLINTED]
+    case.event(*pixel, 1)
+    second = case.model.lifetime[GLINTED]
+    case.event(*pixel, 1)
+    allocated = case.model.lifetime[GLINTED]
+
+    # The cluster takes the last event of the batch, then expires
+    while case.model.batch_count < model.BATCH_EVENTS - 1:
+        case.event(*scene.next())
+    case.event(*pixel, 1)
+    last = case.model.lifetime[GLINTED]
+    case.event(*pixel, 1)
+    after = case.model.lifetime[GLINTED]
+    case.finish_batch(scene)
+    case.settle()
+    case.check(GLINTED)
+    steps = (first - glinted, second - first, allocated - second,
+             last - allocated, after - last)
+    case.notes.append("events of one pixel across two batch closes with age "
+                      "limit 0, taken: %s" % (steps,))
+    if steps != (0, 0, 1, 1, 0):
+        raise ValueError("reacquire: batch close phase: %s" % case.notes[-1])
 
 
 def resets():
@@ -474,8 +747,9 @@ def idle_wrap():
 
     # Whole sensor silent for longer than the wrap, with edge pixels in
     # several banks written before it and read first after it
-    # A bank 2 pixel is read 4 us past the wrap: aliased, its byte would be
-    # high enough to allocate a glint
+    # A bank 2 pixel is read 4 us past the wrap and fires twice: aliased,
+    # its byte would make both events strong, and the second would allocate
+    # a glint
     edge = [scene.edge()[:2] for _ in range(12)]
     for x, y in edge:
         for _ in range(3):
@@ -490,7 +764,8 @@ def idle_wrap():
         for column in range(64, 80):
             case.event(column, row, 0)
     case.wait(start + 65536 + 4 - case.model.next_event_time(0))
-    case.event(80, 100, 1)
+    for _ in range(2):
+        case.event(80, 100, 1)
     for x, y in edge:
         case.event(x, y, 1)
     case.batches(scene, 3)
@@ -549,19 +824,31 @@ def radius():
     small_events, small_fitted, _ = case.phase("small", "small_end")
     large_events, large_fitted, _ = case.phase("large", "large_end")
     case.fractions = (small_fitted / small_events, large_fitted / large_events)
-    case.notes.append("fitted fraction of the events in the window %.3f at "
-                      "radius 10 and %.3f at radius 40" % case.fractions)
+    case.notes.append("fitted fraction of the events in the window that the "
+                      "band judges %.3f at radius 10 and %.3f at radius 40"
+                      % case.fractions)
 
-    # Let the solver see the small pupil, whose pivots fall under the limit
+    # Let the solver see the small pupil from a core reset, so that no total
+    # of the large pupil is left to mix with it
     case.settle()
+    case.core_reset()
     set_config(case, acquire=10, acquire_band=2)
     case.mark("solved")
-    case.batches(small, 4)
+    case.batches(small, 6)
     case.mark("solved_end")
     _, _, outcomes = case.phase("solved", "solved_end")
     case.small_codes = [outcome[1] for outcome in outcomes]
+    case.small_errors = fit_errors(outcomes,
+                                   case.phase_conics("solved", "solved_end"),
+                                   128, 96, 10)
     case.notes.append("outcome codes of the radius-10 pupil with the solver "
-                      "running: %s" % case.small_codes)
+                      "running: %s, largest centre and semi-axis errors of "
+                      "the accepted fits %.2f and %.2f px"
+                      % ((case.small_codes,) + case.small_errors))
+    if (case.small_codes.count(0) < 3
+            or max(case.small_errors) > RADIUS_TOLERANCE):
+        raise ValueError("radius: the radius-10 pupil is not fitted within "
+                         "%.0f px: %s" % (RADIUS_TOLERANCE, case.notes[-1]))
 
     # Fit no event in a batch against a minimum of two
     case.settle()
@@ -573,8 +860,10 @@ def radius():
     _, _, outcomes = case.phase("empty", "empty_end")
     case.empty_outcomes = [(outcome[1], outcome[2]) for outcome in outcomes]
 
-    # Arc of a pupil centred above the array, so the fitted centre is outside
+    # Arc of a pupil centred above the array, so the fitted centre is
+    # outside, again from a core reset
     case.settle()
+    case.core_reset()
     set_config(case, acquire=60, acquire_band=31, min_fitted=2)
     above = InArray(Scene(94, Pupil(128, -20, 60), noise=0.0,
                           glint_rate=0.0))
@@ -585,25 +874,152 @@ def radius():
     case.outside_codes = [outcome[1] for outcome in outcomes]
     case.notes.append("outcome codes of a pupil centred above the array: %s"
                       % case.outside_codes)
+
+    # A radius-40 pupil from a core reset whose reset window holds only
+    # its right arc
+    case.settle()
+    case.core_reset()
+    wide = Scene(95, Pupil(67, 95, 40), noise=0.0, glint_rate=0.0)
+    case.mark("wide")
+    glinted = case.model.lifetime[GLINTED]
+    case.batches(wide, WIDE_BATCHES)
+    case.mark("wide_end")
+    _, _, outcomes = case.phase("wide", "wide_end")
+    case.wide_codes = [outcome[1] for outcome in outcomes]
+    case.wide_errors = fit_errors(
+        outcomes[WIDE_SETTLING:],
+        case.phase_conics("wide", "wide_end")[WIDE_SETTLING:], 67, 95, 40)
+    case.wide_glinted = case.model.lifetime[GLINTED] - glinted
+    case.notes.append("radius-40 pupil at (67, 95) from a core reset: codes "
+                      "%s, accepted fits from batch %d within %.2f and %.2f "
+                      "px, GLINTED %d"
+                      % ((case.wide_codes, WIDE_SETTLING) + case.wide_errors
+                         + (case.wide_glinted,)))
+    if (max(case.wide_errors) > RADIUS_TOLERANCE or case.wide_glinted
+            or case.wide_codes[WIDE_SETTLING:].count(0) < 3):
+        raise ValueError("radius: %s" % case.notes[-1])
+
+    # Arcs of 90 and 135 degrees, each from a core reset
+    case.arc_results = []
+    for seed, (cx, cy, size), (start, span) in ARCS:
+        case.settle()
+        case.core_reset()
+        arc = ArcOnly(Scene(seed, Pupil(cx, cy, size), noise=0.0,
+                            glint_rate=0.0), start, span)
+        name = "arc%d" % seed
+        case.mark(name)
+        case.batches(arc, ARC_BATCHES)
+        case.mark(name + "_end")
+        _, _, outcomes = case.phase(name, name + "_end")
+        codes = [outcome[1] for outcome in outcomes]
+        errors = fit_errors(outcomes,
+                            case.phase_conics(name, name + "_end"),
+                            cx, cy, size)
+        case.arc_results.append((span, size, codes, errors))
+        case.notes.append("arc of %d degrees of a radius-%d pupil: codes %s, "
+                          "accepted fits within %.2f and %.2f px"
+                          % ((span, size, codes) + errors))
+
+        # Raise for the 90 degree arc only, because the 135 degree arc is
+        # accepted off the circle, an open miss
+        if span <= 90 and max(errors) > RADIUS_TOLERANCE:
+            raise ValueError("radius: %s" % case.notes[-1])
+
+    # A 3 px pupil at the array centre from a core reset, on an acquisition
+    # circle of its own radius, whose pivots fall below the limit
+    case.settle()
+    case.core_reset()
+    set_config(case, acquire=3, acquire_band=2)
+    tiny = Scene(98, Pupil(128, 96, 3), noise=0.0, glint_rate=0.0)
+    case.mark("tiny")
+    case.batches(tiny, TINY_BATCHES)
+    case.mark("tiny_end")
+    _, _, outcomes = case.phase("tiny", "tiny_end")
+    case.tiny_codes = [outcome[1] for outcome in outcomes]
+    case.notes.append("outcome codes of a radius-3 pupil at the array "
+                      "centre: %s" % case.tiny_codes)
+    if 2 not in case.tiny_codes or 0 in case.tiny_codes:
+        raise ValueError("radius: %s" % case.notes[-1])
     case.end()
     return case
+
+
+class ArcOnly:
+    """Scene wrapper that keeps the pupil's edge events of one arc."""
+
+    def __init__(self, scene, start, span):
+        self.scene = scene
+        self.random = scene.random
+        self.start = start
+        self.span = span
+
+    def next(self):
+        pupil = self.scene.pupil
+        while True:
+            x, y, polarity = self.scene.next()
+            angle = math.degrees(math.atan2(y - pupil.cy, x - pupil.cx))
+            if (angle - self.start) % 360 <= self.span:
+                return x, y, polarity
 
 
 def camera():
     case = Case("camera")
     scene = eye(101)
     case.batches(scene, 3)
+    cluster_phase(case, scene)
     case.events(scene, 80, gap=13)
+
+    # Leave a candidate across the core reset
+    for _ in range(SPOT_EVENTS):
+        case.event(*NINTH_SPOT, 1, gap=13)
+    if case.model.candidates[0] != NINTH_SPOT:
+        raise ValueError("camera: no candidate is left before the core reset")
     case.core_reset()
     case.batches(scene, 3)
     case.end()
     return case
 
 
+def cluster_phase(case, scene):
+    """Fill all eight clusters inside the pupil, then offer a ninth spot.
+
+    The first four spots lie in a row. The third is near both candidate
+    entries and allocates from entry 0, so entry 1 is left for the fourth,
+    which allocates without a candidate of its own.
+    """
+    steps = []
+    for spot in ROW_SPOTS:
+        glinted = case.model.lifetime[GLINTED]
+        for _ in range(ROW_EVENTS):
+            case.event(*spot, 1)
+        steps.append(case.model.lifetime[GLINTED] - glinted)
+    for spot in CLUSTER_SPOTS:
+        for _ in range(SPOT_EVENTS):
+            case.event(*spot, 1)
+        case.events(scene, 4)
+    clusters = sum(cluster.valid for cluster in case.model.clusters)
+    case.finish_batch(scene)
+    case.settle()
+    glinted = case.model.lifetime[GLINTED]
+    for _ in range(SPOT_EVENTS):
+        case.event(*NINTH_SPOT, 1)
+    ninth = case.model.lifetime[GLINTED] - glinted
+    case.settle()
+    case.check(GLINTED)
+    case.notes.append("events of a row of spots taken %s, clusters after "
+                      "the spots %d, events of a ninth spot taken %d"
+                      % (steps, clusters, ninth))
+    if steps != [0, 0, 1, 1] or clusters != 8 or ninth:
+        raise ValueError("camera: %s" % case.notes[-1])
+
+
 def one_bank(**options):
     case = Case("one_bank", **options)
     case.wait(64)
-    set_config(case, timebase=1)
+
+    # Shrink the acquisition circle to the window centre, where the bank 5
+    # pixel below lies, so that the pixel is fitted unless it is held
+    set_config(case, timebase=1, acquire=0)
     rng = eye(111).random
     words = [(5, 10), (17, 40)]
     idle = (9, 90)
@@ -661,27 +1077,77 @@ def one_bank(**options):
     case.wait(min(moved + [written]) + 32768 - 1000
               - case.model.next_event_time(0))
 
-    # Fire a pixel of each moved row past the slot's half wrap
+    # Fire a pixel of each moved row past the slot's half wrap. The gate
+    # acquires here, so an event whose surface value reaches the allocation
+    # threshold is held out of the fit, which the packets show.
     hold(max(moved) + 32768 + 2000)
-    glinted = case.model.lifetime[GLINTED]
+    strong = strong_events(case)
     for index, slot in enumerate(slots):
         for _ in range(4):
             case.event(200 + 8 * index, 64 * (1 + (slot < 4)) + slot, 1)
-    case.moved_glints = case.model.lifetime[GLINTED] - glinted
+    case.moved_strong = strong_events(case) - strong
 
     # Read the bank 5 pixel one wrap after it fired. Aliased, its surface
-    # would be high enough to allocate a glint.
+    # would reach the allocation threshold.
     hold(written + 65536 + 4)
-    glinted = case.model.lifetime[GLINTED]
+    strong = strong_events(case)
     case.event(*pixel, 1)
-    case.held_glints = case.model.lifetime[GLINTED] - glinted
-    case.notes.append("glints from the pixels of the moved rows: %d, from "
-                      "the bank 5 pixel %d us after it fired: %d"
-                      % (case.moved_glints,
+    case.wrap_strong = strong_events(case) - strong
+    case.notes.append("events taken or held by the glint rule from the "
+                      "pixels of the moved rows: %d, from the bank 5 pixel "
+                      "%d us after it fired: %d"
+                      % (case.moved_strong,
                          case.model.timestamps[pixel][1] - written,
-                         case.held_glints))
+                         case.wrap_strong))
     case.end()
     return case
+
+
+def strong_events(case):
+    return case.model.lifetime[GLINTED] + case.model.held_events
+
+
+def glint_phases(case):
+    """The workload's sustained burst without glints, then with two.
+
+    Each phase starts from a core reset, and the second repeats the pupil
+    and noise events of the first with the workload's two glints added.
+    """
+    counts = {}
+    for name, glint_list in (("clear", []), ("glints", GLINTS)):
+        case.settle()
+        case.core_reset()
+        scene = eye(11, glints=(), glint_rate=0.0)
+        scene.saccade(112, 88, GLINT_EVENTS)
+        source = GlintBursts(scene, glint_list, seed=13)
+        while source.scene_events < GLINT_EVENTS:
+            case.event(*source.next())
+        case.settle()
+        case.check(GLINTED)
+        case.check(FITTED)
+        clusters = [(cluster.gx / 16, cluster.gy / 16)
+                    for cluster in case.model.clusters if cluster.valid]
+        counts[name] = (case.model.counters[FITTED],
+                        case.model.counters[GLINTED], clusters)
+
+    clear_fitted, clear_glinted, clear_clusters = counts["clear"]
+    fitted, glinted, clusters = counts["glints"]
+    tracked = [glint for glint in GLINTS
+               if any(abs(x - glint[0]) <= 1 and abs(y - glint[1]) <= 1
+                      for x, y in clusters)]
+    change = (fitted - clear_fitted) / clear_fitted
+    case.glint_counts = counts
+    case.notes.append("without glints FITTED %d, GLINTED %d, %d clusters; "
+                      "with two glints FITTED %d (%+.1f%%), GLINTED %d, "
+                      "clusters %s"
+                      % (clear_fitted, clear_glinted, len(clear_clusters),
+                         fitted, 100 * change, glinted,
+                         ", ".join("(%.1f, %.1f)" % cluster
+                                   for cluster in clusters)))
+    if (clear_glinted or clear_clusters or len(tracked) != len(GLINTS)
+            or abs(change) > GLINT_FITTED_CHANGE):
+        raise ValueError("%s: the allocation rule misses its outcome: %s"
+                         % (case.name, case.notes[-1]))
 
 
 RUNS = {

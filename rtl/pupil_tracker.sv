@@ -42,7 +42,7 @@ module pupil_tracker #(
   localparam int TS_BANKS = 8;
   localparam int SURF_BANKS = 4;
   localparam int MACROS = TS_BANKS + SURF_BANKS;
-  localparam int MOMENT_BITS = 625;
+  localparam int MOMENT_BITS = 673;
 
   // Resets
   logic rst;
@@ -155,8 +155,13 @@ module pupil_tracker #(
   logic [7:0]   glint_y;
   logic         glint_polarity;
   logic [7:0]   glint_surface;
+  logic         glint_outside;
+  logic         glint_inband;
+  logic         glint_tracking;
+  logic         glint_settled;
   logic         glint_last;
   logic         glint_taken;
+  logic         glint_held;
   logic [231:0] glint_snapshot0;
   logic [231:0] glint_snapshot1;
 
@@ -178,6 +183,7 @@ module pupil_tracker #(
   logic                   next_valid;
   logic                   next_slot;
   logic                   next_tracking;
+  logic                   next_settled;
   logic [179:0]           next_conic;
   logic [7:0]             next_wx0;
   logic [7:0]             next_wy0;
@@ -407,8 +413,13 @@ module pupil_tracker #(
     .glint_y           (glint_y),
     .glint_polarity    (glint_polarity),
     .glint_surface     (glint_surface),
+    .glint_outside     (glint_outside),
+    .glint_inband      (glint_inband),
+    .glint_tracking    (glint_tracking),
+    .glint_settled     (glint_settled),
     .glint_last        (glint_last),
     .glint_taken       (glint_taken),
+    .glint_held        (glint_held),
     .fit_valid         (fit_valid),
     .fit_weight        (fit_weight),
     .fit_x             (fit_x),
@@ -418,6 +429,7 @@ module pupil_tracker #(
     .next_valid        (next_valid),
     .next_slot         (next_slot),
     .next_tracking     (next_tracking),
+    .next_settled      (next_settled),
     .next_conic        (next_conic),
     .next_wx0          (next_wx0),
     .next_wy0          (next_wy0),
@@ -438,8 +450,13 @@ module pupil_tracker #(
     .glint_y             (glint_y),
     .glint_polarity      (glint_polarity),
     .glint_surface       (glint_surface),
+    .glint_outside       (glint_outside),
+    .glint_inband        (glint_inband),
+    .glint_tracking      (glint_tracking),
+    .glint_settled       (glint_settled),
     .glint_last          (glint_last),
     .glint_taken         (glint_taken),
+    .glint_held          (glint_held),
     .glint_snapshot0     (glint_snapshot0),
     .glint_snapshot1     (glint_snapshot1),
     .cfg_glint_radius    (cfg_glint_radius),
@@ -487,6 +504,7 @@ module pupil_tracker #(
     .next_valid         (next_valid),
     .next_slot          (next_slot),
     .next_tracking      (next_tracking),
+    .next_settled       (next_settled),
     .next_conic         (next_conic),
     .next_wx0           (next_wx0),
     .next_wy0           (next_wy0),
