@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed by reading, against the requirements, before design
-work, and again later for the cases R14 to R19. The changed plan for R20 and
+work, again later for the cases R14 to R19, and once more, with worked cases,
+after the change for R20 and R21 (R22 to R30). The changed plan for R20 and
 R21 was checked by working cases through it, which gave R22 to R30. Each row
 gives the failing case, its severity, the fix in the design or the reason for
 none, and the test or run that covers it. A row stays open until its test or
@@ -55,27 +56,27 @@ R18    Slot times alias: equal codes keep a foreign byte, and a slot older   med
        than half the wrap discards a valid one.                                        valid bit once it is half a wrap old.
 R19    With the whole sensor silent for a wrap, the latest timestamp as      medium    A microsecond time base on clk, reloaded by every accepted  bench run idle_wrap             passes, bench-1
        current time lets entries alias.                                                event, drives the sweep.
-R20    A pupil under about 15 px of radius has fourth-order pivots below     low       Moments normalized 2^8 higher (m_00 in [2^37, 2^38)),       model tests, bench run radius   open
+R20    A pupil under about 15 px of radius has fourth-order pivots below     low       Moments normalized 2^8 higher (m_00 in [2^37, 2^38)),       model tests, bench run radius   RTL passes, bench-3
        the 2^14 limit after normalization by 128 px, so it is never fitted             which lifts every pivot without changing the fit, and 16    (radius-10 and radius-40
        and the gate stays in acquisition.                                              fraction bits on T_00, T_10 and T_01, since the forgetting  pupils from core resets)
                                                                                        step's truncation otherwise spoils a small pupil far from
                                                                                        the array centre. Pupils of 5 px and more fit everywhere
                                                                                        (R26). Fits converging from acquisition can still be
                                                                                        accepted a few pixels off.
-R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low       The tracker decides after the distance weight. Only a       model tests, bench run          open
+R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low       The tracker decides after the distance weight. Only a       model tests, bench run          RTL passes, bench-3
        so pupil-edge pixels saturate the surface and allocate glint                    strong event with weight 0 allocates, while its batch       reacquire (glint phases)
        clusters that then take edge events out of the fit.                             tracks a settled conic and when one of two candidate
                                                                                        entries left by earlier such events of the batch lies
                                                                                        within the match radius. In acquisition a strong event
                                                                                        with no match is held out of the fit. A match resets the
                                                                                        age only while tracking with wd at most 1 (R22).
-R22    A glint-free pupil allocates clusters on its own edge after a jump,   high      A match resets a cluster's age only while tracking with wd  model tests, bench run          open
+R22    A glint-free pupil allocates clusters on its own edge after a jump,   high      A match resets a cluster's age only while tracking with wd  model tests, bench run          RTL passes, bench-3
        a size change or a noisy start, and edge events keep them valid for             at most 1, so a cluster in the band expires after the age   reacquire (size change and
        good (radius-10 pupil after a 12 px jump: 6 clusters; 40 to 10 px:              limit. Allocation waits for a settled conic: two accepted   jump phases)
        6).                                                                             fits in a row whose depths agree within a sixteenth. The
                                                                                        two batches after a jump still allocate, and those
                                                                                        clusters take edge events for 14 batches.
-R23    A glint within twice the band of the edge (4.3 px inside to 7.7 px    high      Partly fixed. The zone and its effect are stated (one       bench run reacquire (glints 7   open
+R23    A glint within twice the band of the edge (4.3 px inside to 7.7 px    high      Partly fixed. The zone and its effect are stated (one       bench run reacquire (glints 7   partly open, bench-3
        outside a radius-10 pupil) is fitted and bends the fit, and from a              glint 4 px outside a tracked radius-10 pupil 0.8 px, two    and 10 px outside the edge);
        core reset it can bend the first fit and lock the gate onto a wrong             2.4 px), edge clusters expire (R22), and glints from 7 px   lock from a core reset not
        ellipse with clusters on the edge.                                              outside are tracked. The lock from a core reset stays       covered
@@ -84,13 +85,13 @@ R23    A glint within twice the band of the edge (4.3 px inside to 7.7 px    hig
                                                                                        spatial glint detector, a redesign. Holding strong
                                                                                        polarity-0 events in acquisition was tried and leaves
                                                                                        acquisition no fit (code 1).
-R24    A radius-40 pupil at (67, 95) from a core reset, whose reset window   high      Solver step 9 rejects a fit whose events' weighted mean     model test, bench run radius    open
+R24    A radius-40 pupil at (67, 95) from a core reset, whose reset window   high      Solver step 9 rejects a fit whose events' weighted mean     model test, bench run radius    RTL passes, bench-3
        holds only its right arc, locks onto a wrong ellipse 12 to 17 px off            lies more than 0.61 of the way from its centre to the       (pupil at (67, 95) from a core
        and allocates 8 clusters on its edge.                                           ellipse, in the conic's own metric (code 6), and code 3     reset)
                                                                                        now rejects axes further apart than 3.7:1. The batch then
                                                                                        acquires around its mean position. 9 products, no
                                                                                        division, 10 cycles.
-R25    The lifted pivots accept fits of short arcs far from the drawn        medium    Partly fixed by steps 6 and 9: every static arc of 90       model tests (static arcs);      open
+R25    The lifted pivots accept fits of short arcs far from the drawn        medium    Partly fixed by steps 6 and 9: every static arc of 90       model tests (static arcs);      partly open, bench-3
        circle (90 degrees of a radius-10 pupil 8.8 px off, of a radius-25              degrees and the arcs of 135 degrees of radius-10 and        bench run radius (90 degrees
        pupil 19 px off).                                                               radius-25 pupils are rejected, but 12 of 72 arcs of 135     rejected, 135 degrees a listed
                                                                                        degrees of a radius-40 pupil are accepted up to 9.5 px      miss)
@@ -98,24 +99,24 @@ R25    The lifted pivots accept fits of short arcs far from the drawn        med
                                                                                        still accepted several pixels off. A short arc's totals
                                                                                        cannot tell a good fit from a bent one, so a fix needs a
                                                                                        constrained fallback fit, a solver redesign.
-R26    The smallest radius was stated as 4 px, but near the corners 4 px     low       Restated: 5 px everywhere, set by the pivots of B and E     model tests (5 px near the      open
+R26    The smallest radius was stated as 4 px, but near the corners 4 px     low       Restated: 5 px everywhere, set by the pivots of B and E     model tests (5 px near the      RTL passes, bench-3
        gives code 2 in some batches and fits up to 4 px off at weight 4,               against the limit and, at low weights, by truncation.       corners, 3 px rejected)
        and with the reset ACQUIRE a pupil under 6 px at the window centre              Acquisition weighs an edge point within twice the
        is never acquired.                                                              acquisition band of the ACQUIRE circle, 5.7 to 101.7 px
                                                                                        from the window centre at the reset values; for a small
                                                                                        pupil ACQUIRE is set to its radius and the band to 8 px.
-R27    Two glints whose strong events alternate never allocate with one      low       Two candidate entries, the newer one in entry 0, and both   model tests, bench run          open
+R27    Two glints whose strong events alternate never allocate with one      low       Two candidate entries, the newer one in entry 0, and both   model tests, bench run          RTL passes, bench-3
        candidate register, and a candidate left before an acquisition                  are cleared at every batch close.                           reacquire (batch close phase)
        period allocates with a strong event long after it.
-R28    The plan placed neither glint_last nor the ageing, the invalidation   low       glint_last comes with glint_valid in cycle 12. The last     bench run reacquire (one pixel  open
+R28    The plan placed neither glint_last nor the ageing, the invalidation   low       glint_last comes with glint_valid in cycle 12. The last     bench run reacquire (one pixel  RTL passes, bench-3
        and the snapshot copy in the pipeline, so the first event of the                event's update, the ageing, the invalidation and the        across two batch closes, age
        next batch could see the clusters before or after the close.                    clearing of the candidate entries are registered together   limit 0)
                                                                                        at the end of cycle 14, the snapshot at the end of cycle
                                                                                        15.
-R29    Units and Unit connections still gave 625 bits for the totals and no  low       Totals of 673 bits, snap_moments of 673 bits with its       synthesis record of the         open
+R29    Units and Unit connections still gave 625 bits for the totals and no  low       Totals of 673 bits, snap_moments of 673 bits with its       synthesis record of the         RTL passes, bench-3
        width for snap_moments, and the unit estimates left out the added               packing, and an estimate of about 1,500 cells for the       changed RTL in runs/
        logic.                                                                          added logic.
-R30    The radius run's criterion cannot be seen at the ports, and no run    low       The plan names the criteria that the generator checks on    bench runs radius and           open
+R30    The radius run's criterion cannot be seen at the ports, and no run    low       The plan names the criteria that the generator checks on    bench runs radius and           RTL passes, bench-3
        covered glints near the edge, a one-sided reset window, arcs, jumps             the model. The radius and reacquire runs cover a one-sided  reacquire
        or size changes.                                                                reset window, arcs, glints near the edge, a size change, a
                                                                                        jump and the batch close, within the 12 runs.
@@ -133,3 +134,9 @@ four-state-1). R13 passed on run
 layout-3: signoff's drop at workload power is 1.15% (limit 2.4%), and the
 project's figure at 1.25 times the larger power is 1.44% (limit 3%). R15 is closed by its own fault campaign,
 which the covering column names.
+
+R20 to R30 pass on run bench-3: the changed RTL equals the model bit for bit in
+all twelve bench runs, and the released RTL fails the runs that cover R20 and
+R21. They stay open until a layout of that RTL passes sign-off. R23 and R25
+are only partly fixed, and R20 leaves fits that converge from acquisition,
+which can be accepted a few pixels off.

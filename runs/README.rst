@@ -30,6 +30,7 @@ layout-5b        ECO, timing     +1.5       0          +2.5                     
 layout-5c        sign-off        +1.5       0          +2.5    0         pass   SIGNOFF PASS; release bars pass
 layout-6         sign-off        -2.7       -0.0096    +0.3    0         pass   port buffers at pins; models pass
 layout-6b        sign-off        +3.5       0          +0.3    0         pass   SIGNOFF PASS; release 1.1
+bench-3          RTL bench                                                      12 of 12, solve 418 cycles
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -115,6 +116,23 @@ macro (``select_stage``)                   and -13.9 ns of setup in capture and 
                                            output
 BIST merge pass after March C-, with       design review R15: no production test covered the timestamp and
 twelve merge flags in MBIST_STATUS         surface read-modify-write merges, which March C- bypasses
+=========================================  ================================================================
+
+It is frozen a third time at commit 727a72b, for design review rows R20 and
+R21 and the faults that the review of their change found (R22 to R30), as
+run bench-3 records:
+
+=========================================  ================================================================
+change                                     reason
+=========================================  ================================================================
+moments normalized 2^8 higher, 16          R20: a pupil under about 15 px of radius was never fitted (code
+fraction bits on T_00, T_10 and T_01       2), and the forgetting step's truncation spoiled small pupils far
+                                           from the array centre
+solver step 9 (code 6) and code 3 at       R24, R25: fits of one-sided reset windows and short arcs were
+2^28                                       accepted far from the pupil
+glint decision after the distance          R21, R22, R27, R28: the pupil's own saturated edge allocated
+weight, settled conic, two candidate       clusters at the full event rate, and edge events kept them valid
+entries, age rule outside the band
 =========================================  ================================================================
 
 The synthesis experiments that chose Kogge-Stone adders are in place-2.

@@ -30,6 +30,13 @@ the IR figure, the clock report, the hand-off views with their checks, the
 final-netlist simulations, the merge fault campaign and the bench probes
 passed.
 
+The RTL has changed since that layout: commit 727a72b (design review R20 and
+R21, small pupils and glint allocation at the pupil edge) is in main and
+passes the RTL checks of run bench-3 (bench 12 of 12, solve 418 cycles,
+lines 99.4%, branches 98.5%, mutants 93.3%, control 85%; runs/bench-3.rst).
+No layout of it has been made yet, so every layout figure below, and release
+1.2, is of the RTL before it.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained intake | 2.0 cycles per event | 2.000 | layout-6b (signoff bench) |
@@ -157,7 +164,10 @@ layout-5c) has models that miss the project's 10 ps margin at
 cam_out_data[170] to [199] and cam_out_valid. Both are superseded. Open:
 
 - the Design review table's open rows: R16's remaining starvation case
-  (partly open), R20 and R21 (doc/design_review.rst).
+  (partly open); R20 to R30, whose RTL passes the bench of run bench-3 and
+  whose layout has not been made, R23 (a glint near the pupil's edge from a
+  core reset) and R25 (fits of arcs of 135 to 180 degrees) only partly fixed
+  (doc/design_review.rst).
 
 Known weaknesses, found by runs and probes and not mended:
 
@@ -185,6 +195,15 @@ Known weaknesses, found by runs and probes and not mended:
   campaign plants faults on RTL signals of one bank of each kind; power is
   taken over fixed windows; the scan shift simulation is zero-delay; the
   timing models cover SS and FF only.
+- in the RTL of commit 727a72b (run bench-3): fits that converge from
+  acquisition can be accepted a few pixels off, so R20's 1 px bound holds
+  only once tracking has settled; after a jump or a size change clusters
+  still take edge events for 11 to 14 batches before they expire; the
+  code-6 check can reject a large pupil that the window cuts to two side
+  arcs for a few batches after a recentre; control mutant 93 (a decay
+  register reloaded in cycles where nothing reads it) survives, argued but
+  not proved equivalent; the reset of the candidate entries and settled bits
+  cannot be seen at the ports.
 
 The ECO stage mends timing and slew by threshold-voltage swaps only, since
 the detailed router, given a few changed nets on a routed database, takes up
