@@ -180,11 +180,12 @@ leaves out:
 ``make handoff-check`` loads each model with its early view in OpenSTA under
 its mode's constraints, with the global derates that the top applies to any
 cell, and compares the worst setup and hold slack at every data port with the
-flat layout's at the same corner. The margin is 10 ps either way. The reset
-ports' paths end in a ``set_max_delay`` bound to their synchronizers and are
-not compared, except ``rst_n`` in capture, where ``test_mode`` makes it a
-``clk`` input. Results (model's slack less the flat layout's, so a positive
-figure means that the model is optimistic):
+flat layout's at the same corner. The margin is 10 ps either way. In func,
+bist and tap the reset ports' paths end in a ``set_max_delay`` bound to their
+synchronizers and are not compared. In shift and capture ``test_mode`` routes
+the resets around their synchronizers, so both are compared there, and in
+shift ``scan_en`` too. Results (model's slack less the flat layout's, so a
+positive figure means that the model is optimistic):
 
 =========  ==============  ==============  ===============  ===============
 mode       port checks     setup, SS       hold, SS         setup and hold,
@@ -201,8 +202,8 @@ The largest difference in every model is at ``cam_out_data[247]`` setup.
 The bist and tap models equal the func model in every arc at SS and within
 0.01 ps at FF (a few ``ring_*`` setup values), because those modes free only
 paths inside the block. Each was still written and checked in a session of
-its own. The flat layout at 140,000 cells
-loads in OpenSTA in about a minute a corner.
+its own. The flat layout at 140,000 cells loads in OpenSTA in about a minute
+a corner.
 
 Power
 -----
