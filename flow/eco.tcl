@@ -203,6 +203,7 @@ report_state "with the port budgets at the last clock latencies"
 # database, read anew on the same wires, gave +2.0 ps (runs/layout-3.rst).
 # Sign-off's own timing is the judge.
 set timing_report $report_dir/7_eco_timing.rpt
+sta::find_requireds
 report_worst_slack -max > $timing_report
 report_worst_slack -min >> $timing_report
 report_tns >> $timing_report

@@ -108,8 +108,13 @@ proc pin_slack {pin_name min_max} {
     return [expr {$slack * 1e-12}]
 }
 
-# Worst and total negative slack, setup then hold, in seconds
+# Worst and total negative slack, setup then hold, in seconds. The required
+# times are brought up to date first: after a pass of clock-buffer swaps,
+# OpenSTA's worst and total slack read stale required times at the scan
+# enable pins of the flops below them (run layout-6b: -2,613 ps and -18,486 ns,
+# where the path search found nothing under +5 ps), and no setup floor bound.
 proc timing_state {} {
+    sta::find_requireds
     return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
         [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
 }
@@ -245,8 +250,9 @@ proc vt_repair {kind target floor max_share max_passes} {
             }
         }
         incr total $kept
+        lassign [timing_state] setup_ws setup_tns hold_ws hold_tns
         puts [format "ECO: %s pass %d, %d endpoints under %.1f ps, %d swaps kept, worst now %.1f ps" \
-            $name $pass [llength $records] [expr {$target * 1e12}] $kept [expr {[sta::worst_slack_cmd $kind] * 1e12}]]
+            $name $pass [llength $records] [expr {$target * 1e12}] $kept [expr {($kind eq "min" ? $hold_ws : $setup_ws) * 1e12}]]
         if {$kept == 0} break
     }
     return $total

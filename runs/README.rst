@@ -32,6 +32,7 @@ layout-6         sign-off        -2.7       -0.0096    +0.3    0         pass   
 layout-6b        sign-off        +3.5       0          +0.3    0         pass   SIGNOFF PASS; release 1.1
 bench-3          RTL bench                                                      12 of 12, solve 418 cycles
 place-3          placement       -153.8     -16.2                              121,703 cells, 54.5%
+route-trial-1    global route    -47.1      -0.58      -35.9   0                pin-dense tiles 278 to 35
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;

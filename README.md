@@ -175,11 +175,11 @@ Known weaknesses, found by runs and probes and not mended:
   closure rests on 663 clock-buffer flavour swaps (useful skew); clk register
   skew at SS is 108.4 ps (layout-5: 88.5 ps).
 - the ECO stage's hold passes thrash (layout-6b: the last six passes kept 22
-  to 26 swaps each without moving the worst endpoint). After its hold passes
-  the session's worst setup slack reads about -2,600 ps while its path search
-  finds no setup endpoint under +5 ps; with that figure a hold swap's 10 ps
-  setup floor does not bind, and only a swap that adds negative setup slack
-  is refused. Sign-off's figures are the ones reported.
+  to 26 swaps each without moving the worst endpoint). In layout-6b, after
+  its hold passes, the session's worst setup slack read about -2,600 ps from
+  stale required times, so a hold swap's 10 ps setup floor did not bind. The
+  stage now brings the required times up to date before it reads them
+  (run route-trial-1); no whole ECO stage has run with that change.
 - global routing's incremental routes after repair end congested (GRT-0115)
   without a count; the west camera pin band stays the routing hotspot.
 - the wire from clk's port buffer to the root buffer carries about 185 ps of
