@@ -81,6 +81,74 @@ proc balance_clock_groups {clock buffer_master step_ps tolerance_ps} {
     puts "Clock: $moved groups of $clock delayed with $inserted buffers"
 }
 
+# Bring each late gated group of clk flops forward by taking its clock gate off
+# the tree builder's delay buffers. The tree builder delays the clock gates'
+# tree to match the register tree, and some gates end behind more of those
+# buffers than their branch needs: in run layout-6 the groups behind six gates
+# of 48 flops each came 43 to 48 ps after the mean latency at SS, which no
+# delay added to the early groups can mend. Each step up the chain moves the
+# gate's clock pin onto the input net of the delay buffer that fed it, and a
+# buffer left without loads is taken out.
+proc advance_clock_groups {clock step_ps tolerance_ps} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set groups {}
+    set all {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![string match *DF* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {[clock_source $iterm] ne $clock} continue
+        set group [clock_group $iterm]
+        if {$group eq ""} continue
+        set arrival [get_property $pin arrival_max_rise]
+        dict lappend groups $group $arrival
+        lappend all $arrival
+    }
+    set all [lsort -real $all]
+    set target [lindex $all [expr {[llength $all] * 3 / 4}]]
+    set moved 0
+    set removed 0
+    dict for {group arrivals} $groups {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set steps [expr {int(round(($mean - $target) / $step_ps))}]
+        if {$mean - $target < $tolerance_ps || $steps < 1} continue
+        set gate [$block findInst $group]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set pin [$gate findITerm CLK]
+        set net [$pin getNet]
+        set bypassed {}
+        while {[llength $bypassed] < $steps} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+            set input [[$driver findITerm A] getNet]
+            if {$input eq "NULL"} break
+            lappend bypassed $driver
+            set net $input
+        }
+        if {[llength $bypassed] == 0} continue
+        $pin disconnect
+        $pin connect $net
+        incr moved
+        foreach buffer $bypassed {
+            set out [[$buffer findITerm Y] getNet]
+            set loads 0
+            foreach other [$out getITerms] {
+                if {[$other isInputSignal]} { incr loads }
+            }
+            if {$loads > 0} break
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out
+            incr removed
+        }
+    }
+    puts [format "Clock: %d late groups of %s brought forward past the tree builder's delay buffers, %d of them taken out (target %.1f ps)" \
+        $moved $clock $removed $target]
+}
+
 # Delay a clock's whole tree, at its port buffer, to another clock's mean latency
 proc mean_flop_latency {clock} {
     set arrivals {}

@@ -86,6 +86,41 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
+# Repeat each port buffer's wire to a far tree root. The tree builder puts the
+# root of the clock gates' tree at their centre, and in run layout-6 clk's
+# port buffer drove it over 252 um, with about 185 ps of slew at TT on that
+# wire. Each repeater stands on the straight line from the port buffer to the
+# root, and legalization below moves any that lands on a macro.
+set clock_root_segment 60.0
+foreach port {clk ring_clk tck} {
+    set driver [$block findInst ${port}_port_buffer]
+    set net [[$driver findITerm Y] getNet]
+    lassign [$driver getLocation] sx sy
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set root [$iterm getInst]
+        lassign [$root getLocation] ex ey
+        set span [expr {(abs($ex - $sx) + abs($ey - $sy)) / double($dbu)}]
+        set count [expr {int(ceil($span / $clock_root_segment)) - 1}]
+        if {$count < 1} continue
+        set label [regsub -all {[^A-Za-z0-9_]} [$root getName] _]
+        $iterm disconnect
+        set feed $net
+        for {set index 1} {$index <= $count} {incr index} {
+            set fraction [expr {double($index) / ($count + 1)}]
+            set buffer [odb::dbInst_create $block [$db findMaster $clock_port_buffer] clkbuf_repeat_${label}_$index]
+            $buffer setLocation [expr {round($sx + ($ex - $sx) * $fraction)}] [expr {round($sy + ($ey - $sy) * $fraction)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $feed
+            set feed [odb::dbNet_create $block clknet_repeat_${label}_$index]
+            $feed setSigType CLOCK
+            [$buffer findITerm Y] connect $feed
+        }
+        $iterm connect $feed
+        puts [format "Clock: %s's root %s, %.1f um from its port buffer, behind %d repeaters" $port [$root getName] $span $count]
+    }
+}
+
 # Bring each tree buffer back to the pins it drives. The tree builder moves a
 # branch point that falls on a macro out of it, and in run layout-4 that left
 # the leaf buffers of u_acc.moment[7]'s gated trees 40 to 60 um east of their
@@ -232,6 +267,15 @@ proc leaf_nets {root} {
     }
     return $leaves
 }
+
+# The instance that drives a net, or ""
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 foreach entry $macro_clocks {
     lassign $entry inst net_name
     set pin [$inst findITerm clk]
@@ -270,6 +314,19 @@ foreach entry $macro_clocks {
     # driver, so the feed net gains no wire.
     set span [expr {(abs($ex - $sx) + abs($ey - $sy)) / double($dbu)}]
     set count [expr {$span <= $macro_clock_near ? 1 : 1 + int(ceil($span / $macro_clock_segment))}]
+    # A chain of two or more starts one level up, by the leaf driver's parent,
+    # so that the macro sits as many buffers down the tree as the flops beside
+    # it. Fed from the leaf driver's input, the macros of run layout-6 were
+    # clocked a buffer deeper, 25 ps after the flops that launch into them at
+    # FF, and 175 of the 595 hold endpoints under 5 ps on its routed wires
+    # were macro inputs.
+    set parent [clock_driver $feed]
+    if {$count > 1 && $parent ne "" && [string match BUF* [[$parent getMaster] getName]] && [[$parent findITerm A] getNet] ne "NULL"} {
+        set feed [[$parent findITerm A] getNet]
+        lassign [$parent getLocation] sx sy
+        set span [expr {(abs($ex - $sx) + abs($ey - $sy)) / double($dbu)}]
+        set count [expr {1 + int(ceil($span / $macro_clock_segment))}]
+    }
     set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     set net $feed
     for {set index 0} {$index < $count} {incr index} {
@@ -283,10 +340,12 @@ foreach entry $macro_clocks {
         [$buffer findITerm Y] connect $net
     }
     $pin connect $net
-    puts [format "Clock: %s fed from %s through %d buffers, %.1f um from the leaf driver" [$inst getName] [$feed getName] $count [expr {$best_distance / double($dbu)}]]
+    puts [format "Clock: %s fed from %s through %d buffers, %.1f um from the leaf driver, %.1f um from the first buffer" [$inst getName] [$feed getName] $count [expr {$best_distance / double($dbu)}] $span]
 }
 
-# Bring the early gated and free-running groups of clk flops to the late ones
+# Bring the late gated groups of clk flops forward, then the early gated and
+# free-running groups to the late ones
+advance_clock_groups clk $clock_balance_step $clock_balance_tolerance
 balance_clock_groups clk $clock_balance_buffer $clock_balance_step $clock_balance_tolerance
 
 # Delay the ring_clk tree to the clk tree's mean latency, since the tester

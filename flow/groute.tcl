@@ -133,6 +133,15 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# Count the hold endpoints that the ECO stage inherits below each margin
+set out [open $timing_report a]
+foreach limit {0 5 10 15} {
+    set count [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]]
+    puts "Hold: $count endpoints under $limit ps"
+    puts $out "hold endpoints under $limit ps: $count"
+}
+close $out
+
 # Check and save
 connect_supplies
 check_stage 7_groute

@@ -117,7 +117,8 @@ puts [format "Pins: %d port buffers beyond %.0f um of their pins (farthest %.1f 
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize with a free site beside each cell
+set_placement_padding -global -right $place_padding_sites
 detailed_placement
 
 # Repair setup from the placed wires, then legalize the changes

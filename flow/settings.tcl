@@ -134,8 +134,15 @@ set cut_pitch_m8_m9 {0.114 0.114}
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Placement. The cells need about 30% of the free core, and a target density
-# of 0.62 packed them into the centre, so the placer spreads them further.
-set place_density 0.45
+# of 0.62 packed them into the centre, so the placer spreads them further. At
+# 0.45 the south-west and south-east corners stayed empty while the centre
+# column and the south band's middle ran at 50 to 63% of their area with 11
+# to 12 pins a square micron, and detailed routing began with 29,050
+# violations (run layout-6).
+set place_density 0.38
+# Legalization leaves one site free to the right of every cell, so that
+# neighbouring pins do not crowd M1 and M2 pin access
+set place_padding_sites 1
 set port_input_buffer BUFx2_ASAP7_75t_L
 set port_output_buffer BUFx4_ASAP7_75t_L
 # Each port buffer stands within this distance of its pin, centre to centre,
@@ -170,9 +177,8 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Shift paths between neighbours on one leaf net keep 15 to 20 ps of hold at FF,
-# so a 15 ps margin buffered most of them. The ECO stage repairs what routing
-# takes from the 5 ps left here, on extracted wires.
-set cts_hold_margin 5
+# so a 15 ps margin buffered most of them.
+set cts_hold_margin 10
 set hold_repair_rounds 6
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -181,7 +187,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # layer, global routing put 28% of the wire on M2 and 37% on M3 and almost none
 # on M7, and detailed routing began with 33,035 violations, 22,193 of them on M2.
 set global_route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_hold_margin 5
+# Hold repair at global route leaves this margin for what extraction takes.
+# At 5 ps, layout-6's routed wires read 595 endpoints under 5 ps at FF (worst
+# -24.8 ps), and the ECO stage needed 1,214 swaps, 663 of them clock buffers.
+set route_hold_margin 10
 set droute_end_iteration 64
 set eco_hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
