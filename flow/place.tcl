@@ -88,27 +88,35 @@ foreach {pattern port west} {u_cam.stage1_data* cam_in_data 1 cam_out_data* cam_
 # it over capacity, and hold repair, which reroutes after each buffer, took
 # over 40 minutes where it had taken 4 (the first trial of this change).
 # Legalization below moves each by the few microns that its neighbours need.
-set moved {}
-set found 0
-set farthest 0.0
-foreach port $ports {
-    set bterm [$block findBTerm $port]
-    set buffer [$block findInst port_buffer_[regsub -all {[][]} $port _]]
-    if {$buffer eq "NULL"} continue
-    incr found
-    set pin [$bterm getBBox]
-    set box [$buffer getBBox]
-    set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) \
-        + abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax]))) / 2.0 / $dbu}]
-    if {$distance <= $port_buffer_reach} continue
-    if {$distance > $farthest} { set farthest $distance }
-    set width [[$buffer getMaster] getWidth]
-    set height [[$buffer getMaster] getHeight]
-    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax] - $width) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax] - $height) / 2))}]
-    $buffer setLocation $x $y
-    lappend moved $port
+proc return_port_buffers {ports} {
+    global port_buffer_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set moved {}
+    set found 0
+    set farthest 0.0
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        set buffer [$block findInst port_buffer_[regsub -all {[][]} $port _]]
+        if {$buffer eq "NULL"} continue
+        incr found
+        set pin [$bterm getBBox]
+        set box [$buffer getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) \
+            + abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax]))) / 2.0 / $dbu}]
+        if {$distance <= $port_buffer_reach} continue
+        if {$distance > $farthest} { set farthest $distance }
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax] - $width) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax] - $height) / 2))}]
+        $buffer setLocation $x $y
+        lappend moved $port
+    }
+    return [list $moved $farthest $found]
 }
+lassign [return_port_buffers $ports] moved farthest found
 if {$found != [llength $port_buffers]} { stage_error "$found port buffers found, [llength $port_buffers] placed before" }
 puts [format "Pins: %d port buffers beyond %.0f um of their pins (farthest %.1f um) moved back to them: %s" \
     [llength $moved] $port_buffer_reach $farthest [join [lrange $moved 0 9] ", "]]
@@ -129,6 +137,14 @@ if {$place_repair_setup} {
     repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
     detailed_placement
 }
+
+# Put back any port buffer that legalization pushed beyond its reach. With a
+# free site beside every cell, it moved cam_out_data[230]'s buffer to 20.3 um
+# of its pin, past the floorplan check's bound.
+lassign [return_port_buffers $ports] moved farthest found
+if {[llength $moved] > 0} { detailed_placement }
+puts [format "Pins: %d port buffers beyond %.0f um of their pins after legalization (farthest %.1f um) moved back: %s" \
+    [llength $moved] $port_buffer_reach $farthest [join [lrange $moved 0 9] ", "]]
 optimize_mirroring
 check_placement -verbose
 
