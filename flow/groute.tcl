@@ -114,6 +114,26 @@ repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -re
 global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
 route_globally $report_dir/7_groute_congestion_setup.rpt -end_incremental -congestion_iterations $final_route_iterations
+
+# That setup repair resizes cells without regard to hold: on the first trial
+# of the spread placement it resized 391 cells and took the worst hold from
+# -2.6 to -35.9 ps, 47 endpoints under 0 (run route-trial-1). Hold is
+# repaired once more where it fell under the margin; repair_timing -hold
+# refuses a buffer that would break setup, and the changed nets are routed
+# again with the final route's iterations.
+estimate_parasitics -global_routing
+sta::find_requireds
+set hold_after_setup [sta::worst_slack_cmd min]
+puts [format "Hold: worst hold slack %.1f ps after the last setup repair" [expr {$hold_after_setup * 1e12}]]
+if {$hold_after_setup < $route_hold_margin * 1e-12} {
+    step_time "hold repair after the last setup repair"
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
+    set_dont_use_cells
+    global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
+    detailed_placement
+    route_globally $report_dir/7_groute_congestion_hold.rpt -end_incremental -congestion_iterations $final_route_iterations
+}
 check_placement -verbose
 step_time "report"
 

@@ -138,8 +138,13 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # 0.45 the south-west and south-east corners stayed empty while the centre
 # column and the south band's middle ran at 50 to 63% of their area with 11
 # to 12 pins a square micron, and detailed routing began with 29,050
-# violations (run layout-6).
-set place_density 0.38
+# violations (run layout-6). With a free site beside each cell, on the RTL of
+# commit 727a72b's predecessor af0187a, 0.38 cut the tiles over 12 pins a
+# square micron from 278 to 26 but left placement at -119 ps and the register
+# latencies at SS spread over 168 ps; 0.40 read -72 ps and 85 ps, and 0.42
+# -30 ps with a first global route of 19 min that left one GCell over
+# capacity (run route-trial-1).
+set place_density 0.40
 # Legalization leaves one site free to the right of every cell, so that
 # neighbouring pins do not crowd M1 and M2 pin access
 set place_padding_sites 1
