@@ -1,0 +1,206 @@
+# Split the nets that the extracted wires show over a Liberty limit
+#
+# The ECO stage mends slew by swapping the driver's flavour only. Run layout-7
+# left one net over the SS slew limit after it: a BUFx24 (SLVT, from global
+# route's repair) drove 116 loads, and the loads farthest from it saw 360 ps
+# against 320 ps on the extracted wires, where repair on the global-route
+# estimate had seen none over; an AOI21x1 also drove 24.5 fF into a single
+# load against its 23.0 fF. A flavour swap cannot mend either, so this stage
+# gives each such net a buffer: the loads farther from the driver than the
+# median go to a new buffer at their centroid, and a single load is driven
+# through a buffer by the driver. Only the new buffers are legalized, the
+# changed nets lose their wires, and the routers route them again on the
+# routed database.
+#
+# Violations are read at both corners from a SPEF of the ECO stage's database,
+# extracted in a session of its own (flow/extract.tcl), since extraction drops
+# the router's patches from the session's database. For the same reason the
+# stage writes its database before it extracts again to check the result.
+
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $thread_count
+read_libraries $timing_corners
+read_db $build_dir/7_eco.odb
+set ::clock_tree_built 1
+set ::input_hold_margin 0
+read_constraints
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set spef $build_dir/7_eco_route_in.spef
+if {![file readable $spef]} { stage_error "$spef is missing" }
+foreach {corner process} $timing_corners {
+    read_spef -corner $corner $spef
+}
+reread_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split_buffer BUFx12f_ASAP7_75t_L
+set single_buffer BUFx4f_ASAP7_75t_L
+
+# The nets with a pin over its slew or capacitance limit, from the violator
+# report; a line that names no pin it can find stops the stage
+proc limit_nets {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set nets {}
+    set pins 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { stage_error "violator $name is not one pin" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} { stage_error "violator $name has no net" }
+        incr pins
+        set name [get_full_name $net]
+        if {[lsearch -exact $nets $name] < 0} { lappend nets $name }
+    }
+    return [list $pins $nets]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+lassign [limit_nets] pin_count nets
+puts "ECO route: $pin_count pins over a slew or capacitance limit on [llength $nets] nets: [join $nets {, }]"
+
+set new_insts {}
+set changed_nets {}
+if {[llength $nets] > 0} {
+    dict for {layer adjustment} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental -allow_congestion
+    set index 0
+    foreach name $nets {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} { stage_error "no net $name in the database" }
+        if {[llength [$net getBTerms]] > 0} { stage_error "net $name reaches a port; this stage splits only nets between cells" }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {$driver ne ""} { stage_error "net $name has two drivers" }
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq ""} { stage_error "net $name has no driver" }
+        lassign [iterm_xy $driver] dx dy
+        set ranked {}
+        foreach iterm $loads {
+            lassign [iterm_xy $iterm] x y
+            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+        }
+        set ranked [lsort -real -index 0 $ranked]
+        if {[llength $ranked] == 1} {
+            # One load: the new buffer stands by the driver and drives the wire
+            set moved $ranked
+            set cell $single_buffer
+            set bx $dx
+            set by $dy
+        } else {
+            set moved [lrange $ranked [expr {[llength $ranked] / 2}] end]
+            set cell $split_buffer
+            set bx 0
+            set by 0
+            foreach entry $moved {
+                set bx [expr {$bx + [lindex $entry 1]}]
+                set by [expr {$by + [lindex $entry 2]}]
+            }
+            set bx [expr {$bx / [llength $moved]}]
+            set by [expr {$by / [llength $moved]}]
+        }
+        set load_pins {}
+        foreach entry $moved {
+            set iterm [lindex $entry 3]
+            lappend load_pins [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+        }
+        set buffer_name eco_split_$index
+        set net_name eco_split_net_$index
+        # insert_buffer appends a number to the names it is given
+        set made [insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+            -buffer_name $buffer_name -net_name $net_name]
+        set buffer_name [get_full_name $made]
+        set inst [$block findInst $buffer_name]
+        if {$inst eq "NULL"} { stage_error "insert_buffer made no buffer for $name" }
+        set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
+        if {$new_net eq "NULL" || $new_net eq $net} { stage_error "insert_buffer moved no load of $name" }
+        lappend new_insts $inst
+        lappend changed_nets $net $new_net
+        puts [format "ECO route: %s (%d loads, driver %s) gives %d loads %.1f to %.1f um from the driver to %s %s at (%.1f, %.1f)" \
+            $name [llength $loads] [[$driver getInst] getName] [llength $moved] \
+            [expr {[lindex $moved 0 0] / double($dbu)}] [expr {[lindex $moved end 0] / double($dbu)}] \
+            $buffer_name $cell [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+        incr index
+    }
+
+    # Legalize the new buffers only: every other cell is held where it is
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_insts $inst] >= 0} continue
+        set status [$inst getPlacementStatus]
+        if {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach inst $new_insts {
+        set box [$inst getBBox]
+        puts [format "ECO route: %s legalized at (%.2f, %.2f)" [$inst getName] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    }
+    connect_supplies
+
+    # The changed nets are routed again from scratch
+    foreach net $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $report_dir/7_eco_route_drc.rpt \
+        -droute_end_iter $droute_end_iteration -verbose 1
+    set markers 0
+    if {[file exists $report_dir/7_eco_route_drc.rpt]} {
+        set report [open $report_dir/7_eco_route_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts "ECO route: $markers router markers"
+}
+
+# Check and save
+check_stage 7_eco_route
+write_db $build_dir/7_eco_route.odb
+
+# Extract the result and report what is left over a limit, and the slack at
+# both corners; sign-off judges it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set check_spef $build_dir/7_eco_route.spef
+write_spef $check_spef
+foreach {corner process} $timing_corners {
+    read_spef -corner $corner $check_spef
+}
+reread_constraints
+lassign [limit_nets] pin_count nets
+puts "ECO route: after routing, $pin_count pins over a slew or capacitance limit on [llength $nets] nets"
+set timing_report $report_dir/7_eco_route_timing.rpt
+report_worst_slack -max > $timing_report
+report_worst_slack -min >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_worst_slack -max
+report_worst_slack -min
