@@ -165,7 +165,36 @@ if {[llength $nets] > 0} {
     }
     connect_supplies
 
-    # The changed nets are routed again from scratch
+    # The changed nets are routed again from scratch, and so are the nets of
+    # the cells beside each new buffer. In this stage's first run the
+    # detailed router stopped with DRT-1231 at the scan enable pin of a flop
+    # 5 um from a new buffer in its row (u_gate.u_slots.row_stamp[42][8]), a
+    # net the stage had not touched: the buffer took the pin's access points
+    # that the old wires left free.
+    set reach_x [expr {round(3.0 * $dbu)}]
+    set reach_y [expr {round(0.3 * $dbu)}]
+    set neighbours 0
+    foreach new $new_insts {
+        set box [$new getBBox]
+        set x0 [expr {[$box xMin] - $reach_x}]
+        set x1 [expr {[$box xMax] + $reach_x}]
+        set y0 [expr {[$box yMin] - $reach_y}]
+        set y1 [expr {[$box yMax] + $reach_y}]
+        foreach inst [$block getInsts] {
+            if {$inst eq $new} continue
+            set ibox [$inst getBBox]
+            if {[$ibox xMax] < $x0 || [$ibox xMin] > $x1 || [$ibox yMax] < $y0 || [$ibox yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[lsearch -exact $changed_nets $net] < 0} {
+                    lappend changed_nets $net
+                    incr neighbours
+                }
+            }
+        }
+    }
+    puts "ECO route: [llength $changed_nets] nets routed again, $neighbours of them on the cells beside the new buffers"
     foreach net $changed_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
