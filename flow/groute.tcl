@@ -77,10 +77,19 @@ set incremental_iterations 10
 # keep 10.
 set final_route_iterations 30
 
+# Design repair here leaves this share of each Liberty slew and capacitance
+# limit, in percent, for what extraction adds. Without it, run layout-7's
+# repair left a BUFx24 driving 116 loads at 318.1 ps against 320 ps on the
+# global-route estimate; extracted, its far loads read 360 ps at FF, an
+# AOI21x1 drove 24.5 fF against 23.0 fF, and sign-off's electrical check
+# failed on both.
+set route_slew_margin 20
+set route_cap_margin 10
+
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
 reread_constraints
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
 route_globally $report_dir/7_groute_congestion_design.rpt -end_incremental -congestion_iterations $incremental_iterations
