@@ -137,6 +137,9 @@ which the covering column names.
 
 R20 to R30 pass on run bench-3: the changed RTL equals the model bit for bit in
 all twelve bench runs, and the released RTL fails the runs that cover R20 and
-R21. They stay open until a layout of that RTL passes sign-off. R23 and R25
+R21. They stay open until a layout of that RTL passes sign-off. Its first
+layout, run layout-7, passes every bench run on the final netlist as well
+(signoff's gatesim, 24 of 24, the radius and reacquire runs among them), but
+fails sign-off's electrical check, so the rows stay open. R23 and R25
 are only partly fixed, and R20 leaves fits that converge from acquisition,
 which can be accepted a few pixels off.

@@ -31,8 +31,11 @@ layout-5c        sign-off        +1.5       0          +2.5    0         pass   
 layout-6         sign-off        -2.7       -0.0096    +0.3    0         pass   port buffers at pins; models pass
 layout-6b        sign-off        +3.5       0          +0.3    0         pass   SIGNOFF PASS; release 1.1
 bench-3          RTL bench                                                      12 of 12, solve 418 cycles
-place-3          placement       -153.8     -16.2                              121,703 cells, 54.5%
+place-3          placement       -153.8     -16.2                               121,703 cells, 54.5%
 route-trial-1    global route    -47.1      -0.58      -35.9   0                pin-dense tiles 278 to 35
+route-trial-2    global route    -21.0      -0.044     +8.7    0                density 0.38; not routed
+layout-7         sign-off        +6.9       0          +5.2    0         pass   135,789 cells, 56.7%; FAIL: electrical
+layout-8         global route    -1.65      -0.0017    +9.95   0                repair with slew margin; 375 buffers
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -64,6 +67,17 @@ at commit 97710a3 that failed slack alone, and its hand-off models pass their
 checks. layout-6b is the whole ``make signoff`` at commit b9fff6b (ECO stage
 at sign-off's port budgets) on layout-6's routed database, with sign-off's
 figures as for layout-5 (runs/layout-6.rst).
+
+route-trial-2 and layout-7 ran side by side from synthesis to global route
+at commit 7e2482f, differing only in the placement density (0.38 and 0.40);
+their figures are the flow's own at global route. Layout-7 went on to a
+filled GDS within ``make signoff``; its figures are sign-off's, from a whole
+``signoff run`` at commit 53662d1 on its final database, which failed
+electrical (one net over the slew limit, one pin over its capacitance
+limit) and record (figures of the new RTL against layout-6b's record).
+Layout-8 is layout-7's hold database taken through global route with the
+design repair margins of commit bfb3997, with the flow's own figures; its
+detailed routing was not completed (runs/layout-7.rst).
 
 runs/signoff.csv holds the main figures of run layout-6b, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs

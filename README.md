@@ -34,8 +34,18 @@ The RTL has changed since that layout: commit 727a72b (design review R20 and
 R21, small pupils and glint allocation at the pupil edge) is in main and
 passes the RTL checks of run bench-3 (bench 12 of 12, solve 418 cycles,
 lines 99.4%, branches 98.5%, mutants 93.3%, control 85%; runs/bench-3.rst).
-No layout of it has been made yet, so every layout figure below, and release
-1.2, is of the RTL before it.
+Its first layout, run layout-7 (runs/layout-7.rst), was made by `make
+signoff NUM_THREADS=8` from an empty build folder with the flow of commit
+7e2482f and is not signed off: a whole `signoff run` on it (commit 53662d1)
+ended with SIGNOFF FAIL, 27 checks passed, electrical failed (one net of 116
+loads at 0.360 ns against the 0.32 ns slew limit at FF, one AOI21x1 output
+at 24.45 fF against 23.04 fF) and record failed (the new RTL's figures
+against layout-6b's record). Its setup (+6.9 ps at SS), hold (+5.2 ps at
+FF), clocks, DRC, LVS, equivalence and gatesim (24 of 24, the radius and
+reacquire runs on the final netlist among them) passed. The cause of the
+electrical miss is mended at global route (commit bfb3997, run layout-8 to
+global route); that flow has not been routed in detail. Every layout figure
+below, and release 1.2, is of the RTL before commit 727a72b.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -135,7 +145,10 @@ minutes and signoff's run 44. Run layout-6 took 6 minutes of placement, 9
 minutes from the clock tree to hold repair, 29 minutes of global routing and
 2 h 47 min of detailed routing (43.2 GB on 8 threads); layout-6b's ECO and
 final stages took 12 minutes, signoff's run 45 and the whole `make signoff`
-87 minutes. None of it runs in CI.
+87 minutes. Run layout-7 (the RTL of commit 727a72b, placement density 0.40
+with a free site beside each cell) took 40 minutes from synthesis through
+global routing, 1 h 43 min of detailed routing (42.7 GB on 8 threads) and 4
+minutes of ECO, and its signoff run 36 minutes. None of it runs in CI.
 
 The project's own checks (scripts/, run by `make own-checks`) cover what
 `signoff` does not measure: chain structure and balance against the chain
@@ -165,28 +178,38 @@ cam_out_data[170] to [199] and cam_out_valid. Both are superseded. Open:
 
 - the Design review table's open rows: R16's remaining starvation case
   (partly open); R20 to R30, whose RTL passes the bench of run bench-3 and
-  whose layout has not been made, R23 (a glint near the pupil's edge from a
+  gatesim on layout-7's final netlist, but whose layout has not passed
+  sign-off (layout-7 fails electrical), R23 (a glint near the pupil's edge from a
   core reset) and R25 (fits of arcs of 135 to 180 degrees) only partly fixed
   (doc/design_review.rst).
 
 Known weaknesses, found by runs and probes and not mended:
 
-- hold at FF is +0.3 ps and setup at SS +3.5 ps: thin margins. Hold
-  closure rests on 663 clock-buffer flavour swaps (useful skew); clk register
-  skew at SS is 108.4 ps (layout-5: 88.5 ps).
-- the ECO stage's hold passes thrash (layout-6b: the last six passes kept 22
-  to 26 swaps each without moving the worst endpoint). In layout-6b, after
-  its hold passes, the session's worst setup slack read about -2,600 ps from
-  stale required times, so a hold swap's 10 ps setup floor did not bind. The
-  stage now brings the required times up to date before it reads them
-  (run route-trial-1); no whole ECO stage has run with that change.
-- global routing's incremental routes after repair end congested (GRT-0115)
-  without a count; the west camera pin band stays the routing hotspot.
-- the wire from clk's port buffer to the root buffer carries about 185 ps of
-  slew at TT (layout-5; not a register pin, so no bar judges it); it adds
-  insertion delay.
-- detailed routing takes 2 h 47 min and 43.2 GB on 8 threads, against an aim
-  of one hour and 30 GB.
+- release 1.2 (layout-6b): hold at FF is +0.3 ps and setup at SS +3.5 ps,
+  thin margins; hold closure rests on 663 clock-buffer flavour swaps; clk
+  register skew at SS is 108.4 ps. Layout-7 (new RTL, not signed off) came
+  to the ECO stage with hold at -9.2 ps and needed 41 swaps, but its clk
+  skew grew to 140.9 ps at SS and 113.9 ps at FF.
+- layout-6b's ECO hold passes thrashed, and its worst setup figure was
+  stale (-2,600 ps); layout-7's ECO stage, which brings the required times
+  up to date, read its worst setup equal to its path search and ended after
+  two hold passes.
+- design repair at global route left nets at their slew limit on the
+  estimate, which extraction exceeds by about 13% (layout-7's electrical
+  miss); the repair now keeps a 20% slew and 10% capacitance margin (run
+  layout-8, global route only).
+- an ECO that adds cells on the routed database cannot route: the detailed
+  router in a new session takes up the whole die, and on layout-7 it
+  stopped with DRT-1231 once and reached 44.6 GB at half its first
+  iteration the second time (runs/layout-7.rst).
+- detailed routing takes 1 h 43 min and 42.7 GB on 8 threads (layout-7; 2 h
+  47 min and 43.2 GB for layout-6), against an aim of one hour and 30 GB:
+  the lower cell and pin density cut each iteration's time by a third, but
+  the first iteration still ends with 28,540 markers, two thirds of them on
+  M2, and the cause of that count is not found.
+- the south-west and south-east corners below y = 50 um stay filler only
+  in layout-7: spreading moved cells outwards, but no unit is placed by the
+  data flow.
 - port buffers are held within 20 um of their pins by placement and by the
   floorplan check alike; the farthest stands at 19.8 um, so a later
   legalization that moves one by 0.2 um fails the check.
@@ -207,4 +230,4 @@ Known weaknesses, found by runs and probes and not mended:
 
 The ECO stage mends timing and slew by threshold-voltage swaps only, since
 the detailed router, given a few changed nets on a routed database, takes up
-the whole design again (runs/layout-3.rst).
+the whole design again (runs/layout-3.rst, runs/layout-7.rst).
