@@ -208,10 +208,25 @@ reset. Clock report: clk skew 140.9 ps at SS and 113.9 ps at FF (layout-6b
 108.4 and 62.0 ps): the tree's register spread grew while hold came to the
 ECO stage with margin.
 
+The project's other layout scripts were run on the same final database and
+sign-off's results of that run, to try them on the new RTL (``make
+power-sources-check ir-figure``, ``make handoff handoff-sdc-report
+handoff-check handoff-check-selftest final-netlist-sims
+final-netlist-sims-selftest SIGNOFF_OUT=build/signoff/layout7``); all passed:
+
+* IR figure at 1.25 times the saccade-burst power (106.3 mW; BIST 73.34 mW):
+  worst 1.27% on VDD with the BIST distribution (layout-6b 1.42%), limit 3%.
+* hand-off views: LEF and both netlist checks pass; each of the ten Liberty
+  models (five modes at SS and FF) within 2.9 ps of flat timing at every
+  port check (largest at ``cam_out_data[220]`` setup); the delivered mode
+  SDCs give setup +5.4 ps at SS and hold +5.2 ps at FF; the self-tests fail
+  as they should.
+* final-netlist simulations: IDCODE, BYPASS and BIST through the TAP pass in
+  sign-off's gatesim, and the 16 chains shift (2,422 cycles).
+
 What this run does not show: a layout of the bench-3 RTL that passes
 sign-off; the detailed router's time and memory with the global-route
-margins; the hand-off views of this layout (the views were written from it
-only to try the scripts on the new RTL, see below); release 1.3.
+margins; release 1.3.
 
 The picture (runs/layout-7.png, from the final stage's image of this run)
 shows the cells spread further than layout-6's, into the south band's west
