@@ -167,6 +167,15 @@ the sign-off run below (its out-of-memory score had been raised so that it,
 not sign-off, would be the one ended); it was not run again, since it needs
 about 1 h 45 min.
 
+To learn where the first iteration's markers lie, the detailed router was
+run once more on layout-8's global route in a session of its own (8
+threads, ``-drc_report_iter_step 1``): its first iteration left 29,069
+markers after 34 min 10 s at 41.8 GB peak, with the same mix as layout-7's
+(M2 eolKeepOut 9,996, M2 rechecks 4,908, M2 shorts 2,083), so the global
+route margins change neither count nor memory. The option wrote no marker
+report after that iteration, and the run was stopped in its second, so the
+markers' places were not obtained.
+
 Sign-off of layout-7
 --------------------
 
