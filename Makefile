@@ -112,11 +112,11 @@ eco: droute
 # splice their wires into the routed database, take out router patches that
 # touch nothing of their net, and report the result on extracted wires
 ecoroute: eco
-	$(call run_stage,ecoroute,flow/extract.tcl flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_route_splice.py flow/eco_route_check.tcl \
+	$(call run_stage,ecoroute,flow/extract.tcl flow/eco_route.tcl flow/eco_route_passes.sh flow/eco_route_nets.tcl flow/eco_route_splice.py flow/eco_route_check.tcl \
 	    flow/floating_patches.py $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_eco.odb,$(BUILD_DIR)/7_eco_route.odb,\
 	    step env EXTRACT_DB=$(BUILD_DIR)/7_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/7_eco_route_in.spef $(OPENROAD) flow/extract.tcl; \
 	    step $(OPENROAD) flow/eco_route.tcl; \
-	    step $(OPENROAD) flow/eco_route_nets.tcl; \
+	    step env OPENROAD="$(OPENROAD)" flow/eco_route_passes.sh; \
 	    step env BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -python flow/eco_route_splice.py; \
 	    step env FLOATING_DB=$(BUILD_DIR)/7_eco_route.odb FLOATING_DIR=$(BUILD_DIR)/floating_route $(OPENROAD) -python flow/floating_patches.py; \
 	    step env EXTRACT_DB=$(BUILD_DIR)/7_eco_route.odb EXTRACT_SPEF=$(BUILD_DIR)/7_eco_route.spef $(OPENROAD) flow/extract.tcl; \
