@@ -78,12 +78,15 @@ below, and release 1.2, is of the RTL before commit 727a72b.
 The tools are the machine's Yosys (with read_slang), OpenROAD with OpenSTA
 (`openroad`, `sta`), Verilator, Icarus Verilog, KLayout, Python 3, and the
 `signoff` command, which is the project's sign-off and is needed for the
-tests. Two Debian packages that a new machine lacks are installed by .ci/run
-when missing: python3-pytest (the model's tests) and xvfb with xauth
-(`xvfb-run`, under which the flow renders its layout pictures from placement
-on). On another machine install them first:
+tests. What a new machine lacks is installed by .ci/run when missing: pytest
+for the model's tests, for the `python3` that make runs (Debian's
+python3-pytest where that is /usr/bin/python3, PyPI's pytest for a separate
+build such as this machine's 3.11), and xvfb with xauth (`xvfb-run`, under
+which the flow renders its layout pictures from placement on). On another
+machine install them first, for example:
 
-    apt-get install python3-pytest xvfb xauth
+    apt-get install xvfb xauth
+    python3 -m pip install pytest
 
 The ASAP7 platform files are read in place from `$FLOW_HOME/platforms/asap7`.
 
