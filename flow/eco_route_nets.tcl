@@ -15,18 +15,19 @@
 # layers' corner and line-end spacing (LEF58_CORNERSPACING, 20 nm on M2 and
 # M3): run layout-8b's first ECO route left nine gaps of about 19 nm between
 # new and held wires on M2 and M3, which sign-off's DRC failed (rules M2.S.6
-# and M3.S.6). Drawing every held shape 2 nm larger left the router about 300
-# markers it could not clear, since the grown shapes crowd the pins. So each
-# session routes the nets, lists every held shape on M2 and above that faces
-# a new wire across a corner closer than $hold_gap_nm nm, or end to end
-# closer than that where both facing edges are short (line ends, up to 36
-# nm), and, if there is any, adds them to $build_dir/7_eco_route_grow.txt and
-# ends without a database. The next session, in which the router reads the
-# grown copies afresh (a second detailed_route in one session keeps the
-# shapes it first read), draws each listed shape $hold_grow_nm nm larger on
-# each side. A new wire at the 18 nm spacing from a grown copy then stands
-# at least 20 nm from the real shape. The stage runs up to four sessions and
-# writes the database only from one that finds no such shape.
+# and M3.S.6). Drawing held shapes 2 nm larger left the router markers it
+# could not clear, every held shape on M2 and up about 300 (run layout-8) and
+# only the close ones 21 in the stubborn iterations (run layout-9), since the
+# grown shapes crowd the pins of a routed net. So each session routes the
+# nets, finds every held shape on M2 and above that faces a new wire across
+# a corner closer than $hold_gap_nm nm, or end to end closer than that where
+# both facing edges are short (line ends, up to 36 nm), and, if there is
+# any, adds the nets that own them to $build_dir/7_eco_route_extra.txt and
+# ends without a database. The next session, a fresh one (a second
+# detailed_route in one session keeps the shapes it first read), takes
+# those nets' wires off and routes them with the listed nets, so that the
+# router applies every rule between them. The stage runs up to four
+# sessions and writes the database only from one that finds no such shape.
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -45,6 +46,25 @@ foreach name [split [string trim [read $in]] \n] {
     dict set route_nets $name 1
 }
 close $in
+# Held nets that an earlier session found too close to a new wire: their
+# wires come off and they are routed with the listed nets
+set extra_file $build_dir/7_eco_route_extra.txt
+set extra_nets [dict create]
+if {[file exists $extra_file]} {
+    set in [open $extra_file]
+    foreach name [split [string trim [read $in]] \n] {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { stage_error "net $name of the extra list is not in the patch DEF" }
+        if {[$net isSpecial]} { stage_error "net $name of the extra list is a special net" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set extra_nets $name 1
+        dict set route_nets $name 1
+    }
+    close $in
+}
+puts "ECO route: [dict size $extra_nets] held nets taken off and routed again from $extra_file"
 if {[dict size $route_nets] == 0} {
     puts "ECO route: no net to route"
     write_db $build_dir/7_eco_route_nets.odb
@@ -52,50 +72,27 @@ if {[dict size $route_nets] == 0} {
 }
 
 # Hold every other routed net: its wire shapes become special wires. Every
-# metal shape on M2 and above is indexed by tiles of 2 um, for the search
-# for held shapes close to new wires
-set hold_grow_nm 2
+# metal shape on M2 and above is indexed by tiles of 2 um, with its net, for
+# the search for held shapes close to new wires
 set hold_gap_nm 20
 set dbu [$block getDbUnitsPerMicron]
-set grow [expr {round($hold_grow_nm * $dbu / 1000.0)}]
 set gap_limit [expr {round($hold_gap_nm * $dbu / 1000.0)}]
 set tile [expr {2 * $dbu}]
-if {$grow < 1} { stage_error "a growth of $hold_grow_nm nm is under one database unit" }
 proc indexed_layer {layer} {
     return [expr {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2}]
 }
 set index [dict create]
 set indexed 0
-proc index_rect {layer x0 y0 x1 y1 swire} {
+proc held_rect {net layer x0 y0 x1 y1} {
     global index tile indexed
     set name [$layer getName]
-    set rect [list $x0 $y0 $x1 $y1 $swire $layer]
+    set rect [list $x0 $y0 $x1 $y1 [$net getName]]
     for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
         for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
             dict lappend index "$name,$tx,$ty" $rect
         }
     }
     incr indexed
-}
-set grow_file $build_dir/7_eco_route_grow.txt
-set grow_list [dict create]
-if {[file exists $grow_file]} {
-    set in [open $grow_file]
-    foreach line [split [string trim [read $in]] \n] {
-        if {$line ne ""} { dict set grow_list $line 1 }
-    }
-    close $in
-}
-set grown 0
-# A held metal shape, drawn grown where the list names it
-proc held_rect {swire layer x0 y0 x1 y1} {
-    global grow_list grow grown
-    set name [$layer getName]
-    if {[dict exists $grow_list "$name $x0 $y0 $x1 $y1"]} {
-        odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}] NONE
-        incr grown
-    }
-    index_rect $layer $x0 $y0 $x1 $y1 $swire
 }
 set held 0
 set boxes 0
@@ -131,13 +128,13 @@ foreach net [$block getNets] {
                 foreach vb [$via getBoxes] {
                     set layer [$vb getTechLayer]
                     if {![indexed_layer $layer]} continue
-                    held_rect $swire $layer [expr {[$vb xMin] + $ox}] [expr {[$vb yMin] + $oy}] [expr {[$vb xMax] + $ox}] [expr {[$vb yMax] + $oy}]
+                    held_rect $net $layer [expr {[$vb xMin] + $ox}] [expr {[$vb yMin] + $oy}] [expr {[$vb xMax] + $ox}] [expr {[$vb yMax] + $oy}]
                 }
             } else {
                 set layer [$shape getTechLayer]
                 odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
                 if {[indexed_layer $layer]} {
-                    held_rect $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    held_rect $net $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                 }
             }
             incr boxes
@@ -149,8 +146,7 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $held nets held as special wires ($boxes shapes), [dict size $route_nets] nets to route"
 
-puts "ECO route: $indexed metal shapes on M2 and above indexed, $grown of them drawn grown from [dict size $grow_list] listed"
-if {$grown < [dict size $grow_list]} { stage_error "[dict size $grow_list] shapes are listed for growth but $grown were found" }
+puts "ECO route: $indexed metal shapes on M2 and above indexed"
 
 # The metal shapes of the new wires on M2 and above, each {layer x0 y0 x1 y1}
 proc new_rects {} {
@@ -190,7 +186,8 @@ proc new_rects {} {
 
 # The held shapes that face a new wire too closely: across a corner closer
 # than the gap limit, or end to end closer than it with both facing edges
-# short. Each is returned as "layer x0 y0 x1 y1".
+# short. Each is returned as the list {layer x0 y0 x1 y1 net}, since a
+# net name can hold escaped brackets that a string key would lose.
 set short_edge [expr {round(36 * $dbu / 1000.0)}]
 proc close_shapes {} {
     global index tile gap_limit short_edge
@@ -201,7 +198,7 @@ proc close_shapes {} {
             for {set ty [expr {($y0 - $gap_limit) / $tile}]} {$ty <= ($y1 + $gap_limit) / $tile} {incr ty} {
                 if {![dict exists $index "$name,$tx,$ty"]} continue
                 foreach held [dict get $index "$name,$tx,$ty"] {
-                    lassign $held h0 k0 h1 k1
+                    lassign $held h0 k0 h1 k1 owner
                     set dx [expr {max(0, $h0 - $x1, $x0 - $h1)}]
                     set dy [expr {max(0, $k0 - $y1, $y0 - $k1)}]
                     if {$dx > 0 && $dy > 0} {
@@ -213,7 +210,7 @@ proc close_shapes {} {
                     } else {
                         set close 0
                     }
-                    if {$close} { dict set found "$name $h0 $k0 $h1 $k1" 1 }
+                    if {$close} { dict set found [list $name $h0 $k0 $h1 $k1 $owner] 1 }
                 }
             }
         }
@@ -238,16 +235,18 @@ if {[file exists $report_dir/7_eco_route_drc.rpt]} {
 puts "ECO route: $markers router markers"
 if {$markers > 0} { stage_error "the detailed router left $markers markers on the changed nets" }
 set close [close_shapes]
-set new 0
+set owners [dict create]
 foreach shape $close {
-    if {![dict exists $grow_list $shape]} { dict set grow_list $shape 1; incr new }
+    dict set owners [lindex $shape end] 1
+    puts "ECO route: close held shape $shape"
 }
-puts "ECO route: [llength $close] held shapes face a new wire closer than $hold_gap_nm nm, $new of them not listed before"
+puts "ECO route: [llength $close] held shapes of [dict size $owners] nets face a new wire closer than $hold_gap_nm nm"
 if {[llength $close] > 0} {
-    set out [open $grow_file w]
-    puts $out [join [dict keys $grow_list] \n]
+    foreach name [dict keys $owners] { dict set extra_nets $name 1 }
+    set out [open $extra_file w]
+    puts $out [join [dict keys $extra_nets] \n]
     close $out
-    puts "ECO route: [dict size $grow_list] shapes listed for growth in $grow_file; no database written, route again"
+    puts "ECO route: [dict size $extra_nets] held nets listed in $extra_file to be routed again; no database written, route again"
     exit 0
 }
 write_db $build_dir/7_eco_route_nets.odb

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ECO route, part 2: run the routing session of flow/eco_route_nets.tcl until
 # one finds no held shape facing a new wire too closely. Each session that
-# finds some lists them for growth and writes no database; the stage fails
-# after four sessions without one.
+# finds some lists their nets, to be routed again in the next, and writes no
+# database; the stage fails after four sessions without one.
 set -euo pipefail
 
 build=${BUILD_DIR:-build/pupil_tracker}
 openroad=${OPENROAD:-openroad -no_init -exit}
-rm -f "$build/7_eco_route_grow.txt" "$build/7_eco_route_nets.odb"
+rm -f "$build/7_eco_route_extra.txt" "$build/7_eco_route_nets.odb"
 for session in 1 2 3 4; do
     echo "ECO route: routing session $session"
     $openroad flow/eco_route_nets.tcl

@@ -33,6 +33,24 @@ dst_tech = patch.getTech()
 with open(f"{build_dir}/7_eco_patch_nets.txt") as handle:
     names = [line.strip() for line in handle if line.strip()]
 
+# Held nets that the routing session took off and routed again (those that
+# faced a new wire too closely): their wires in the patch are replaced
+extra = []
+if os.path.exists(f"{build_dir}/7_eco_route_extra.txt"):
+    with open(f"{build_dir}/7_eco_route_extra.txt") as handle:
+        extra = [line.strip() for line in handle if line.strip()]
+for name in extra:
+    net = dst_block.findNet(name)
+    if net is None:
+        fail(f"net {name} of the extra list is not in the patch")
+    if name in names:
+        fail(f"net {name} is in both lists")
+    if net.getWire() is None:
+        fail(f"net {name} of the extra list has no wires in the patch")
+    odb.dbWire_destroy(net.getWire())
+print(f"ECO splice: {len(extra)} held nets routed again, their wires in the patch taken off")
+names = names + extra
+
 D = odb.dbWireDecoder
 
 
