@@ -140,6 +140,10 @@ all twelve bench runs, and the released RTL fails the runs that cover R20 and
 R21. They stay open until a layout of that RTL passes sign-off. Its first
 layout, run layout-7, passes every bench run on the final netlist as well
 (signoff's gatesim, 24 of 24, the radius and reacquire runs among them), but
-fails sign-off's electrical check, so the rows stay open. R23 and R25
+fails sign-off's electrical check, so the rows stay open. Layout-8 failed
+the same check; layout-8b, with an ECO route stage that splits the two
+nets, passed it and failed DRC; layout-9, the whole flow again from an empty
+build folder, was stopped in that stage (runs/layout-8.rst,
+runs/layout-9.rst). R23 and R25
 are only partly fixed, and R20 leaves fits that converge from acquisition,
 which can be accepted a few pixels off.

@@ -35,7 +35,9 @@ place-3          placement       -153.8     -16.2                               
 route-trial-1    global route    -47.1      -0.58      -35.9   0                pin-dense tiles 278 to 35
 route-trial-2    global route    -21.0      -0.044     +8.7    0                density 0.38; not routed
 layout-7         sign-off        +6.9       0          +5.2    0         pass   135,789 cells, 56.7%; FAIL: electrical
-layout-8         global route    -1.65      -0.0017    +9.95   0                repair with slew margin; 375 buffers
+layout-8         sign-off        +6.1       0          +5.0    0         pass   repair with slew margin; FAIL: electrical
+layout-8b        sign-off        +6.1       0          +5.1    0         fail   ECO route; electrical pass, DRC fail
+layout-9         ECO route       +6.1       0          +0.1    0                empty build folder; ECO route stopped
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -76,8 +78,16 @@ filled GDS within ``make signoff``; its figures are sign-off's, from a whole
 electrical (one net over the slew limit, one pin over its capacitance
 limit) and record (figures of the new RTL against layout-6b's record).
 Layout-8 is layout-7's hold database taken through global route with the
-design repair margins of commit bfb3997, with the flow's own figures; its
-detailed routing was not completed (runs/layout-7.rst).
+design repair margins of commit bfb3997 and on to sign-off within ``make
+signoff`` at commit 8b28352; its figures are sign-off's record line (setup
++6.1 ps, hold +5.0 ps), and it failed electrical on layout-7's two nets.
+Layout-8b is layout-8's ECO database with the ECO route stage of commit
+a33afad: the flow's figures after the stage (setup +6.12 ps, hold +5.05 ps)
+and sign-off's verdicts as read during its run, which was stopped once DRC
+had failed (runs/layout-8.rst). Layout-9 is ``make signoff`` at commit
+0c99245 from an empty build folder on a new machine, stopped in its ECO
+route stage; its figures are the threshold ECO's own after that stage
+(runs/layout-9.rst).
 
 runs/signoff.csv holds the main figures of run layout-6b, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs

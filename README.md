@@ -42,9 +42,21 @@ loads at 0.360 ns against the 0.32 ns slew limit at FF, one AOI21x1 output
 at 24.45 fF against 23.04 fF) and record failed (the new RTL's figures
 against layout-6b's record). Its setup (+6.9 ps at SS), hold (+5.2 ps at
 FF), clocks, DRC, LVS, equivalence and gatesim (24 of 24, the radius and
-reacquire runs on the final netlist among them) passed. The cause of the
-electrical miss is mended at global route (commit bfb3997, run layout-8 to
-global route); that flow has not been routed in detail. Every layout figure
+reacquire runs on the final netlist among them) passed. Global route's
+design repair with margins (commit bfb3997, run layout-8) did not mend the
+electrical miss: layout-8 failed it on the same two nets. An ECO route
+stage that splits those nets on the routed database and routes the changed
+nets with every other wire held (commit a33afad, run layout-8b) left no pin
+over a limit, but sign-off's DRC failed on nine corner spacings of about
+19.7 nm against 20 nm between new and held wires (runs/layout-8.rst). Run
+layout-9 (runs/layout-9.rst), the whole flow from an empty build folder on
+a new machine at commit 0c99245, which draws the close held shapes 2 nm
+larger in a second routing session, was stopped in that stage: the grown
+shapes left the router 21 markers it did not clear, and routing the nets
+of the close shapes again in place of growing them (commit 18d3e45,
+tried by hand on layout-9's patch) found more close shapes in each session
+(194, then 350). `make layout` on this RTL therefore stops in the ECO route
+stage; the next attempt moves the fix to global route. Every layout figure
 below, and release 1.2, is of the RTL before commit 727a72b.
 
 | target | limit | measured | run |
@@ -182,7 +194,8 @@ cam_out_data[170] to [199] and cam_out_valid. Both are superseded. Open:
 - the Design review table's open rows: R16's remaining starvation case
   (partly open); R20 to R30, whose RTL passes the bench of run bench-3 and
   gatesim on layout-7's final netlist, but whose layout has not passed
-  sign-off (layout-7 fails electrical), R23 (a glint near the pupil's edge from a
+  sign-off (layout-7 and layout-8 fail electrical, layout-8b DRC, and
+  layout-9 stopped in its ECO route), R23 (a glint near the pupil's edge from a
   core reset) and R25 (fits of arcs of 135 to 180 degrees) only partly fixed
   (doc/design_review.rst).
 
@@ -201,15 +214,20 @@ Known weaknesses, found by runs and probes and not mended:
   estimate, which extraction exceeds by about 13% (layout-7's electrical
   miss); the repair now keeps a 20% slew and 10% capacitance margin (run
   layout-8, global route only).
-- an ECO that adds cells on the routed database cannot route: the detailed
-  router in a new session takes up the whole die, and on layout-7 it
-  stopped with DRT-1231 once and reached 44.6 GB at half its first
-  iteration the second time (runs/layout-7.rst).
-- detailed routing takes 1 h 43 min and 42.7 GB on 8 threads (layout-7; 2 h
-  47 min and 43.2 GB for layout-6), against an aim of one hour and 30 GB:
-  the lower cell and pin density cut each iteration's time by a third, but
-  the first iteration still ends with 28,540 markers, two thirds of them on
-  M2, and the cause of that count is not found.
+- an ECO that adds cells on the routed database routes the changed nets
+  only with every other wire held as special wires (flow/eco_route_nets.tcl),
+  and the router then applies neither the held nets' non-default rules nor
+  the layers' corner and end-of-line spacing against them; layout-8b failed
+  DRC on nine such gaps, and growing the close held shapes (layout-9) left
+  markers (runs/layout-9.rst). The cells beside a new buffer are found by a
+  box of 3 um by one row.
+- detailed routing takes 1 h 43 min and 42.7 GB on 8 threads (layout-7), 1 h
+  58 min and 43.8 GB (layout-8) and 2 h 25 min and 43.1 GB on a new machine
+  of the same kind with the same markers (layout-9), against an aim of one
+  hour and 30 GB: the lower cell and pin density cut each iteration's time
+  by a third against layout-6, but the first iteration still ends with
+  about 29,000 markers, two thirds of them on M2, and the cause of that
+  count is not found.
 - the south-west and south-east corners below y = 50 um stay filler only
   in layout-7: spreading moved cells outwards, but no unit is placed by the
   data flow.
