@@ -103,7 +103,15 @@ the BUFx24 of placement's long-wire repair already drove 116 loads at the
 far end of a 54 um net, which design repair does not split, and the AOI21x1
 drives one load 105 um away. The next attempt bounds them there, before
 detailed routing (a fanout and wire-length bound on design repair), so that
-no cell need be added to the routed database; it has not been run.
+no cell need be added to the routed database. One probe of it was started:
+the global route stage alone (``openroad`` on a scratch copy of layout-9's
+hold database, 6 threads, beside a CI dry run) with ``set_max_fanout 32``
+and ``repair_design -max_wire_length 60``. The repair warned that a bound
+under 151 um adds wire delay (RSZ-0065) and had not finished its first
+pass after 12 minutes, where layout-9's whole design repair took 5; it was
+stopped then by its id, with nothing judged. (Layout-9's stage repair
+reads the two nets as 116 loads up to 53.5 um from the BUFx24 and one load
+104.7 um from the AOI21x1, Manhattan, on its global-route database.)
 
 Not obtained: the final stage, sign-off, the own checks, the hand-off views
 and release 1.3 on this RTL.
