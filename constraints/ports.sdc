@@ -47,7 +47,7 @@ set_output_delay {*}$at_ring_clk -max 4000 $port_outputs
 set_output_delay {*}$at_ring_clk -min 0 $port_outputs
 
 # TAP and boundary register controls
-# The outside samples tap_tdo and tap_tdo_en on the rising edge of tck, half a period after they change.
+# Every output here is launched on the falling edge of tck, and the outside samples it on the rising edge half a period later.
 set port_inputs [get_ports {tap_tms tap_tdi tap_bsr_tdo}]
 set port_outputs [get_ports {tap_tdo tap_tdo_en tap_bsr_capture tap_bsr_shift tap_bsr_update tap_bsr_extest}]
 set_input_delay {*}$at_tck -max 8000 $port_inputs

@@ -560,9 +560,9 @@ class Model:
         limit = self.field(GLINT, 16, 4)
         for cluster in self.clusters:
             if cluster.valid:
-                cluster.age = min(15, cluster.age + 1)
-                if cluster.age > limit:
+                if cluster.age >= limit:
                     cluster.valid = False
+                cluster.age = min(15, cluster.age + 1)
         glints = [(cluster.valid, cluster.field()) for cluster in self.clusters]
         self.candidates = [None, None]
 

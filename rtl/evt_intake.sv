@@ -8,6 +8,7 @@ module evt_intake (
   input  logic [32:0] evt_data,
   input  logic        init_active,
   input  logic        bist_hold,
+  input  logic        sweep_hold,
   input  logic        solve_done,
   input  logic [15:0] cfg_timebase,
   output logic        ev_valid,
@@ -94,7 +95,7 @@ module evt_intake (
     if (rst) begin
       evt_ready <= 1'b0;
     end else begin
-      evt_ready <= ~evt_ready & ~init_active & ~bist_hold & ~batch_guard;
+      evt_ready <= ~evt_ready & ~init_active & ~bist_hold & ~sweep_hold & ~batch_guard;
     end
   end
 

@@ -181,7 +181,7 @@ module glint_tracker (
       if (rst) begin
         cluster_valid[i] <= 1'b0;
       end else if (update_last) begin
-        cluster_valid[i] <= alive & (aged <= cfg_glint_age);
+        cluster_valid[i] <= alive & (age < cfg_glint_age);
       end else begin
         cluster_valid[i] <= alive;
       end

@@ -211,6 +211,8 @@ module pupil_tracker #(
   logic                  init_active;
   logic [10:0]           init_addr;
   logic                  bist_hold;
+  logic [TS_BANKS-1:0]   sweep_hold_bank;
+  logic                  sweep_hold;
   logic                  mbist_start;
   logic                  mbist_order;
   logic                  mbist_clear;
@@ -266,10 +268,20 @@ module pupil_tracker #(
     .solve_done   (solve_done),
     .init_active  (init_active),
     .bist_hold    (bist_hold),
+    .sweep_hold   (sweep_hold),
     .cfg_timebase (cfg_timebase),
     .count_event  (count_event),
     .count_reject (count_reject)
   );
+
+  // Collect the banks' sweep holds in a flop beside the intake
+  always_ff @(posedge clk) begin
+    if (rst_intake) begin
+      sweep_hold <= 1'b0;
+    end else begin
+      sweep_hold <= |sweep_hold_bank;
+    end
+  end
 
   for (genvar BANK = 0; BANK < TS_BANKS; BANK++) begin : u_ts_bank
     logic rst_bank;
@@ -300,6 +312,7 @@ module pupil_tracker #(
       .now_code       (now_code),
       .ts_old_valid   (ts_old_valid_bank[BANK]),
       .ts_old_code    (ts_old_code_bank[BANK*13 +: 13]),
+      .sweep_hold     (sweep_hold_bank[BANK]),
       .bist_active    (bist_active),
       .bist_ce        (bist_ce),
       .bist_we        (bist_we),

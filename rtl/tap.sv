@@ -138,12 +138,24 @@ module tap (
     end
   end
 
-  // Hold the BIST controls until rewritten or reset
+  // Hold the BIST controls until rewritten or reset. An update that leaves
+  // Update-DR with TMS high waits for the next TMS low and is dropped in
+  // Test-Logic-Reset, so five TMS-high cycles from any DR state change nothing.
+  logic ctrl_pending;
+
   always_ff @(posedge tck) begin
     if (state_next == RESET) begin
       ctrl <= '0;
+      ctrl_pending <= 1'b0;
     end else if (state == UPDATE_DR && ir == MBIST_CTRL) begin
+      if (tap_tms) begin
+        ctrl_pending <= 1'b1;
+      end else begin
+        ctrl <= dr_shift[2:0];
+      end
+    end else if (ctrl_pending && !tap_tms) begin
       ctrl <= dr_shift[2:0];
+      ctrl_pending <= 1'b0;
     end
   end
 
@@ -151,12 +163,16 @@ module tap (
   assign mbist_order = ctrl[1];
   assign mbist_clear = ctrl[2];
 
-  // Boundary register controls
+  // Register the boundary register controls on the falling edge, so that
+  // the pads never see a decode transient while the state or IR changes
   assign select_bsr = (ir == EXTEST) || (ir == SAMPLE);
-  assign tap_bsr_capture = select_bsr && (state == CAPTURE_DR);
-  assign tap_bsr_shift = select_bsr && (state == SHIFT_DR);
-  assign tap_bsr_update = select_bsr && (state == UPDATE_DR);
-  assign tap_bsr_extest = (ir == EXTEST) && (state != RESET);
+
+  always_ff @(negedge tck) begin
+    tap_bsr_capture <= select_bsr && (state == CAPTURE_DR);
+    tap_bsr_shift <= select_bsr && (state == SHIFT_DR);
+    tap_bsr_update <= select_bsr && (state == UPDATE_DR);
+    tap_bsr_extest <= (ir == EXTEST);
+  end
 
   // Drive TDO from the falling edge, and low outside the shift states
   always_comb begin

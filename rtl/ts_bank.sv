@@ -13,6 +13,7 @@ module ts_bank #(
   input  logic [12:0] now_code,
   output logic        ts_old_valid,
   output logic [12:0] ts_old_code,
+  output logic        sweep_hold,
   input  logic        bist_active,
   input  logic        bist_ce,
   input  logic        bist_we,
@@ -252,6 +253,32 @@ module ts_bank #(
   assign held_age = functional & (sweep_phase == SWEEP_READ) & held_sweep & bank_quiet;
   assign sweep_read = macro_free & (sweep_phase == SWEEP_READ) & ~held_sweep;
   assign sweep_write = macro_free & (sweep_phase == SWEEP_WRITE) & sweep_dirty;
+
+  // Hold the event port once a whole code has passed without a sweep step,
+  // until the sweep takes one word. A stream that keeps the macro busy in
+  // every cycle then still gets a pass over the bank in 2,048 codes, well
+  // within the 4,096 codes between the age limit and the wrap.
+  logic sweep_step;
+  logic sweep_stepped;
+  logic code_bit;
+  logic code_tick;
+
+  assign sweep_step = functional & (held_age | ((sweep_phase == SWEEP_WRITE) & (~sweep_dirty | sweep_cancel | sweep_write)));
+  assign code_tick = now_code[0] ^ code_bit;
+
+  always_ff @(posedge clk) begin
+    code_bit <= now_code[0];
+    if (rst | init_active | bist_active) begin
+      sweep_hold <= 1'b0;
+      sweep_stepped <= 1'b0;
+    end else if (code_tick) begin
+      sweep_hold <= sweep_hold | ~(sweep_stepped | sweep_step);
+      sweep_stepped <= 1'b0;
+    end else if (sweep_step) begin
+      sweep_hold <= 1'b0;
+      sweep_stepped <= ~sweep_hold;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | init_active) begin
