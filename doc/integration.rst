@@ -241,9 +241,12 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the register port. Both
 are active low and asynchronous, and each passes a two-stage synchronizer in
 its own domain, since no flop has a reset pin. The TAP has no TRST and is
-reset by five ``tck`` cycles with ``tap_tms`` high, which the top must give
-after power-up before it uses the TAP. Minimum lengths and the effect of each
-reset are in the Pupil tracker interface, section "Resets".
+reset by five ``tck`` cycles with ``tap_tms`` high. Its flops have no reset,
+so its state and its ``tap_bsr_*`` controls are unknown from power-up until
+that reset, and ``tap_bsr_extest`` can hand the pins to the boundary register.
+The top must give the TAP reset at every power-up, whether or not it uses
+JTAG, before the pads carry mission traffic. Minimum lengths and the effect
+of each reset are in the Pupil tracker interface, section "Resets".
 
 Scan test
 ---------
@@ -288,9 +291,10 @@ macros is:
 2. Load IR 1000 (MBIST_CTRL) and shift the 3 bits {clear, order, start} =
    100, which clears the status.
 3. Shift 101, or 111 to run the first and last March elements downwards. The
-   run starts on the rising edge of start, drops ``evt_ready``, and takes
-   10 x 2,048 ``clk`` cycles and the initialization pass after it, about
-   23 us at 1.0 GHz.
+   run starts on the rising edge of start and drops ``evt_ready``. It
+   includes the initialization pass after March C- and the merge pass, and
+   takes about 23.6 us at 1.0 GHz. A start during a run, or during its
+   initialization pass, is ignored.
 4. Load IR 1001 (MBIST_STATUS) and shift the whole register until bit 0
    (done) reads 1. Bit 1 is pass for all twelve macros, and the fields after
    it give each macro's fail and done flags and its first failing address,
@@ -305,10 +309,11 @@ BYPASS and IDCODE
 -----------------
 
 After a TAP reset the instruction is IDCODE, and a 32-bit data scan reads
-0x10EA7001 (version 1, part 0x0EA7, manufacturer 0x000, which the chip
-replaces). IR 1111 and every unused code select the one-bit BYPASS register,
-which captures 0, so a scan of n bits returns a 0 followed by the first n - 1
-bits shifted in. EXTEST (0000) and SAMPLE/PRELOAD (0010) hand the data scan to
+0x10EA7001 (version 1, part 0x0EA7, manufacturer 0x000). The value is fixed
+in the delivered block, so another manufacturer code needs the constant in
+the RTL changed and the block laid out again. IR 1111 and every unused code
+select the one-bit BYPASS register, which captures 0, so a scan of n bits
+returns a 0 followed by the first n - 1 bits shifted in. EXTEST (0000) and SAMPLE/PRELOAD (0010) hand the data scan to
 the pad ring through ``tap_bsr_*``.
 
 Checks of the views

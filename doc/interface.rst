@@ -75,8 +75,11 @@ of the events. It stays low:
   because the solver finishes within one batch period (see the plan, section
   "Solver schedule").
 
-The timestamp is in microseconds and wraps at 65,536 us. Timestamps must not
-decrease by more than the wrap between accepted events. An event with y above
+The timestamp is in microseconds and wraps at 65,536 us. Timestamps must
+follow the microsecond clock that ``TIMEBASE`` matches, and they never
+decrease except where they wrap. The age sweep (see the plan, section
+"Timestamp store") runs on that clock, so timestamps that run ahead of it can
+meet entries that no sweep has reached. An event with y above
 191 is accepted, counted in ``REJECTED`` and has no other effect.
 
 Results
@@ -103,7 +106,8 @@ beat   bits         field
 0      24           1 if the gate tracks (0 acquires) from batch index + 2 on
 0      23:21        reason code (table below)
 0      20:13        valid glint clusters, one bit each
-0      12:0         timestamp code (timestamp[15:3]) of the batch's last event
+0      12:0         timestamp code (timestamp[15:3], with 0x1FFF given as 0x1FFE)
+                    of the batch's last event
 1      59:30        conic A, signed s3.26
 1      29:0         conic B
 2      59:30        conic C
@@ -164,8 +168,10 @@ with ``ring_we``, ``ring_addr`` and ``ring_wdata`` and holds all four
 unchanged until the cycle where ``ring_ack`` is high. ``ring_ack`` is high for
 exactly one cycle for each access, and for a read ``ring_rdata`` is valid in
 that cycle. The requester may drop ``ring_req`` or present the next access in
-the cycle after ``ring_ack``. An access takes about 12 ``ring_clk`` cycles,
-because the request and its acknowledge cross to ``clk`` and back as levels.
+the cycle after ``ring_ack``. An access takes 5 to 6 ``ring_clk`` cycles from
+``ring_req`` to ``ring_ack`` with ``clk`` at 1.0 GHz and ``ring_clk`` at
+100 MHz, because the request and its acknowledge cross to ``clk`` and back as
+levels.
 
 ``ring_ack`` stays low while the core is in reset. A request that is held
 during a core reset is carried out once, after the reset, on the registers as
@@ -207,7 +213,13 @@ an unused index returns 0. Writes take effect in the ``clk`` cycle in which
 the request reaches the core. Write the configuration registers while no
 events are in flight: the datapath reads them at every event and at every
 batch close, and the event at which a change made during traffic takes effect
-is not specified.
+is not specified. ``ACQUIRE`` is read when the outcome of a batch is formed,
+up to 418 cycles after the batch's last event, and sets the acquisition
+circle from batch index + 2 on. A write made while no events are in flight
+therefore applies from batch index + 2 of the last closed batch if it reaches
+the core before that batch's outcome is formed, and from index + 3 if it
+reaches it after. Which of the two applies is free when the write meets the
+outcome.
 
 Registers
 ---------
@@ -219,8 +231,10 @@ register port's own reset changes no register.
 index  name              type   fields (reset value)
 =====  ================  =====  ===============================================================
 0x00   ``ID``            RO     0x5054_0001
-0x01   ``STATUS``        RO     [0] tracking, [1] initialization running, [2] BIST running,
-                                [3] BIST done, [4] BIST pass (all twelve macros)
+0x01   ``STATUS``        RO     [0] tracking: the gate state of the batch of the last event with
+                                y at most 191 (0 after a core reset), [1] initialization
+                                running, [2] BIST running, [3] BIST done, [4] BIST pass
+                                (all twelve macros)
 0x02   ``TIMEBASE``      RW     [15:0] clk cycles per microsecond (1000), 0 is taken as 1
 0x03   ``SURFACE``       RW     [7:0] increment for polarity 1 (64), [15:8] increment for
                                 polarity 0 (32), [19:16] decay shift tau (2)
@@ -251,7 +265,12 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register and no TRST.
 It reaches Test-Logic-Reset after five ``tck`` cycles with ``tap_tms`` high,
 from any state, including an unknown one, because a five-bit history of
 ``tap_tms`` forces the controller there whenever it holds all ones. In
-Test-Logic-Reset the instruction is IDCODE. Capture-IR loads 0001. ``tap_tdo``
+Test-Logic-Reset the instruction is IDCODE. The TAP's flops have no reset, so
+from power-up until the first TAP reset the state, the instruction and the
+four ``tap_bsr_*`` controls are unknown, and ``tap_bsr_extest`` can hand the
+pins to the boundary register for as long as ``tck`` stays idle. The top must
+therefore give a TAP reset at every power-up, whether or not it uses the TAP,
+before the pads carry mission traffic. Capture-IR loads 0001. ``tap_tdo``
 and ``tap_tdo_en`` change on the falling edge of ``tck``, and ``tap_tdo_en``
 is high only in Shift-IR and Shift-DR.
 
@@ -268,8 +287,10 @@ IR      instruction         data register
 others  BYPASS              1 bit, captures 0
 ======  ==================  =============================================================
 
-The IDCODE has version 1, part number 0x0EA7 and manufacturer field 0x000;
-chip integration replaces the manufacturer field. Bit 0 is 1.
+The IDCODE has version 1, part number 0x0EA7 and manufacturer field 0x000.
+Bit 0 is 1. The value is a constant of the delivered block, and the block has
+no port for it, so another manufacturer code needs the constant in the RTL
+changed and the block laid out again.
 
 With EXTEST or SAMPLE/PRELOAD selected, ``tap_bsr_capture``,
 ``tap_bsr_shift`` and ``tap_bsr_update`` are high during Capture-DR, Shift-DR
@@ -367,11 +388,15 @@ operand  value       clear  shift  increment
 15       0x165A      1      6      0x5A
 =======  ==========  =====  =====  =========
 
-A run takes 10 x 2,048 + 1,024 cycles plus a few, and is followed by the
-initialization pass, so ``evt_ready`` stays low for about 23,600 cycles. The
-first mismatch of each macro, in March C- or in the merge pass, records its
-address, and the merge flag tells the two apart. ``STATUS`` shows BIST
-running, done and pass in the ``clk`` domain.
+A run takes 10 x 2,048 + 1,024 cycles plus a few and includes the
+initialization pass after it, so ``evt_ready`` stays low for about 23,600
+cycles. A start during a run, its initialization pass included, is ignored. A
+start during the initialization pass after a core reset starts a run when the
+pass ends. The first mismatch of each macro, in March C- or in the merge pass,
+records its address, and the merge flag tells the two apart. ``STATUS`` shows
+BIST running ([2]) from the start until the initialization pass after the run
+ends, initialization running ([1]) during every initialization pass, and BIST
+done and pass in the ``clk`` domain.
 
 Resets
 ------
@@ -379,9 +404,10 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each passes a
 two-stage synchronizer in its own domain and then acts synchronously, because
 no flop has a reset pin. Every unit takes its own registered copy of the core
-reset, so the ports act on ``rst_n`` from the fifth ``clk`` edge after it falls
-(two synchronizer stages, the copy and the port register), and the same delay
-applies when it rises. The TAP has no reset pin and resets through
+reset, which reaches the ports at the fifth ``clk`` edge after ``rst_n`` falls
+(two synchronizer stages, the copy and the port register), so no event or
+result beat is transferred at that edge or later. The same delay applies when
+``rst_n`` rises. The TAP has no reset pin and resets through
 ``tap_tms``.
 
 ==============  =====================  ===========================================================

@@ -477,7 +477,12 @@ A = C = 2^25, B = 0, D = -(cx - 128) 2^19, E = -(cy - 96) 2^19 and
 F = ((cx - 128)^2 + (cy - 96)^2 - r^2) 2^11.
 
 The outcome of batch b sets the gate from the first event of batch b + 2 on.
-Batches 0 and 1 use the reset state: acquisition, origin (64, 64), and the
+``ACQUIRE`` is read when the outcome is formed, up to 418 cycles after the
+batch's last event. A write made while no events are in flight therefore sets
+the acquisition circle from batch index + 2 of the last closed batch if it
+reaches the core before that batch's outcome is formed, and from index + 3 if
+it reaches it after. Which of the two applies is free when the write meets
+the outcome. Batches 0 and 1 use the reset state: acquisition, origin (64, 64), and the
 circle of radius 24 around (128, 96), which is also the last accepted conic
 until a fit is accepted. The intake holds the first event of batch b + 2 until
 the outcome of batch b exists, so the result never depends on timing.
@@ -491,9 +496,29 @@ so a pupil under 6 px at the window centre is never acquired. A radius-10
 pupil in 5 to 15% noise is acquired slowly with the reset values: in 25 of
 27 such runs in the model a fit after the twelfth batch is more than 1 px off
 or the tracker takes edge events. Set ``ACQUIRE`` to the expected radius and
-the acquisition band to about 8 px for a small pupil. With 10 and 8 px, 21 of
-the 27 runs are within 1 px from the twelfth batch on, the rest within
-2.1 px, and none takes an event.
+the acquisition band to about 8 px for a small pupil whose centre lies within
+about 20 px of the window centre. With 10 and 8 px, 21 of the 27 runs are
+within 1 px from the twelfth batch on, the rest within 2.1 px, and none takes
+an event.
+
+The acquisition circle is centred on the window centre, which the origin
+clamp keeps at least 64 px from the left and right edges and 32 px from the
+top and bottom, and with an 8 px band only edge points within about 16 px of
+the circle are weighted. Near the left and right edges, keep the reset
+values. The model's script ``acquire_limit.py`` runs a still, clean pupil for
+30 batches from a core reset and counts it as held when the last 10 fits are
+accepted within 1 px:
+
+* At y = 96.4, with ``ACQUIRE`` at the radius and an 8 px band, pupils of
+  radius 11 to 18 px are held within 0.12 px up to 25.7 px left of the
+  window centre. Radius 15 is lost from 27.7 px on, and radii 14 and 16 to
+  17.3 from 29.7 px on.
+* A pupil of radius 11 to 18 px centred 5 px plus its radius from any corner
+  (radius 17.3 at (22.3, 168.7), for example) is never held with those
+  values. Its batches are rejected with codes 1, 3 or 6, or accepted 9 to
+  12 px off, and the batch mean puts the window back where it was.
+* With the reset values, every one of these corner pupils is held within
+  0.12 px.
 
 Solver schedule
 ~~~~~~~~~~~~~~~
