@@ -82,13 +82,22 @@ set final_route_iterations 30
 # repair left a BUFx24 driving 116 loads at 318.1 ps against 320 ps on the
 # global-route estimate; extracted, its far loads read 360 ps at FF, an
 # AOI21x1 drove 24.5 fF against 23.0 fF, and sign-off's electrical check
-# failed on both.
+# failed on both. With margins of 20% and 10% (layout-8) the same two nets
+# failed: the extracted AOI21x1 net, 105 um long, read 17% or more above its
+# estimate, so the capacitance margin is 25%.
 set route_slew_margin 20
-set route_cap_margin 10
+set route_cap_margin 25
+
+# Bound the fanout, because the repair splits a net only for a fanout or
+# wire length bound. The BUFx24 above, from placement's long-wire repair,
+# was already the largest buffer, so the slew margin left it driving its
+# 116 loads; placement leaves about a hundred such buffers with 64 to 116.
+set route_max_fanout 64
 
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
 reread_constraints
+set_max_fanout $route_max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
