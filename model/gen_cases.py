@@ -65,6 +65,19 @@ CLUSTER_SPOTS = ((124, 96), (132, 100), (124, 104), (132, 108), (140, 104),
 NINTH_SPOT = (148, 100)
 SPOT_EVENTS = 5
 
+# The glint_age run: its seed, the glint's distance outside the pupil's
+# edge, its shares of glint and random events, the batches with and without
+# the glint, the late batches whose packets must show the edge clusters
+# gone, and the largest distance from the edge of an edge cluster
+AGE_SEED = 2
+AGE_GLINT_OFFSET = 22
+AGE_GLINT_SHARE = 0.30
+AGE_RANDOM_SHARE = 0.01
+AGE_GLINT_BATCHES = 20
+AGE_CLEAR_BATCHES = 40
+AGE_LATE_BATCHES = 16
+AGE_EDGE_DISTANCE = 2.0
+
 class Case:
     def __init__(self, name, **options):
         self.name = name
@@ -1150,6 +1163,94 @@ def glint_phases(case):
                          % (case.name, case.notes[-1]))
 
 
+def glint_age():
+    """A glint outside a still pupil at age limit 15, then the pupil alone.
+
+    The glint bends the first fits, so edge events allocate clusters on the
+    edge, and once the fit has followed the pupil their matches no longer
+    reset their age. Every such cluster must then expire.
+    """
+    case = Case("glint_age")
+    scene = StillPupil(AGE_SEED)
+    case.notes.append("circle of radius %.1f px at (%.1f, %.1f), glint at "
+                      "(%d, %d)" % ((scene.radius, scene.cx, scene.cy)
+                                    + scene.glint))
+
+    # Age limit 15, match radius 2, allocation threshold 150
+    set_config(case, glint_radius=2, glint_threshold=150, glint_age=15)
+    if case.model.registers[GLINT] != 0x000F9602:
+        raise ValueError("glint_age: GLINT is 0x%08x"
+                         % case.model.registers[GLINT])
+
+    # Glint for the first batches, then the pupil alone
+    case.batches(scene, AGE_GLINT_BATCHES)
+    scene.glint_share = 0.0
+    case.batches(scene, AGE_CLEAR_BATCHES)
+    case.end()
+
+    # Count the clusters and edge clusters of each packet
+    counts = []
+    for packet in case.model.packets:
+        clusters = packet_clusters(packet)
+        edge = [cluster for cluster in clusters
+                if abs(math.hypot(cluster[0] - scene.cx, cluster[1] - scene.cy)
+                       - scene.radius) <= AGE_EDGE_DISTANCE]
+        counts.append((len(clusters), len(edge)))
+    glint_end = counts[AGE_GLINT_BATCHES - 1]
+    late = counts[-AGE_LATE_BATCHES:]
+    last_edge = max(batch for batch, (_, edge) in enumerate(counts) if edge)
+    case.notes.append("clusters (all, on the edge) at the glint's last batch "
+                      "%s, in the last %d batches %s, last edge cluster in "
+                      "batch %d"
+                      % (glint_end, AGE_LATE_BATCHES, sorted(set(late)),
+                         last_edge))
+    if (len(counts) != AGE_GLINT_BATCHES + AGE_CLEAR_BATCHES
+            or glint_end[0] != 8 or glint_end[1] < 7
+            or any(total == 8 or edge for total, edge in late)):
+        raise ValueError("glint_age: %s" % case.notes[-1])
+    return case
+
+
+class StillPupil:
+    """Edge of a still circle, random pixels and one glint outside the edge."""
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.radius = self.random.uniform(15, 20)
+        self.cx = 128 + self.random.uniform(-1, 1)
+        self.cy = 95 + self.random.uniform(-1, 1)
+        angle = self.random.uniform(0, 2 * math.pi)
+        distance = self.radius + AGE_GLINT_OFFSET
+        self.glint = (round(self.cx + distance * math.cos(angle)),
+                      round(self.cy + distance * math.sin(angle)))
+        self.glint_share = AGE_GLINT_SHARE
+
+    def next(self):
+        roll = self.random.random()
+        if roll < self.glint_share:
+            x = self.glint[0] + self.random.randint(-1, 1)
+            y = self.glint[1] + self.random.randint(-1, 1)
+            return x, y, int(self.random.random() < 0.85)
+        if roll >= 1 - AGE_RANDOM_SHARE:
+            return (self.random.randrange(WIDTH),
+                    self.random.randrange(HEIGHT), self.random.randrange(2))
+        theta = self.random.uniform(0, 2 * math.pi)
+        radius = self.radius + self.random.uniform(-0.6, 0.6)
+        return (round(self.cx + radius * math.cos(theta)),
+                round(self.cy + radius * math.sin(theta)),
+                self.random.randrange(2))
+
+
+def packet_clusters(packet):
+    """Centroids in pixels of the valid clusters of a result packet."""
+    fields = [packet[4], packet[5] >> 32, packet[5] >> 4, packet[6] >> 32,
+              packet[6] >> 4, packet[7] >> 32, packet[7] >> 4,
+              packet[8] >> 32]
+    mask = packet[0] >> 13 & 0xFF
+    return [((field >> 16 & 0xFFF) / 16, (field >> 4 & 0xFFF) / 16)
+            for index, field in enumerate(fields) if mask >> index & 1]
+
+
 RUNS = {
     "workload": workload,
     "bist": bist,
@@ -1163,6 +1264,7 @@ RUNS = {
     "radius": radius,
     "camera": camera,
     "one_bank": one_bank,
+    "glint_age": glint_age,
 }
 
 
