@@ -297,6 +297,51 @@ def test_cluster_in_the_band_expires():
     assert valid == [(200, 60)], valid
 
 
+def saturated_expiry_close(limit):
+    """Close after a refresh that expires a cluster whose age saturates first."""
+    age = 0
+    for close in range(1, 40):
+        age = min(15, age + 1)
+        if age > limit:
+            return close
+    return None
+
+
+def expiry_close(limit, refreshes):
+    """Close after the last refresh that expires a cluster in the model."""
+    engine = Model()
+    glint = model.RESET_VALUES[model.GLINT] & ~0xF0000 | limit << 16
+    engine.write_register(model.GLINT, glint)
+    strong(engine, 137, 97)
+    assert strong(engine, 137, 97)[0]
+
+    # Refresh the cluster after some closes with a match beyond the band
+    for _ in range(refreshes):
+        engine.close_batch()
+        assert strong(engine, 137, 97, distance=1)[0]
+
+    # Match it within the band only, which leaves its age, until it expires
+    closes = 0
+    while engine.clusters[0].valid:
+        assert closes < 40
+        assert strong(engine, 137, 97, distance=2)[0]
+        engine.close_batch()
+        closes += 1
+    return closes
+
+
+def test_age_limit_expiry_close():
+    print("glints: a cluster expires at close L + 1 after its last refresh")
+    for limit in range(16):
+        for refreshes in ((0,) if limit == 0 else (0, 3)):
+            close = expiry_close(limit, refreshes)
+            assert close == limit + 1, (limit, refreshes, close)
+        if limit < 15:
+            assert close == saturated_expiry_close(limit), limit
+    assert saturated_expiry_close(15) is None
+    print("  limits 0 to 14 as with the saturated age, limit 15 at close 16")
+
+
 def test_settled_after_two_agreeing_fits():
     print("solver: two accepted fits of one depth settle the gate")
     case = tracked_pupil(10, 128, 96, batches=4)
