@@ -70,12 +70,14 @@ R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low
                                                                                        within the match radius. In acquisition a strong event
                                                                                        with no match is held out of the fit. A match resets the
                                                                                        age only while tracking with wd at most 1 (R22).
-R22    A glint-free pupil allocates clusters on its own edge after a jump,   high      A match resets a cluster's age only while tracking with wd  model tests, bench run          RTL passes, bench-3
-       a size change or a noisy start, and edge events keep them valid for             at most 1, so a cluster in the band expires after the age   reacquire (size change and
-       good (radius-10 pupil after a 12 px jump: 6 clusters; 40 to 10 px:              limit. Allocation waits for a settled conic: two accepted   jump phases)
-       6).                                                                             fits in a row whose depths agree within a sixteenth. The
-                                                                                       two batches after a jump still allocate, and those
-                                                                                       clusters take edge events for 14 batches.
+R22    A glint-free pupil allocates clusters on its own edge after a jump,   high      A match resets a cluster's age only while tracking with wd  model tests, bench runs         RTL passes, bench-3 and bench run glint_age
+       a size change or a noisy start, and edge events keep them valid for             at most 1. A cluster expires at the close of the L-th       reacquire (size change and
+       good (radius-10 pupil after a 12 px jump: 6 clusters; 40 to 10 px:              batch after the one that last reset its age, for every age  jump phases) and glint_age
+       6).                                                                             limit L from 0 to 15, so a cluster in the band expires.
+                                                                                       Allocation waits for a settled conic: two accepted fits in
+                                                                                       a row whose depths agree within a sixteenth. The two
+                                                                                       batches after a jump still allocate, and those clusters
+                                                                                       take edge events for 14 batches.
 R23    A glint within twice the band of the edge (4.3 px inside to 7.7 px    high      Partly fixed. The zone and its effect are stated (one       bench run reacquire (glints 7   partly open, bench-3
        outside a radius-10 pupil) is fitted and bends the fit, and from a              glint 4 px outside a tracked radius-10 pupil 0.8 px, two    and 10 px outside the edge);
        core reset it can bend the first fit and lock the gate onto a wrong             2.4 px), edge clusters expire (R22), and glints from 7 px   lock from a core reset not

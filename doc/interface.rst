@@ -228,7 +228,10 @@ index  name              type   fields (reset value)
                                 [23:16] minimum fitted events per batch (32),
                                 [26:24] forgetting shift k (1), 0 is taken as 1
 0x05   ``GLINT``         RW     [3:0] match radius in pixels (3), [15:8] allocation threshold
-                                of the surface value (224), [19:16] age limit in batches (6)
+                                of the surface value (224), [19:16] age limit L in batches (6),
+                                so a glint cluster expires at the close of the L-th batch after
+                                the one that last reset its age (Pupil tracker plan, section
+                                "Glints")
 0x06   ``ACQUIRE``       RW     [7:0] acquisition circle radius in pixels (24)
 0x08   ``EVENTS``        RC     events accepted (y at most 191)
 0x09   ``REJECTED``      RC     events accepted with y above 191

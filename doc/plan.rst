@@ -215,11 +215,13 @@ its polarity is 1 and s is at least the allocation threshold.
 
 An event that matches or allocates is taken by the tracker and counted in
 ``GLINTED``. A taken or held event has weight 0. After the last event of a
-batch, the age of every valid cluster rises by one (saturating at 15), a
-cluster whose age is then above the age limit becomes invalid, and both
+batch, a valid cluster whose age is at or above the age limit L becomes
+invalid, the age of every cluster that stays valid rises by one, and both
 candidate entries become invalid. The clusters are then copied into the
 snapshot of that batch, kept for two batches so that result packet b can
-read it.
+read it. A cluster whose age was last set to 0 in batch n is therefore valid
+in the snapshots of batches n to n + L - 1 and expires at the close of batch
+n + L, for every limit from 0 to 15.
 
 At the full event rate one 8 us timestamp code spans about 4,000 events, so
 the pupil's own edge pixels reach the allocation threshold as a glint's do.
@@ -240,11 +242,11 @@ its strong edge events would then allocate clusters on the edge, so
 allocation waits for the settled flag. After a jump the two batches that
 still use the old conic can allocate on the new edge all the same. Such a
 cluster lies in the band once the fit has followed the pupil, its matches no
-longer reset its age, and it expires after the age limit. The same holds in
-acquisition, where no match resets the age. In the model the clusters of a
-radius-10 pupil that jumps by 12 px take edge events for 14 batches, and
-those of a pupil that shrinks from 40 to 10 px for 11, after which no event
-is taken and no cluster is left.
+longer reset its age, and it expires L batches after the last batch that did.
+The same holds in acquisition, where no match resets the age. In the model
+the clusters of a radius-10 pupil that jumps by 12 px take edge events for
+14 batches, and those of a pupil that shrinks from 40 to 10 px for 11, after
+which no event is taken and no cluster is left.
 
 For the tracker the pupil's edge is the zone where wd > 0, a first-order
 distance of at most twice the band. At the reset band of 3 px it runs from 4.3
@@ -282,9 +284,10 @@ of the event's batch. The tracker registers them, matches and decides in
 cycle 13, and returns taken and held in cycle 14, where the combined weight
 is formed. The clusters and candidate entries take the event's update at the
 end of cycle 14. For the last event of a batch (``glint_last``, in cycle 12
-with ``glint_valid``) the ageing, the invalidation and the clearing of the
+with ``glint_valid``) the invalidation, the ageing and the clearing of the
 candidate entries are registered at the same edge, after that event's own
-update, so a cluster that the last event matches closes the batch with age 1.
+update, so the invalidation reads the age after that event's match, and a
+cluster whose age the match resets closes the batch with age 1.
 The snapshot is copied at the end of cycle 15. Events are at least two cycles
 apart, so the next event, which is matched in its cycle 13, sees every
 update of the event before it and the aged clusters after a batch close.
@@ -944,4 +947,10 @@ camera               camera traffic with gaps, and rst_n alone during continuous
                      then eight glints inside a tracked pupil fill every cluster, a
                      ninth finds none free, and a candidate is left across a core reset
 one_bank             every event in one bank for 70 ms of timestamps
+glint_age            age limit 15 from a core reset, 20 batches of a still pupil of radius
+                     19.8 px with a glint 22 px outside its edge, which bends the first
+                     fits so that clusters are allocated on the edge, then 40 batches
+                     without the glint. At the glint's last batch all eight clusters are
+                     valid and at least seven lie within 2 px of the edge. In the last 16
+                     batches fewer than eight are valid and none lies on the edge
 ===================  =====================================================================
