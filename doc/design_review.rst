@@ -70,10 +70,10 @@ R21    At the full event rate one 8 us timestamp code spans 4,000 events,    low
                                                                                        within the match radius. In acquisition a strong event
                                                                                        with no match is held out of the fit. A match resets the
                                                                                        age only while tracking with wd at most 1 (R22).
-R22    A glint-free pupil allocates clusters on its own edge after a jump,   high      A match resets a cluster's age only while tracking with wd  model tests, bench runs         RTL passes, bench-3 and bench run glint_age
+R22    A glint-free pupil allocates clusters on its own edge after a jump,   high      A match resets a cluster's age only while tracking with wd  model tests, bench runs         RTL passes, bench-3 and bench run camera (age phase)
        a size change or a noisy start, and edge events keep them valid for             at most 1. A cluster expires at the close of the L-th       reacquire (size change and
-       good (radius-10 pupil after a 12 px jump: 6 clusters; 40 to 10 px:              batch after the one that last reset its age, for every age  jump phases) and glint_age
-       6).                                                                             limit L from 0 to 15, so a cluster in the band expires.
+       good (radius-10 pupil after a 12 px jump: 6 clusters; 40 to 10 px:              batch after the one that last reset its age, for every age  jump phases) and camera (age
+       6).                                                                             limit L from 0 to 15, so a cluster in the band expires.     phase)
                                                                                        Allocation waits for a settled conic: two accepted fits in
                                                                                        a row whose depths agree within a sixteenth. The two
                                                                                        batches after a jump still allocate, and those clusters

@@ -945,12 +945,13 @@ radius               pupils of radius 10 and 40, each held on an acquisition cir
                      centre gives code 2
 camera               camera traffic with gaps, and rst_n alone during continuous traffic,
                      then eight glints inside a tracked pupil fill every cluster, a
-                     ninth finds none free, and a candidate is left across a core reset
+                     ninth finds none free, and a candidate is left across a core reset.
+                     Its age phase follows from a further core reset with age limit 15:
+                     20 batches of a still pupil of radius 19.8 px with a glint 22 px
+                     outside its edge, which bends the first fits so that clusters are
+                     allocated on the edge, then 40 batches without the glint. At the
+                     glint's last batch all eight clusters are valid and at least seven
+                     lie within 2 px of the edge. In the last 16 batches fewer than eight
+                     are valid and none lies on the edge
 one_bank             every event in one bank for 70 ms of timestamps
-glint_age            age limit 15 from a core reset, 20 batches of a still pupil of radius
-                     19.8 px with a glint 22 px outside its edge, which bends the first
-                     fits so that clusters are allocated on the edge, then 40 batches
-                     without the glint. At the glint's last batch all eight clusters are
-                     valid and at least seven lie within 2 px of the edge. In the last 16
-                     batches fewer than eight are valid and none lies on the edge
 ===================  =====================================================================

@@ -65,10 +65,10 @@ CLUSTER_SPOTS = ((124, 96), (132, 100), (124, 104), (132, 108), (140, 104),
 NINTH_SPOT = (148, 100)
 SPOT_EVENTS = 5
 
-# The glint_age run: its seed, the glint's distance outside the pupil's
-# edge, its shares of glint and random events, the batches with and without
-# the glint, the late batches whose packets must show the edge clusters
-# gone, and the largest distance from the edge of an edge cluster
+# The camera run's age phase: its seed, the glint's distance outside the
+# pupil's edge, its shares of glint and random events, the batches with and
+# without the glint, the late batches whose packets must show the edge
+# clusters gone, and the largest distance from the edge of an edge cluster
 AGE_SEED = 2
 AGE_GLINT_OFFSET = 22
 AGE_GLINT_SHARE = 0.30
@@ -989,6 +989,14 @@ def camera():
         raise ValueError("camera: no candidate is left before the core reset")
     case.core_reset()
     case.batches(scene, 3)
+
+    # Check the counters, then add a glint outside a still pupil at age
+    # limit 15 from a core reset
+    case.settle()
+    for index in COUNTERS:
+        case.check(index)
+    case.core_reset()
+    glint_age_phase(case)
     case.end()
     return case
 
@@ -1163,34 +1171,33 @@ def glint_phases(case):
                          % (case.name, case.notes[-1]))
 
 
-def glint_age():
+def glint_age_phase(case):
     """A glint outside a still pupil at age limit 15, then the pupil alone.
 
     The glint bends the first fits, so edge events allocate clusters on the
     edge, and once the fit has followed the pupil their matches no longer
     reset their age. Every such cluster must then expire.
     """
-    case = Case("glint_age")
     scene = StillPupil(AGE_SEED)
-    case.notes.append("circle of radius %.1f px at (%.1f, %.1f), glint at "
-                      "(%d, %d)" % ((scene.radius, scene.cx, scene.cy)
-                                    + scene.glint))
+    case.notes.append("age phase: circle of radius %.1f px at (%.1f, %.1f), "
+                      "glint at (%d, %d)"
+                      % ((scene.radius, scene.cx, scene.cy) + scene.glint))
 
     # Age limit 15, match radius 2, allocation threshold 150
     set_config(case, glint_radius=2, glint_threshold=150, glint_age=15)
     if case.model.registers[GLINT] != 0x000F9602:
-        raise ValueError("glint_age: GLINT is 0x%08x"
-                         % case.model.registers[GLINT])
+        raise ValueError("%s: age phase: GLINT is 0x%08x"
+                         % (case.name, case.model.registers[GLINT]))
 
     # Glint for the first batches, then the pupil alone
+    first = len(case.model.packets)
     case.batches(scene, AGE_GLINT_BATCHES)
     scene.glint_share = 0.0
     case.batches(scene, AGE_CLEAR_BATCHES)
-    case.end()
 
-    # Count the clusters and edge clusters of each packet
+    # Count the clusters and edge clusters of each packet of the phase
     counts = []
-    for packet in case.model.packets:
+    for packet in case.model.packets[first:]:
         clusters = packet_clusters(packet)
         edge = [cluster for cluster in clusters
                 if abs(math.hypot(cluster[0] - scene.cx, cluster[1] - scene.cy)
@@ -1199,16 +1206,15 @@ def glint_age():
     glint_end = counts[AGE_GLINT_BATCHES - 1]
     late = counts[-AGE_LATE_BATCHES:]
     last_edge = max(batch for batch, (_, edge) in enumerate(counts) if edge)
-    case.notes.append("clusters (all, on the edge) at the glint's last batch "
-                      "%s, in the last %d batches %s, last edge cluster in "
-                      "batch %d"
+    case.notes.append("age phase: clusters (all, on the edge) at the glint's "
+                      "last batch %s, in the last %d batches %s, last edge "
+                      "cluster in batch %d"
                       % (glint_end, AGE_LATE_BATCHES, sorted(set(late)),
                          last_edge))
     if (len(counts) != AGE_GLINT_BATCHES + AGE_CLEAR_BATCHES
             or glint_end[0] != 8 or glint_end[1] < 7
             or any(total == 8 or edge for total, edge in late)):
-        raise ValueError("glint_age: %s" % case.notes[-1])
-    return case
+        raise ValueError("%s: %s" % (case.name, case.notes[-1]))
 
 
 class StillPupil:
@@ -1264,7 +1270,6 @@ RUNS = {
     "radius": radius,
     "camera": camera,
     "one_bank": one_bank,
-    "glint_age": glint_age,
 }
 
 

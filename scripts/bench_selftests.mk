@@ -131,7 +131,7 @@ ack-reset-selftest:
 
 # Keep a cluster while its saturated age is within the limit, so that a limit of 15 never expires one
 glint-age-selftest:
-	$(call bad_design_selftest,$@,rtl/glint_tracker.sv,-e 's/(age < cfg_glint_age)/(aged <= cfg_glint_age)/',glint_age,packet [0-9]+ \(batch [0-9]+\) differs from the model)
+	$(call bad_design_selftest,$@,rtl/glint_tracker.sv,-e 's/(age < cfg_glint_age)/(aged <= cfg_glint_age)/',camera,packet [0-9]+ \(batch [0-9]+\) differs from the model)
 
 # Raise the request after a flagged ring reset two cycles late, and expect a passing BIST
 # status in the capture during a core reset
