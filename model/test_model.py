@@ -520,6 +520,7 @@ def test_rules_are_exercised():
     print("cases: the sweep and slot rules change the expected packets")
     for name, options in (("idle_wrap", {"sweep": False}),
                           ("one_bank", {"sweep": False}),
+                          ("sweep_starve", {"sweep": False}),
                           ("window", {"slot_expiry": False}),
                           ("window", {"equal_codes_older": False})):
         failed, packets = replay(name, **options)
@@ -538,6 +539,18 @@ def test_one_bank_wrap_phases():
     # Break each rule in turn, which must change the outcome
     assert gen_cases.one_bank(slot_expiry=False).moved_strong == 0
     assert gen_cases.one_bank(sweep=False).wrap_strong == 1
+
+
+def test_sweep_starve_probes():
+    print("sweep_starve: the probes past the wrap read stale")
+    case = gen_cases.sweep_starve()
+    print("  %d strong, fitted %s" % (case.starve_strong, case.starve_fitted))
+    assert case.starve_strong == 0
+
+    # Without the sweep every probe reads aliased and is held out of the fit
+    starved = gen_cases.sweep_starve(sweep=False)
+    assert starved.starve_strong == 35
+    assert starved.starve_fitted == [0, 0]
 
 
 def test_radius_fractions():
@@ -560,7 +573,8 @@ def test_small_pupil_and_empty_batch():
 
 def test_age_margins():
     print("cases: no read within the margin of half the wrap")
-    for run in (gen_cases.idle_wrap, gen_cases.window):
+    for run in (gen_cases.idle_wrap, gen_cases.window,
+                gen_cases.sweep_starve):
         case = run()
         assert min(case.model.margins) >= gen_cases.AGE_MARGIN, case.name
 
