@@ -47,9 +47,11 @@ R15    No production test covers the read-modify-write merges: the merge     med
        macro input, and March C- bypasses it.                                          registers and gates and written in the next cycle, then     them only by the merge pass,
                                                                                        read back. Mismatches set the fail flag and address, and    and bench runs bist and tap
                                                                                        a merge flag per macro in MBIST_STATUS.
-R16    Every event in one bank at the full rate leaves the sweep no free     medium    One held word per bank: hits need no macro cycle, and the   bench run one_bank              partly open
-       macro cycle, so an entry ages past the wrap.                                    sweep uses them. A stream that never touches the held word
-                                                                                       while it is held still starves the sweep (open weakness).
+R16    Every event in one bank at the full rate leaves the sweep no free     medium    Each bank holds one word whose hits need no macro cycle,    bench runs one_bank and         mended, RTL passes
+       macro cycle, so an entry ages past the wrap.                                    and the sweep uses the cycles they free. A bank whose       sweep_starve
+                                                                                       sweep has found no free cycle for a whole code holds
+                                                                                       evt_ready low until the sweep takes a word (12 cycles at
+                                                                                       most), so every bank is swept at least one word per code.
 R17    rst_n clears the camera valid flops, so about 100 beats vanish while  medium    The two valid flops have no reset; two clocks with a known  bench run camera                passes, bench-1
        the camera keeps sending.                                                       input flush them.
 R18    Slot times alias: equal codes keep a foreign byte, and a slot older   medium    Equal codes count as older; a scan clears each slot's       bench run window                passes, bench-1
@@ -134,6 +136,10 @@ four-state-1). R13 passed on run
 layout-3: signoff's drop at workload power is 1.15% (limit 2.4%), and the
 project's figure at 1.25 times the larger power is 1.44% (limit 3%). R15 is closed by its own fault campaign,
 which the covering column names.
+
+R16 passes the bench runs one_bank and sweep_starve on the RTL with the sweep
+hold. No run in runs/ records it yet, and no layout of that RTL has passed
+sign-off.
 
 R20 to R30 pass on run bench-3: the changed RTL equals the model bit for bit in
 all twelve bench runs, and the released RTL fails the runs that cover R20 and

@@ -64,8 +64,8 @@ An event is taken in the cycle where ``evt_valid`` and ``evt_ready`` are both
 high. The source may change ``evt_data`` or drop ``evt_valid`` only after a
 transfer, as usual for a valid/ready port. ``evt_ready`` is never high in two
 consecutive cycles, so at most one event is taken every two cycles, and it is
-high in every other cycle while the block is running, whatever the addresses
-of the events. It stays low:
+high in every other cycle while the block is running, except in the cases
+below. It stays low:
 
 * while the core is in reset and during the memory initialization pass that
   follows every core reset and every BIST run (2,048 cycles plus a few);
@@ -74,6 +74,15 @@ of the events. It stays low:
   the previous one is not finished. At the full event rate this never happens,
   because the solver finishes within one batch period (see the plan, section
   "Solver schedule").
+* for at most 12 cycles in a row when the age sweep of a timestamp bank has
+  had no free cycle for a whole timestamp code (8 us of the time base). Only a
+  stream that keeps one bank busy in every cycle does this, for example when
+  you send every event to one band of 32 columns (equal x[7:5]) and seldom
+  send two events to the same pixel within a few events. At 1 GHz with
+  TIMEBASE 1000 such a stream loses at most 12 cycles in 8,000 (0.15%), and a
+  bench probe measured 0.05% and 2.001 cycles per event. At TIMEBASE 1 it
+  loses 41% of the cycles and runs at 3.4 cycles per event (bench run
+  sweep_starve).
 
 The timestamp is in microseconds and wraps at 65,536 us. Timestamps must not
 decrease by more than the wrap between accepted events. An event with y above

@@ -124,9 +124,42 @@ held word, in which case the word it replaces is written back in the event's
 write cycle. The held word is aged with the macro's words. An event stream
 confined to one bank frees the sweep once in every 2,048 events when its words
 are random, which at 1 GHz is about 8,000 free word cycles in each half wrap,
-enough for four passes over the bank. A stream that never touches the held
-word, while it is held, starves the sweep of that bank; that case is listed in
-the design review as open.
+enough for four passes over the bank.
+
+A stream that never hits the held word while it is held leaves the sweep no
+free cycle at all. Each bank therefore raises a sweep hold when a whole code
+of the time base has passed (bit 0 of the code toggles) without a step of its
+sweep, and keeps the hold until the sweep takes one word. A step taken while
+the hold is high does not count for the next code. The banks' holds are ORed
+into a flop beside the intake, which offers no slot while that flop is high.
+The pipeline drains and the sweep reads, ages and writes back one word, so
+``evt_ready`` stays low for at most 9 cycles. When the code changes in the
+cycle of that step, the hold lasts for one more word and ``evt_ready`` stays
+low for 12 cycles, the longest stretch. The sweep usually takes a further word
+in the free cycles before the next event reaches the macro, and that step
+counts for the next code. A starved bank is thus swept at least one word per
+code, so a pass over its 2,048 words takes at most 2,048 codes, within the
+4,096 codes between the age limit and the wrap.
+
+The cost of the hold depends on the length of a code:
+
+=================  ======  ====================================================
+TIMEBASE           cycles  cost with one bank starved
+                   a code
+=================  ======  ====================================================
+1000 at 1 GHz      8,000   At most 12 cycles a code (0.15% of the cycles). A
+                           bench probe of sweep_starve's walk over bank 3 at
+                           TIMEBASE 1000 measured a 9-cycle stretch in every
+                           other code, 0.05% of the cycles, and 2.001 cycles
+                           per event.
+1                  8       The hold outlasts a code. The bench run
+                           sweep_starve measures a 12-cycle stretch about
+                           every 27 cycles, 41% of the cycles, and 3.4 cycles
+                           per event.
+=================  ======  ====================================================
+
+A stream that lets each bank's sweep take a word in every code never raises
+the hold, and the workload run keeps its two cycles per event.
 
 The time base counts ``clk`` cycles up to ``TIMEBASE`` and then advances a
 16-bit microsecond counter. Every accepted event reloads the counter with its
@@ -944,4 +977,9 @@ camera               camera traffic with gaps, and rst_n alone during continuous
                      then eight glints inside a tracked pupil fill every cluster, a
                      ninth finds none free, and a candidate is left across a core reset
 one_bank             every event in one bank for 70 ms of timestamps
+sweep_starve         every event in bank 3 at the full rate at TIMEBASE 1, each word met
+                     again only after the other 1,023, so no event hits the held word.
+                     35 probes fired again 8,492 codes after their first event read stale
+                     (surface value 150, not strong), and the two batches that hold them
+                     fit 18 and 17 events
 ===================  =====================================================================
