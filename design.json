@@ -82,8 +82,7 @@
       "+test=window",
       "+test=radius",
       "+test=camera",
-      "+test=one_bank",
-      "+test=sweep_starve"
+      "+test=one_bank"
     ]
   },
   "spec": "doc/plan.rst",

@@ -148,18 +148,24 @@ TIMEBASE           cycles  cost with one bank starved
                    a code
 =================  ======  ====================================================
 1000 at 1 GHz      8,000   At most 12 cycles a code (0.15% of the cycles). A
-                           bench probe of sweep_starve's walk over bank 3 at
-                           TIMEBASE 1000 measured a 9-cycle stretch in every
-                           other code, 0.05% of the cycles, and 2.001 cycles
-                           per event.
-1                  8       The hold outlasts a code. The bench run
-                           sweep_starve measures a 12-cycle stretch about
-                           every 27 cycles, 41% of the cycles, and 3.4 cycles
-                           per event.
+                           bench probe of the walk over bank 3 that one_bank
+                           runs in its starved phase, at TIMEBASE 1000,
+                           measured a 9-cycle stretch in every other code,
+                           0.05% of the cycles, and 2.001 cycles per event.
+1                  8       The hold outlasts a code. In the starved phase of
+                           the bench run one_bank a bench probe measures a
+                           12-cycle stretch about every 27 cycles, 41% of the
+                           cycles, and 3.4 cycles per event.
 =================  ======  ====================================================
 
 A stream that lets each bank's sweep take a word in every code never raises
 the hold, and the workload run keeps its two cycles per event.
+
+The hold keeps the ages right at the cost of event rate, so the sustained
+rate of one event every two cycles that the requirements ask for is not met
+exactly for a stream that starves a bank. At 1 GHz with TIMEBASE 1000 such a
+stream gets that rate only to within about 0.05% (0.15% at worst). At
+TIMEBASE 1 it loses about 41% of the event port's cycles.
 
 The time base counts ``clk`` cycles up to ``TIMEBASE`` and then advances a
 16-bit microsecond counter. Every accepted event reloads the counter with its
@@ -976,10 +982,10 @@ radius               pupils of radius 10 and 40, each held on an acquisition cir
 camera               camera traffic with gaps, and rst_n alone during continuous traffic,
                      then eight glints inside a tracked pupil fill every cluster, a
                      ninth finds none free, and a candidate is left across a core reset
-one_bank             every event in one bank for 70 ms of timestamps
-sweep_starve         every event in bank 3 at the full rate at TIMEBASE 1, each word met
-                     again only after the other 1,023, so no event hits the held word.
-                     35 probes fired again 8,492 codes after their first event read stale
-                     (surface value 150, not strong), and the two batches that hold them
-                     fit 18 and 17 events
+one_bank             every event in one bank for 70 ms of timestamps. Then, in a starved
+                     phase from a core reset, every event in bank 3 at the full rate at
+                     TIMEBASE 1, each word met again only after the other 1,023, so no
+                     event hits the held word. 35 probes fired again 8,492 codes after
+                     their first event read stale (surface value 150, not strong), and
+                     the two batches that hold them fit 18 and 17 events
 ===================  =====================================================================

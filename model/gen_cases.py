@@ -66,9 +66,10 @@ CLUSTER_SPOTS = ((124, 96), (132, 100), (124, 104), (132, 108), (140, 104),
 NINTH_SPOT = (148, 100)
 SPOT_EVENTS = 5
 
-# The sweep_starve run: the stride of its walk over the 1,024 words of bank 3
-# in rows 96 to 127, the events per probe in its two firings, the wait after
-# the first firing, and the fitted range of each batch that holds the second
+# The one_bank run's starved phase: the stride of its walk over the 1,024
+# words of bank 3 in rows 96 to 127, the events per probe in its two firings,
+# the wait after the first firing, and the fitted range of each batch that
+# holds the second
 STARVE_STRIDE = 331
 STARVE_SPACING = (7, 5)
 STARVE_WAIT = 65536 + 2400
@@ -1108,13 +1109,16 @@ def one_bank(**options):
                       % (case.moved_strong,
                          case.model.timestamps[pixel][1] - written,
                          case.wrap_strong))
+
+    # Walk bank 3 from a core reset without a held-word hit
+    starve_phase(case, not options)
     case.end()
     return case
 
 
-def sweep_starve(**options):
-    case = Case("sweep_starve", **options)
-    case.wait(64)
+def starve_phase(case, checked):
+    case.settle()
+    case.core_reset()
     case.write(SURFACE, 150 | 40 << 8 | 15 << 16)
     case.write(GLINT, 3 | 200 << 8 | 6 << 16)
     case.write(GATE, 3 | 1 << 8 | 255 << 16 | 1 << 24)
@@ -1168,10 +1172,10 @@ def sweep_starve(**options):
     case.starve_fitted = [outcome[2]
                           for outcome in case.model.outcomes[first:first + 2]]
     origins = [(gate.wx0, gate.wy0) for gate in gates]
-    case.notes.append("%d probes of bank 3, window origins %s before their "
-                      "firings; fired again %d to %d us after the first: %d "
-                      "strong, surface values %s, fitted %s in the two "
-                      "batches that hold them"
+    case.notes.append("starved phase: %d probes of bank 3, window origins %s "
+                      "before their firings; fired again %d to %d us after "
+                      "the first: %d strong, surface values %s, fitted %s in "
+                      "the two batches that hold them"
                       % (len(probes), origins, min(ages), max(ages),
                          case.starve_strong, case.starve_surface,
                          case.starve_fitted))
@@ -1180,14 +1184,12 @@ def sweep_starve(**options):
     low, high = STARVE_FITTED
     aligned = all((gate.wx0, gate.wy0, gate.conic) == (wx0, wy0, circle)
                   for gate in gates)
-    if not options and (not aligned or case.starve_strong
-                        or case.starve_surface != [150]
-                        or sum(case.starve_fitted) != len(probes)
-                        or not all(low <= fitted <= high
-                                   for fitted in case.starve_fitted)):
-        raise ValueError("sweep_starve: %s" % case.notes[-1])
-    case.end()
-    return case
+    if checked and (not aligned or case.starve_strong
+                    or case.starve_surface != [150]
+                    or sum(case.starve_fitted) != len(probes)
+                    or not all(low <= fitted <= high
+                               for fitted in case.starve_fitted)):
+        raise ValueError("one_bank: %s" % case.notes[-1])
 
 
 def strong_events(case):
@@ -1250,7 +1252,6 @@ RUNS = {
     "radius": radius,
     "camera": camera,
     "one_bank": one_bank,
-    "sweep_starve": sweep_starve,
 }
 
 

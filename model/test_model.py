@@ -520,7 +520,6 @@ def test_rules_are_exercised():
     print("cases: the sweep and slot rules change the expected packets")
     for name, options in (("idle_wrap", {"sweep": False}),
                           ("one_bank", {"sweep": False}),
-                          ("sweep_starve", {"sweep": False}),
                           ("window", {"slot_expiry": False}),
                           ("window", {"equal_codes_older": False})):
         failed, packets = replay(name, **options)
@@ -541,14 +540,14 @@ def test_one_bank_wrap_phases():
     assert gen_cases.one_bank(sweep=False).wrap_strong == 1
 
 
-def test_sweep_starve_probes():
-    print("sweep_starve: the probes past the wrap read stale")
-    case = gen_cases.sweep_starve()
+def test_one_bank_starved_phase():
+    print("one_bank: the probes of the starved phase read stale past the wrap")
+    case = gen_cases.one_bank()
     print("  %d strong, fitted %s" % (case.starve_strong, case.starve_fitted))
     assert case.starve_strong == 0
 
     # Without the sweep every probe reads aliased and is held out of the fit
-    starved = gen_cases.sweep_starve(sweep=False)
+    starved = gen_cases.one_bank(sweep=False)
     assert starved.starve_strong == 35
     assert starved.starve_fitted == [0, 0]
 
@@ -573,8 +572,7 @@ def test_small_pupil_and_empty_batch():
 
 def test_age_margins():
     print("cases: no read within the margin of half the wrap")
-    for run in (gen_cases.idle_wrap, gen_cases.window,
-                gen_cases.sweep_starve):
+    for run in (gen_cases.idle_wrap, gen_cases.window, gen_cases.one_bank):
         case = run()
         assert min(case.model.margins) >= gen_cases.AGE_MARGIN, case.name
 

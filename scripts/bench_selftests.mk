@@ -131,7 +131,7 @@ ack-reset-selftest:
 
 # Offer slots whatever the sweep holds, so that a bank busy in every cycle starves its sweep
 sweep-hold-selftest:
-	$(call bad_design_selftest,$@,rtl/evt_intake.sv,-e 's/~sweep_hold & //',sweep_starve,packet [0-9]+ \(batch [0-9]+\) differs from the model)
+	$(call bad_design_selftest,$@,rtl/evt_intake.sv,-e 's/~sweep_hold & //',one_bank,packet [0-9]+ \(batch [0-9]+\) differs from the model)
 
 # Raise the request after a flagged ring reset two cycles late, and expect a passing BIST
 # status in the capture during a core reset
