@@ -585,6 +585,18 @@ def test_one_bank_wrap_phases():
     assert gen_cases.one_bank(sweep=False).wrap_strong == 1
 
 
+def test_one_bank_starved_phase():
+    print("one_bank: the probes of the starved phase read stale past the wrap")
+    case = gen_cases.one_bank()
+    print("  %d strong, fitted %s" % (case.starve_strong, case.starve_fitted))
+    assert case.starve_strong == 0
+
+    # Without the sweep every probe reads aliased and is held out of the fit
+    starved = gen_cases.one_bank(sweep=False)
+    assert starved.starve_strong == 35
+    assert starved.starve_fitted == [0, 0]
+
+
 def test_radius_fractions():
     print("radius: fitted fractions at radius 10 and 40")
     small, large = gen_cases.radius().fractions
@@ -605,7 +617,7 @@ def test_small_pupil_and_empty_batch():
 
 def test_age_margins():
     print("cases: no read within the margin of half the wrap")
-    for run in (gen_cases.idle_wrap, gen_cases.window):
+    for run in (gen_cases.idle_wrap, gen_cases.window, gen_cases.one_bank):
         case = run()
         assert min(case.model.margins) >= gen_cases.AGE_MARGIN, case.name
 

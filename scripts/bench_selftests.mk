@@ -13,7 +13,7 @@ PROBE_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-li
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	-j $(BENCH_PROBE_THREADS) --top-module pupil_tracker_tb -o bench
 BENCH_SELFTESTS := solver-range-selftest cross-ack-selftest ring-ack-selftest ack-reset-selftest case-input-selftest \
-	glint-age-selftest
+	glint-age-selftest sweep-hold-selftest
 
 .PHONY: bench-probes bench-selftests $(BENCH_SELFTESTS) probe-run probe-cut-check
 
@@ -132,6 +132,10 @@ ack-reset-selftest:
 # Keep a cluster while its saturated age is within the limit, so that a limit of 15 never expires one
 glint-age-selftest:
 	$(call bad_design_selftest,$@,rtl/glint_tracker.sv,-e 's/(age < cfg_glint_age)/(aged <= cfg_glint_age)/',camera,packet [0-9]+ \(batch [0-9]+\) differs from the model)
+
+# Offer slots whatever the sweep holds, so that a bank busy in every cycle starves its sweep
+sweep-hold-selftest:
+	$(call bad_design_selftest,$@,rtl/evt_intake.sv,-e 's/~sweep_hold & //',one_bank,packet [0-9]+ \(batch [0-9]+\) differs from the model)
 
 # Raise the request after a flagged ring reset two cycles late, and expect a passing BIST
 # status in the capture during a core reset
