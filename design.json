@@ -82,7 +82,8 @@
       "+test=window",
       "+test=radius",
       "+test=camera",
-      "+test=one_bank"
+      "+test=one_bank",
+      "+test=tap_reset"
     ]
   },
   "spec": "doc/plan.rst",

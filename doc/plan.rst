@@ -910,6 +910,10 @@ bist                 March C- and the merge pass on all twelve macros pass, stat
                      over the TAP
 tap                  alternating bits through BYPASS, IDCODE, BIST started and read back,
                      an injected stuck bit found at its address
+tap_reset            TAP resets from Exit1-DR, Shift-DR, Pause-DR and Exit2-DR, each with
+                     111 shifted into MBIST_CTRL and ``tck`` stopped there, while events
+                     flow at the full rate: no BIST run starts, the status of the BIST
+                     before them is kept, and the packets match the model
 reacquire            a pupil far from the reset conic, and one that jumps out of the window,
                      then, each from a core reset, the workload's sustained burst without
                      glints (GLINTED 0, no cluster) and the same pupil and noise events with

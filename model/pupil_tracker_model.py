@@ -16,6 +16,7 @@ ACCESS_RING_RESET = 11
 ACCESS_BOTH_RESET = 12
 TAP_STATUS = 13
 ACK_RESET = 14
+TAP_RESET = 15
 
 # Register indices
 ID = 0x00
@@ -665,7 +666,8 @@ class Model:
         elif op == RING_CHECK:
             self.cycle += RING_ACCESS_CYCLES
             return self.read_register(arg >> 32 & 0xFF)
-        elif op == WAIT:
+        elif op in (WAIT, TAP_RESET):
+            # The bench plays a TAP reset beside the next operations, and the core never sees it
             pass
         elif op == BIST:
             self.cycle += BIST_CYCLES

@@ -23,11 +23,20 @@ module pupil_tracker_tb;
   localparam int OP_ACCESS_BOTH_RESET = 12;
   localparam int OP_TAP_STATUS        = 13;
   localparam int OP_ACK_RESET         = 14;
+  localparam int OP_TAP_RESET         = 15;
 
   // Minimum reset lengths
   localparam int RING_RESET_MIN = 8;
   localparam int CORE_RESET_MIN_CLK = 64;
   localparam int CORE_RESET_MIN_RING = 4;
+
+  // Longest evt_ready low time with no BIST run or core reset asked. A solver backlog
+  // can hold evt_ready for up to one solve, about 420 cycles.
+  localparam int EVT_STALL_LIMIT = 600;
+
+  // TAP reset from a DR state: tck stop length in tck periods (0.5 to 3.5 us)
+  localparam int TCK_STOP_MIN = 25;
+  localparam int TCK_STOP_MAX = 175;
 
   // TAP instructions and states
   localparam logic [3:0] IR_EXTEST       = 4'b0000;
@@ -149,9 +158,15 @@ module pupil_tracker_tb;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
+  // Hold tck low while it is stopped, on the same grid of edges
+  bit tck_stopped = 1'b0;
+
   initial begin
     #7.3;
-    forever #10.0 tck = ~tck;
+    forever begin
+      #10.0;
+      if (tck || !tck_stopped) tck = ~tck;
+    end
   end
 
   // Run state
@@ -250,6 +265,7 @@ module pupil_tracker_tb;
   int          power_up_threads = 0;
   int          access_threads = 0;
   int          reset_threads = 0;
+  int          tap_threads = 0;
 
   // TAP tracking
   logic [4:0]  tms_history = '0;
@@ -265,6 +281,14 @@ module pupil_tracker_tb;
   int          tap_scans = 0;
   logic        capture_rst_n = 1'b1;
   int          capture_rst_low = 0;
+  int          tap_dr_resets = 0;
+  logic [43:0] tap_reset_arg = '0;
+
+  // Event port stalls
+  bit          bist_asked = 1'b0;
+  bit          stall_excused = 1'b1;
+  int          evt_stall = 0;
+  int          evt_stall_worst = 0;
 
   // Stuck-bit expectation
   string       stuck_instance = "";
@@ -285,7 +309,9 @@ module pupil_tracker_tb;
              ops_done, op_count, packets_checked, expected_packets, packets_discarded, batches_total, event_transfers);
     $display("summary: %0d core resets, %0d orphan beats, %0d camera beats in, %0d out, %0d during core reset",
              core_resets, orphan_beats, cam_beats_in, cam_beats_out, cam_beats_in_reset);
-    $display("summary: %0d ring accesses, %0d TAP scans", ring_accesses, tap_scans);
+    $display("summary: %0d ring accesses, %0d TAP scans, %0d TAP resets from a DR state", ring_accesses, tap_scans,
+             tap_dr_resets);
+    $display("summary: longest evt_ready low time with no BIST or core reset asked %0d clk cycles", evt_stall_worst);
     if (packet_mismatches > 0)
       $display("BENCH FAIL: %0d of %0d packets differ from the model", packet_mismatches, packets_checked);
     if (error_count == 0 && packet_mismatches == 0 && packets_checked == expected_packets)
@@ -383,6 +409,7 @@ module pupil_tracker_tb;
       OP_ACCESS_BOTH_RESET: return "ACCESS_BOTH_RESET";
       OP_TAP_STATUS:        return "TAP_STATUS";
       OP_ACK_RESET:         return "ACK_RESET";
+      OP_TAP_RESET:         return "TAP_RESET";
       default:              return "unknown";
     endcase
   endfunction
@@ -514,6 +541,18 @@ module pupil_tracker_tb;
         fail("evt_ready high in two consecutive cycles");
       if (evt_ready && rst_low_count >= RESET_REACTION)
         fail("evt_ready high during core reset");
+
+      // Excuse a stall from a core reset or a BIST start until evt_ready is next high
+      if (!rst_n || bist_asked) stall_excused = 1'b1;
+      else if (evt_ready) stall_excused = 1'b0;
+      if (evt_ready || stall_excused) begin
+        evt_stall = 0;
+      end else begin
+        evt_stall++;
+        if (evt_stall > evt_stall_worst) evt_stall_worst = evt_stall;
+        if (evt_stall == EVT_STALL_LIMIT)
+          fail($sformatf("evt_ready low for %0d clk cycles with no BIST or core reset asked", evt_stall));
+      end
       if (evt_valid && evt_ready && rst_n) begin
         event_transfers++;
         if (evt_data[15:8] <= 8'd191) begin
@@ -999,6 +1038,7 @@ module pupil_tracker_tb;
   task automatic bist_run(logic order, bit expect_pass, bit reset_tap_in_run);
     logic [191:0] status;
     int           polls;
+    bist_asked = 1'b1;
     tap_begin();
     tap_idle(1);
     mbist_ctrl_write({1'b1, order, 1'b0});
@@ -1034,6 +1074,58 @@ module pupil_tracker_tb;
     bist_status_check(status, expect_pass);
     mbist_ctrl_write({1'b0, order, 1'b0});
     wait_evt_ready();
+    bist_asked = 1'b0;
+  endtask
+
+  // Shift 111 into MBIST_CTRL, stop tck in a DR state, then reset the TAP with TMS high.
+  // Every such path passes Update-DR with TMS high, and no BIST run may start.
+  task automatic tap_reset_from_dr(logic [1:0] stop_state, int stop_periods, int high_cycles);
+    logic       unused;
+    logic [2:0] captured;
+    logic [3:0] expected_state;
+    string      state_name;
+    int         events_before;
+    events_before = event_transfers;
+    case (stop_state)
+      2'd0: begin expected_state = TAP_EXIT1_DR; state_name = "Exit1-DR"; end
+      2'd1: begin expected_state = TAP_SHIFT_DR; state_name = "Shift-DR"; end
+      2'd2: begin expected_state = TAP_PAUSE_DR; state_name = "Pause-DR"; end
+      default: begin expected_state = TAP_EXIT2_DR; state_name = "Exit2-DR"; end
+    endcase
+    tap_begin();
+    tap_idle(1);
+    ir_scan(IR_MBIST_CTRL);
+
+    // Shift 111 and leave Shift-DR on the last bit, unless Shift-DR is the stop state
+    captured = '0;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i < 3; i++) tap_cycle(i == 2 && expected_state != TAP_SHIFT_DR, 1'b1, captured[i]);
+    if (captured != mbist_ctrl_shadow)
+      fail($sformatf("MBIST_CTRL captured %03b, last written %03b", captured, mbist_ctrl_shadow));
+
+    // Go on to Pause-DR and Exit2-DR
+    if (expected_state == TAP_PAUSE_DR || expected_state == TAP_EXIT2_DR) begin
+      tap_cycle(1'b0, 1'b1, unused);
+      tap_cycle(1'b0, 1'b1, unused);
+    end
+    if (expected_state == TAP_EXIT2_DR) tap_cycle(1'b1, 1'b1, unused);
+    if (tap_state != expected_state)
+      fail($sformatf("TAP in state %0d before the tck stop, expected %s", tap_state, state_name));
+
+    // Stop tck, then reset with TDI high, so that a Shift-DR pass keeps 111
+    tck_stopped = 1'b1;
+    #(20.0 * stop_periods);
+    tck_stopped = 1'b0;
+    for (int i = 0; i < high_cycles; i++) tap_cycle(1'b1, 1'b1, unused);
+    mbist_ctrl_shadow = '0;
+    tap_cycle(1'b0, 1'b0, unused);
+    if (tap_state != TAP_IDLE)
+      fail($sformatf("TAP in state %0d after the TAP reset, expected Run-Test/Idle", tap_state));
+    tap_dr_resets++;
+    $display("TAP_RESET: 111 shifted, tck stopped in %s for %0d periods, then %0d cycles with TMS high, %0d events taken meanwhile",
+             state_name, stop_periods, high_cycles, event_transfers - events_before);
   endtask
 
   // Tap run: instructions, pad ring controls and a BIST with the injected fault
@@ -1424,6 +1516,7 @@ module pupil_tracker_tb;
   task automatic end_run();
     logic [31:0] fitted;
     logic [31:0] dropped;
+    wait (tap_threads == 0);
     while (packets_checked < expected_packets) @(posedge clk);
     repeat (64) @(posedge clk);
     #(drive_delay);
@@ -1538,6 +1631,7 @@ module pupil_tracker_tb;
         end
         OP_BIST: begin
           op_deadline = cycle + gap_cycles + 200000;
+          wait (tap_threads == 0);
           if (stuck_macro >= 0 && arg[1])
             $display("BIST: the injected stuck bit overrides the expected pass");
           bist_run(arg[0], arg[1] && stuck_macro < 0, 1'b0);
@@ -1595,6 +1689,7 @@ module pupil_tracker_tb;
           clk_align();
         end
         OP_TAP_STATUS: begin
+          wait (tap_threads == 0);
           status_capture(arg[2], arg[1:0]);
           if (arg[2]) wait_evt_ready();
           else clk_align();
@@ -1602,6 +1697,22 @@ module pupil_tracker_tb;
         OP_ACK_RESET: begin
           ack_reset(arg[39:32], arg[31:0], int'(arg[43:40]));
           clk_align();
+        end
+        OP_TAP_RESET: begin
+          // Play the TAP reset beside the operations that follow, so that events flow through it
+          wait (tap_threads == 0);
+          if (arg[3:2] > 2'd2 || int'(arg[15:8]) < TCK_STOP_MIN || int'(arg[15:8]) > TCK_STOP_MAX) begin
+            fail($sformatf("TAP_RESET argument 0x%0h out of range", arg));
+          end else begin
+            tap_reset_arg = arg;
+            tap_threads = 1;
+            fork
+              begin
+                tap_reset_from_dr(tap_reset_arg[1:0], int'(tap_reset_arg[15:8]), 5 + int'(tap_reset_arg[3:2]));
+                tap_threads--;
+              end
+            join_none
+          end
         end
         default: begin
           fail($sformatf("unknown operation code %0d in line %0d", code, op_index));
