@@ -12,7 +12,8 @@ PROBE_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 PROBE_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	-j $(BENCH_PROBE_THREADS) --top-module pupil_tracker_tb -o bench
-BENCH_SELFTESTS := solver-range-selftest cross-ack-selftest ring-ack-selftest ack-reset-selftest case-input-selftest
+BENCH_SELFTESTS := solver-range-selftest cross-ack-selftest ring-ack-selftest ack-reset-selftest case-input-selftest \
+	tap-update-selftest
 
 .PHONY: bench-probes bench-selftests $(BENCH_SELFTESTS) probe-run probe-cut-check
 
@@ -127,6 +128,12 @@ ring-ack-selftest:
 RING_NO_RETRY_SED := -e '/end else if (ready_sync && !ack_sync) begin/,/end/{s/cross_req <= 1.b1;/ack_pulse <= ready_sync;/;s/state <= REQUEST;/state <= RELEASE;/}'
 ack-reset-selftest:
 	$(call bad_design_selftest,$@,rtl/ring_port.sv,$(RING_NO_RETRY_SED),resets,\(ACK_RESET\): SURFACE read back)
+
+# Apply an MBIST_CTRL update in Update-DR whatever TMS is, so that a TAP reset
+# through Update-DR raises the start level for two tck cycles
+TAP_UPDATE_SED := -e '/^      if (tap_tms) begin$$/,/^      end$$/c\      ctrl <= dr_shift[2:0];'
+tap-update-selftest:
+	$(call bad_design_selftest,$@,rtl/tap.sv,$(TAP_UPDATE_SED),tap_reset,evt_ready low for [0-9]+ clk cycles with no BIST or core reset asked)
 
 # Raise the request after a flagged ring reset two cycles late, and expect a passing BIST
 # status in the capture during a core reset
