@@ -47,6 +47,8 @@ run_step floorplan_check make check-floorplan
 run_step floorplan_check_selftest make check-floorplan-selftest
 run_step four_state make four-state
 run_step four_state_selftest make four-state-selftest
+run_step tap_controls make tap-controls
+run_step tap_controls_selftest make tap-controls-selftest
 run_step signoff_early signoff_step build/ci/signoff_early run signoff/pupil_tracker.toml --early build/pupil_tracker/5_place.odb -j 8 --out build/signoff/ci_early
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -9,7 +9,7 @@ OWN_DIR ?= $(BUILD_DIR)/own_checks
 OPENROAD ?= openroad -no_init -exit
 
 OWN_CHECKS := check-scan-chains check-slvt-share check-hold-buffers check-final-floorplan check-clock-slew \
-	scan-shift four-state-final
+	scan-shift four-state-final tap-controls-final
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 OWN_SELFTEST_DIR := $(OWN_DIR)/selftest
 OWN_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -130,6 +130,50 @@ four-state-final:
 
 four-state-final-selftest:
 	$(call own_selftest,$@,FOUR_STATE_DIR=$(OWN_SELFTEST_DIR)/four_state scripts/four_state.sh $(FINAL_NETLIST) +no_tms_reset,^FOUR-STATE FAIL (after release|during initialization))
+
+# Boundary register controls driven by flops, on the synthesized netlist by default
+TAP_CONTROLS_NETLIST ?= $(BUILD_DIR)/1_synth.v
+TAP_CONTROLS_DIR := $(OWN_SELFTEST_DIR)/tap_controls
+TAP_DECODE_SED := -e '/^  always_ff @(negedge tck) begin$$/{N;/tap_bsr_capture/{s/always_ff @(negedge tck)/always_comb/;s/<= /= /}}' \
+	-e 's/^\(    tap_bsr_[a-z]*\) <= /\1 = /'
+
+.PHONY: tap-controls tap-controls-selftest
+
+tap-controls:
+	scripts/tap_controls.py $(TAP_CONTROLS_NETLIST)
+
+tap-controls-final:
+	$(call own_check,$@,scripts/tap_controls.py $(FINAL_NETLIST))
+
+# Synthesize the TAP alone
+# $(1) RTL file, $(2) netlist
+define tap_synth
+	@echo "tap-controls-selftest: synthesizing $(1)"
+	@TAP_SOURCE=$(1) TAP_NETLIST=$(2) $(YOSYS) -c scripts/tap_controls_synth.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; echo "tap-controls-selftest: FAILED, cannot synthesize $(1)"; exit 1; }
+endef
+
+# The TAP as it is must pass. With the four controls decoded by logic again it
+# must fail on every port, and so must a netlist with a line it cannot parse
+# and one without tap_bsr_update.
+tap-controls-selftest:
+	@rm -rf $(TAP_CONTROLS_DIR)
+	@mkdir -p $(TAP_CONTROLS_DIR)
+	@sed $(TAP_DECODE_SED) rtl/tap.sv > $(TAP_CONTROLS_DIR)/tap_decoded.sv
+	@test $$(grep -c '^    tap_bsr_[a-z]* = ' $(TAP_CONTROLS_DIR)/tap_decoded.sv) -eq 4 \
+	    || { echo "$@: FAILED, the decoded TAP was not made"; exit 1; }
+	$(call tap_synth,rtl/tap.sv,$(TAP_CONTROLS_DIR)/tap.v)
+	$(call tap_synth,$(TAP_CONTROLS_DIR)/tap_decoded.sv,$(TAP_CONTROLS_DIR)/tap_decoded.v)
+	@scripts/tap_controls.py $(TAP_CONTROLS_DIR)/tap.v > $(TAP_CONTROLS_DIR)/tap.check.log 2>&1 \
+	    || { cat $(TAP_CONTROLS_DIR)/tap.check.log; echo "$@: FAILED, the TAP as it is failed"; exit 1; }
+	@echo "$@: the TAP as it is passed"
+	$(call own_selftest,$@-decoded,scripts/tap_controls.py $(TAP_CONTROLS_DIR)/tap_decoded.v,^TAP-CONTROLS FAIL: 4 of 4 ports)
+	@sed 's/^endmodule/  always @(negedge tck) tap_bsr_shift <= 1'"'"'b0;\n&/' $(TAP_CONTROLS_DIR)/tap.v > $(TAP_CONTROLS_DIR)/tap_unparsed.v
+	$(call own_selftest,$@-unparsed,scripts/tap_controls.py $(TAP_CONTROLS_DIR)/tap_unparsed.v,^TAP-CONTROLS FAIL: .* not parsed: line [0-9]+)
+	@sed 's/\btap_bsr_update\b/tap_bsr_updated/g' $(TAP_CONTROLS_DIR)/tap.v > $(TAP_CONTROLS_DIR)/tap_no_port.v
+	$(call own_selftest,$@-port,scripts/tap_controls.py $(TAP_CONTROLS_DIR)/tap_no_port.v,^FAIL tap_bsr_update: no output port)
+
+tap-controls-final-selftest: tap-controls-selftest
 
 # Clock latency and skew of every clock, mode and corner, on the final database
 CLOCK_REPORT_DIR ?= $(OWN_DIR)/clock_report

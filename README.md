@@ -111,8 +111,8 @@ runs the bench probes and the merge fault campaign with their self-tests,
 runs `signoff run signoff/pupil_tracker.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through placement (failing on an unconstrained endpoint, an
 SDC object that matches nothing, an illegal macro or an unconnected supply),
-runs the floorplan check and the four-state check with their self-tests, and
-runs `signoff run --early` on the placed database. It ends with a line
+runs the floorplan check, the four-state check and the TAP control check
+with their self-tests, and runs `signoff run --early` on the placed database. It ends with a line
 `N passed, N failed`.
 
 Other targets:
@@ -126,6 +126,7 @@ Other targets:
 | `make cases` | regenerate the bench cases from model/ |
 | `make bench` | signoff's lock, design and bench checks |
 | `make four-state` | Icarus four-state reset check on the synthesized netlist |
+| `make tap-controls` | each of the four `tap_bsr_*` controls driven by a flip-flop, through buffers or inverters only, in the synthesized netlist (`TAP_CONTROLS_NETLIST=` another); `make tap-controls-selftest` its self-test |
 | `make signoff` | `make layout`, then a whole signoff run, the own checks, the IR figure, the merge fault campaign, the bench probes and the hand-off views with their checks |
 | `make handoff` | GDS, netlists, LEF, Liberty models of every mode at SS and FF with their early views, SPEF, per-mode SDC, chain and TAP tables into build/pupil_tracker/handoff/; `make handoff-check` checks them, `make handoff-sdc-report` gives each mode's worst slack under its delivered SDC |
 | `make clock-report` | insertion delay and skew of every clock in every mode at SS and FF, on the final database |
@@ -169,8 +170,10 @@ The project's own checks (scripts/, run by `make own-checks`) cover what
 `signoff` does not measure: chain structure and balance against the chain
 description, SLVT share, hold-buffer area, utilization, aspect and pin sides
 on the final database, clock-path slew where an SDC limits it, a scan shift
-through every chain on the final netlist (Icarus, zero-delay models) and the
-four-state reset check on the final netlist. Each has a self-test that feeds
+through every chain on the final netlist (Icarus, zero-delay models), the
+four-state reset check on the final netlist and the TAP control check, which
+finds a flip-flop behind each boundary register control of the final netlist.
+Each has a self-test that feeds
 it a bad input (`make own-checks-selftest`).
 
 The flow writes the scan chain description beside the database:
