@@ -150,11 +150,12 @@ ports                                  clock       input, maximum     output, ma
 ``scan_out``, ``test_mode``
 =====================================  ==========  =================  =================
 
-``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tck`` and are
-sampled on the next rising edge. ``rst_n`` and ``ring_rst_n`` are asynchronous
-and are bounded inside the block to their synchronizers. In shift and capture
-``test_mode`` routes ``rst_n`` around its synchronizer, and the tester then
-drives it as a ``clk`` input at 40% of the period.
+``tap_tdo``, ``tap_tdo_en`` and the four ``tap_bsr_*`` controls change on the
+falling edge of ``tck`` and are sampled on the next rising edge. ``rst_n`` and
+``ring_rst_n`` are asynchronous and are bounded inside the block to their
+synchronizers. In shift and capture ``test_mode`` routes ``rst_n`` around its
+synchronizer, and the tester then drives it as a ``clk`` input at 40% of the
+period.
 
 Timing models
 -------------
@@ -297,6 +298,10 @@ macros is:
    which is 0 for a macro that passed.
 5. Shift 000 into MBIST_CTRL, so that the start level falls before the next
    run.
+
+Leave Update-DR of MBIST_CTRL with ``tap_tms`` low, as in a plain data scan.
+An update left with ``tap_tms`` high takes effect at the next ``tck`` edge
+with ``tap_tms`` low, and a TAP reset before that edge drops it.
 
 A capture during a run returns the previous result, and a TAP reset during a
 run does not stop it.

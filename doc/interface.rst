@@ -12,8 +12,8 @@ Ports
 -----
 
 Every port is a scalar or a packed vector. Inputs are sampled on the rising
-edge of the clock in the table, and outputs change after it, except
-``tap_tdo`` and ``tap_tdo_en``, which change on the falling edge of ``tck``.
+edge of the clock in the table, and outputs change after it. The TAP outputs,
+marked "tck (fall)", change on the falling edge of ``tck``.
 
 ======================  =====  ========  ==========  ======================================
 port                    dir    width     clock       use
@@ -43,10 +43,10 @@ port                    dir    width     clock       use
 ``tap_tdi``             in     1         tck         test data in
 ``tap_tdo``             out    1         tck (fall)  test data out
 ``tap_tdo_en``          out    1         tck (fall)  ``tap_tdo`` is driven
-``tap_bsr_capture``     out    1         tck         boundary register capture
-``tap_bsr_shift``       out    1         tck         boundary register shift
-``tap_bsr_update``      out    1         tck         boundary register update
-``tap_bsr_extest``      out    1         tck         boundary register drives the pads
+``tap_bsr_capture``     out    1         tck (fall)  boundary register capture
+``tap_bsr_shift``       out    1         tck (fall)  boundary register shift
+``tap_bsr_update``      out    1         tck (fall)  boundary register update
+``tap_bsr_extest``      out    1         tck (fall)  boundary register drives the pads
 ``tap_bsr_tdo``         in     1         tck         serial output of the boundary register
 ``scan_en``             in     1         clk         scan shift enable
 ``test_mode``           in     1         static      scan test mode
@@ -278,11 +278,27 @@ shifts its register from ``tap_tdi`` on the rising edge of ``tck`` while
 ``tap_bsr_shift`` is high. ``tap_bsr_extest`` is high while EXTEST is the
 current instruction. All four controls are low in Test-Logic-Reset.
 
-MBIST_CTRL captures {clear, order, start} as last written. Update-DR with
-start at 1 raises the start level that crosses to ``clk``. The core starts one
-BIST run on each rising edge of that level, and the level stays high until it
-is written with 0 or the TAP resets. A start while a run is going on is
-ignored. Clear at 1 in Update-DR clears the BIST status in the core.
+Each of the four controls comes from its own flop on the falling edge of
+``tck``, so it changes once for each change of state or instruction and
+never pulses while several state or instruction bits change. A control of a
+state rises at the falling edge in that state and falls at the falling edge
+in the state after it, so the pad ring sees it high at the rising edge that
+ends the state. ``tap_bsr_extest`` rises at the falling edge after Update-IR
+has loaded EXTEST and falls at the falling edge after another instruction is
+loaded or the TAP enters Test-Logic-Reset.
+
+MBIST_CTRL captures {clear, order, start} as last written. An update of
+MBIST_CTRL sets the start, order and clear levels that cross to ``clk``. When
+Update-DR is left with ``tap_tms`` low, the levels change at that rising edge
+of ``tck``. When it is left with ``tap_tms`` high, the update is held and the
+levels change at the next rising edge with ``tap_tms`` low, unless the TAP
+enters Test-Logic-Reset first, which drops the update. A TAP reset from
+Capture-DR, Shift-DR, Exit1-DR, Pause-DR or Exit2-DR passes Update-DR, as the
+standard's state sequence does, but changes no level. The core starts one
+BIST run on each rising edge of the start level, and the level stays high
+until it is written with 0 or the TAP resets. A start while a run is going on
+is ignored. A rising edge of the clear level clears the BIST status in the
+core.
 
 MBIST_STATUS captures, from bit 0 (first out):
 
