@@ -82,8 +82,7 @@
       "+test=window",
       "+test=radius",
       "+test=camera",
-      "+test=one_bank",
-      "+test=tap_reset"
+      "+test=one_bank"
     ]
   },
   "spec": "doc/plan.rst",

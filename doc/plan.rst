@@ -910,10 +910,6 @@ bist                 March C- and the merge pass on all twelve macros pass, stat
                      over the TAP
 tap                  alternating bits through BYPASS, IDCODE, BIST started and read back,
                      an injected stuck bit found at its address
-tap_reset            TAP resets from Exit1-DR, Shift-DR, Pause-DR and Exit2-DR, each with
-                     111 shifted into MBIST_CTRL and ``tck`` stopped there, while events
-                     flow at the full rate: no BIST run starts, the status of the BIST
-                     before them is kept, and the packets match the model
 reacquire            a pupil far from the reset conic, and one that jumps out of the window,
                      then, each from a core reset, the workload's sustained burst without
                      glints (GLINTED 0, no cluster) and the same pupil and noise events with
@@ -926,7 +922,11 @@ reacquire            a pupil far from the reset conic, and one that jumps out of
                      event is taken and no cluster at its end
 resets               each reset alone in mid-traffic, right after a ring write and after a
                      TAP-started BIST, and in each beat of a result packet
-bist_traffic         a BIST start in mid-traffic, then traffic matches the model
+bist_traffic         a BIST start in mid-traffic, then traffic matches the model. Then TAP
+                     resets from Exit1-DR, Shift-DR, Pause-DR and Exit2-DR, each with 111
+                     shifted into MBIST_CTRL and ``tck`` stopped there, while events flow
+                     at the full rate: no BIST run starts, the BIST status is kept, and
+                     the packets match the model
 backpressure         res_ready low over many batch periods
 idle_wrap            a pixel idle past the 65.536 ms wrap (fired twice after it, so that
                      an aliased entry allocates a cluster), and a silent sensor

@@ -711,15 +711,27 @@ def resets():
     return case
 
 
-def tap_reset():
-    case = Case("tap_reset")
-    scene = eye(121)
-    case.core_reset()
-    case.bist(order=0)
-    case.tap_status()
-    case.batches(scene, 2)
+def bist_traffic():
+    case = Case("bist_traffic")
+    scene = eye(51)
+    case.batches(scene, 5)
+    case.events(scene, 120)
+    case.bist(order=1)
+    case.batches(scene, 5)
+    tap_reset_phase(case, scene)
+    case.end()
+    return case
 
-    # Each reset, of up to 4.1 us, meets events at the full rate throughout
+
+def tap_reset_phase(case, scene):
+    """TAP resets from each DR state through Update-DR of MBIST_CTRL.
+
+    A reset takes up to 4.1 us and the 10 batches after it 5.1 us, so events
+    flow at the full rate throughout. The BIST status before and after must be
+    that of the passing run before them.
+    """
+    case.tap_status()
+    case.batches(scene, 1)
     for state, stop_periods, tms_high in (("Exit1-DR", 25, 5),
                                           ("Shift-DR", 175, 7),
                                           ("Pause-DR", 90, 6),
@@ -728,19 +740,6 @@ def tap_reset():
         case.batches(scene, 10)
     case.settle()
     case.tap_status()
-    case.end()
-    return case
-
-
-def bist_traffic():
-    case = Case("bist_traffic")
-    scene = eye(51)
-    case.batches(scene, 5)
-    case.events(scene, 120)
-    case.bist(order=1)
-    case.batches(scene, 5)
-    case.end()
-    return case
 
 
 def backpressure():
@@ -1188,7 +1187,6 @@ RUNS = {
     "workload": workload,
     "bist": bist,
     "tap": tap,
-    "tap_reset": tap_reset,
     "reacquire": reacquire,
     "resets": resets,
     "bist_traffic": bist_traffic,

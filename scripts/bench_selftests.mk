@@ -133,7 +133,7 @@ ack-reset-selftest:
 # through Update-DR raises the start level for two tck cycles
 TAP_UPDATE_SED := -e '/^      if (tap_tms) begin$$/,/^      end$$/c\      ctrl <= dr_shift[2:0];'
 tap-update-selftest:
-	$(call bad_design_selftest,$@,rtl/tap.sv,$(TAP_UPDATE_SED),tap_reset,evt_ready low for [0-9]+ clk cycles with no BIST or core reset asked)
+	$(call bad_design_selftest,$@,rtl/tap.sv,$(TAP_UPDATE_SED),bist_traffic,evt_ready low for [0-9]+ clk cycles with no BIST or core reset asked)
 
 # Raise the request after a flagged ring reset two cycles late, and expect a passing BIST
 # status in the capture during a core reset
