@@ -989,7 +989,11 @@ reacquire            a pupil far from the reset conic, and one that jumps out of
                      event is taken and no cluster at its end
 resets               each reset alone in mid-traffic, right after a ring write and after a
                      TAP-started BIST, and in each beat of a result packet
-bist_traffic         a BIST start in mid-traffic, then traffic matches the model
+bist_traffic         a BIST start in mid-traffic, then traffic matches the model. Then TAP
+                     resets from Exit1-DR, Shift-DR, Pause-DR and Exit2-DR, each with 111
+                     shifted into MBIST_CTRL and ``tck`` stopped there, while events flow
+                     at the full rate: no BIST run starts, the BIST status is kept, and
+                     the packets match the model
 backpressure         res_ready low over many batch periods
 idle_wrap            a pixel idle past the 65.536 ms wrap (fired twice after it, so that
                      an aliased entry allocates a cluster), and a silent sensor

@@ -13,7 +13,7 @@ PROBE_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-li
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	-j $(BENCH_PROBE_THREADS) --top-module pupil_tracker_tb -o bench
 BENCH_SELFTESTS := solver-range-selftest cross-ack-selftest ring-ack-selftest ack-reset-selftest case-input-selftest \
-	glint-age-selftest sweep-hold-selftest
+	glint-age-selftest sweep-hold-selftest tap-update-selftest
 
 .PHONY: bench-probes bench-selftests $(BENCH_SELFTESTS) probe-run probe-cut-check
 
@@ -136,6 +136,12 @@ glint-age-selftest:
 # Offer slots whatever the sweep holds, so that a bank busy in every cycle starves its sweep
 sweep-hold-selftest:
 	$(call bad_design_selftest,$@,rtl/evt_intake.sv,-e 's/~sweep_hold & //',one_bank,packet [0-9]+ \(batch [0-9]+\) differs from the model)
+
+# Apply an MBIST_CTRL update in Update-DR whatever TMS is, so that a TAP reset
+# through Update-DR raises the start level for two tck cycles
+TAP_UPDATE_SED := -e '/^      if (tap_tms) begin$$/,/^      end$$/c\      ctrl <= dr_shift[2:0];'
+tap-update-selftest:
+	$(call bad_design_selftest,$@,rtl/tap.sv,$(TAP_UPDATE_SED),bist_traffic,evt_ready low for [0-9]+ clk cycles with no BIST or core reset asked)
 
 # Raise the request after a flagged ring reset two cycles late, and expect a passing BIST
 # status in the capture during a core reset
