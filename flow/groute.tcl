@@ -76,6 +76,14 @@ set incremental_iterations 10
 # run). Repair reroutes with the last call's settings, so the earlier calls
 # keep 10.
 set final_route_iterations 30
+# Repair reroutes each net it changes at once, with the last call's
+# iterations, and while any GCell stays over capacity every such reroute runs
+# them all. Layout-10's first route left 6 GCells over in the west camera
+# band, and design repair, rerouting with that route's 150 iterations, was
+# still at its first report line after 20 minutes. Each repair therefore runs
+# inside an incremental route that sets 3, and the route that ends it takes
+# the iterations above.
+set repair_iterations 3
 
 # Design repair here leaves this share of each Liberty slew and capacitance
 # limit, in percent, for what extraction adds. Without it, run layout-7's
@@ -98,13 +106,14 @@ set route_max_fanout 64
 estimate_parasitics -global_routing
 reread_constraints
 set_max_fanout $route_max_fanout [current_design]
+global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
 route_globally $report_dir/7_groute_congestion_design.rpt -end_incremental -congestion_iterations $incremental_iterations
 
 step_time "setup repair"
 estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
 unset_dont_use [get_lib_cells $hold_cells]
 # Mend only what routing moved. Each hold pass here reroutes its nets, which
@@ -114,7 +123,6 @@ step_time "hold repair"
 repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
 set_dont_use_cells
 step_time "incremental route after timing repair"
-global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
 route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental -congestion_iterations $incremental_iterations
 
@@ -128,8 +136,8 @@ route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental -cong
 step_time "setup repair after rerouting"
 estimate_parasitics -global_routing
 report_worst_slack -max
+global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
 repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -repair_tns $place_repair_tns -max_passes $place_repair_passes
-global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
 detailed_placement
 route_globally $report_dir/7_groute_congestion_setup.rpt -end_incremental -congestion_iterations $final_route_iterations
 
@@ -146,9 +154,9 @@ puts [format "Hold: worst hold slack %.1f ps after the last setup repair" [expr 
 if {$hold_after_setup < $route_hold_margin * 1e-12} {
     step_time "hold repair after the last setup repair"
     unset_dont_use [get_lib_cells $hold_cells]
+    global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
     repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
     set_dont_use_cells
-    global_route -start_incremental -allow_congestion -congestion_iterations $incremental_iterations
     detailed_placement
     route_globally $report_dir/7_groute_congestion_hold.rpt -end_incremental -congestion_iterations $final_route_iterations
 }
