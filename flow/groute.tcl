@@ -23,6 +23,35 @@ set port_buffers [buffer_port_pins [signal_ports] $port_input_buffer $port_outpu
 puts "Pins: [llength $port_buffers] port buffers put back"
 if {[llength $port_buffers] > 0} { detailed_placement }
 
+# Design repair here leaves this share of each Liberty slew and capacitance
+# limit, in percent, for what extraction adds. Without it, run layout-7's
+# repair left a BUFx24 driving 116 loads at 318.1 ps against 320 ps on the
+# global-route estimate; extracted, its far loads read 360 ps at FF, an
+# AOI21x1 drove 24.5 fF against 23.0 fF, and sign-off's electrical check
+# failed on both. With margins of 20% and 10% (layout-8) the same two nets
+# failed: the extracted AOI21x1 net, 105 um long, read 17% or more above its
+# estimate, so the capacitance margin is 25%.
+set route_slew_margin 20
+set route_cap_margin 25
+
+# Bound the fanout, because the repair splits a net only for a fanout or
+# wire length bound. The BUFx24 above, from placement's long-wire repair,
+# was already the largest buffer, so the slew margin left it driving its
+# 116 loads; placement leaves about a hundred such buffers with 64 to 116.
+set route_max_fanout 64
+
+# Repair on placement parasitics first, because repair at global route
+# reroutes each net it changes, and while any GCell stays over capacity every
+# such reroute runs the route's iterations: in layout-10 the first route left
+# 6 GCells over in the west camera band, and design repair after it, with the
+# fanout bound, had not reached a tenth of the nets after 17 minutes. The
+# repair after the route then mends only what the routes add.
+step_time "design repair on placement parasitics"
+estimate_parasitics -placement
+set_max_fanout $route_max_fanout [current_design]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+
 # Route globally, with part of each layer kept for the detailed router
 dict for {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -78,29 +107,9 @@ set incremental_iterations 10
 set final_route_iterations 30
 # Repair reroutes each net it changes at once, with the last call's
 # iterations, and while any GCell stays over capacity every such reroute runs
-# them all. Layout-10's first route left 6 GCells over in the west camera
-# band, and design repair, rerouting with that route's 150 iterations, was
-# still at its first report line after 20 minutes. Each repair therefore runs
-# inside an incremental route that sets 3, and the route that ends it takes
-# the iterations above.
+# them all. Each repair therefore runs inside an incremental route that sets
+# 3, and the route that ends it takes the iterations above.
 set repair_iterations 3
-
-# Design repair here leaves this share of each Liberty slew and capacitance
-# limit, in percent, for what extraction adds. Without it, run layout-7's
-# repair left a BUFx24 driving 116 loads at 318.1 ps against 320 ps on the
-# global-route estimate; extracted, its far loads read 360 ps at FF, an
-# AOI21x1 drove 24.5 fF against 23.0 fF, and sign-off's electrical check
-# failed on both. With margins of 20% and 10% (layout-8) the same two nets
-# failed: the extracted AOI21x1 net, 105 um long, read 17% or more above its
-# estimate, so the capacitance margin is 25%.
-set route_slew_margin 20
-set route_cap_margin 25
-
-# Bound the fanout, because the repair splits a net only for a fanout or
-# wire length bound. The BUFx24 above, from placement's long-wire repair,
-# was already the largest buffer, so the slew margin left it driving its
-# 116 loads; placement leaves about a hundred such buffers with 64 to 116.
-set route_max_fanout 64
 
 # Repair from the routed wires, then route the changed nets again
 estimate_parasitics -global_routing
