@@ -194,8 +194,7 @@ layout with models for func and shift only; release 1.0 (commit f3f9076, run
 layout-5c) has models that miss the project's 10 ps margin at
 cam_out_data[170] to [199] and cam_out_valid. Both are superseded. Open:
 
-- the Design review table's open rows: R16's remaining starvation case
-  (partly open); R20 to R30, whose RTL passes the bench of run bench-3 and
+- the Design review table's open rows: R20 to R30, whose RTL passes the bench of run bench-3 and
   gatesim on layout-7's final netlist, but whose layout has not passed
   sign-off (layout-7 and layout-8 fail electrical, layout-8b DRC, and
   layout-9 stopped in its ECO route), R23 (a glint near the pupil's edge from a
@@ -242,6 +241,13 @@ Known weaknesses, found by runs and probes and not mended:
   campaign plants faults on RTL signals of one bank of each kind; power is
   taken over fixed windows; the scan shift simulation is zero-delay; the
   timing models cover SS and FF only.
+- a stream that keeps one timestamp bank busy in every cycle without
+  hitting its held word now holds `evt_ready` low for up to 12 cycles once
+  in each time-base code, so that the bank's sweep takes a word (design
+  review R16). At 1 GHz with TIMEBASE 1000 such a stream gets one event
+  every two cycles only to within about 0.05% (0.15% at worst), and at
+  TIMEBASE 1 it loses about 41% of the port's cycles (bench probes of the
+  one_bank run's starved phase; Pupil tracker plan, section Timestamp store).
 - in the RTL of commit 727a72b (run bench-3): fits that converge from
   acquisition can be accepted a few pixels off, so R20's 1 px bound holds
   only once tracking has settled; after a jump or a size change clusters
