@@ -48,7 +48,7 @@ R15    No production test covers the read-modify-write merges: the merge     med
                                                                                        read back. Mismatches set the fail flag and address, and    and bench runs bist and tap
                                                                                        a merge flag per macro in MBIST_STATUS.
 R16    Every event in one bank at the full rate leaves the sweep no free     medium    Each bank holds one word whose hits need no macro cycle,    bench run one_bank, with its    mended, RTL passes
-       macro cycle, so an entry ages past the wrap.                                    and the sweep uses the cycles they free. A bank whose       starved phase
+       macro cycle, so an entry ages past the wrap.                                    and the sweep uses the cycles they free. A bank whose       starved phases
                                                                                        sweep has found no free cycle for a whole code holds
                                                                                        evt_ready low until the sweep takes a word (12 cycles at
                                                                                        most), so every bank is swept at least one word per code.
@@ -139,9 +139,9 @@ layout-3: signoff's drop at workload power is 1.15% (limit 2.4%), and the
 project's figure at 1.25 times the larger power is 1.44% (limit 3%). R15 is closed by its own fault campaign,
 which the covering column names.
 
-R16 passes the bench run one_bank, whose starved phase walks bank 3 without a
-held-word hit, on the RTL with the sweep hold. No run in runs/ records it yet,
-and no layout of that RTL has passed sign-off.
+R16 passes the bench run one_bank, whose starved phases walk bank 3 and then
+bank 1 without a held-word hit, on the RTL with the sweep hold (run bench-4).
+No layout of that RTL has passed sign-off.
 
 R20 to R30 pass on run bench-3: the changed RTL equals the model bit for bit in
 all twelve bench runs, and the released RTL fails the runs that cover R20 and

@@ -81,8 +81,8 @@ below. It stays low:
   send two events to the same pixel within a few events. At 1 GHz with
   TIMEBASE 1000 such a stream loses at most 12 cycles in 8,000 (0.15%), and a
   bench probe measured 0.05% and 2.001 cycles per event. At TIMEBASE 1 it
-  loses 41% of the cycles and runs at 3.4 cycles per event (the starved
-  phase of bench run one_bank).
+  loses 41% of the cycles and runs at 3.4 cycles per event (the first
+  starved phase of bench run one_bank).
 
 The timestamp is in microseconds and wraps at 65,536 us. Timestamps must
 follow the microsecond clock that ``TIMEBASE`` matches, and they never

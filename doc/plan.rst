@@ -149,13 +149,13 @@ TIMEBASE           cycles  cost with one bank starved
 =================  ======  ====================================================
 1000 at 1 GHz      8,000   At most 12 cycles a code (0.15% of the cycles). A
                            bench probe of the walk over bank 3 that one_bank
-                           runs in its starved phase, at TIMEBASE 1000,
+                           runs in its first starved phase, at TIMEBASE 1000,
                            measured a 9-cycle stretch in every other code,
                            0.05% of the cycles, and 2.001 cycles per event.
-1                  8       The hold outlasts a code. In the starved phase of
-                           the bench run one_bank a bench probe measures a
-                           12-cycle stretch about every 27 cycles, 41% of the
-                           cycles, and 3.4 cycles per event.
+1                  8       The hold outlasts a code. In the first starved
+                           phase of the bench run one_bank a bench probe
+                           measures a 12-cycle stretch about every 27 cycles,
+                           41% of the cycles, and 3.4 cycles per event.
 =================  ======  ====================================================
 
 A stream that lets each bank's sweep take a word in every code never raises
@@ -1021,10 +1021,15 @@ camera               camera traffic with gaps, and rst_n alone during continuous
                      glint's last batch all eight clusters are valid and at least seven
                      lie within 2 px of the edge. In the last 16 batches fewer than eight
                      are valid and none lies on the edge
-one_bank             every event in one bank for 70 ms of timestamps. Then, in a starved
-                     phase from a core reset, every event in bank 3 at the full rate at
-                     TIMEBASE 1, each word met again only after the other 1,023, so no
-                     event hits the held word. 35 probes fired again 8,492 codes after
-                     their first event read stale (surface value 150, not strong), and
-                     the two batches that hold them fit 18 and 17 events
+one_bank             every event in one bank for 70 ms of timestamps, after which FITTED
+                     shows the bank 5 pixel read one wrap after it fired as stale. Then,
+                     in a starved phase from a core reset, every event in bank 3 at the
+                     full rate at TIMEBASE 1, each word met again only after the other
+                     1,023, so no event hits the held word. 35 probes fired again 8,492
+                     codes after their first event read stale (surface value 150, not
+                     strong), and the two batches that hold them fit 18 and 17 events.
+                     A second starved phase does the same in bank 1, outside the window,
+                     with the sensor silent from the first firing until 1 ms before the
+                     probes' half wrap: 22 probes read stale, and their batches fit 9
+                     and 13 events
 ===================  =====================================================================

@@ -82,14 +82,14 @@ AGE_CLEAR_BATCHES = 40
 AGE_LATE_BATCHES = 16
 AGE_EDGE_DISTANCE = 2.0
 
-# The one_bank run's starved phase: the stride of its walk over the 1,024
-# words of bank 3 in rows 96 to 127, the events per probe in its two firings,
-# the wait after the first firing, and the fitted range of each batch that
-# holds the second
+# The one_bank run's starved phases: the stride of their walk over 1,024
+# words of a bank, the events per probe in their two firings, the wait after
+# the first firing, and the lead on the first probe's half wrap with which a
+# walk after a silence resumes
 STARVE_STRIDE = 331
 STARVE_SPACING = (7, 5)
 STARVE_WAIT = 65536 + 2400
-STARVE_FITTED = (11, 23)
+STARVE_LEAD = 1000
 
 class Case:
     def __init__(self, name, **options):
@@ -1163,34 +1163,49 @@ def one_bank(**options):
                          case.model.timestamps[pixel][1] - written,
                          case.wrap_strong))
 
-    # Walk bank 3 from a core reset without a held-word hit
-    starve_phase(case, not options)
-    case.end()
-    return case
+    # Read FITTED, which counts the pixel unless it is held, before the core
+    # reset drops its batch. The read takes its cycles out of the settling.
+    case.wait(SETTLE - model.RING_ACCESS_CYCLES)
+    case.check(FITTED)
 
-
-def starve_phase(case, checked):
-    case.settle()
+    # Walk bank 3 from a core reset, then bank 1, without a held-word hit
     case.core_reset()
     case.write(SURFACE, 150 | 40 << 8 | 15 << 16)
     case.write(GLINT, 3 | 200 << 8 | 6 << 16)
     case.write(GATE, 3 | 1 << 8 | 255 << 16 | 1 << 24)
     case.write(ACQUIRE, 26)
     case.write(TIMEBASE, 1)
+    case.starve = {}
+    starve_phase(case, 3, (1,), not options)
+    starve_phase(case, 1, (0, 2), not options, silent=True)
+    case.end()
+    return case
 
-    # Probes: the pixels of bank 3 in rows 128 to 137 with the full distance
-    # weight on the acquisition circle of the background's window
-    wx0, wy0 = window_origin(111, 111)
+
+def starve_phase(case, bank, entries, checked, silent=False):
+    """Walk one bank at the full rate and fire probes again past the wrap.
+
+    The walk takes the bank's words of rows 32 to 63 in the given entries,
+    which in turn (0 and 2) keep it outside the window. With silent set, no
+    event follows the first firing until STARVE_LEAD before the first
+    probe's half wrap, since only from then on must the sweep be starved.
+    """
+    left = 32 * bank
+    wx0, wy0 = window_origin(left + 15, 111)
+
+    # Probes: the pixels of the bank in rows 128 to 137 with the full
+    # distance weight on the acquisition circle of the walk's window
     circle = circle_conic(wx0 + 64, wy0 + 32, 26)
-    probes = [(x, y) for y in range(128, 138) for x in range(96, 128)
+    probes = [(x, y) for y in range(128, 138) for x in range(left, left + 32)
               if model.gate_weight(circle, 1, x, y) == 4]
     walk = 0
 
     def background():
         nonlocal walk
         pixel = STARVE_STRIDE * walk % 1024
+        row = 64 * entries[walk % len(entries)] + 32 + pixel // 32
         walk += 1
-        case.event(96 + pixel % 32, 96 + pixel // 32, 0)
+        case.event(left + pixel % 32, row, 0)
 
     def fire(spacing):
         for x, y in probes:
@@ -1198,50 +1213,59 @@ def starve_phase(case, checked):
                 background()
             case.event(x, y, 1)
 
-    # Every word of rows 96 to 127 in turn, so that no event hits the word
-    # that bank 3 holds, and no cycle of its macro is free
-    while case.model.counters[BATCHES] < 4:
+    # Every word in turn, so that no event hits the word that the bank
+    # holds, and no cycle of its macro is free
+    target = case.model.counters[BATCHES] + 4
+    while case.model.counters[BATCHES] < target:
         background()
     gates = [case.model.gate_for_next_event()]
     fire(STARVE_SPACING[0])
+    first = case.model.timestamps[probes[0]][1]
     last = case.model.timestamps[probes[-1]][1]
+    if silent:
+        case.wait(first + model.HALF_WRAP_US - STARVE_LEAD
+                  - case.model.next_event_time(0))
 
     # Fire the probes again once the last of them is 8,492 codes old
     while case.model.next_event_time(0) < last + STARVE_WAIT:
         background()
     gates.append(case.model.gate_for_next_event())
     strong = strong_events(case)
-    first = len(case.model.outcomes)
+    outcome = len(case.model.outcomes)
     fired = [case.model.timestamps[probe][1] for probe in probes]
     fire(STARVE_SPACING[1])
     ages = [case.model.timestamps[probe][1] - time
             for probe, time in zip(probes, fired)]
-    case.starve_strong = strong_events(case) - strong
-    case.starve_surface = sorted({case.model.surface[(y & 63) * 128 + (x & 127)]
-                                  for x, y in probes})
+    result = {
+        "strong": strong_events(case) - strong,
+        "surface": sorted({case.model.surface[(y & 63) * 128 + (x & 127)]
+                           for x, y in probes}),
+    }
     target = case.model.counters[BATCHES] + 3
     while case.model.counters[BATCHES] < target:
         background()
-    case.starve_fitted = [outcome[2]
-                          for outcome in case.model.outcomes[first:first + 2]]
+    result["fitted"] = [item[2]
+                        for item in case.model.outcomes[outcome:outcome + 2]]
+    case.starve[bank] = result
     origins = [(gate.wx0, gate.wy0) for gate in gates]
-    case.notes.append("starved phase: %d probes of bank 3, window origins %s "
+    case.notes.append("starved phase: %d probes of bank %d, window origins %s "
                       "before their firings; fired again %d to %d us after "
                       "the first: %d strong, surface values %s, fitted %s in "
                       "the two batches that hold them"
-                      % (len(probes), origins, min(ages), max(ages),
-                         case.starve_strong, case.starve_surface,
-                         case.starve_fitted))
+                      % (len(probes), bank, origins, min(ages), max(ages),
+                         result["strong"], result["surface"],
+                         result["fitted"]))
 
-    # Hold the outcome only with every rule of the model in force
-    low, high = STARVE_FITTED
+    # Hold the outcome only with every rule of the model in force. Each of
+    # the two batches must fit a third to two thirds of the probes.
+    low, high = len(probes) // 3, 2 * len(probes) // 3
     aligned = all((gate.wx0, gate.wy0, gate.conic) == (wx0, wy0, circle)
                   for gate in gates)
-    if checked and (not aligned or case.starve_strong
-                    or case.starve_surface != [150]
-                    or sum(case.starve_fitted) != len(probes)
+    if checked and (not aligned or result["strong"]
+                    or result["surface"] != [150]
+                    or sum(result["fitted"]) != len(probes)
                     or not all(low <= fitted <= high
-                               for fitted in case.starve_fitted)):
+                               for fitted in result["fitted"])):
         raise ValueError("one_bank: %s" % case.notes[-1])
 
 

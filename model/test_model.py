@@ -585,16 +585,21 @@ def test_one_bank_wrap_phases():
     assert gen_cases.one_bank(sweep=False).wrap_strong == 1
 
 
-def test_one_bank_starved_phase():
-    print("one_bank: the probes of the starved phase read stale past the wrap")
+def test_one_bank_starved_phases():
+    print("one_bank: the probes of the starved phases read stale past the wrap")
     case = gen_cases.one_bank()
-    print("  %d strong, fitted %s" % (case.starve_strong, case.starve_fitted))
-    assert case.starve_strong == 0
+    for bank in (3, 1):
+        print("  bank %d: %d strong, fitted %s"
+              % (bank, case.starve[bank]["strong"], case.starve[bank]["fitted"]))
+    assert case.starve[3] == {"strong": 0, "surface": [150], "fitted": [18, 17]}
+    assert case.starve[1] == {"strong": 0, "surface": [150], "fitted": [9, 13]}
 
     # Without the sweep every probe reads aliased and is held out of the fit
     starved = gen_cases.one_bank(sweep=False)
-    assert starved.starve_strong == 35
-    assert starved.starve_fitted == [0, 0]
+    assert starved.starve[3]["strong"] == 35
+    assert starved.starve[3]["fitted"] == [0, 0]
+    assert starved.starve[1]["strong"] == 22
+    assert starved.starve[1]["fitted"] == [0, 0]
 
 
 def test_radius_fractions():

@@ -13,7 +13,7 @@ PROBE_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-li
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	-j $(BENCH_PROBE_THREADS) --top-module pupil_tracker_tb -o bench
 BENCH_SELFTESTS := solver-range-selftest cross-ack-selftest ring-ack-selftest ack-reset-selftest case-input-selftest \
-	glint-age-selftest sweep-hold-selftest tap-update-selftest
+	glint-age-selftest sweep-hold-selftest sweep-step-selftest held-age-selftest tap-update-selftest
 
 .PHONY: bench-probes bench-selftests $(BENCH_SELFTESTS) probe-run probe-cut-check
 
@@ -136,6 +136,17 @@ glint-age-selftest:
 # Offer slots whatever the sweep holds, so that a bank busy in every cycle starves its sweep
 sweep-hold-selftest:
 	$(call bad_design_selftest,$@,rtl/evt_intake.sv,-e 's/~sweep_hold & //',one_bank,packet [0-9]+ \(batch [0-9]+\) differs from the model)
+
+# Invert the sweep step of bank 1 alone, so that the bank never raises its sweep hold
+SWEEP_STEP_SED := -e '/assign sweep_step = /{s/functional & (held_age/functional \& ((BANK == 1) ^ (held_age/;s/sweep_write)));/sweep_write))));/}'
+sweep-step-selftest:
+	$(call bad_design_selftest,$@,rtl/ts_bank.sv,$(SWEEP_STEP_SED),one_bank,packet [0-9]+ \(batch [0-9]+\) differs from the model)
+
+# Let bank 5 alone age its held word while an event is in stage 2, where a hit's merge overwrites the aged word
+HELD_AGE_SED := -e 's/assign bank_quiet = ~s1_valid & ~s2_valid;/assign bank_quiet = ~s1_valid \& (~s2_valid | (BANK == 5));/'
+HELD_AGE_MESSAGE := register FITTED read 0x[0-9a-f]+, expected 0x[0-9a-f]+
+held-age-selftest:
+	$(call bad_design_selftest,$@,rtl/ts_bank.sv,$(HELD_AGE_SED),one_bank,$(HELD_AGE_MESSAGE))
 
 # Apply an MBIST_CTRL update in Update-DR whatever TMS is, so that a TAP reset
 # through Update-DR raises the start level for two tck cycles

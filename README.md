@@ -247,7 +247,8 @@ Known weaknesses, found by runs and probes and not mended:
   review R16). At 1 GHz with TIMEBASE 1000 such a stream gets one event
   every two cycles only to within about 0.05% (0.15% at worst), and at
   TIMEBASE 1 it loses about 41% of the port's cycles (bench probes of the
-  one_bank run's starved phase; Pupil tracker plan, section Timestamp store).
+  one_bank run's first starved phase; Pupil tracker plan, section Timestamp
+  store).
 - in the RTL of commit 727a72b (run bench-3): fits that converge from
   acquisition can be accepted a few pixels off, so R20's 1 px bound holds
   only once tracking has settled; after a jump or a size change clusters
