@@ -1021,15 +1021,15 @@ camera               camera traffic with gaps, and rst_n alone during continuous
                      glint's last batch all eight clusters are valid and at least seven
                      lie within 2 px of the edge. In the last 16 batches fewer than eight
                      are valid and none lies on the edge
-one_bank             every event in one bank for 70 ms of timestamps, after which FITTED
-                     shows the bank 5 pixel read one wrap after it fired as stale. Then,
-                     in a starved phase from a core reset, every event in bank 3 at the
-                     full rate at TIMEBASE 1, each word met again only after the other
-                     1,023, so no event hits the held word. 35 probes fired again 8,492
-                     codes after their first event read stale (surface value 150, not
-                     strong), and the two batches that hold them fit 18 and 17 events.
-                     A second starved phase does the same in bank 1, outside the window,
-                     with the sensor silent from the first firing until 1 ms before the
-                     probes' half wrap: 22 probes read stale, and their batches fit 9
-                     and 13 events
+one_bank             every event in one bank for 70 ms of timestamps. A bank 5 pixel read
+                     one wrap after it fired reads stale, which FITTED shows. Then, in a
+                     starved phase from a core reset, every event in bank 3 at the full
+                     rate at TIMEBASE 1, each word met again only after the other 1,023,
+                     so no event hits the held word. 35 probes fired again 8,492 codes
+                     after their first event read stale (surface value 150, not strong),
+                     and the two batches that hold them fit 18 and 17 events. A second
+                     starved phase does the same in bank 1, with its walk outside the
+                     window and the sensor silent from the first firing until 1 ms
+                     before the first probe's half wrap. Its 22 probes read stale, and
+                     their two batches fit 9 and 13 events
 ===================  =====================================================================

@@ -1185,10 +1185,11 @@ def one_bank(**options):
 def starve_phase(case, bank, entries, checked, silent=False):
     """Walk one bank at the full rate and fire probes again past the wrap.
 
-    The walk takes the bank's words of rows 32 to 63 in the given entries,
-    which in turn (0 and 2) keep it outside the window. With silent set, no
-    event follows the first firing until STARVE_LEAD before the first
-    probe's half wrap, since only from then on must the sweep be starved.
+    The walk takes the bank's 1,024 words with y[5:0] from 32 to 63, in the
+    rows of the given entries. Entries 0 and 2 in turn keep it outside the
+    window. With silent set, no event follows the first firing until
+    STARVE_LEAD before the first probe's half wrap, since only from then on
+    must the sweep be starved.
     """
     left = 32 * bank
     wx0, wy0 = window_origin(left + 15, 111)
