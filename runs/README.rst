@@ -38,6 +38,7 @@ layout-7         sign-off        +6.9       0          +5.2    0         pass   
 layout-8         sign-off        +6.1       0          +5.0    0         pass   repair with slew margin; FAIL: electrical
 layout-8b        sign-off        +6.1       0          +5.1    0         fail   ECO route; electrical pass, DRC fail
 layout-9         ECO route       +6.1       0          +0.1    0                empty build folder; ECO route stopped
+bench-4          RTL bench                                                      12 of 12; mutants 93.3%, control 85%
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
