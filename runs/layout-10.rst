@@ -27,7 +27,7 @@ Global route
 ------------
 
 Attempt a (commit 64fe81d: fanout bound 64 and a 25% capacitance margin in
-the repair after the first route). The first route took 37 minutes and
+the repair after the first route). The first route took 35 minutes and
 ended with 6 GCells over capacity at x = 4.56 to 5.13 um, y = 254 to 265 um,
 the first GCell column beside the west camera pins. Their nets are the pin
 nets, the hold cells (HB3xp67) that hold repair put between each pin and its

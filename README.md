@@ -59,6 +59,17 @@ tried by hand on layout-9's patch) found more close shapes in each session
 stage; the next attempt moves the fix to global route. Every layout figure
 below, and release 1.2, is of the RTL before commit 727a72b.
 
+Commit f3b2924 mends four RTL defects (the glint age limit of 15, a BIST run
+started by a TAP reset through Update-DR, a timestamp sweep starved by a
+stream that never hits the held word, and boundary register controls that
+could pulse). Its RTL passes the bench and the mutant check of run bench-4
+(runs/bench-4.rst) and a CI dry run on a clean clone (15 passed, 0 failed,
+2,205 s, commit f24d81a). Its layout, run layout-10 (runs/layout-10.rst),
+reached global route only: the first route leaves GCells over capacity in
+the west camera band, and every repair after it then reroutes through the
+router's overflow loop, so the stage did not finish within the session. No
+layout of this RTL exists yet.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained intake | 2.0 cycles per event | 2.000 | layout-6b (signoff bench) |
