@@ -58,7 +58,7 @@ repair after the route      30 min: 74 slew and 1 capacitance violations, 127 bu
 setup repair                35 min: worst setup from -313.7 ps (728 endpoints) to
                             -11.3 ps (13 endpoints), 1,411 cells resized, 82 buffers
 hold repair                 started at 06:52 on 720 endpoints, worst -48.9 ps; not
-                            finished at 07:50, stopped at the end of the session
+                            finished at 08:25, stopped then by its id
 ==========================  ==========================================================
 
 Each repair after the route is slow for the same reason as in attempt a:

@@ -64,7 +64,7 @@ started by a TAP reset through Update-DR, a timestamp sweep starved by a
 stream that never hits the held word, and boundary register controls that
 could pulse). Its RTL passes the bench and the mutant check of run bench-4
 (runs/bench-4.rst) and a CI dry run on a clean clone (15 passed, 0 failed,
-2,205 s, commit f24d81a). Its layout, run layout-10 (runs/layout-10.rst),
+1,885 s, commit 373d3f9). Its layout, run layout-10 (runs/layout-10.rst),
 reached global route only: the first route leaves GCells over capacity in
 the west camera band, and every repair after it then reroutes through the
 router's overflow loop, so the stage did not finish within the session. No
