@@ -21,7 +21,77 @@ proc step_time {step} {
 # Buffer again any port whose buffer repair has taken out
 set port_buffers [buffer_port_pins [signal_ports] $port_input_buffer $port_output_buffer]
 puts "Pins: [llength $port_buffers] port buffers put back"
-if {[llength $port_buffers] > 0} { detailed_placement }
+
+# Order each port's chain of buffers and hold cells by distance from its pin.
+# Hold repair puts its delay cells on the pin net, at no place in particular
+# among the port buffers, and the line above puts a new buffer at the pin in
+# front of them. In the west camera band (6_hold.odb of commit 4a7a0e6), 123
+# of the 288 input chains ran back and forth in x, so that 189 pins between
+# y = 254 and 265 um crossed the GCell column at x = 4.85 um 249 times where
+# ordered chains cross it 197 times; the first route of run layout-10 left
+# GCells of that column over capacity, and every repair after it rerouted
+# through the router's overflow loop. The chain's cells swap their places, so
+# no cell is added to the band and no place is taken from another cell.
+proc order_port_chains {ports} {
+    set block [ord::get_db_block]
+    set count 0
+    set swapped 0
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        set pin [$bterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        # Inputs: each net has one load, a buffer or hold cell, whose output is
+        # the next net. Outputs: each net has one driver of those kinds, and no
+        # load but the pin or the chain's cell before it.
+        set chain {}
+        set loads_allowed [expr {$input ? 1 : 0}]
+        while {$net ne "NULL"} {
+            set loads {}
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+                if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+            }
+            if {$input} {
+                if {[llength $loads] != 1} break
+                set inst [[lindex $loads 0] getInst]
+            } else {
+                if {[llength $drivers] != 1 || [llength $loads] != $loads_allowed} break
+                set inst [[lindex $drivers 0] getInst]
+                set loads_allowed 1
+            }
+            if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} break
+            lappend chain $inst
+            set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+        }
+        if {[llength $chain] < 2} continue
+        set places {}
+        foreach inst $chain {
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+            lappend places [list $distance {*}[$inst getLocation]]
+        }
+        set places [lsort -real -index 0 $places]
+        incr count
+        set changed 0
+        foreach inst $chain place $places {
+            lassign $place distance x y
+            if {[list $x $y] ne [$inst getLocation]} {
+                $inst setLocation $x $y
+                set changed 1
+            }
+        }
+        incr swapped $changed
+    }
+    return [list $count $swapped]
+}
+lassign [order_port_chains [signal_ports]] chains reordered
+puts "Pins: $reordered of $chains port chains reordered by distance from their pins"
+detailed_placement
 
 # Design repair here leaves this share of each Liberty slew and capacitance
 # limit, in percent, for what extraction adds. Without it, run layout-7's
