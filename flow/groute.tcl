@@ -89,8 +89,31 @@ proc order_port_chains {ports} {
     }
     return [list $count $swapped]
 }
-lassign [order_port_chains [signal_ports]] chains reordered
-puts "Pins: $reordered of $chains port chains reordered by distance from their pins"
+# Count the cells of the west camera band by master, so that the log shows
+# what each repair adds beside the pins
+proc report_camera_band {step} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts [dict create]
+    set total 0
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {$x > 14 * $dbu || $y < 250 * $dbu || $y > 275 * $dbu} continue
+        set master [[$inst getMaster] getName]
+        if {[string match TAPCELL* $master]} continue
+        dict incr counts $master
+        incr total
+    }
+    set parts {}
+    foreach master [lsort [dict keys $counts]] { lappend parts "$master [dict get $counts $master]" }
+    puts "Pins: $step: $total cells in the west camera band (x under 14 um, y 250 to 275 um): [join $parts {, }]"
+}
+proc order_chains {step} {
+    lassign [order_port_chains [signal_ports]] chains reordered
+    puts "Pins: $step: $reordered of $chains port chains reordered by distance from their pins"
+    report_camera_band $step
+}
+order_chains "before routing"
 detailed_placement
 
 # Design repair here leaves this share of each Liberty slew and capacitance
@@ -187,6 +210,7 @@ reread_constraints
 set_max_fanout $route_max_fanout [current_design]
 global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+order_chains "after design repair"
 detailed_placement
 route_globally $report_dir/7_groute_congestion_design.rpt -end_incremental -congestion_iterations $incremental_iterations
 
@@ -194,6 +218,7 @@ step_time "setup repair"
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
+report_camera_band "after the first setup repair"
 unset_dont_use [get_lib_cells $hold_cells]
 # Mend only what routing moved. Each hold pass here reroutes its nets, which
 # made a full repair take over 15 minutes without an end in sight.
@@ -202,6 +227,7 @@ step_time "hold repair"
 repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
 set_dont_use_cells
 step_time "incremental route after timing repair"
+order_chains "after timing repair"
 detailed_placement
 route_globally $report_dir/7_groute_congestion_timing.rpt -end_incremental -congestion_iterations $incremental_iterations
 
@@ -217,6 +243,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
 repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -repair_tns $place_repair_tns -max_passes $place_repair_passes
+order_chains "after setup repair"
 detailed_placement
 route_globally $report_dir/7_groute_congestion_setup.rpt -end_incremental -congestion_iterations $final_route_iterations
 
@@ -236,6 +263,7 @@ if {$hold_after_setup < $route_hold_margin * 1e-12} {
     global_route -start_incremental -allow_congestion -congestion_iterations $repair_iterations
     repair_timing -hold -hold_margin $route_hold_margin -max_passes $hold_repair_passes
     set_dont_use_cells
+    order_chains "after the last hold repair"
     detailed_placement
     route_globally $report_dir/7_groute_congestion_hold.rpt -end_incremental -congestion_iterations $final_route_iterations
 }
