@@ -207,6 +207,52 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
 }
 puts [format "Clock: %d of %d tree buffers with loads of their own moved to those loads, %.0f um in all" $relocated [llength $tree_buffers] $relocated_distance]
 
+# Repeat each tree wire that spans more than clock_long_branch. The tree
+# builder hung clkbuf_leaf_73_clk_port, the leaf buffer of four flops in the
+# south-east corner at (277.7, 28.9), on clkbuf_3_4_0_clk_port at (139.4,
+# 222.5): 332 um of wire, 59.5 fF, whose far end read 411 ps of slew at SS on
+# the global-route estimate against the 320 ps limit (run layout-11, attempts
+# b and c). The next longest tree wire spans 133 um, and BUFx12f drives those
+# within the limit, so only wires beyond 150 um get repeaters, one every
+# clock_root_segment on the straight line, as at the roots above.
+set clock_long_branch 150.0
+set long_branches 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL"} continue
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [$inst getLocation] sx sy
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} continue
+        lassign [$load getLocation] ex ey
+        set span [expr {(abs($ex - $sx) + abs($ey - $sy)) / double($dbu)}]
+        if {$span <= $clock_long_branch} continue
+        set count [expr {int(ceil($span / $clock_root_segment)) - 1}]
+        set label [regsub -all {[^A-Za-z0-9_]} [$load getName] _]
+        $iterm disconnect
+        set feed $net
+        for {set index 1} {$index <= $count} {incr index} {
+            set fraction [expr {double($index) / ($count + 1)}]
+            set buffer [odb::dbInst_create $block [$db findMaster $clock_port_buffer] clkbuf_branch_${label}_$index]
+            $buffer setLocation [expr {round($sx + ($ex - $sx) * $fraction)}] [expr {round($sy + ($ey - $sy) * $fraction)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $feed
+            set feed [odb::dbNet_create $block clknet_branch_${label}_$index]
+            $feed setSigType CLOCK
+            [$buffer findITerm Y] connect $feed
+        }
+        $iterm connect $feed
+        incr long_branches
+        puts [format "Clock: %s to %s, %.1f um, behind %d repeaters" [$inst getName] [$load getName] $span $count]
+    }
+}
+puts "Clock: $long_branches tree wires over $clock_long_branch um repeated"
+
 # A flop far from the rest of its leaf (u_acc.stage_last[4], 100 um from its
 # six neighbours in a trial of this stage) gets a buffer of its own beside it,
 # fed from the leaf buffer's input net, so that it keeps the leaf's depth and

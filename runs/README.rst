@@ -40,6 +40,7 @@ layout-8b        sign-off        +6.1       0          +5.1    0         fail   
 layout-9         ECO route       +6.1       0          +0.1    0                empty build folder; ECO route stopped
 bench-4          RTL bench                                                      12 of 12; mutants 93.3%, control 85%
 layout-10        global route    -11.3               -48.9   1                mended RTL; hold repair not finished
+layout-11        global route    -10.4      -0.049     +8.8    0                ordered port chains; clock wire repeated
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;

@@ -65,10 +65,16 @@ stream that never hits the held word, and boundary register controls that
 could pulse). Its RTL passes the bench and the mutant check of run bench-4
 (runs/bench-4.rst) and a CI dry run on a clean clone (15 passed, 0 failed,
 1,885 s, commit 373d3f9). Its layout, run layout-10 (runs/layout-10.rst),
-reached global route only: the first route leaves GCells over capacity in
-the west camera band, and every repair after it then reroutes through the
-router's overflow loop, so the stage did not finish within the session. No
-layout of this RTL exists yet.
+reached global route only: the first route left GCells over capacity in
+the west camera band, and every repair after it then rerouted through the
+router's overflow loop. Run layout-11 (runs/layout-11.rst) orders each
+port's chain of buffers and hold cells by distance from its pin before each
+route (commits d8dd691, 6152471) and repeats clock tree wires over 150 um
+(the tree builder had hung one leaf 332 um from its driver, 411 ps of slew
+at SS): its global route ends with no GCell over capacity, setup -10.4 ps
+and hold +8.8 ps on the flow's estimate, and no pin over a slew or
+capacitance limit. Detailed routing, the ECO and sign-off of this RTL have
+not run, so no layout of it is signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
