@@ -46,7 +46,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: cts stitch hold groute droute eco ecoroute final layout all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
+.PHONY: cts stitch hold groute droute eco final layout all flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest times clean-flow \
 	cases cases-check model-test bench four-state four-state-selftest ci signoff
 
 all: flow
@@ -107,30 +107,20 @@ eco: droute
 	    step $(OPENROAD) flow/eco.tcl; step $(OPENROAD) flow/eco_apply.tcl; \
 	    step env FLOATING_DB=$(BUILD_DIR)/7_eco.odb FLOATING_DIR=$(BUILD_DIR)/floating $(OPENROAD) -python flow/floating_patches.py)
 
-# Split the nets that the extracted wires still show over a Liberty slew or
-# capacitance limit, route the changed nets with every other wire held,
-# splice their wires into the routed database, take out router patches that
-# touch nothing of their net, and report the result on extracted wires
-ecoroute: eco
-	$(call run_stage,ecoroute,flow/extract.tcl flow/eco_route.tcl flow/eco_route_passes.sh flow/eco_route_nets.tcl flow/eco_route_splice.py flow/eco_route_check.tcl \
-	    flow/floating_patches.py $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_eco.odb,$(BUILD_DIR)/7_eco_route.odb,\
-	    step env EXTRACT_DB=$(BUILD_DIR)/7_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/7_eco_route_in.spef $(OPENROAD) flow/extract.tcl; \
-	    step $(OPENROAD) flow/eco_route.tcl; \
-	    step env OPENROAD="$(OPENROAD)" flow/eco_route_passes.sh; \
-	    step env BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -python flow/eco_route_splice.py; \
-	    step env FLOATING_DB=$(BUILD_DIR)/7_eco_route.odb FLOATING_DIR=$(BUILD_DIR)/floating_route $(OPENROAD) -python flow/floating_patches.py; \
-	    step env EXTRACT_DB=$(BUILD_DIR)/7_eco_route.odb EXTRACT_SPEF=$(BUILD_DIR)/7_eco_route.spef $(OPENROAD) flow/extract.tcl; \
-	    step $(OPENROAD) flow/eco_route_check.tcl; \
-	    rm -f $(BUILD_DIR)/7_eco_route_in.spef $(BUILD_DIR)/7_eco_route.spef $(BUILD_DIR)/7_eco_patch.def $(BUILD_DIR)/7_eco_route_nets.odb)
+# The ECO route stage (flow/eco_route.tcl, eco_route_nets.tcl,
+# eco_route_passes.sh, eco_route_splice.py, eco_route_check.tcl) split nets
+# that the extracted wires showed over a slew or capacitance limit; the
+# layout no longer needs it, and its scripts stay outside the build. They
+# run at commit 255e60c, whose Makefile calls them between eco and final.
 
 # The final stage fills, streams and draws the layout
-final: ecoroute
-	$(call run_stage,final,flow/final.tcl flow/gds.sh flow/image.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_eco_route.odb,$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds $(BUILD_DIR)/reports/7_final.png,\
+final: eco
+	$(call run_stage,final,flow/final.tcl flow/gds.sh flow/image.tcl $(SETTINGS) $(SDC_DEPS) $(BUILD_DIR)/7_eco.odb,$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds $(BUILD_DIR)/reports/7_final.png,\
 	    step $(OPENROAD) flow/final.tcl; step flow/gds.sh; mkdir -p $(BUILD_DIR)/home; \
 	    step env HOME=$(abspath $(BUILD_DIR))/home IMAGE_DB=$(BUILD_DIR)/7_final.odb IMAGE_FILE=$(BUILD_DIR)/reports/7_final.png $(XVFB) openroad -no_init -gui flow/image.tcl)
 
 layout: final
-	@$(MAKE) --no-print-directory times STAGES="synth floorplan scan pdn place cts stitch hold groute droute eco ecoroute final"
+	@$(MAKE) --no-print-directory times STAGES="synth floorplan scan pdn place cts stitch hold groute droute eco final"
 
 # Sum up time and memory of every stage
 STAGES ?= synth floorplan scan pdn place

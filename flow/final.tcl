@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $thread_count
 read_libraries
-read_db $build_dir/7_eco_route.odb
+read_db $build_dir/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
 
