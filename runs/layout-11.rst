@@ -1,5 +1,5 @@
-Run layout-11: the mended RTL to global route, with ordered port chains and a bounded clock-buffer move
-======================================================================================================
+Run layout-11: the mended RTL to sign-off, with ordered port chains and repeated clock tree wires
+=================================================================================================
 
 The RTL of commit f3b2924, taken from an empty build folder on a new machine
 with ``make hold NUM_THREADS=8`` at commit 4a7a0e6 and then ``make groute
@@ -7,8 +7,9 @@ NUM_THREADS=8`` three times, with the flow changed between the attempts
 (commits d8dd691, 6152471 and the clock tree change below). A CI dry run on
 a clean clone of commit 4a7a0e6 ran beside synthesis to hold repair (15
 passed, 0 failed, 3,253 s), so those stages' times are longer than they
-would be alone. No stage went past global route, so nothing of this run is
-signed off.
+would be alone. That session ended after global route; the next took the
+same build folder through detailed routing, the ECO and sign-off (layout-11b,
+below).
 
 Stages to hold repair
 ---------------------
@@ -121,12 +122,80 @@ Liberty slew or capacitance limit. The ECO stage (threshold swaps on the
 extracted wires) is what closes the last setup misses; on layout-8's flow it
 took -11.4 ps to +6.1 ps.
 
+Detailed routing, ECO and final stage (layout-11b)
+--------------------------------------------------
+
+In the next session the build folder held attempt d's databases, and
+``make droute NUM_THREADS=8`` at commit 255e60c took the stages up to global
+route as unchanged (their stamps hash the inputs' content). ``make eco`` then
+ran, and ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at commit
+2543102 ran the final stage and the rest.
+
+==================  ==========  ==========  =============================================
+stage               time        peak        result
+==================  ==========  ==========  =============================================
+detailed route      15,450 s    43.3 GB     markers after each iteration 27,878, 3,006,
+                                            1,505, 26, 1, 1, 0; 974,794 um of wire
+threshold ECO       597 s       3.7 GB      before: setup +0.4 ps, hold -22.0 ps (TNS
+                                            -335.3 ps); 317 hold swaps, 2 setup swaps,
+                                            0 slew swaps; after: setup +5.2 ps, hold
+                                            +4.9 ps, SLVT 2.2%; no floating patch
+final stage         113 s       2.6 GB      fill, DEF, netlist, GDS, picture
+==================  ==========  ==========  =============================================
+
+Detailed routing took 71 min for its first iteration and 95 min for its
+second, against 35 and 46 min for layout-8's on a machine of the same kind
+(runs/layout-8.rst) with a similar marker count; each iteration used about
+7.7 of its 8 threads (cpu time over elapsed), so the cause of the longer time
+is not found.
+
+The ECO database's wires were extracted in a session of their own
+(flow/extract.tcl) and read at SS and FF by a scratch copy of
+flow/eco_route_check.tcl that reads 7_eco.odb: no pin over a Liberty slew or
+capacitance limit, worst setup +5.24 ps and hold +4.87 ps. The ECO route
+stage therefore left the chain at commit 2543102: the final stage reads the
+ECO stage's database, and the ECO route scripts stay in the tree.
+
+Sign-off (layout-11b)
+---------------------
+
+``signoff run`` within that ``make signoff``:
+
+* at 03:05 UTC, 64 minutes in, these checks had passed: lock, size,
+  structure, design, placement, bench, grid, coverage, equiv, crossings,
+  macros, power, gatesim, rtl, parasitics, electrical, slack, corners, lvs,
+  ir, mutants and drc; routing, clocks and record were still running, and
+  no check had failed.
+
+Setup and hold from sign-off's reports (build/signoff/full/timing, worst slack
+of each mode and corner):
+
+=========  ==============  ==============  ==============
+mode       SS setup, hold  TT setup, hold  FF setup, hold
+=========  ==============  ==============  ==============
+func       +5.2, +8.7      +161.5, +9.5    +240.1, +5.0
+shift      +281.4, +8.7    +504.4, +9.5    +621.3, +4.9
+capture    +5.2, +8.7      +161.5, +9.5    +240.1, +4.9
+bist       +5.2, +8.7      +161.5, +9.5    +240.1, +5.0
+tap        +5.2, +8.7      +161.5, +9.5    +240.1, +4.9
+=========  ==============  ==============  ==============
+
+Figures in ps. The project's own checks on the final database
+(``make own-checks``): all 8 passed, each self-test failed on its bad input.
+Chains of 1,199 to 1,200 flops (spread 1, limit 10), 16 chains, 10 lockups;
+SLVT 3,745 of 137,417 standard cells (2.7%); hold buffers 8,296 cells,
+717.1 of 19,812.8 um2 (3.62%); utilization 56.9%; core 323.89 x 269.73 um
+(1.201:1); pins west, east, north, south 289, 289, 121, 103; 783 port buffers,
+the farthest 19.8 um from its pin; scan shift through all 16 chains on the
+final netlist (2,424 cycles); four-state reset and TAP control checks pass.
+The clock report (``make clock-report``): clk over its 19,130 register and
+macro pins 624.5 to 764.4 ps at SS (skew 139.9 ps) and 387.3 to 481.1 ps at FF
+(93.7 ps); ring_clk 9.1 ps of skew at SS; tck 30.3 ps.
+
+At the same time the IR figure and the hand-off views were still running, and
+the hand-off checks and the final-netlist simulations had not started.
+
 Not obtained
 ------------
 
-Detailed routing, the ECO stages, sign-off, the own checks, the hand-off
-views and release 1.3 on this RTL. Detailed routing takes about 2 h 25 min
-(layout-9) and could not end before the session's stop, so it was not
-started on attempt d's database. The stamps of every stage up to global
-route hash their inputs' content, so a build folder that holds this run's
-databases takes ``make signoff`` on from detailed routing.
+Release 1.3's ``signoff run --release`` did not run in this session.
