@@ -152,7 +152,9 @@ fails sign-off's electrical check, so the rows stay open. Layout-8 failed
 the same check; layout-8b, with an ECO route stage that splits the two
 nets, passed it and failed DRC; layout-9, the whole flow again from an empty
 build folder, was stopped in that stage (runs/layout-8.rst,
-runs/layout-9.rst). Layout-10 and layout-11, of the RTL of commit f3b2924,
-did not get past global route (runs/layout-10.rst, runs/layout-11.rst). R23 and R25
+runs/layout-9.rst). Layout-10, of the RTL of commit f3b2924, did not get
+past global route (runs/layout-10.rst); layout-11b, of the same RTL, passed
+every sign-off check but clocks, whose port skew at SS is 51.8 ps against
+50 ps at the head of one scan chain (runs/layout-11.rst). R23 and R25
 are only partly fixed, and R20 leaves fits that converge from acquisition,
 which can be accepted a few pixels off.

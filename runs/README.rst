@@ -41,6 +41,7 @@ layout-9         ECO route       +6.1       0          +0.1    0                
 bench-4          RTL bench                                                      12 of 12; mutants 93.3%, control 85%
 layout-10        global route    -11.3               -48.9   1                mended RTL; hold repair not finished
 layout-11        global route    -10.4      -0.049     +8.8    0                ordered port chains; clock wire repeated
+layout-11b       sign-off        +5.2       0          +4.9    0         pass   FAIL: clocks (port skew 51.8 ps)
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -91,6 +92,14 @@ had failed (runs/layout-8.rst). Layout-9 is ``make signoff`` at commit
 0c99245 from an empty build folder on a new machine, stopped in its ECO
 route stage; its figures are the threshold ECO's own after that stage
 (runs/layout-9.rst).
+
+Layout-11b is layout-11's global-route database taken on by ``make droute``
+at commit 255e60c and ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at
+commit 2543102 (the ECO route stage out of the chain); its figures are
+sign-off's (setup the worst mode at SS, hold the worst mode and corner, at
+FF), and its sign-off run failed clocks alone, on one scan chain head's
+clock (runs/layout-11.rst). The make was stopped before its hand-off views
+and final-netlist simulations.
 
 runs/signoff.csv holds the main figures of run layout-6b, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs

@@ -161,11 +161,35 @@ Sign-off (layout-11b)
 
 ``signoff run`` within that ``make signoff``:
 
-* at 03:05 UTC, 64 minutes in, these checks had passed: lock, size,
-  structure, design, placement, bench, grid, coverage, equiv, crossings,
-  macros, power, gatesim, rtl, parasitics, electrical, slack, corners, lvs,
-  ir, mutants and drc; routing, clocks and record were still running, and
-  no check had failed.
+* SIGNOFF FAIL after 5,369 s: 27 checks passed, clocks failed, and
+  frozen, antenna, rebuilt, levels, faults and record had nothing to judge
+  (record: the 17 figures were written to runs/signoff.csv by
+  ``--record`` and not compared; that file was not committed, since this
+  layout is not signed off, and it still holds layout-6b's figures).
+* clocks, 51 of 55 items: port skew of clk at SS in func, capture, bist
+  and tap is 51.8 ps against at most 50 ps. One of the 709 port registers
+  is over: ``u_gate.u_slots.column_stamp[21][8]``, clocked at 682.4 ps
+  against the port registers' mean of 630.5 ps. That flop is the head of
+  scan chain 4: its SI pin takes ``scan_in[4]``, which is what makes it a
+  port register. At TT the worst port register is another chain head,
+  ``column_stamp[57][2]`` (39.7 ps, at most 50). Clock-pin slew at TT is
+  35.9 ps (at most 60); ring_clk's port skew 8.2 ps, tck's 17.6 ps.
+* passed among the rest: bench (bench_solve_cycles 418, 2 cycles per
+  event, 0 dropped), coverage (lines 99.2%, branches 98.4%), mutants
+  (93.3%, control 85%), gatesim 24 of 24, equiv, lvs, drc, routing,
+  electrical 31 of 31, slack 90 of 90 (setup +5.24 ps, hold +4.87 ps),
+  ir (0.89% on VDD, 0.87% on VSS at 86.5 mW, at most 2.4%).
+
+Probable cause, reasoned from the stage order and not yet checked in the
+database: the stitching stage makes each chain's first flop a port register
+after the clock tree stage has balanced the port registers' clock groups,
+so a chain head on a late leaf (here 52 ps after the mean) is not
+balanced. Layout-6b's port skew was 37.5 ps with the same stage
+order; which flop heads a chain depends on placement. Not tried in this
+session: choosing each chain's head among flops whose clock arrival lies
+near the port registers' mean in flow/stitch.tcl, or delaying the other
+port registers' clocks less; either reruns the stages from stitching or
+the clock tree, then global and detailed routing.
 
 Setup and hold from sign-off's reports (build/signoff/full/timing, worst slack
 of each mode and corner):
@@ -181,7 +205,9 @@ tap        +5.2, +8.7      +161.5, +9.5    +240.1, +4.9
 =========  ==============  ==============  ==============
 
 Figures in ps. The project's own checks on the final database
-(``make own-checks``): all 8 passed, each self-test failed on its bad input.
+(``make own-checks``): all 8 passed, and ``make own-checks-selftest`` passed
+(each of its 8 self-tests saw its check fail on a bad input); the clock
+report's and the power-source check's self-tests passed too.
 Chains of 1,199 to 1,200 flops (spread 1, limit 10), 16 chains, 10 lockups;
 SLVT 3,745 of 137,417 standard cells (2.7%); hold buffers 8,296 cells,
 717.1 of 19,812.8 um2 (3.62%); utilization 56.9%; core 323.89 x 269.73 um
@@ -192,10 +218,18 @@ The clock report (``make clock-report``): clk over its 19,130 register and
 macro pins 624.5 to 764.4 ps at SS (skew 139.9 ps) and 387.3 to 481.1 ps at FF
 (93.7 ps); ring_clk 9.1 ps of skew at SS; tck 30.3 ps.
 
-At the same time the IR figure and the hand-off views were still running, and
-the hand-off checks and the final-netlist simulations had not started.
+Beside signoff's run, the merge fault campaign passed (951 of 951 planted
+faults detected, 0 undetected) with its self-test, and the bench probes and
+their self-tests passed. The IR figure passed: 1.25 times the saccade
+burst's 86.55 mW is 108.2 mW, and the worst rail scales to 1.239% (VDD with
+the BIST run's distribution, 0.8557% at 74.74 mW) against 3%; its
+self-test passed. The make was then stopped by its process group, since
+the session had to end, in the hand-off views' SPEF step: the hand-off
+views and their checks and the final-netlist TAP, BIST and shift
+simulations have no result for this layout.
 
 Not obtained
 ------------
 
-Release 1.3's ``signoff run --release`` did not run in this session.
+Sign-off of this layout (clocks failed), the hand-off views and their
+checks, the final-netlist simulations and release 1.3.

@@ -73,8 +73,24 @@ route (commits d8dd691, 6152471) and repeats clock tree wires over 150 um
 (the tree builder had hung one leaf 332 um from its driver, 411 ps of slew
 at SS): its global route ends with no GCell over capacity, setup -10.4 ps
 and hold +8.8 ps on the flow's estimate, and no pin over a slew or
-capacitance limit. Detailed routing, the ECO and sign-off of this RTL have
-not run, so no layout of it is signed off.
+capacitance limit. Its detailed route, ECO and sign-off, run layout-11b
+(`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` at commit 2543102 on
+layout-11's global-route database), ended with SIGNOFF FAIL: 27 checks
+passed (setup +5.2 ps at SS, hold +4.9 ps at FF, electrical, DRC, LVS,
+routing, equivalence, gatesim 24 of 24, IR 0.89%), and clocks failed on
+the port skew of clk at SS, 51.8 ps against 50 ps, at one register, the
+head of scan chain 4 (runs/layout-11.rst). Its own checks, the IR figure
+(1.24% at 1.25 times the saccade burst), the merge fault campaign and the
+bench probes passed; the make was stopped before its hand-off views and
+final-netlist simulations. No
+layout of this RTL is signed off.
+
+The ECO route stage (flow/eco_route.tcl, eco_route_nets.tcl,
+eco_route_passes.sh, eco_route_splice.py, eco_route_check.tcl), which split
+nets over a slew or capacitance limit on the routed database, is out of the
+build since commit 2543102: layout-11's ECO database has no pin over a
+limit. The scripts stay in the tree and run at commit 255e60c, whose
+Makefile calls them between the ECO and final stages.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -242,11 +258,17 @@ Known weaknesses, found by runs and probes and not mended:
   box of 3 um by one row.
 - detailed routing takes 1 h 43 min and 42.7 GB on 8 threads (layout-7), 1 h
   58 min and 43.8 GB (layout-8) and 2 h 25 min and 43.1 GB on a new machine
-  of the same kind with the same markers (layout-9), against an aim of one
+  of the same kind with the same markers (layout-9), and 4 h 18 min and
+  43.3 GB on this machine with 27,878 markers after the first iteration
+  (layout-11b, cause of the longer time not found), against an aim of one
   hour and 30 GB: the lower cell and pin density cut each iteration's time
   by a third against layout-6, but the first iteration still ends with
   about 29,000 markers, two thirds of them on M2, and the cause of that
   count is not found.
+- a scan chain's head is a port register through its scan_in port, and
+  the stitching stage picks it after the clock tree stage has balanced the
+  port registers: layout-11b's head of chain 4 is clocked 51.8 ps after the
+  port registers' mean at SS, over sign-off's 50 ps port skew limit.
 - the south-west and south-east corners below y = 50 um stay filler only
   in layout-7: spreading moved cells outwards, but no unit is placed by the
   data flow.
