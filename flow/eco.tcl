@@ -185,8 +185,38 @@ set swaps [vt_repair min $hold_target $setup_floor $max_slvt_share $eco_passes]
 report_state "after $swaps hold swaps"
 set swaps [vt_repair max $setup_target $hold_floor $max_slvt_share $eco_passes]
 report_state "after $swaps setup swaps"
+
+# Port skew: sign-off holds every register on a port path within 5% of the
+# period (at least 30 ps) of its clock's mean arrival over all registers, at
+# every corner. Scan stitching, after the clock tree stage, makes each chain's
+# first flop a port register (its scan input takes a scan_in port) wherever it
+# sits in the tree: on run layout-11b the head of chain 4
+# (u_gate.u_slots.column_stamp[21][8], behind its column's RVT clock gate) was
+# clocked 51.8 ps after the mean at SS. The cells on such a register's clock
+# path are swapped one flavour faster (or slower for an early one) until it is
+# within 80% of the limit, and the swapped cells are then kept out of the hold
+# swaps that follow, which would slow them again. The at-speed modes (func,
+# capture, bist, tap) hold scan_en and test_mode by case analysis, so their
+# paths make no port registers there; in shift mode, where scan_en reaches
+# every flop, the shift clock's period sets the limit.
+set port_skew_held {scan_en test_mode}
+set port_skew_limits {}
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    dict set port_skew_limits [get_name $clock] [expr {max(0.05 * [get_property $clock period], 30.0) * 1e-12}]
+}
+set skew_cells [vt_port_skew_repair $port_skew_limits $port_skew_held 0.8 $setup_floor $hold_floor $max_slvt_share]
+foreach cell $skew_cells { dict set ::vt_kept_cells $cell 1 }
+report_state "after [llength $skew_cells] port skew swaps"
 set swaps [vt_repair min $hold_target $setup_floor $max_slvt_share $eco_passes]
 report_state "after $swaps more hold swaps"
+set offsets [port_register_offsets [port_registers $port_skew_held]]
+set worst ""
+dict for {name record} $offsets {
+    if {$worst eq "" || abs([lindex $record 1]) > abs([lindex [dict get $offsets $worst] 1])} { set worst $name }
+}
+puts [format "ECO: largest port register offset from its clock's mean, %s on %s, %+.1f ps" \
+    $worst [lindex [dict get $offsets $worst] 0] [expr {[lindex [dict get $offsets $worst] 1] * 1e12}]]
 
 # Slew last: a pin over its limit gets its net's driver one flavour faster,
 # kept only where the pin's slew falls and setup and hold stay above their

@@ -327,3 +327,164 @@ proc vt_slew_repair {setup_floor hold_floor max_share} {
     }
     return $kept
 }
+
+# The instance that drives a clock cell's clock input (a buffer's A, a clock
+# gate's CLK: the input on a net of type CLOCK), or ""
+proc clock_driver {name} {
+    set inst [odb_inst $name]
+    if {$inst eq "NULL"} { return "" }
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set net [$input getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { return [string map {\\[ [ \\] ]} [[$iterm getInst] getName]] }
+        }
+    }
+    return ""
+}
+
+# The registers on port paths, as a dict of instance name to clock pin name:
+# those that an input port other than a clock or one of the held ports reaches
+# through logic alone, and those that reach an output port so. held names the
+# ports that the sign-off modes in question hold by case analysis, whose paths
+# they do not time.
+proc port_registers {{held {}}} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] { dict set registers [get_full_name [$pin instance]] [get_full_name $pin] }
+    set found {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni $held} { lappend inputs $port }
+    }
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[$pin instance] eq "NULL"} continue
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $registers $name]} { dict set found $name [dict get $registers $name] }
+    }
+    if {[dict size $found] == 0} { stage_error "no register on a port path" }
+    return $found
+}
+
+# Offsets in seconds of the port registers' clock arrival from their clock's
+# mean over all its registers (macros aside), as sign-off measures port skew:
+# a dict of register name to {clock offset}, the offset taken at the corner
+# where it is largest in size. A register on several clocks keeps the largest.
+proc port_register_offsets {registers} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set offsets {}
+    dict for {clock pins} $latencies {
+        set sums {}
+        set count [dict size $pins]
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+            }
+        }
+        dict for {pin corners} $pins {
+            set name [get_full_name [$pin instance]]
+            if {![dict exists $registers $name]} continue
+            set worst 0.0
+            dict for {corner time} $corners {
+                set off [expr {$time - [dict get $sums $corner] / $count}]
+                if {abs($off) > abs($worst)} { set worst $off }
+            }
+            if {![dict exists $offsets $name] || abs($worst) > abs([lindex [dict get $offsets $name] 1])} {
+                dict set offsets $name [list $clock $worst]
+            }
+        }
+    }
+    return $offsets
+}
+
+# The largest offset in size among the port registers, in seconds, leaving one out
+proc largest_offset {offsets {except ""}} {
+    set largest 0.0
+    dict for {name record} $offsets {
+        if {$name eq $except} continue
+        set largest [expr {max($largest, abs([lindex $record 1]))}]
+    }
+    return $largest
+}
+
+# Bring the port registers whose clock arrives further than the limit from
+# their clock's mean back towards it, by swapping the cells on their clock path
+# one flavour faster (late register) or slower (early one), from the leaf up
+# through at most four cells. A swap is kept only if the register's offset fell
+# in size, the largest offset of the other port registers stayed under the
+# target or did not grow, and setup and hold stayed above their floors (or did
+# not fall below their worst at the start where already below), each within
+# a tolerance. limits is a dict of clock name to the sign-off limit in
+# seconds; held names the ports left out (port_registers); share is the part
+# of the limit that the swaps aim under. Returns the kept swaps' cell names.
+proc vt_port_skew_repair {limits held share setup_floor hold_floor max_share} {
+    global vt_faster vt_slower
+    # A faster clock cell moves the mean a little with its registers, and so
+    # every other register's offset, and slack moves by rounding: the checks
+    # allow 0.5 ps of either. In run layout-11c's first trial, with no
+    # allowance, every swap was undone on the others' offset (48.0 ps before
+    # and after, as printed) though the register's fell by 2.7 to 9.0 ps.
+    set tolerance 0.5e-12
+    lassign [timing_state] setup_start setup_tns hold_start hold_tns
+    set registers [port_registers $held]
+    set offsets [port_register_offsets $registers]
+    set swapped {}
+    set tried {}
+    # Largest offset first
+    set order {}
+    dict for {name record} $offsets { lappend order [list $name [expr {abs([lindex $record 1])}]] }
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+        set name [lindex $entry 0]
+        lassign [dict get $offsets $name] clock offset
+        if {![dict exists $limits $clock]} continue
+        set target [expr {[dict get $limits $clock] * $share}]
+        if {abs($offset) <= $target} continue
+        puts [format "ECO: port register %s on %s is %+.1f ps from the mean, target %.1f ps" \
+            $name $clock [expr {$offset * 1e12}] [expr {$target * 1e12}]]
+        set steps [expr {$offset > 0 ? $vt_faster : $vt_slower}]
+        set cell [clock_leaf [dict get $registers $name]]
+        for {set level 0} {$level < 4 && $cell ne "" && abs($offset) > $target} {incr level} {
+            set next [clock_driver $cell]
+            if {[dict exists $tried $cell] || ([info exists ::vt_kept_cells] && [dict exists $::vt_kept_cells $cell])} {
+                set cell $next
+                continue
+            }
+            dict set tried $cell 1
+            while {abs($offset) > $target} {
+                set inst [odb_inst $cell]
+                if {$inst eq "NULL"} break
+                set old [[$inst getMaster] getName]
+                set vt [vt_flavour $old]
+                if {$vt eq ""} break
+                set step [dict get $steps $vt]
+                if {$step eq "" || ($step eq "SL" && [slvt_share] >= $max_share)} break
+                set new [vt_master $old $step]
+                if {$new eq ""} break
+                lassign [timing_state] setup_ws setup_tns hold_ws hold_tns
+                set others [largest_offset $offsets $name]
+                replace_cell $cell $new
+                lassign [timing_state] setup_ws2 setup_tns2 hold_ws2 hold_tns2
+                set offsets2 [port_register_offsets $registers]
+                set offset2 [lindex [dict get $offsets2 $name] 1]
+                set others2 [largest_offset $offsets2 $name]
+                set keep [expr {abs($offset2) < abs($offset) && $others2 <= max($others + $tolerance, $target)
+                                && $setup_ws2 >= min($setup_start - $tolerance, $setup_floor)
+                                && $hold_ws2 >= min($hold_start - $tolerance, $hold_floor)}]
+                puts [format "ECO: port skew %s %s -> %s, %s %+.1f -> %+.1f ps, others %.1f -> %.1f ps, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %s" \
+                    $cell $old $new $name [expr {$offset * 1e12}] [expr {$offset2 * 1e12}] [expr {$others * 1e12}] \
+                    [expr {$others2 * 1e12}] [expr {$setup_ws * 1e12}] [expr {$setup_ws2 * 1e12}] \
+                    [expr {$hold_ws * 1e12}] [expr {$hold_ws2 * 1e12}] [expr {$keep ? "kept" : "undone"}]]
+                if {!$keep} {
+                    replace_cell $cell $old
+                    break
+                }
+                dict set swapped $cell 1
+                set offsets $offsets2
+                set offset $offset2
+            }
+            set cell $next
+        }
+    }
+    return [dict keys $swapped]
+}
