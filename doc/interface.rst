@@ -75,8 +75,12 @@ below. It stays low:
   because the solver finishes within one batch period (see the plan, section
   "Solver schedule").
 * for at most 12 cycles in a row when the age sweep of a timestamp bank has
-  had no free cycle for a whole timestamp code (8 us of the time base). Only a
-  stream that keeps one bank busy in every cycle does this, for example when
+  had no free cycle for a whole timestamp code (8 us of the time base; the
+  first one is counted from the end of an initialization pass, and an event
+  whose timestamp moves the block's time code to another code ends the code at
+  once, as the first event after a TIMEBASE write or a long silence can).
+  Apart from such a short code, only a stream that keeps one bank busy in
+  every cycle does this, for example when
   you send every event to one band of 32 columns (equal x[7:5]) and seldom
   send two events to the same pixel within a few events. At 1 GHz with
   TIMEBASE 1000 such a stream loses at most 12 cycles in 8,000 (0.15%), and a
@@ -179,7 +183,8 @@ exactly one cycle for each access, and for a read ``ring_rdata`` is valid in
 that cycle. The requester may drop ``ring_req`` or present the next access in
 the cycle after ``ring_ack``. An access takes 5 to 6 ``ring_clk`` cycles from
 ``ring_req`` to ``ring_ack`` with ``clk`` at 1.0 GHz and ``ring_clk`` at
-100 MHz, because the request and its acknowledge cross to ``clk`` and back as
+100 MHz, and an access presented in the cycle after ``ring_ack`` takes 7 from
+that ``ring_ack`` to its own, because the request and its acknowledge cross to ``clk`` and back as
 levels.
 
 ``ring_ack`` stays low while the core is in reset. A request that is held
@@ -309,7 +314,8 @@ With EXTEST or SAMPLE/PRELOAD selected, ``tap_bsr_capture``,
 and Update-DR, and ``tap_tdo`` is driven from ``tap_bsr_tdo``. The pad ring
 shifts its register from ``tap_tdi`` on the rising edge of ``tck`` while
 ``tap_bsr_shift`` is high. ``tap_bsr_extest`` is high while EXTEST is the
-current instruction. All four controls are low in Test-Logic-Reset.
+current instruction. All four controls are low from the first falling edge
+of ``tck`` in Test-Logic-Reset.
 
 Each of the four controls comes from its own flop on the falling edge of
 ``tck``, so it changes once for each change of state or instruction and

@@ -129,7 +129,10 @@ enough for four passes over the bank.
 A stream that never hits the held word while it is held leaves the sweep no
 free cycle at all. Each bank therefore raises a sweep hold when a whole code
 of the time base has passed (bit 0 of the code toggles) without a step of its
-sweep, and keeps the hold until the sweep takes one word. A step taken while
+sweep, and keeps the hold until the sweep takes one word. A code runs from one
+change of bit 0 to the next: the first one after an initialization pass is
+counted from its end, and an event whose reload of the counter changes bit 0
+ends the code at once, so a code can last one cycle. A step taken while
 the hold is high does not count for the next code. The banks' holds are ORed
 into a flop beside the intake, which offers no slot while that flop is high.
 The pipeline drains and the sweep reads, ages and writes back one word, so
@@ -168,8 +171,9 @@ stream gets that rate only to within about 0.05% (0.15% at worst). At
 TIMEBASE 1 it loses about 41% of the event port's cycles.
 
 The time base counts ``clk`` cycles up to ``TIMEBASE`` and then advances a
-16-bit microsecond counter. Every accepted event reloads the counter with its
-timestamp. The sweep's current time is the counter's bits 15 to 3.
+16-bit microsecond counter; a new ``TIMEBASE`` applies from the counter's next
+step or reload. Every accepted event with y at most 191 reloads the counter
+with its timestamp. The sweep's current time is the counter's bits 15 to 3.
 
 Age and surface
 ~~~~~~~~~~~~~~~
