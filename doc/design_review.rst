@@ -47,7 +47,7 @@ R15    No production test covers the read-modify-write merges: the merge     med
        macro input, and March C- bypasses it.                                          registers and gates and written in the next cycle, then     them only by the merge pass,
                                                                                        read back. Mismatches set the fail flag and address, and    and bench runs bist and tap
                                                                                        a merge flag per macro in MBIST_STATUS.
-R16    Every event in one bank at the full rate leaves the sweep no free     medium    Each bank holds one word whose hits need no macro cycle,    bench run one_bank, with its    mended, RTL passes
+R16    Every event in one bank at the full rate leaves the sweep no free     medium    Each bank holds one word whose hits need no macro cycle,    bench run one_bank, with its    passes, layout-11c
        macro cycle, so an entry ages past the wrap.                                    and the sweep uses the cycles they free. A bank whose       starved phases
                                                                                        sweep has found no free cycle for a whole code holds
                                                                                        evt_ready low until the sweep takes a word (12 cycles at
@@ -140,21 +140,14 @@ project's figure at 1.25 times the larger power is 1.44% (limit 3%). R15 is clos
 which the covering column names.
 
 R16 passes the bench run one_bank, whose starved phases walk bank 3 and then
-bank 1 without a held-word hit, on the RTL with the sweep hold (run bench-4).
-No layout of that RTL has passed sign-off.
+bank 1 without a held-word hit, on the RTL with the sweep hold (run bench-4),
+and its layout, run layout-11c, passes sign-off with that run in its bench
+and its gatesim.
 
 R20 to R30 pass on run bench-3: the changed RTL equals the model bit for bit in
 all twelve bench runs, and the released RTL fails the runs that cover R20 and
-R21. They stay open until a layout of that RTL passes sign-off. Its first
-layout, run layout-7, passes every bench run on the final netlist as well
-(signoff's gatesim, 24 of 24, the radius and reacquire runs among them), but
-fails sign-off's electrical check, so the rows stay open. Layout-8 failed
-the same check; layout-8b, with an ECO route stage that splits the two
-nets, passed it and failed DRC; layout-9, the whole flow again from an empty
-build folder, was stopped in that stage (runs/layout-8.rst,
-runs/layout-9.rst). Layout-10, of the RTL of commit f3b2924, did not get
-past global route (runs/layout-10.rst); layout-11b, of the same RTL, passed
-every sign-off check but clocks, whose port skew at SS is 51.8 ps against
-50 ps at the head of one scan chain (runs/layout-11.rst). R23 and R25
-are only partly fixed, and R20 leaves fits that converge from acquisition,
-which can be accepted a few pixels off.
+R21. The RTL of commit f3b2924, which keeps those fixes, has a layout that
+passes sign-off, run layout-11c (runs/layout-11.rst), with every bench run
+passing on its final netlist as well (signoff's gatesim, 24 of 24). R23 and
+R25 are only partly fixed, and R20 leaves fits that converge from
+acquisition, which can be accepted a few pixels off.

@@ -42,6 +42,7 @@ bench-4          RTL bench                                                      
 layout-10        global route    -11.3               -48.9   1                mended RTL; hold repair not finished
 layout-11        global route    -10.4      -0.049     +8.8    0                ordered port chains; clock wire repeated
 layout-11b       sign-off        +5.2       0          +4.9    0         pass   FAIL: clocks (port skew 51.8 ps)
+layout-11c       sign-off        +5.2       0          +4.9    0         pass   SIGNOFF PASS; port skew 39.5 ps
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;
@@ -101,7 +102,14 @@ FF), and its sign-off run failed clocks alone, on one scan chain head's
 clock (runs/layout-11.rst). The make was stopped before its hand-off views
 and final-netlist simulations.
 
-runs/signoff.csv holds the main figures of run layout-6b, written by
+Layout-11c is layout-11b's routed database with the ECO stage of commit
+c85c800 (port skew swaps), taken to sign-off by ``make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record`` at that commit; its figures are sign-off's, as for
+layout-11b. That make was ended by a session stop in its last hand-off model
+check; the targets after it passed in the next session, and a whole ``make signoff NUM_THREADS=8`` at commit fa480d9 on the same build then passed: SIGNOFF PASS with 29 checks, record 19 of 19, and every own check, hand-off check and final-netlist simulation
+(runs/layout-11.rst).
+
+runs/signoff.csv holds the main figures of run layout-11c, written by
 ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); later runs
 are compared with it.
 

@@ -9,7 +9,7 @@ a clean clone of commit 4a7a0e6 ran beside synthesis to hold repair (15
 passed, 0 failed, 3,253 s), so those stages' times are longer than they
 would be alone. That session ended after global route; the next took the
 same build folder through detailed routing, the ECO and sign-off (layout-11b,
-below).
+below), and the ECO with port skew swaps to sign-off (layout-11c).
 
 Stages to hold repair
 ---------------------
@@ -169,7 +169,9 @@ Sign-off (layout-11b)
 * clocks, 51 of 55 items: port skew of clk at SS in func, capture, bist
   and tap is 51.8 ps against at most 50 ps. One of the 709 port registers
   is over: ``u_gate.u_slots.column_stamp[21][8]``, clocked at 682.4 ps
-  against the port registers' mean of 630.5 ps. That flop is the head of
+  against 630.5 ps, the mean that sign-off takes over all clk registers
+  (in shift mode, where every flop is a port register, the mean is the
+  same). That flop is the head of
   scan chain 4: its SI pin takes ``scan_in[4]``, which is what makes it a
   port register. At TT the worst port register is another chain head,
   ``column_stamp[57][2]`` (39.7 ps, at most 50). Clock-pin slew at TT is
@@ -180,16 +182,11 @@ Sign-off (layout-11b)
   electrical 31 of 31, slack 90 of 90 (setup +5.24 ps, hold +4.87 ps),
   ir (0.89% on VDD, 0.87% on VSS at 86.5 mW, at most 2.4%).
 
-Probable cause, reasoned from the stage order and not yet checked in the
-database: the stitching stage makes each chain's first flop a port register
+Cause: the stitching stage makes each chain's first flop a port register
 after the clock tree stage has balanced the port registers' clock groups,
-so a chain head on a late leaf (here 52 ps after the mean) is not
-balanced. Layout-6b's port skew was 37.5 ps with the same stage
-order; which flop heads a chain depends on placement. Not tried in this
-session: choosing each chain's head among flops whose clock arrival lies
-near the port registers' mean in flow/stitch.tcl, or delaying the other
-port registers' clocks less; either reruns the stages from stitching or
-the clock tree, then global and detailed routing.
+so a chain head on a late leaf is not balanced. Layout-6b's port skew was
+37.5 ps with the same stage order; which flop heads a chain depends on
+placement. The ECO of layout-11c (below) mends it by swaps.
 
 Setup and hold from sign-off's reports (build/signoff/full/timing, worst slack
 of each mode and corner):
@@ -228,8 +225,87 @@ the session had to end, in the hand-off views' SPEF step: the hand-off
 views and their checks and the final-netlist TAP, BIST and shift
 simulations have no result for this layout.
 
-Not obtained
-------------
+ECO with port skew swaps and sign-off (layout-11c)
+--------------------------------------------------
 
-Sign-off of this layout (clocks failed), the hand-off views and their
-checks, the final-netlist simulations and release 1.3.
+Read on layout-11's ECO database in an OpenSTA session of the ECO stage (a
+scratch script, not committed): the port registers that sign-off judges for
+clk in func mode are the 709 flops that a data input port reaches or that
+reach an output port, the scan chain heads among them through their scan_in
+ports. Each is judged against the mean over all clk registers. The late ones
+were chain heads in ``u_gate.u_slots.column_stamp``, each behind its
+column's clock gate (ICGx1, RVT, as all 377 clock gates are): [21][8]
++51.8 ps, [57][2] +48.0 ps, [73][4] +46.6 ps, [72][4] +45.7 ps and [72][1]
++45.3 ps at SS.
+
+Commit c85c800 adds a port skew repair to the ECO stage
+(``vt_port_skew_repair`` in flow/vt_swap.tcl, called by flow/eco.tcl after
+the setup pass and before the last hold pass). Each port register whose
+clock arrives more than 80% of the limit from its clock's mean gets up to
+four cells of its clock path swapped to a faster flavour, leaf first; a swap
+stays only when the offset falls by at least 0.5 ps and setup and hold stay
+at or above their values at the start of the step. scan_en and test_mode
+are left out of the ports, since through scan_en every flop would be a port
+register. Two tries in the same session were stopped or discarded: with
+every input port counted, every flop was a port register (stopped by its
+id); without the 0.5 ps tolerance every swap was undone.
+
+``make eco`` at commit c85c800 on layout-11b's routed database (872 s,
+3.7 GB): 317 hold swaps and 2 setup swaps as in layout-11b; 11 port skew
+swaps (the leaf and parent clock buffers of the four late heads' columns
+from L to SL, and the clock gates ``_215536_``, ``_215430_`` and
+``_215433_`` from R to L); the largest offset after them +39.5 ps at
+``column_stamp[72][4]`` at SS; setup +5.2 ps and hold +4.9 ps, unchanged;
+no further hold or slew swap.
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at commit c85c800 took
+every stage to the ECO as unchanged and ran the final stage (127 s, 2.6 GB).
+Its ``signoff run`` ended with SIGNOFF PASS after 6,133 s: 28 checks passed;
+frozen, antenna, rebuilt, levels and faults had nothing to judge; record
+wrote the 17 figures to runs/signoff.csv (committed in fa480d9) and
+compared none.
+
+* clocks, 55 of 55: clk port skew 39.5 ps at SS, 35.2 ps at TT and
+  33.4 ps at FF in func, capture, bist and tap (``column_stamp[72][4]``),
+  81.3 ps at SS in shift (limit 500 ps, the shift clock's period of 10 ns);
+  ring_clk 8.2 ps, tck 17.6 ps; clock-pin slew at TT 35.9 ps (at most 60).
+* slack, 90 of 90, as in layout-11b's table above (setup +5.2 ps at SS,
+  hold +4.9 ps at FF); electrical 31 of 31 (worst slew 0.297 ns against
+  0.32 ns, worst capacitance 18.5 fF against 23.04 fF).
+* bench 17 of 17 (solve 418 cycles, 2 cycles per event, 4,997 fitted,
+  0 dropped), coverage (lines 99.2%, branches 98.4%), mutants (28 of 30,
+  control 17 of 20), gatesim 24 of 24, equiv, rtl, routing, drc, lvs,
+  macros, corners, parasitics, power (86.55 mW, workload at TT) and ir
+  (0.89% on VDD, 6.22 mV; 0.87% on VSS).
+
+Beside and after it, in the same make: the own checks passed (8 of 8, with
+their 8 self-tests; figures as in layout-11b, SLVT 3,753 cells, 2.7%), the
+clock report gave layout-11b's figures, the IR figure passed (1.239% at
+108.2 mW, VDD with the BIST run's distribution), the merge fault campaign
+(951 of 951) and the bench probes passed with their self-tests, and the
+hand-off views were written (SDC 1,262 s, models 1,119 s). Under the
+delivered SDC each mode's worst setup is +5.2 ps at SS (shift +281.4 ps)
+and hold +4.9 ps at FF. The hand-off checks had passed the LEF, both
+netlist checks and nine of the ten model checks (each within 10 ps at
+every port, largest +3.7 ps at ``cam_out_data[43]`` setup) when the
+session stop ended the make in the last model check (tap at FF).
+
+The next session ran the targets that follow signoff's run in ``make
+signoff`` at the same commit on the same build: ``make handoff-check
+handoff-check-selftest final-netlist-sims final-netlist-sims-selftest``
+passed (12 of 12 hand-off checks, the tap model at FF within 10 ps, largest
++3.7 ps; 10 of 10 self-tests; test=tap and test=bist pass on the final
+netlist in signoff's gatesim; 16 of 16 chains shift on the final netlist;
+3 of 3 self-tests).
+
+A whole ``make signoff NUM_THREADS=8`` at commit fa480d9 (docs and
+records only since c85c800) on the same build took every stage and the
+hand-off views as unchanged. Its ``signoff run`` ended with SIGNOFF PASS
+after 5,738 s: 29 checks passed, record among them (19 of 19 figures equal
+to runs/signoff.csv within their tolerance), with the figures above. The
+own checks (8 of 8) and their self-tests, the clock report, the IR figure,
+the hand-off checks (12 of 12) and self-tests (10 of 10), the final-netlist
+TAP, BIST and shift simulations and their self-tests, the merge fault
+campaign and the bench probes passed, and the make printed no failure.
+The release bars (``signoff run --release``) were not run on this layout.
+
