@@ -249,7 +249,9 @@ index  name              type   fields (reset value)
                                 y at most 191 (0 after a core reset), [1] initialization
                                 running, [2] BIST running, [3] BIST done, [4] BIST pass
                                 (all twelve macros)
-0x02   ``TIMEBASE``      RW     [15:0] clk cycles per microsecond (1000), 0 is taken as 1
+0x02   ``TIMEBASE``      RW     [15:0] clk cycles per microsecond (1000), 0 is taken as 1;
+                                below 32 a window slot's time can alias (see the plan, section
+                                "Window slots")
 0x03   ``SURFACE``       RW     [7:0] increment for polarity 1 (64), [15:8] increment for
                                 polarity 0 (32), [19:16] decay shift tau (2)
 0x04   ``GATE``          RW     [4:0] tracking band in pixels (3), [12:8] acquisition band (24),

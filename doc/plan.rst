@@ -203,9 +203,14 @@ column slot c holds the one column x of the window with x mod 128 = c, and a
 row slot r the row y with y mod 64 = r. When the origin changes, every slot
 whose column or row changes takes the code of that first event as its time and
 becomes valid. The move is applied at the event's cycle 2, so the event itself
-already sees the new slot times. A scan over the 192 slots, one a cycle,
-clears the valid bit of each slot whose time is 4,096 codes or more before the
-time base, so an old slot time never aliases.
+already sees the new slot times. A scan steps through the 128 column slots and
+the 64 row slots together, one of each in every cycle without an event lookup,
+so a pass takes 128 to 256 cycles. It clears the valid bit of each slot whose
+time is 4,096 codes or more before the time base. With TIMEBASE 32 or more a
+pass fits in one code (8 TIMEBASE cycles), so an old slot time never aliases;
+with a smaller TIMEBASE a slot can stay valid for up to 256 cycles after it
+reaches 4,096 codes, and an event that meets it then can have its pixel's old
+byte taken as 0.
 
 Gate
 ~~~~
