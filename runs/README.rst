@@ -43,6 +43,7 @@ layout-10        global route    -11.3               -48.9   1                me
 layout-11        global route    -10.4      -0.049     +8.8    0                ordered port chains; clock wire repeated
 layout-11b       sign-off        +5.2       0          +4.9    0         pass   FAIL: clocks (port skew 51.8 ps)
 layout-11c       sign-off        +5.2       0          +4.9    0         pass   SIGNOFF PASS; port skew 39.5 ps
+layout-11r       global route    -10.4      -0.049     +8.8    0                rebuilt on a new machine; same
 ===============  ==============  =========  =========  ======  ========  =====  ==========================
 
 The figures of place-1 and place-2 are func mode at SS with estimated wires;

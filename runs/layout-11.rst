@@ -309,3 +309,40 @@ TAP, BIST and shift simulations and their self-tests, the merge fault
 campaign and the bench probes passed, and the make printed no failure.
 The release bars (``signoff run --release``) were not run on this layout.
 
+
+Rebuild through global route on a new machine (layout-11r)
+----------------------------------------------------------
+
+On a new machine of the same kind (Debian 13.6, OpenROAD 26Q2, Yosys 0.69)
+with an empty build folder, ``make groute NUM_THREADS=8`` at commit c4c70e2
+(documents only since fa480d9) rebuilt the stages from synthesis to global
+route, beside a clean-clone run of .ci/run (8 threads) for the first 50
+minutes. The figures that this record gives for layout-11's global route
+(-47.1 ps before the last hold repair, 6 hold buffers, setup -10.40 ps, TNS
+-48.6 ps, hold +8.80 ps, 2 endpoints under 10 ps, no overflow) came out
+equal; the earlier stages' figures below are not in layout-11's record and
+were not compared:
+
+==================  ==========  ==========  =============================================
+stage               time        peak        result
+==================  ==========  ==========  =============================================
+synthesis           341 s       1.8 GB      115,307 logic cells, 19,390 flops, 377 clock
+                                            gates; wns -5.37 ps, tns -127.43 ps
+floorplan           28 s        1.2 GB      core 323.892 x 269.730 um, 53.7%, 1.201
+scan swap           36 s        1.2 GB      19,113 clk and 79 ring_clk flops; 355 of 376
+                                            clock gates moved to scan_en
+power grid          242 s       2.9 GB
+placement           737 s       1.8 GB      762 of 767 signal ports buffered
+clock tree          808 s       2.9 GB
+stitching           115 s       2.1 GB
+hold repair         527 s       3.0 GB
+global route        2,474 s     5.0 GB      no GCell over capacity; -47.1 ps before the
+                                            last hold repair, 6 hold buffers; setup
+                                            -10.40 ps (TNS -48.56 ps), hold +8.80 ps,
+                                            0 endpoints under 5 ps, 2 under 10 ps
+==================  ==========  ==========  =============================================
+
+Detailed routing was not started: at 4 h 18 min it, the ECO and sign-off
+would not end within the session. The run shows that the committed flow
+rebuilds layout-11's global-route database from an empty folder on a new
+machine; it does not show that of the later stages.
