@@ -342,7 +342,22 @@ global route        2,474 s     5.0 GB      no GCell over capacity; -47.1 ps bef
                                             0 endpoints under 5 ps, 2 under 10 ps
 ==================  ==========  ==========  =============================================
 
-Detailed routing was not started: at 4 h 18 min it, the ECO and sign-off
-would not end within the session. The run shows that the committed flow
-rebuilds layout-11's global-route database from an empty folder on a new
-machine; it does not show that of the later stages.
+``make droute NUM_THREADS=8`` was then started on that database to time the
+router on this machine, and stopped by its process group after its first
+iteration, since the whole stage, the ECO and sign-off would not end within
+the session. The first iteration left 27,878 markers, as layout-11b's did,
+and took 81 min (layout-11b 71 min; layout-8 35 min) at 42.4 GB peak, with
+10 h 24 min of processor time, 7.7 of its 8 threads busy. Its progress
+lines went 4, 9, 13, 22, 29, 38, 51, 57, 73 and 81 min at each tenth, with
+38 GB of memory by the seventh. A 30 s sample of the router's process
+(``perf record -F 99 -g``) at the fourth tenth put 13.4% of the time in
+``drt::frLayer::getMinSpacingValue`` and 4.5% in
+``drt::FlexDRWorker::modMinSpacingCostViaHelper``, that is in the spacing
+costs that the maze router marks around fixed shapes and routed wires, and
+2 to 3% each in grid graph set-up and search; one sample does not tell which
+shapes those are, so the cause of the long detailed route is still not found.
+The slowness is not this machine's: it repeats on a new one.
+
+The run shows that the committed flow rebuilds layout-11's global-route
+database and the first detailed-route iteration's markers from an empty
+folder on a new machine; it does not show that of the later stages.

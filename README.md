@@ -188,7 +188,10 @@ Known weaknesses, found by runs and probes and not mended:
 - detailed routing takes 4 h 18 min and 43.3 GB on 8 threads, with 27,878
   markers after the first iteration (layout-11b), against an aim of one hour
   and 30 GB, and against 1 h 43 min for layout-7 on a machine of the same
-  kind; the cause is not found.
+  kind; the cause is not found. A rebuild on a new machine (layout-11r)
+  took 81 min for the first iteration with the same 27,878 markers, and a
+  30 s sample of the router put its largest share, about a fifth, in its
+  spacing-cost updates.
 - an ECO that adds cells on the routed database routes the changed nets
   only with every other wire held as special wires (flow/eco_route_nets.tcl),
   and the router then applies neither the held nets' non-default rules nor
